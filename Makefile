@@ -1,0 +1,29 @@
+# Quelimane-DCC build
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 4
+
+.PHONY: all ci bench model signoff views clean-signoff
+
+all: ci
+
+# Run the landing checks
+ci:
+	bash scripts/ci.sh
+
+# Run the sign-off bench on the RTL of both levels
+bench:
+	signoff run signoff/dcc.toml --only lock,design,bench --out $(BUILD)/signoff/bench_dcc
+
+# Check the protocol models (outside CI)
+model:
+	bash scripts/run_models.sh
+
+# Run the whole sign-off of both levels, slice first
+signoff:
+	signoff run signoff/dcc_slice.toml -j $(THREADS)
+	signoff run signoff/dcc.toml -j $(THREADS)
+
+-include flow/slice/slice.mk
+-include flow/top/top.mk

@@ -1,0 +1,844 @@
+Quelimane-DCC specification
+===========================
+
+Quelimane-DCC is an HBM cache controller for four HBM channels, built in ASAP7 for 1.0 GHz at the
+SS corner (0.63 V, 100 C). The HBM holds a cache of host-attached memory. Regions are write-through
+by default, so the cache stays mostly clean, and a ledger puts up to 1,024 regions of 4 KB in
+write-back mode, each with a 64-bit mask of modified lines, so a flush is bounded. Four identical
+slices, each a hardened partition, serve one channel apiece. A shared top holds the ledger, the drain
+engine, the ordering fence and the AXI4-Lite registers.
+
+The ports, encodings and registers that you verify against are in the interface description. This
+document gives the design behind them, and derives its sizes and margins.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 45 20
+
+   * - Level
+     - Module
+     - Contents
+     - Cells planned
+   * - partition
+     - ``dcc_slice``
+     - intake, write tracker, read tracker, miss table, tag decode and response select, memory-side
+       issue and miss path, two ``fakeram7_64x256`` and two ``fakeram7_64x28``
+     - 28,000
+   * - top
+     - ``dcc``
+     - slice instances ``u_slice0`` to ``u_slice3``, ledger with ``fakeram7_256x256`` and
+       ``fakeram_256x128``, drain engine, ordering, AXI4-Lite registers, clock divider and mux,
+       reset synchronizers, port buffers
+     - 15,000 of logic, plus about 9,500 port buffers
+
+Each level has its own sign-off configuration (``signoff/dcc_slice.toml`` and ``signoff/dcc.toml``)
+and design file under ``designs/``. Slices are numbered 0 to 3 from north to south. The strip that
+holds the ledger sits between slice 1 and slice 2.
+
+The sizing parameter is the write-tracker depth ``WT_DEPTH``, a parameter of ``dcc_write_tracker``
+and ``dcc_slice`` with its default in ``dcc_pkg``. The range is 16 to 48 and the planned value is 32.
+Throughput sets a floor of about 28 (see `Write-tracker depth`_). The victim pool uses data rows 60 to
+63, so the depth can never exceed 60. The read tracker has 64 slots and the miss table 16 entries.
+
+Addresses
+---------
+
+Every address at the ports is a 36-bit line address of a 64-byte line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 50
+
+   * - Field
+     - Bits
+     - Use
+   * - slice select
+     - ``addr[1:0]``
+     - routed by the fabric, checked against the strap ``slice_id``
+   * - HBM index
+     - ``addr[26:2]``
+     - 25 bits, one line of 2 GiB per channel
+   * - tag
+     - ``addr[35:27]``
+     - 9 bits, stored in the tag word
+   * - region address
+     - ``addr[35:6]``
+     - 4 KB region of 64 lines
+   * - ledger set
+     - ``addr[13:6]``
+     - 256 sets
+   * - region tag
+     - ``addr[35:14]``
+     - 22 bits, stored in the ledger way
+   * - mask bit
+     - ``addr[5:0]``
+     - bit ``b`` of a region's mask, owned by slice ``b[1:0]``
+
+Each HBM line travels as a 576-bit beat of 512 data bits and a 64-bit tag word. The tag word holds the
+tag, a valid bit and the state bit, protected by a (64,57) SEC-DED code. A state bit of 1 marks a line
+of a write-back region whose HBM copy may be newer than the host's. The code is given bit by bit in the
+interface description.
+
+Units
+-----
+
+Slice units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Job
+     - Storage
+   * - intake
+     - skid buffer on ``fab_in``, decode of READ, WRITE and FILL, slice-select check
+     - registers
+   * - write tracker
+     - holds writes, fills and drain write-backs until their HBM write and host transfer are done,
+       with HBM-index match and full line match
+     - ``WT_DEPTH`` entries in registers, data in two ``fakeram7_64x256`` (low and high half of each
+       line, accessed together), victim pool in rows 60 to 63
+   * - read tracker
+     - 64 outstanding reads, indexed by the return ID
+     - tag and requester ID in registers, line address in two ``fakeram7_64x28``
+   * - miss table
+     - HBM index and stale bit of each miss that may write its fill to HBM
+     - 16 entries in registers
+   * - tag decode
+     - SEC-DED correction, tag compare, hit, miss and victim decision, response select at ``fab_out``
+     - registers
+   * - memory-side issue and miss path
+     - command arbitration on ``mem_cmd``, FETCH, fill write, victim write-back, acknowledgment
+       counting in two epochs
+     - registers
+   * - initialization sequencer
+     - writes invalid tag words over an index range after each core reset
+     - registers
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Job
+     - Storage
+   * - ledger
+     - 256 sets by 4 ways of regions, QUERY, SET and CLEAR from the slices, fixed latency
+     - ``fakeram_256x128`` (four 32-bit ways of tag, valid, draining and age),
+       ``fakeram7_256x256`` (four 64-bit masks)
+   * - drain engine
+     - marks a region draining, asks for the fence, walks its mask into per-slice write-backs, frees
+       the way
+     - registers
+   * - ordering
+     - per slice, holds the drain until that slice's writes answered "held" for the region are
+       acknowledged
+     - registers
+   * - AXI4-Lite registers
+     - commands, status, initialization ranges, counters
+     - registers
+   * - clocks and resets
+     - divide-by-2, test mux, two reset synchronizers
+     - registers
+
+Normal operation
+----------------
+
+The slice starts in the state described in `Before initialization`_. Once its initialization
+sequencer has covered its index range, it trusts tag words and runs the flows below.
+
+Read
+~~~~
+
+A READ takes a read-tracker slot, which frees when its READ_DATA or ERROR transfer on ``fab_out`` is
+taken. Each slot keeps the request's tag and requester ID in registers and its line address in the two
+64x28 SRAMs, which are read only on a miss. A read hit therefore costs one SRAM access (the write at
+acceptance), and reads alone can use the slots at one a cycle.
+
+If the full line address matches a valid WRITE or FILL entry of the write tracker, the read is answered
+from the newest matching entry's data with READ_DATA, and that entry holds until the response is taken.
+DRAIN entries are never matched, because their data rows are not filled from the host. Otherwise the
+read issues an HBM read with command ID kind 0 and its slot. On the return:
+
+- an uncorrectable tag word gives an ERROR response,
+- a valid tag word with an equal tag is a hit, answered with READ_DATA of the HBM data,
+- anything else is a miss, which sends a FETCH with the slot as ID.
+
+A miss also takes a miss-table entry if one is free and no tracker entry on its index is pending.
+
+Fill
+~~~~
+
+The host answers a FETCH with a FILL that carries the FETCH's ID and address. The slice always accepts
+it and answers the requester at once with READ_DATA. The fill is written to HBM only if its miss-table
+entry exists, is not stale, and a tracker entry is free. Its FILL entry reads the tag first. If the
+index now holds the same tag valid, nothing is written. Otherwise the fill is written with the state
+bit that the ledger's QUERY answers (1 when the region is held and not draining), evicting a dirty
+victim as below. The miss-table entry frees when the fill arrives. A WRITE accepted on an index with a
+pending miss-table entry marks that entry stale, so an older host copy never overwrites a newer write.
+
+Write
+~~~~~
+
+A WRITE takes a tracker entry and its data goes into the two 64x256 SRAMs at the entry's row. The entry
+then reads the tag (command ID kind 1). The outcome depends on the tag word and the ledger:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Tag word
+     - Ledger
+     - Result
+   * - uncorrectable
+     - not asked
+     - ERROR response, nothing else
+   * - hit, state 0
+     - not asked
+     - WRITE_THROUGH, HBM write with state 0
+   * - hit, state 1
+     - SET answered held
+     - HBM write with state 1, WRITE_DONE
+   * - hit, state 1
+     - SET answered not held
+     - WRITE_THROUGH, HBM write with state 0
+   * - miss (invalid or other tag)
+     - SET answered held
+     - HBM write with state 1, WRITE_DONE (allocating write miss)
+   * - miss (invalid or other tag)
+     - SET answered not held
+     - WRITE_THROUGH, HBM write with state 0
+
+A line cached with state 0 before its region was enabled is not asked about. It stays write-through
+until it is reallocated. Writes to it stay correct and only travel to the host as well.
+
+Victim
+~~~~~~
+
+When an allocating fill or write finds a valid line with another tag and state 1, the old line is a
+dirty victim. The slice sends it with WRITE_BACK and its HBM data, and sends a ledger CLEAR for its mask
+bit. The new line's HBM write waits until that WRITE_BACK transfer has been taken, so a later FETCH of
+the victim line reaches the host after the victim's data. Victim data waits in a victim pool row. When
+no pool row is free, the tag read result is dropped and the entry reissues its tag read later.
+
+Ordering on one index
+~~~~~~~~~~~~~~~~~~~~~
+
+Every write-tracker entry (WRITE, FILL, DRAIN) sends its tag read only when every older entry on the
+same HBM index has issued its HBM write (or decided that none is due) and had its host transfer taken
+(WRITE_THROUGH, WRITE_DONE, ERROR or WRITE_BACK). Each operation therefore sees the result of the one
+before it, and the host sees the writes to one line in the order the slice accepted them. An HBM write
+also waits for its own victim's WRITE_BACK transfer. Reads are not held by the tracker, because the
+memory performs commands to one index in issue order.
+
+An entry frees when its HBM write has issued (or none is due), its host transfer has been taken, and
+every read forwarded from it has been answered. One SRAM read of the entry's rows feeds both the HBM
+write staging and, when needed, the WRITE_THROUGH staging, so a write costs one SRAM write and one SRAM
+read.
+
+Regions and the ledger
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software enables a region over AXI4-Lite. The ledger installs it in a free way of its set. When all
+four ways are taken, the oldest way that is not draining is drained and freed first. From then on, fills
+and write misses in the region are allocated with state 1, and writes to state-1 lines stay in HBM
+(WRITE_DONE). Each such write sets its mask bit through SET, and each dirty victim clears its bit through
+CLEAR.
+
+The ledger accepts at most one request a cycle over the whole block, from the four slices and the drain
+engine. SET and CLEAR read and then write the mask SRAM, so at most one of them is accepted every other
+cycle, and a bypass covers back-to-back updates to one set. Every accepted request is answered exactly
+``LEDGER_LATENCY`` cycles after its acceptance at the slice's port. The value is fixed by the top and is
+at most 8.
+
+Drain
+~~~~~
+
+The drain engine takes a region from a FLUSH, from FLUSH_ALL (every way in turn), or from a way evicted
+for a new region. It runs these steps:
+
+1. Mark the way draining. From then on a SET for the region is answered "not held" at once.
+2. Wait until every ledger answer accepted before the mark has reached the slices, then send a fence to
+   every slice.
+3. Each slice marks its tracker entries whose SET was answered "held" for the region, waits until they
+   have issued their HBM writes, flips its acknowledgment epoch, waits until the old epoch's count is
+   zero, and pulses ``ord_fence_done``.
+4. Walk the mask and send each set bit ``b`` as a drain write-back of line ``{region, b}`` to slice
+   ``b[1:0]``.
+5. Free the way once every slice has reported completion of every write-back sent to it.
+
+A drain write-back takes a DRAIN entry, ordered like any other entry. If the line is valid with an equal
+tag and state 1, the slice sends WRITE_BACK of the HBM data, rewrites the line with state 0 and the same
+data, and reports completion once the WRITE_BACK is taken. If the line was evicted or is clean, it
+reports completion at once. An uncorrectable tag word gives completion with the error flag and no write.
+
+Return path
+~~~~~~~~~~~
+
+A read hit crosses the slice from the east port to the west port in this pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Stage
+     - Work
+   * - E0
+     - east register of ``mem_rd``
+   * - E1
+     - syndrome, read-tracker register lookup by slot
+   * - E2
+     - correction, tag compare, hit, miss or victim
+   * - E3
+     - response select at ``fab_out``
+   * - traverse
+     - register stage for the east-west wire (about 150 um)
+   * - E4
+     - west output register driving ``fab_out``
+
+The READ_DATA transfer comes at most 6 cycles after the ``mem_rd`` transfer while ``fab_out_ready`` is
+high. ``fab_out`` takes, in priority order, responses (return path, fills, forwarded reads), then FETCH,
+then WRITE_BACK, WRITE_THROUGH and WRITE_DONE. The return path never waits on tracker space or on a
+ledger answer, and ``mem_rd_ready`` falls only when the response buffers cannot take what is in flight.
+
+Special cases
+-------------
+
+Before initialization
+~~~~~~~~~~~~~~~~~~~~~
+
+HBM contents are random at power-up, and about one random tag word in eight would decode as a valid
+dirty line. After every core reset the slice trusts no tag word until its initialization sequencer has
+covered the range that software gave it. Until then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Request
+     - Result
+   * - READ
+     - FETCH at once, no HBM read, no miss-table entry
+   * - WRITE
+     - WRITE_THROUGH through a tracker entry that frees when the transfer is taken, no tag read, no HBM
+       write
+   * - FILL
+     - READ_DATA to the requester only
+   * - drain write-back
+     - completion at once, error flag 0
+
+The sequencer writes an all-invalid tag word (which encodes as 64 zero bits) with zero data to every
+index of the range, using command ID kind 1, slot 63, counted in the acknowledgment epochs. It then
+sets ``stat_init_done``.
+
+Errors
+~~~~~~
+
+An uncorrectable tag word gives a ``stat_uncorrectable`` pulse and an ERROR response, with no allocation,
+no victim and no HBM write. A corrected tag word gives a ``stat_corrected`` pulse and the corrected word
+is used. A READ or WRITE whose ``addr[1:0]`` differs from ``slice_id``, and any request with op 3, gets an
+ERROR response and a ``stat_misrouted`` pulse, with no other effect. A FILL whose slot is not waiting for
+one is dropped with a ``stat_misrouted`` pulse. The top counts each pulse and keeps sticky status bits.
+
+Acknowledgments
+~~~~~~~~~~~~~~~
+
+Each write command carries the current acknowledgment epoch in ID bit 6, and the memory returns the ID
+once on ``mem_ack``. Two counters hold the outstanding writes of each epoch, initialization writes
+included. Because the epoch travels with the command, acknowledgments may return in any order and a
+tracker entry may be reused before its earlier write is acknowledged.
+
+Core reset
+~~~~~~~~~~
+
+A core reset discards every line's write-back state. The ledger clears itself by sweeping its 256 sets
+and accepts no request until the sweep ends. HBM lines with state 1 then belong to no held region, and
+their newer data is lost unless software flushed before the reset. The channel's memory controller and
+fabric interface share the core reset and drop their in-flight transfers with it, so no return or
+acknowledgment from before the reset reaches the slice after it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - slices, ledger, drain, ordering
+   * - ``axil_clk``
+     - ``clk`` divided by two in the strip, ``clk`` itself when ``test_mode`` is high
+     - 2.0 ns
+     - AXI4-Lite registers
+   * - ``axil_aclk``
+     - ``axil_clk`` forwarded on the output port
+     - 2.0 ns
+     - the AXI4-Lite master outside
+
+The divider is a toggle register behind ``dcc_clock_divider``, held by the core reset. The mux
+``dcc_clock_mux`` selects ``clk`` in test mode, so the divided clock is bypassed in test. The two clocks
+are synchronous, so paths between them are timed and not synchronized. AXI4-Lite port delays count from
+the ``axil_aclk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Domain
+     - Effect
+   * - ``rst_n``
+     - core
+     - clears every control register of slices, ledger, drain and ordering, the counters and sticky
+       bits, starts the ledger sweep, holds the divider so ``axil_aclk`` stops
+   * - ``axil_aresetn``
+     - AXI4-Lite
+     - clears the AXI4-Lite registers and handshakes only
+
+Both resets are asynchronous at their pins and synchronized in their own domain by ``dcc_sync``. Logic
+uses the synchronized resets synchronously, because no ASAP7 scan register has an asynchronous reset.
+Each slice receives the synchronized core reset on its ``rst_n`` and pipelines it through two
+registers. Every ready is low while the logic behind its port is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.0 GHz, ``axil_clk`` at 500 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 100 MHz on every register
+
+``test_mode`` may change only while the core reset is asserted, because the clock mux could otherwise
+glitch. In test mode every output valid is held low, so scan shift sends no transfer to a neighbour.
+Each slice has 8 scan chains and the top 4.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is about 150 um east-west by 100 um north-south, at 53% starting utilization counting
+standard cells and macros over the core. The macros take 3,288 um2 of its 15,000 um2, which leaves
+about 4,660 um2 for 28,000 standard cells (an average of 0.17 um2). Fabric ports enter the west edge,
+memory-side links leave the east edge, and the slice-to-top pins are on the south edge of the slice's
+LEF, which faces the strip in every placement.
+
+The two 64x256 SRAMs (33.25 by 46.8 um each) sit along the north edge, away from the strip. Their pin
+edges face each other across a channel in the middle of the slice that holds the write-tracker data
+path. The two 64x28 SRAMs (14.63 by 6.0 um) sit near the east edge beside tag decode. Only M2, M4 and M6
+run east-west, and the SRAMs obstruct M1 to M4, so the wide buses that cross the SRAM band use M6. The
+clock pin is on M6 at the slice's centre, with rows left free just south of it for the root buffer. SRAM
+sizes come from the abstract views, so every macro area and track count derived from them is an
+estimate.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Object
+     - North-south extent
+     - Placement
+   * - core margin
+     - 4 um
+     - north edge
+   * - slice 0
+     - 100 um
+     - R0
+   * - channel
+     - 10 um
+     - between slices 0 and 1, branch buffer
+   * - slice 1
+     - 100 um
+     - R0
+   * - channel
+     - 10 um
+     - plain
+   * - strip
+     - 92 um
+     - ledger SRAMs (84 um tall), ledger pipeline, drain, ordering, AXI4-Lite logic at the west end,
+       divider, clock root
+   * - channel
+     - 10 um
+     - plain
+   * - slice 2
+     - 100 um
+     - MX
+   * - channel
+     - 10 um
+     - between slices 2 and 3, branch buffer
+   * - slice 3
+     - 100 um
+     - MX
+   * - core margin
+     - 4 um
+     - south edge
+
+The die is about 170 by 540 um. Slices 0 and 1 are placed R0 and slices 2 and 3 MX, so every slice's
+south LEF edge faces the strip. Port buffers stand in a column of at most 10 um on the west and east
+edges, which gives the die width of 150 um plus two columns. Channels stay within 10 um. Signals
+between slice 0 or 3 and the strip cross the inner slice on M7. The strip's height is set by the 84 um
+ledger SRAMs, with their halos and rows.
+
+Layers: the slices route M1 to M6 and carry supply straps up to M6. The top routes up to M7 and carries
+power on M7 (landing straps), M8 and M9. Sign-off feeds the top at a bump array of at most 50 um pitch
+for each rail, at the straps under each bump.
+
+Clocking
+--------
+
+The core clock is a scripted H-tree from a root at the strip's centre. The ``clk`` port enters the west
+edge in the strip's span and reaches the root on M6 (about 85 um). From the root, M7 trunks run north
+and south 161 um to a branch buffer in the channel between slices 0 and 1 and in the channel between
+slices 2 and 3. Each branch drives two M7 segments of 55 um to the slice-centre taps, so every tap is
+216 um from the root along equal paths. The slices build their own trees below their tap.
+
+The root also drives a strip branch. It is delayed so that every top-level register in the strip and
+the channels, and the ledger SRAM clock pins, arrive within 20 ps of the slices' port registers. The
+divider takes its clock from the strip branch at an earlier point, so that the AXI4-Lite registers,
+after the divider and mux, arrive with the core registers.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - AXI4-Lite clock
+     - 500 MHz, divided and synchronous
+   * - scan shift
+     - 100 MHz
+   * - uncertainty
+     - 30 ps setup, 10 ps hold, 5% OCV
+   * - port delays (fabric, memory side, AXI4-Lite)
+     - 400, 500, 900 ps (AXI4-Lite counted from ``axil_aclk``)
+   * - return path, east port to west port
+     - at most 6 cycles
+   * - ledger, acceptance to answer at the slice's port
+     - at most 8 cycles
+   * - insertion delay, core
+     - 595 ps (port to tap about 140 ps, slice tree at most 400 ps)
+   * - insertion delay, divided
+     - 714 ps
+   * - top registers against slice port registers
+     - within 20 ps at SS and FF
+   * - skew
+     - 100 ps per domain, flat
+   * - tap arrival spread
+     - 15 ps at SS
+   * - hold
+     - no violation in flat timing at SS or FF, hold buffers under 10% of cell area
+   * - SLVT share
+     - at most 35% of cells
+   * - static IR drop
+     - 2% per rail in total (top 1.6%, slice 0.4%)
+   * - macro power for IR analysis
+     - 3 mW per 64x256, 1 mW per 64x28, 6 mW for the 256x256, 4 mW for the 256x128
+
+Measured figures for every row are in the README's table.
+
+Throughput
+----------
+
+Each slice accepts one request a cycle at ``fab_in``. The binding resource is the memory command link,
+which carries one command a cycle. A read costs one command (the HBM read) and a write two (tag read and
+HBM write), so a 1:1 mix needs 1.5 commands a request and the link binds at exactly 2/3 request a cycle.
+The workload figure is the floor of 1000 times requests over cycles, so its goal is 666, and the command
+link must never idle in the workload.
+
+At 2/3 request a cycle the other resources run at or below the link:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Resource
+     - Use per request (1:1 mix)
+     - Load at 2/3 request a cycle
+   * - ``mem_cmd``
+     - 1.5
+     - 1.0 a cycle
+   * - ``mem_rd``
+     - 1 (read return or tag read return)
+     - 0.67 a cycle
+   * - ``fab_out``
+     - 1 (READ_DATA or WRITE_THROUGH)
+     - 0.67 a cycle
+   * - write-tracker SRAMs
+     - 1 (a write's SRAM write and SRAM read)
+     - 0.67 a cycle
+   * - read-tracker SRAMs
+     - 0.5 (a read's SRAM write)
+     - 0.33 a cycle
+   * - ``mem_ack``
+     - 0.5
+     - 0.33 a cycle
+
+Reads alone can reach one a cycle, because a read hit costs one read-tracker SRAM access. Ledger
+updates are bound by the mask SRAM at one every other cycle for the block, so the ledger-rate goal is
+500 updates per 1,000 cycles, measured in a run of SET updates alone. The measured figures are in the
+README's table.
+
+Derived sizes and margins
+-------------------------
+
+Write-tracker depth
+~~~~~~~~~~~~~~~~~~~
+
+A write-through write in the workload holds its entry for about 2 cycles of intake and SRAM write, 64
+cycles of tag-read round trip and 7 cycles of decode, HBM write issue and WRITE_THROUGH, which is 73
+cycles, plus queueing at ``mem_cmd`` and ``fab_out`` of about 10 cycles. At 1/3 write a cycle, the
+entries in use are 0.335 x 83, about 28, which is the floor. A depth of 32 tolerates 95 cycles a write,
+so about 22 cycles of queueing. Fills and drain write-backs take entries that writes free on their own
+and are absent from the hit workload.
+
+Read-tracker slots
+~~~~~~~~~~~~~~~~~~
+
+A read holds its slot for about 72 cycles in the workload (64 of round trip and the return path), so
+1/3 read a cycle needs about 24 slots. The fabric keeps at most 64 reads outstanding per slice, counted
+from acceptance until the READ_DATA or ERROR transfer, and a slot frees no later than that transfer.
+There are 64 slots, so no read ever waits for a slot, and fills behind a read at ``fab_in`` are never
+blocked.
+
+Pin density and edge length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``fab_in`` (558), ``fab_out`` (559)
+     - 1,117
+   * - east
+     - ``mem_cmd`` (612), ``mem_rd`` (586), ``mem_ack`` (10)
+     - 1,208
+   * - south
+     - ledger, drain, fence, initialization, status, strap, reset, test and scan
+     - 206
+
+Pins are placed on M4 on every third track (0.144 um, 6.9 a micron) and on M6 on every second track
+(0.128 um, 7.8 a micron). With the M6 supply straps taking about 14% of M6, the edge holds about 13.6
+pins a micron, so the 1,208 east pins need about 89 um of the 100 um edge and the 1,117 west pins about
+82 um. The clock pin is inside the slice on M6 at its centre.
+
+At the die, the west edge carries 4,652 pins (four fabric ports, AXI4-Lite, clock, reset, test and scan)
+and the east edge 4,832, each with one buffer, about 9,480 in all. A BUFx4 is 0.10 um2, so each 10 um
+by 540 um column is about 9% filled.
+
+Slice track budget
+~~~~~~~~~~~~~~~~~~
+
+The worst north-south cut of the slice runs through the channel between the SRAM pin edges. It carries
+about 1,440 east-west wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Bus
+     - Wires
+   * - return data and decoded tag toward ``fab_out`` (westward)
+     - 576
+   * - HBM write data and tag word toward ``mem_cmd`` (eastward)
+     - 576
+   * - request address, IDs, index and control
+     - 288
+   * - total
+     - 1,440
+
+The logic band south of the SRAMs is about 51 um high and the SRAM band, with its 2 um halo, about 49
+um. Track supply per band and layer (M2 is left to cell pins and local wires):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 18 16 12 14
+
+   * - Band
+     - Layer
+     - Tracks
+     - Usable share
+     - Usable
+     - Assigned
+     - Use
+   * - logic
+     - M4
+     - 1,062
+     - 65% (local wiring)
+     - 690
+     - 464
+     - 67%
+   * - logic
+     - M6
+     - 797
+     - 86% (straps)
+     - 685
+     - 464
+     - 68%
+   * - SRAM
+     - M6
+     - 765
+     - 86% (straps)
+     - 658
+     - 512
+     - 78%
+   * - SRAM
+     - M2, M4
+     - none
+     - obstructed
+     - 0
+     - 0
+     -
+
+The 512 data wires of the return path cross the SRAM band on M6. Every cut stays below 80% of its
+usable tracks, and the whole cut uses 71%. The logic band alone (1,375 usable tracks) could not carry
+the 1,440 wires. The measured congestion of the slice's global route is in the README's table.
+
+Ledger round trip
+~~~~~~~~~~~~~~~~~
+
+The top raises ``ldg_req_ready`` for at most one requester a cycle, so a request never waits after its
+acceptance and contention only delays acceptance. Counted from the cycle of acceptance at the slice's
+port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Cycle
+     - Work
+   * - 0
+     - acceptance at the slice's port
+   * - 1
+     - channel register beside the slice
+   * - 2
+     - arbiter, tag and mask SRAM access
+   * - 3
+     - compare, held, mask update
+   * - 4
+     - answer register
+   * - 5
+     - channel register toward the slice
+   * - 6
+     - ``ldg_rsp_valid`` at the slice's port, the planned ``LEDGER_LATENCY``
+   * - 7, 8
+     - spare
+
+The longest wire is the crossing of slice 1 (or 2) by slice 0 (or 3): about 120 um of M7, with 1.5 kOhm
+and 18 fF, which costs about 40 ps with its driver and fits in one register stage. The slice asserts
+on every answer that it arrives within 8 cycles of the request's acceptance.
+
+Insertion delay split
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20
+
+   * - Segment
+     - Budget
+   * - ``clk`` port buffer and 85 um of M6 to the root
+     - 40 ps
+   * - root buffer and 161 um M7 trunk to the branch buffer
+     - 60 ps
+   * - branch buffer and 55 um M7 segment to the tap
+     - 40 ps
+   * - port to tap
+     - 140 ps
+   * - slice tree, tap to register
+     - at most 400 ps
+   * - total
+     - at most 540 ps, against 595 ps
+
+The divided clock reaches the AXI4-Lite registers through the strip branch (about 330 ps to the
+divider's clock pin), the divider and mux (about 90 ps) and a small tree (about 120 ps), so they
+arrive at about 540 ps with the core registers, against the 714 ps limit. The forwarded
+``axil_aclk`` pin arrives about 40 ps before these registers, so the AXI4-Lite inputs, whose minimum
+delay is 0, may need a delay cell for hold. These figures are estimates before clock tree synthesis.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 2% limit per rail is shared out. A slice fed over its own M6
+straps at 5.4 um pitch drops about 0.2%, while the top's drop from the bumps through M9, M8 and the M7
+landing straps is most of the total. The split is 1.6% for the top and 0.4% for each slice, which
+leaves a slice twice its expected drop. The estimated power density of 1.1 to 1.5 W/mm2 gives a
+block of 0.092 mm2 about 100 to 140 mW, with 8 mW of SRAMs per slice and 10 mW in the strip. The
+measured drops are in the README's table.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers on the port paths. At the top, the
+registers behind the fabric and memory ports are the slices' own, so each slice budget is the top's
+port delay plus what the top puts in the path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 24
+
+   * - Slice ports
+     - Top delay
+     - Top's part of the path
+     - Slice SDC delay
+   * - ``fab_in_*``, ``fab_out_*``
+     - 400 ps
+     - port buffer and column wire, about 25 ps
+     - 425 ps
+   * - ``mem_*``
+     - 500 ps
+     - port buffer and column wire, about 25 ps
+     - 525 ps
+   * - ``ldg_*``, ``drn_*``, ``ord_*``, ``cfg_*``, ``stat_*``
+     - register to register
+     - channel wire of 5 to 10 um and 20 ps of arrival difference to the top's channel register
+     - 700 ps in and out
+
+The slice registers every slice-to-top port at its south edge, so it needs about 300 ps of the cycle
+from its register to the pin or from the pin to its register. The top's part of 700 ps holds the
+channel wire (under 10 ps), the 20 ps arrival difference between the strip branch and the slice
+registers, and the setup time. Tap arrival cancels out, because the strip branch is matched to the
+slices' register arrival rather than to the taps.
+
+Model checking
+--------------
+
+The protocol between slice, ledger, drain, ordering and host is checked with two Murphi models
+(``make model``). The protocol model has two lines on one HBM index, a write tracker of two entries and
+one region, and checks ownership, data, order and deadlock. The ledger pipeline model follows the
+read-modify-write of the mask SRAM cycle by cycle, with the bypass and the every-other-cycle limit. The
+rules of `Ordering on one index`_, the victim wait, the fence and the stale miss are the ones the models
+hold the design to. The models have not been run yet, and what they leave out is recorded with them.
