@@ -35,6 +35,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Derate the slices further
+# The slice abstract has one Liberty view so far, so its instances get 10% like the SRAMs.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */dcc_slice]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */dcc_slice]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -63,12 +68,6 @@ set_input_delay -clock axil_aclk -max 900 $axil_inputs
 set_input_delay -clock axil_aclk -min 0 $axil_inputs
 set_output_delay -clock axil_aclk -max 900 $axil_outputs
 set_output_delay -clock axil_aclk -min 0 $axil_outputs
-
-# Scan ports
-set_input_delay {*}$core -max 400 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Reset inputs
 set_input_delay -clock clk 0 [get_ports rst_n]

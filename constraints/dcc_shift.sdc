@@ -28,18 +28,16 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Derate the slices further
+# The slice abstract has one Liberty view so far, so its instances get 10% like the SRAMs.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */dcc_slice]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */dcc_slice]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Data ports
 set core [at_mean_arrival clk]
-set data_inputs [get_ports -filter "direction == input" {fab* mem* s_axil_* scan_in*}]
-set data_outputs [get_ports -filter "direction == output" {fab* mem* s_axil_* scan_out*}]
-set_input_delay {*}$core -max 2000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
-set_output_delay {*}$core -max 2000 $data_outputs
-set_output_delay {*}$core -min 0 $data_outputs
 
 # Reset inputs
 set_input_delay -clock clk 0 [get_ports {rst_n axil_aresetn}]

@@ -23,8 +23,8 @@ Every valid/ready port follows the same rules:
 Ports of dcc
 ------------
 
-``N`` is the slice number, 0 to 3. Fabric, memory and AXI4-Lite ports are synchronous to ``clk``,
-except the AXI4-Lite ports, which are synchronous to ``axil_aclk``.
+``N`` is the slice number, 0 to 3. Fabric and memory ports are synchronous to ``clk``, and the
+AXI4-Lite ports to ``axil_aclk``.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +466,7 @@ is the XOR of ``c[63:0]``:
    * - ``s != 0``, ``o = 0``
      - double error, uncorrectable
 
-A syndrome of ``o = 1`` that names no position (``s`` above 63 cannot occur, so every value names one)
-is always a single error. Examples:
+Every value of ``s`` from 1 to 63 names one position, so ``o = 1`` is always a single error. Examples:
 
 .. list-table::
    :header-rows: 1

@@ -641,8 +641,9 @@ ruleset e : Entry do
     tracker[e].phase := PHASE_WAIT_ANSWER;
   end;
 
+  -- Hold a victim's CLEAR until its WRITE_BACK is taken, so a drain that finds the bit clear knows the host has the line
   rule "ledger accepts CLEAR"
-    entryValid[e] & tracker[e].clearDue
+    entryValid[e] & tracker[e].clearDue & !tracker[e].victimDue
   ==>
   begin
     if tracker[e].victimLine = LINE_A & region != REGION_FREE then

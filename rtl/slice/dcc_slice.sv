@@ -84,4 +84,503 @@ module dcc_slice #(
   output logic         stat_writeback
 );
 
+  import dcc_pkg::*;
+
+  logic [1:0]   reset_pipe;
+  logic         reset;
+
+  // Pipeline the reset
+  always_ff @(posedge clk) begin
+    reset_pipe <= {reset_pipe[0], rst_n};
+  end
+
+  assign reset = !reset_pipe[1];
+  assign scan_out = 8'd0;
+
+  // intake signals
+  logic         init_done;
+  logic         slot_found;
+  logic [5:0]   slot_free;
+  logic         slot_allocate;
+  logic         slot_wait_fill;
+  logic         slot_write_index;
+  logic         fill_expected;
+  logic [5:0]   fill_requester;
+  logic         fill_clear;
+  logic [5:0]   fill_slot;
+  logic         miss_found;
+  logic         miss_stale;
+  logic         miss_release;
+  logic         stale_mark;
+  logic [35:0]  query_address;
+  logic         forward_found;
+  logic         forward_saturated;
+  logic         entry_free;
+  logic         sram_open;
+  logic         forward_queue_full;
+  logic         allocate;
+  logic [1:0]   allocate_kind;
+  logic         allocate_pre_init;
+  logic         allocate_write_data;
+  logic         forward_push;
+  logic         read_queue_full;
+  logic         read_push;
+  logic [5:0]   request_id;
+  logic [511:0] request_data;
+  logic         intake_valid;
+  logic [2:0]   intake_op;
+  logic [5:0]   intake_id;
+  logic [35:0]  intake_address;
+  logic         intake_has_data;
+  logic         intake_release;
+  logic         intake_taken;
+  logic         misrouted_pulse;
+  logic         write_pulse;
+  logic         forward_pulse;
+  logic         fetch_pulse;
+  logic         drain_immediate;
+  logic         drain_ready_internal;
+
+  // return path signals
+  logic         mem_rd_ready_internal;
+  logic         e0_read_valid;
+  logic         e0_read_bank;
+  logic [5:0]   lookup_slot;
+  logic [8:0]   slot_tag;
+  logic [5:0]   slot_requester;
+  logic         index_read;
+  logic [24:0]  index_read_data;
+  logic [35:2]  entry_address;
+  logic         miss_valid;
+  logic [5:0]   miss_slot;
+  logic [24:0]  miss_index;
+  logic         hit_pulse;
+  logic         corrected_pulse;
+  logic         uncorrectable_pulse;
+  logic         result_valid;
+  logic [5:0]   result_entry;
+  logic         result_uncorrectable;
+  logic         result_line_valid;
+  logic         result_tag_equal;
+  logic         result_state;
+  logic [8:0]   result_old_tag;
+  logic [511:0] result_data;
+  logic         e3_valid;
+  logic [2:0]   e3_op;
+  logic [5:0]   e3_id;
+  logic [35:0]  e3_address;
+  logic         e3_has_data;
+  logic         e3_release;
+  logic [5:0]   e3_slot;
+  logic [511:0] e3_data;
+  logic         e3_taken;
+
+  // write tracker signals
+  logic         miss_index_busy;
+  logic         tag_read_valid;
+  logic [5:0]   tag_read_entry;
+  logic [24:0]  tag_read_index;
+  logic         tag_read_taken;
+  logic         write_valid;
+  logic [5:0]   write_entry;
+  logic [24:0]  write_index;
+  logic [575:0] write_data;
+  logic         write_taken;
+  logic         ledger_valid;
+  logic         staging_valid;
+  logic [2:0]   staging_op;
+  logic [5:0]   staging_id;
+  logic [35:0]  staging_address;
+  logic         staging_has_data;
+  logic [511:0] staging_data;
+  logic [1:0]   staging_event;
+  logic [5:0]   staging_entry;
+  logic         staging_taken;
+  logic         fence_mark;
+  logic         fence_pending;
+  logic         drain_decided;
+  logic         drain_decided_error;
+  logic         drain_written_back;
+
+  // response select signals
+  logic         release_valid;
+  logic [5:0]   release_slot;
+  logic         event_valid;
+  logic [1:0]   event_type;
+  logic [5:0]   event_entry;
+  logic         writeback_pulse;
+
+  // memory issue signals
+  logic         cmd_register_valid;
+  logic         fence_done;
+
+  // Request intake
+  dcc_intake u_intake (
+    .clk                 (clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .slice_id            (slice_id),
+    .init_done           (init_done),
+    .fab_in_valid        (fab_in_valid),
+    .fab_in_ready        (fab_in_ready),
+    .fab_in_op           (fab_in_op),
+    .fab_in_addr         (fab_in_addr),
+    .fab_in_id           (fab_in_id),
+    .fab_in_data         (fab_in_data),
+    .drain_valid         (drn_req_valid),
+    .drain_ready         (drain_ready_internal),
+    .drain_address       (drn_req_addr),
+    .drain_immediate     (drain_immediate),
+    .slot_found          (slot_found),
+    .slot_free           (slot_free),
+    .slot_allocate       (slot_allocate),
+    .slot_wait_fill      (slot_wait_fill),
+    .slot_write_index    (slot_write_index),
+    .fill_expected       (fill_expected),
+    .fill_requester      (fill_requester),
+    .fill_clear          (fill_clear),
+    .fill_slot           (fill_slot),
+    .miss_found          (miss_found),
+    .miss_stale          (miss_stale),
+    .miss_release        (miss_release),
+    .stale_mark          (stale_mark),
+    .query_address       (query_address),
+    .forward_found       (forward_found),
+    .forward_saturated   (forward_saturated),
+    .entry_free          (entry_free),
+    .sram_open           (sram_open),
+    .forward_queue_full  (forward_queue_full),
+    .allocate            (allocate),
+    .allocate_kind       (allocate_kind),
+    .allocate_pre_init   (allocate_pre_init),
+    .allocate_write_data (allocate_write_data),
+    .forward_push        (forward_push),
+    .read_queue_full     (read_queue_full),
+    .read_push           (read_push),
+    .request_id          (request_id),
+    .request_data        (request_data),
+    .response_valid      (intake_valid),
+    .response_op         (intake_op),
+    .response_id         (intake_id),
+    .response_address    (intake_address),
+    .response_has_data   (intake_has_data),
+    .response_release    (intake_release),
+    .response_taken      (intake_taken),
+    .misrouted_pulse     (misrouted_pulse),
+    .write_pulse         (write_pulse),
+    .forward_pulse       (forward_pulse),
+    .fetch_pulse         (fetch_pulse)
+  );
+
+  assign drn_req_ready = drain_ready_internal;
+
+  // Read tracker
+  dcc_read_tracker u_read_tracker (
+    .clk                  (clk),
+    .reset                (reset),
+    .avoid_valid          (e0_read_valid),
+    .avoid_bank           (e0_read_bank),
+    .free_found           (slot_found),
+    .free_slot            (slot_free),
+    .allocate             (slot_allocate),
+    .allocate_slot        (slot_free),
+    .allocate_wait_fill   (slot_wait_fill),
+    .allocate_write_index (slot_write_index),
+    .allocate_tag         (query_address[35:27]),
+    .allocate_requester   (request_id),
+    .allocate_index       (query_address[26:2]),
+    .return_slot          (lookup_slot),
+    .return_tag           (slot_tag),
+    .return_requester     (slot_requester),
+    .index_read           (index_read),
+    .index_read_slot      (lookup_slot),
+    .index_read_data      (index_read_data),
+    .set_wait_fill        (miss_valid),
+    .set_wait_fill_slot   (miss_slot),
+    .fill_slot            (fill_slot),
+    .fill_expected        (fill_expected),
+    .fill_requester       (fill_requester),
+    .clear_wait_fill      (fill_clear),
+    .release_valid        (release_valid),
+    .release_slot         (release_slot)
+  );
+
+  // Miss table
+  dcc_miss_table u_miss_table (
+    .clk              (clk),
+    .reset            (reset),
+    .allocate_request (miss_valid),
+    .allocate_slot    (miss_slot),
+    .allocate_index   (miss_index),
+    .index_busy       (miss_index_busy || (allocate && (query_address[26:2] == miss_index))),
+    .mark_valid       (stale_mark),
+    .mark_index       (query_address[26:2]),
+    .fill_slot        (fill_slot),
+    .fill_found       (miss_found),
+    .fill_stale       (miss_stale),
+    .fill_release     (miss_release)
+  );
+
+  // Return path
+  dcc_return_path u_return_path (
+    .clk                  (clk),
+    .reset                (reset),
+    .test_mode            (test_mode),
+    .slice_id             (slice_id),
+    .mem_rd_valid         (mem_rd_valid),
+    .mem_rd_ready         (mem_rd_ready_internal),
+    .mem_rd_id            (mem_rd_id),
+    .mem_rd_data          (mem_rd_data),
+    .e0_read_valid        (e0_read_valid),
+    .e0_read_bank         (e0_read_bank),
+    .lookup_slot          (lookup_slot),
+    .slot_tag             (slot_tag),
+    .slot_requester       (slot_requester),
+    .index_read           (index_read),
+    .index_read_data      (index_read_data),
+    .entry_address        (entry_address),
+    .miss_valid           (miss_valid),
+    .miss_slot            (miss_slot),
+    .miss_index           (miss_index),
+    .hit_pulse            (hit_pulse),
+    .corrected_pulse      (corrected_pulse),
+    .uncorrectable_pulse  (uncorrectable_pulse),
+    .result_valid         (result_valid),
+    .result_entry         (result_entry),
+    .result_uncorrectable (result_uncorrectable),
+    .result_line_valid    (result_line_valid),
+    .result_tag_equal     (result_tag_equal),
+    .result_state         (result_state),
+    .result_old_tag       (result_old_tag),
+    .result_data          (result_data),
+    .e3_valid             (e3_valid),
+    .e3_op                (e3_op),
+    .e3_id                (e3_id),
+    .e3_address           (e3_address),
+    .e3_has_data          (e3_has_data),
+    .e3_release           (e3_release),
+    .e3_slot              (e3_slot),
+    .e3_data              (e3_data),
+    .e3_taken             (e3_taken)
+  );
+
+  assign mem_rd_ready = mem_rd_ready_internal;
+
+  // Write tracker
+  dcc_write_tracker #(
+    .WT_DEPTH (WT_DEPTH)
+  ) u_write_tracker (
+    .clk                  (clk),
+    .reset                (reset),
+    .test_mode            (test_mode),
+    .slice_id             (slice_id),
+    .query_address        (query_address[35:2]),
+    .forward_found        (forward_found),
+    .forward_saturated    (forward_saturated),
+    .free_found           (entry_free),
+    .sram_open            (sram_open),
+    .allocate             (allocate),
+    .allocate_kind        (allocate_kind),
+    .allocate_pre_init    (allocate_pre_init),
+    .allocate_requester   (request_id),
+    .allocate_write_data  (allocate_write_data),
+    .allocate_data        (request_data),
+    .forward_push         (forward_push),
+    .forward_requester    (request_id),
+    .forward_queue_full   (forward_queue_full),
+    .miss_index           (miss_index),
+    .miss_index_busy      (miss_index_busy),
+    .result_valid         (result_valid),
+    .result_entry         (result_entry),
+    .result_uncorrectable (result_uncorrectable),
+    .result_line_valid    (result_line_valid),
+    .result_tag_equal     (result_tag_equal),
+    .result_state         (result_state),
+    .result_old_tag       (result_old_tag),
+    .result_data          (result_data),
+    .lookup_entry         (lookup_slot[$clog2(WT_DEPTH)-1:0]),
+    .lookup_address       (entry_address),
+    .tag_read_valid       (tag_read_valid),
+    .tag_read_entry       (tag_read_entry),
+    .tag_read_index       (tag_read_index),
+    .tag_read_taken       (tag_read_taken),
+    .write_valid          (write_valid),
+    .write_entry          (write_entry),
+    .write_index          (write_index),
+    .write_data           (write_data),
+    .write_taken          (write_taken),
+    .ledger_valid         (ledger_valid),
+    .ledger_op            (ldg_req_op),
+    .ledger_address       (ldg_req_addr),
+    .ledger_tag           (ldg_req_tag),
+    .ledger_taken         (ldg_req_valid && ldg_req_ready),
+    .answer_valid         (ldg_rsp_valid),
+    .answer_tag           (ldg_rsp_tag),
+    .answer_held          (ldg_rsp_held),
+    .staging_valid        (staging_valid),
+    .staging_op           (staging_op),
+    .staging_id           (staging_id),
+    .staging_address      (staging_address),
+    .staging_has_data     (staging_has_data),
+    .staging_data         (staging_data),
+    .staging_event        (staging_event),
+    .staging_entry        (staging_entry),
+    .staging_taken        (staging_taken),
+    .transfer_valid       (event_valid),
+    .transfer_event       (event_type),
+    .transfer_entry       (event_entry),
+    .fence_mark           (fence_mark),
+    .fence_pending        (fence_pending),
+    .drain_decided        (drain_decided),
+    .drain_decided_error  (drain_decided_error),
+    .drain_written_back   (drain_written_back)
+  );
+
+  assign ldg_req_valid = ledger_valid && !test_mode;
+
+  // Response select
+  dcc_response_select u_response_select (
+    .clk              (clk),
+    .reset            (reset),
+    .test_mode        (test_mode),
+    .e3_valid         (e3_valid),
+    .e3_op            (e3_op),
+    .e3_id            (e3_id),
+    .e3_address       (e3_address),
+    .e3_has_data      (e3_has_data),
+    .e3_release       (e3_release),
+    .e3_slot          (e3_slot),
+    .e3_data          (e3_data),
+    .e3_taken         (e3_taken),
+    .intake_valid     (intake_valid),
+    .intake_op        (intake_op),
+    .intake_id        (intake_id),
+    .intake_address   (intake_address),
+    .intake_has_data  (intake_has_data),
+    .intake_release   (intake_release),
+    .intake_slot      (request_id),
+    .intake_data      (request_data),
+    .intake_taken     (intake_taken),
+    .staging_valid    (staging_valid),
+    .staging_op       (staging_op),
+    .staging_id       (staging_id),
+    .staging_address  (staging_address),
+    .staging_has_data (staging_has_data),
+    .staging_event    (staging_event),
+    .staging_entry    (staging_entry),
+    .staging_data     (staging_data),
+    .staging_taken    (staging_taken),
+    .out_valid        (fab_out_valid),
+    .out_ready        (fab_out_ready),
+    .out_op           (fab_out_op),
+    .out_id           (fab_out_id),
+    .out_address      (fab_out_addr),
+    .out_data         (fab_out_data),
+    .release_valid    (release_valid),
+    .release_slot     (release_slot),
+    .event_valid      (event_valid),
+    .event_type       (event_type),
+    .event_entry      (event_entry),
+    .writeback_pulse  (writeback_pulse)
+  );
+
+  // Memory-side issue
+  dcc_memory_issue u_memory_issue (
+    .clk             (clk),
+    .reset           (reset),
+    .test_mode       (test_mode),
+    .read_push       (read_push),
+    .read_slot       (slot_free),
+    .read_index      (query_address[26:2]),
+    .read_queue_full (read_queue_full),
+    .tag_read_valid  (tag_read_valid),
+    .tag_read_entry  (tag_read_entry),
+    .tag_read_index  (tag_read_index),
+    .tag_read_taken  (tag_read_taken),
+    .write_valid     (write_valid),
+    .write_entry     (write_entry),
+    .write_index     (write_index),
+    .write_data      (write_data),
+    .write_taken     (write_taken),
+    .init_start      (cfg_init_start),
+    .init_first      (cfg_init_first),
+    .init_last       (cfg_init_last),
+    .init_done       (init_done),
+    .fence_valid     (ord_fence_valid),
+    .fence_mark      (fence_mark),
+    .fence_pending   (fence_pending),
+    .fence_done      (fence_done),
+    .cmd_valid       (cmd_register_valid),
+    .cmd_ready       (mem_cmd_ready && !test_mode),
+    .cmd_write       (mem_cmd_write),
+    .cmd_index       (mem_cmd_index),
+    .cmd_id          (mem_cmd_id),
+    .cmd_data        (mem_cmd_data),
+    .ack_valid       (mem_ack_valid && mem_ack_ready),
+    .ack_id          (mem_ack_id)
+  );
+
+  assign mem_cmd_valid = cmd_register_valid && !test_mode;
+  assign mem_ack_ready = !reset;
+  assign stat_init_done = init_done;
+  assign ord_fence_done = fence_done && !test_mode;
+
+  // Check ledger answer latency
+  dcc_ledger_check u_ledger_check (
+    .clk           (clk),
+    .reset         (reset),
+    .request_taken (ldg_req_valid && ldg_req_ready),
+    .answer_valid  (ldg_rsp_valid)
+  );
+
+  // Report drain completions one a cycle
+  logic [6:0] drain_clean_count;
+  logic [6:0] drain_error_count;
+  logic       drain_clean_event;
+  logic       drain_error_event;
+  logic       drain_send_error;
+  logic       drain_send_clean;
+  logic [1:0] drain_clean_add;
+
+  assign drain_clean_event = drain_decided && !drain_decided_error;
+  assign drain_error_event = drain_decided && drain_decided_error;
+  assign drain_clean_add = {1'b0, drain_clean_event} + {1'b0, drain_written_back} + {1'b0, drain_immediate};
+  assign drain_send_error = drain_error_count != 7'd0;
+  assign drain_send_clean = !drain_send_error && (drain_clean_count != 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_clean_count <= 7'd0;
+      drain_error_count <= 7'd0;
+      drn_done_valid <= 1'b0;
+      drn_done_error <= 1'b0;
+    end else begin
+      drain_clean_count <= drain_clean_count + {5'd0, drain_clean_add} - {6'd0, drain_send_clean};
+      drain_error_count <= drain_error_count + {6'd0, drain_error_event} - {6'd0, drain_send_error};
+      drn_done_valid <= (drain_send_error || drain_send_clean) && !test_mode;
+      drn_done_error <= drain_send_error;
+    end
+  end
+
+  // Register the status pulses
+  always_ff @(posedge clk) begin
+    if (reset || test_mode) begin
+      stat_corrected <= 1'b0;
+      stat_uncorrectable <= 1'b0;
+      stat_misrouted <= 1'b0;
+      stat_read_hit <= 1'b0;
+      stat_read_miss <= 1'b0;
+      stat_write <= 1'b0;
+      stat_writeback <= 1'b0;
+    end else begin
+      stat_corrected <= corrected_pulse;
+      stat_uncorrectable <= uncorrectable_pulse;
+      stat_misrouted <= misrouted_pulse;
+      stat_read_hit <= hit_pulse || forward_pulse;
+      stat_read_miss <= miss_valid || fetch_pulse;
+      stat_write <= write_pulse;
+      stat_writeback <= writeback_pulse;
+    end
+  end
+
 endmodule

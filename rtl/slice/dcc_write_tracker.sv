@@ -2,7 +2,8 @@
 module dcc_write_tracker
   import dcc_pkg::*;
 #(
-  parameter int WT_DEPTH = 32
+  parameter int WT_DEPTH = 32,
+  localparam int INDEX_BITS = $clog2(WT_DEPTH)
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -10,9 +11,8 @@ module dcc_write_tracker
   input  logic [1:0]   slice_id,
 
   // query port for intake and drain
-  input  logic [35:0]  query_address,
+  input  logic [35:2]  query_address,
   output logic         forward_found,
-  output logic [5:0]   forward_entry,
   output logic         forward_saturated,
   output logic         free_found,
   output logic         sram_open,
@@ -43,9 +43,8 @@ module dcc_write_tracker
   input  logic         result_state,
   input  logic [8:0]   result_old_tag,
   input  logic [511:0] result_data,
-  input  logic [5:0]   lookup_entry,
+  input  logic [INDEX_BITS-1:0] lookup_entry,
   output logic [35:2]  lookup_address,
-  output logic [1:0]   lookup_kind,
 
   // tag reads and writes to memory issue
   output logic         tag_read_valid,
@@ -134,6 +133,7 @@ module dcc_write_tracker
   logic [35:2]          pool_address [POOL_ROWS];
 
   // derived vectors
+  logic [5:0]          forward_entry;
   logic [WT_DEPTH-1:0] index_match;
   logic [WT_DEPTH-1:0] line_match;
   logic [WT_DEPTH-1:0] miss_match;
@@ -187,7 +187,7 @@ module dcc_write_tracker
     end
   end
 
-  assign forward_saturated = entry_forwards[forward_entry] == 3'd7;
+  assign forward_saturated = entry_forwards[forward_entry[INDEX_BITS-1:0]] == 3'd7;
 
   // Decide when an entry is done for ordering and when it frees
   always_comb begin
@@ -200,11 +200,10 @@ module dcc_write_tracker
     end
   end
 
-  assign pred_done = done_vector[pred_entry[$clog2(WT_DEPTH)-1:0]];
+  assign pred_done = done_vector[pred_entry[INDEX_BITS-1:0]];
 
   // Look up the entry of a returning tag read
-  assign lookup_address = entry_address[lookup_entry[$clog2(WT_DEPTH)-1:0]];
-  assign lookup_kind = entry_kind[lookup_entry[$clog2(WT_DEPTH)-1:0]];
+  assign lookup_address = entry_address[lookup_entry];
 
   // ---------------------------------------------------------------------------------------------
   // SRAM arbitration and the operation pipeline
@@ -264,7 +263,7 @@ module dcc_write_tracker
   assign cmd_free_for_grant = !(pending_valid && pending_to_cmd);
 
   // Classify the tag read result
-  assign result_kind = entry_kind[result_entry[$clog2(WT_DEPTH)-1:0]];
+  assign result_kind = entry_kind[result_entry[INDEX_BITS-1:0]];
   assign result_hit = result_line_valid && result_tag_equal;
   assign result_victim = !result_uncorrectable && result_line_valid && !result_tag_equal && result_state
                          && (result_kind != KIND_DRAIN);
@@ -335,11 +334,11 @@ module dcc_write_tracker
   end
 
   // Encode the tag word of the granted write
-  assign grant_address = entry_address[grant_entry[$clog2(WT_DEPTH)-1:0]];
-  assign grant_host_op = entry_host_op[grant_entry[$clog2(WT_DEPTH)-1:0]];
+  assign grant_address = entry_address[grant_entry[INDEX_BITS-1:0]];
+  assign grant_host_op = entry_host_op[grant_entry[INDEX_BITS-1:0]];
 
   dcc_secded_encode u_encode (
-    .payload  ({46'd0, entry_hbm_state[grant_entry[$clog2(WT_DEPTH)-1:0]], 1'b1, grant_address[35:27]}),
+    .payload  ({46'd0, entry_hbm_state[grant_entry[INDEX_BITS-1:0]], 1'b1, grant_address[35:27]}),
     .codeword (grant_tag_word)
   );
 
@@ -389,8 +388,8 @@ module dcc_write_tracker
       pending_to_cmd <= 1'b0;
     end else if (operation_grant) begin
       pending_valid <= 1'b1;
-      pending_to_staging <= victim_grant || forward_grant || entry_host_pending[grant_entry[$clog2(WT_DEPTH)-1:0]];
-      pending_to_cmd <= entry_grant && entry_hbm_pending[grant_entry[$clog2(WT_DEPTH)-1:0]];
+      pending_to_staging <= victim_grant || forward_grant || entry_host_pending[grant_entry[INDEX_BITS-1:0]];
+      pending_to_cmd <= entry_grant && entry_hbm_pending[grant_entry[INDEX_BITS-1:0]];
     end else begin
       pending_to_staging <= pending_to_staging && !staging_copy;
       pending_to_cmd <= pending_to_cmd && !cmd_copy;
@@ -410,13 +409,13 @@ module dcc_write_tracker
       end else if (forward_grant) begin
         pending_op <= FAB_OUT_READ_DATA;
         pending_id <= forward_head_requester;
-        pending_address <= {entry_address[forward_head_entry[$clog2(WT_DEPTH)-1:0]], slice_id};
+        pending_address <= {entry_address[forward_head_entry[INDEX_BITS-1:0]], slice_id};
         pending_has_data <= 1'b1;
         pending_event <= EVENT_FORWARD;
         pending_entry <= forward_head_entry;
       end else begin
         pending_op <= grant_host_op;
-        pending_id <= (grant_host_op == FAB_OUT_WRITE_BACK) ? 6'd0 : entry_requester[grant_entry[$clog2(WT_DEPTH)-1:0]];
+        pending_id <= (grant_host_op == FAB_OUT_WRITE_BACK) ? 6'd0 : entry_requester[grant_entry[INDEX_BITS-1:0]];
         pending_address <= {grant_address, slice_id};
         pending_has_data <= (grant_host_op == FAB_OUT_WRITE_THROUGH) || (grant_host_op == FAB_OUT_WRITE_BACK);
         pending_event <= EVENT_HOST;
@@ -561,7 +560,7 @@ module dcc_write_tracker
   always_ff @(posedge clk) begin
     if (tag_read_load) begin
       tag_read_entry <= tag_read_pick;
-      tag_read_index <= entry_address[tag_read_pick[$clog2(WT_DEPTH)-1:0]][26:2];
+      tag_read_index <= entry_address[tag_read_pick[INDEX_BITS-1:0]][26:2];
     end
   end
 
@@ -616,8 +615,8 @@ module dcc_write_tracker
         ledger_address <= {pool_address[clear_row], slice_id};
         ledger_tag <= CLEAR_TAG;
       end else begin
-        ledger_op <= (entry_kind[request_pick[$clog2(WT_DEPTH)-1:0]] == KIND_FILL) ? LEDGER_QUERY : LEDGER_SET;
-        ledger_address <= {entry_address[request_pick[$clog2(WT_DEPTH)-1:0]], slice_id};
+        ledger_op <= (entry_kind[request_pick[INDEX_BITS-1:0]] == KIND_FILL) ? LEDGER_QUERY : LEDGER_SET;
+        ledger_address <= {entry_address[request_pick[INDEX_BITS-1:0]], slice_id};
         ledger_tag <= request_pick;
       end
     end
@@ -654,7 +653,7 @@ module dcc_write_tracker
   always_ff @(posedge clk) begin
     if (result_write && result_victim) begin
       pool_owner[pool_free_row] <= result_entry;
-      pool_address[pool_free_row] <= {result_old_tag, entry_address[result_entry[$clog2(WT_DEPTH)-1:0]][26:2]};
+      pool_address[pool_free_row] <= {result_old_tag, entry_address[result_entry[INDEX_BITS-1:0]][26:2]};
     end
   end
 
@@ -665,7 +664,7 @@ module dcc_write_tracker
   assign drain_decided = result_valid && !result_drop && (result_kind == KIND_DRAIN) && !result_dirty_drain;
   assign drain_decided_error = result_uncorrectable;
   assign drain_written_back = transfer_valid && (transfer_event == EVENT_HOST)
-                              && (entry_kind[transfer_entry[$clog2(WT_DEPTH)-1:0]] == KIND_DRAIN);
+                              && (entry_kind[transfer_entry[INDEX_BITS-1:0]] == KIND_DRAIN);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -697,7 +696,7 @@ module dcc_write_tracker
       for (int e = 0; e < WT_DEPTH; e++) begin
 
         // Wait for the older entry on the index
-        if (entry_waiting[e] && done_vector[entry_pred[e][$clog2(WT_DEPTH)-1:0]]) begin
+        if (entry_waiting[e] && done_vector[entry_pred[e][INDEX_BITS-1:0]]) begin
           entry_waiting[e] <= 1'b0;
         end
 
@@ -819,27 +818,27 @@ module dcc_write_tracker
 
       // Allocate a new entry
       if (allocate) begin
-        entry_valid[free_entry] <= 1'b1;
-        entry_kind[free_entry] <= allocate_kind;
-        entry_pred[free_entry] <= pred_entry;
-        entry_waiting[free_entry] <= pred_found && !pred_done;
-        entry_tail[free_entry] <= 1'b1;
-        entry_newest[free_entry] <= allocate_kind != KIND_DRAIN;
-        entry_tag_needed[free_entry] <= !allocate_pre_init;
-        entry_decided[free_entry] <= allocate_pre_init;
-        entry_need_request[free_entry] <= 1'b0;
-        entry_request_sent[free_entry] <= 1'b0;
-        entry_victim_pending[free_entry] <= 1'b0;
-        entry_clear_pending[free_entry] <= 1'b0;
-        entry_hbm_pending[free_entry] <= 1'b0;
-        entry_hbm_in_flight[free_entry] <= 1'b0;
-        entry_host_pending[free_entry] <= allocate_pre_init;
-        entry_host_in_flight[free_entry] <= 1'b0;
-        entry_host_op[free_entry] <= FAB_OUT_WRITE_THROUGH;
-        entry_held[free_entry] <= 1'b0;
-        entry_fence[free_entry] <= 1'b0;
-        entry_error[free_entry] <= 1'b0;
-        entry_forwards[free_entry] <= 3'd0;
+        entry_valid[free_entry[INDEX_BITS-1:0]] <= 1'b1;
+        entry_kind[free_entry[INDEX_BITS-1:0]] <= allocate_kind;
+        entry_pred[free_entry[INDEX_BITS-1:0]] <= pred_entry;
+        entry_waiting[free_entry[INDEX_BITS-1:0]] <= pred_found && !pred_done;
+        entry_tail[free_entry[INDEX_BITS-1:0]] <= 1'b1;
+        entry_newest[free_entry[INDEX_BITS-1:0]] <= allocate_kind != KIND_DRAIN;
+        entry_tag_needed[free_entry[INDEX_BITS-1:0]] <= !allocate_pre_init;
+        entry_decided[free_entry[INDEX_BITS-1:0]] <= allocate_pre_init;
+        entry_need_request[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_request_sent[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_victim_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_clear_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_hbm_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_hbm_in_flight[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_host_pending[free_entry[INDEX_BITS-1:0]] <= allocate_pre_init;
+        entry_host_in_flight[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_host_op[free_entry[INDEX_BITS-1:0]] <= FAB_OUT_WRITE_THROUGH;
+        entry_held[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_fence[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_error[free_entry[INDEX_BITS-1:0]] <= 1'b0;
+        entry_forwards[free_entry[INDEX_BITS-1:0]] <= 3'd0;
       end
     end
   end
@@ -847,8 +846,8 @@ module dcc_write_tracker
   // Store address and requester of a new entry
   always_ff @(posedge clk) begin
     if (allocate) begin
-      entry_address[free_entry] <= query_address[35:2];
-      entry_requester[free_entry] <= allocate_requester;
+      entry_address[free_entry[INDEX_BITS-1:0]] <= query_address[35:2];
+      entry_requester[free_entry[INDEX_BITS-1:0]] <= allocate_requester;
     end
   end
 

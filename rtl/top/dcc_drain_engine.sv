@@ -381,7 +381,4 @@ module dcc_drain_engine (
     end
   end
 
-  // Hold command fields until the next command
-  // mode, set and tags load only in IDLE, DECIDE and the flush-all walk, so they need no reset.
-
 endmodule

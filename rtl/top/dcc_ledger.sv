@@ -1,5 +1,7 @@
 // Dirty-region ledger
-module dcc_ledger (
+module dcc_ledger
+  import dcc_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
@@ -32,10 +34,9 @@ module dcc_ledger (
   output logic             ready
 );
 
-  // operation codes (slice codes match the ledger request encoding)
-  localparam logic [2:0] OP_QUERY     = 3'd0;
-  localparam logic [2:0] OP_SET       = 3'd1;
-  localparam logic [2:0] OP_CLEAR     = 3'd2;
+  // operation codes (a slice's request code extended by a zero)
+  localparam logic [2:0] OP_SET       = {1'b0, LEDGER_SET};
+  localparam logic [2:0] OP_CLEAR     = {1'b0, LEDGER_CLEAR};
   localparam logic [2:0] OP_LOOKUP    = 3'd3;
   localparam logic [2:0] OP_INSTALL   = 3'd4;
   localparam logic [2:0] OP_MARK      = 3'd5;

@@ -1,0 +1,40 @@
+# Slice flow targets
+PROJECT_ROOT ?= $(CURDIR)
+SLICE_BUILD := $(PROJECT_ROOT)/build/dcc_slice
+SLICE_WORK := $(PROJECT_ROOT)/build/flow_slice_work
+SLICE_FLOW := $(PROJECT_ROOT)/flow/slice
+SLICE_ORFS := $(SLICE_WORK)/orfs/results/asap7/dcc_slice/base
+
+# The platform sets its own list of cells to avoid, so the full list goes on
+# make's command line. DFFHQx4 has no scan twin in any threshold flavour.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
+
+SLICE_ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	WORK_HOME=$(SLICE_WORK)/orfs \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+SLICE_OPENROAD = cd $(PROJECT_ROOT) && openroad -threads 4 -exit -no_init
+
+.PHONY: slice-synth slice-floorplan slice-place slice-groute
+
+slice-synth: $(SLICE_BUILD)/synth.v
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-place: $(SLICE_BUILD)/placed.odb
+slice-groute: $(SLICE_BUILD)/groute.odb
+
+$(SLICE_BUILD)/synth.v: $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv $(PROJECT_ROOT)/rtl/common/*.sv) $(SLICE_FLOW)/config.mk
+	mkdir -p $(SLICE_BUILD)
+	$(SLICE_ORFS_MAKE) $(SLICE_ORFS)/1_2_yosys.v
+	cp $(SLICE_ORFS)/1_2_yosys.v $@
+	cp $(SLICE_WORK)/orfs/reports/asap7/dcc_slice/base/synth_stat.txt $(SLICE_BUILD)/synth_stat.txt
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/setup.tcl $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/floorplan.log
+
+$(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/place.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/constraints/dcc_slice_func.sdc
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/place.tcl 2>&1 | tee $(SLICE_BUILD)/place.log
+
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/placed.odb $(SLICE_FLOW)/groute.tcl
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/groute.tcl 2>&1 | tee $(SLICE_BUILD)/groute.log
