@@ -37,8 +37,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */dcc_slice]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set core [at_mean_arrival clk]
-
 # Reset inputs
 set_input_delay -clock clk 0 [get_ports {rst_n axil_aresetn}]
 

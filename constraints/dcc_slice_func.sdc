@@ -33,8 +33,8 @@ set outside [at_mean_arrival clk]
 # the slice's pin lie the top's port buffer (about 30 ps at SS), the channel
 # wire with its repeater (about 20 ps) and the spread of the slice clock taps
 # (15 ps), so the slice sees 400 + 30 + 20 + 15 = 465 ps, rounded to 470 ps.
-set fabric_inputs [get_ports {fab_in_*}]
-set fabric_outputs [get_ports {fab_out_*}]
+set fabric_inputs [get_ports {fab_in_valid fab_in_op* fab_in_addr* fab_in_id* fab_in_data* fab_out_ready}]
+set fabric_outputs [get_ports {fab_out_valid fab_out_op* fab_out_addr* fab_out_id* fab_out_data* fab_in_ready}]
 set_input_delay {*}$outside -max 470 $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max 470 $fabric_outputs

@@ -33,8 +33,11 @@ proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix} {
       set key [expr {$stripe % 2 ? -$x : $x}]
       lappend band [list $stripe $key $inst]
     }
+
+    # Sort by row, then along it
+    # lsort is a merge sort, so the second sort keeps the order within a row.
     set band [lsort -integer -index 1 $band]
-    set band [lsort -integer -index 0 -stable $band]
+    set band [lsort -integer -index 0 $band]
     set ordered {}
     foreach entry $band {
       lappend ordered [lindex $entry 2]

@@ -38,3 +38,9 @@ $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/place.tcl 
 
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/placed.odb $(SLICE_FLOW)/groute.tcl
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/groute.tcl 2>&1 | tee $(SLICE_BUILD)/groute.log
+
+# Pictures need the GUI, drawn off screen
+slice-groute: $(SLICE_BUILD)/congestion.png
+
+$(SLICE_BUILD)/congestion.png: $(SLICE_BUILD)/groute.odb $(SLICE_FLOW)/picture.tcl
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(SLICE_FLOW)/picture.tcl 2>&1 | tee $(SLICE_BUILD)/picture.log

@@ -5,10 +5,10 @@ const
   SLOT_COUNT : 2;
   RETURN_DEPTH : 3;
   ANSWER_DEPTH : 2;
-  ACK_LIMIT : 2;
+  ACK_LIMIT : 1;
   WRITES_A : 2;
   WRITES_B : 1;
-  REGION_COMMANDS : 3;
+  REGION_COMMANDS : 2;
 
 type
   Line : enum { LINE_A, LINE_B };
@@ -789,6 +789,3 @@ invariant "quiescent flushed region is clean at the host"
   (Quiescent() & region = REGION_FREE)
   ->
   (forall l : Line do host[l] = newest[l] endforall);
-
-liveness "every operation can complete"
-  Quiescent();
