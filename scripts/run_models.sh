@@ -31,7 +31,7 @@ for model in "$root"/model/murphi/*.m; do
   code=$?
   elapsed=$(( $(date +%s) - start ))
   grep -E "states explored|error|failed|Deadlock" "$build/$name.log" | tail -n 5
-  summary=$(grep -E "states, .* rules fired" "$build/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
+  summary=$(grep -E "states, .* rules fired" "$build/$name.log" | tail -n 1 | sed -e 's/^[[:space:]]*//' -e 's/\.$//')
 
   if [ "$code" -eq 124 ]; then
     echo "FAIL $name (over $limit s)"

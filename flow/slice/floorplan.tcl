@@ -90,12 +90,14 @@ source flow/slice/pins.tcl
 
 # Keep rows free for the clock root buffer
 # The clock pin is at the slice's centre, and the rows just south of it are
-# held for the root buffer until the tree is built.
+# held for the root buffer. The blockage is soft, so the taps in those rows
+# stay, and only global placement keeps out.
 set clock_x [expr {$die_width / 2}]
 set clock_y [expr {$die_height / 2}]
 set root_area [odb::dbBlockage_create $block \
   [ord::microns_to_dbu [expr {$clock_x - 3.0}]] [ord::microns_to_dbu [expr {$clock_y - 3.24}]] \
   [ord::microns_to_dbu [expr {$clock_x + 3.0}]] [ord::microns_to_dbu [expr {$clock_y - 0.54}]]]
+$root_area setSoft
 
 # Report the utilization
 set cell_area 0.0

@@ -21,7 +21,7 @@ puts "place: repair and legalization"
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
+check_placement -verbose
 
 # Report timing at the slow corner
 estimate_parasitics -placement
