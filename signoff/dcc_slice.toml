@@ -21,3 +21,32 @@ sdc = ["constraints/dcc_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dcc_slice_shift.sdc"]
+
+# Slice port budgets: the top's 400 and 500 ps plus its port buffer, channel wire and tap spread
+[[timing.port]]
+name = "fab_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mem_*"
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Slice-to-top ports, registered on both sides, take half the period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps the registers for scan registers and stitches eight chains after global placement"

@@ -7,6 +7,12 @@ read_db $slice_build/floorplan.odb
 read_sdc constraints/dcc_slice_func.sdc
 set_slice_rc
 
+# Free the test controls
+# Under case analysis the repair skips scan_en and test_mode, which fan out to
+# every scan register and clock gate. They are held only by sign-off's modes.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # Place the cells
 # Pins and SRAMs are fixed by the floorplan. The target density sits just
 # above the core's utilization so that the placer spreads the cells.

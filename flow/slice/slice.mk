@@ -30,7 +30,7 @@ $(SLICE_BUILD)/synth.v: $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv $(PROJECT_ROOT
 	cp $(SLICE_ORFS)/1_2_yosys.v $@
 	cp $(SLICE_WORK)/orfs/reports/asap7/dcc_slice/base/synth_stat.txt $(SLICE_BUILD)/synth_stat.txt
 
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/setup.tcl $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/setup.tcl $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/floorplan.log
 
 $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/place.tcl $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(PROJECT_ROOT)/constraints/dcc_slice_func.sdc
