@@ -345,7 +345,7 @@ Fabric encodings
    * - 0
      - READ_DATA
      - requester
-     - line
+     - zero
      - line data
    * - 1
      - WRITE_DONE
@@ -355,7 +355,7 @@ Fabric encodings
    * - 2
      - ERROR
      - requester
-     - line
+     - zero
      - zero
    * - 3
      - FETCH
@@ -373,7 +373,8 @@ Fabric encodings
      - line
      - victim or drain data (the host writes it and sends nothing back)
 
-Codes 6 and 7 are never sent. A WRITE is complete for the requester at WRITE_DONE, or when the host has
+Codes 6 and 7 are never sent. The fabric matches READ_DATA and ERROR to their requests by ID alone, so
+their ``addr`` is zero. The read tracker then needs a slot's line address only to build a FETCH. A WRITE is complete for the requester at WRITE_DONE, or when the host has
 performed its WRITE_THROUGH. ``fab_out`` takes, in priority order, READ_DATA and ERROR, then FETCH, then
 WRITE_BACK, WRITE_THROUGH and WRITE_DONE. Transfers of one kind leave in the order they became ready.
 

@@ -170,7 +170,9 @@ read issues an HBM read with command ID kind 0 and its slot. On the return:
 - a valid tag word with an equal tag is a hit, answered with READ_DATA of the HBM data,
 - anything else is a miss, which sends a FETCH with the slot as ID.
 
-A miss also takes a miss-table entry if one is free and no tracker entry on its index is pending.
+A miss also takes a miss-table entry if one is free and no tracker entry was on its index when its HBM
+read issued. Otherwise an older write could finish between that read and the FILL, and the FILL would
+carry the host's older copy into HBM.
 
 Fill
 ~~~~
@@ -223,7 +225,8 @@ Victim
 
 When an allocating fill or write finds a valid line with another tag and state 1, the old line is a
 dirty victim. The slice sends it with WRITE_BACK and its HBM data, and sends a ledger CLEAR for its mask
-bit. The new line's HBM write waits until that WRITE_BACK transfer has been taken, so a later FETCH of
+bit once the WRITE_BACK has been taken. A CLEAR sent earlier could let a drain walk free the region while
+the victim's data is still inside the slice. The new line's HBM write waits until that WRITE_BACK transfer has been taken, so a later FETCH of
 the victim line reaches the host after the victim's data. Victim data waits in a victim pool row. When
 no pool row is free, the tag read result is dropped and the entry reissues its tag read later.
 
@@ -232,8 +235,13 @@ Ordering on one index
 
 Every write-tracker entry (WRITE, FILL, DRAIN) sends its tag read only when every older entry on the
 same HBM index has issued its HBM write (or decided that none is due) and had its host transfer taken
-(WRITE_THROUGH, WRITE_DONE, ERROR or WRITE_BACK). Each operation therefore sees the result of the one
-before it, and the host sees the writes to one line in the order the slice accepted them. An HBM write
+(WRITE_THROUGH, WRITE_DONE, ERROR or WRITE_BACK), and had its victim's CLEAR accepted by the ledger.
+Each operation therefore sees the result of the one before it, the host sees the writes to one line in
+the order the slice accepted them, and an old CLEAR never reaches the ledger after a newer SET of the same
+line.
+
+Allocating an entry for a line clears the match bit of every older entry for that line, so a read is
+forwarded only from the newest entry. An HBM write
 also waits for its own victim's WRITE_BACK transfer. Reads are not held by the tracker, because the
 memory performs commands to one index in issue order.
 
