@@ -1,6 +1,6 @@
 {
   "top": "dcc",
-  "files": ["rtl/common/dcc_pkg.sv", "rtl/common/dcc_[cs]*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": ["rtl/common/dcc_pkg.sv", "rtl/common/dcc_[crs]*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -18,7 +18,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dcc_reference_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram7_256x256", "fakeram_256x128"],
+  "macros": ["dcc_slice", "fakeram7_64x256", "fakeram7_64x28", "fakeram7_256x256", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/dcc_func.sdc"]},
   "goal": null,

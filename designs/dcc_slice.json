@@ -1,6 +1,6 @@
 {
   "top": "dcc_slice",
-  "files": ["rtl/common/dcc_pkg.sv", "rtl/common/dcc_[cs]*.sv", "rtl/slice/*.sv"],
+  "files": ["rtl/common/dcc_pkg.sv", "rtl/common/dcc_[crs]*.sv", "rtl/slice/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -156,4 +156,238 @@ What the model leaves out
 * The priority at fab_out (every order is allowed, which includes the real one) and the cycle
   timing of every port.
 
-The ledger's mask read-modify-write pipeline has no cycle model yet.
+Ledger pipeline model
+---------------------
+
+The second model, ``model/murphi/dcc_ledger.m``, follows the ledger of ``dcc_ledger`` cycle by
+cycle: the slot schedule and its arbiter, the tag and mask SRAMs as 1RW arrays with a read latency
+of one cycle, the compare and merge stage, the write stage, the bypass and the answer registers, with
+the channel registers of ``dcc_slice_channel`` on both sides and the ledger operations of
+``dcc_drain_engine``. One rule firing is one clock cycle. ``run_models.sh`` runs it with the protocol
+model. You can set ``MODEL_THREADS`` (default 4) and ``MODEL_BUILD`` (default ``build/model``).
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the acceptance of a slice's request at the slice's port. A drain-engine
+operation is granted in the arbitration cycle itself and then follows the same slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Register
+     - Work
+   * - -2
+     - request channel register
+     - arbitration four cycles ahead of the tag read, drain engine first, slices in round-robin order
+   * - -1
+     - slot 1, grant register
+     - grant registered in the ledger
+   * - 0
+     - slot 2, ready register
+     - ``ldg_req_ready`` high, the request is accepted
+   * - 1
+     - slot 3
+     - the channel register holds the accepted request, whose address and tag go into s0
+   * - 2
+     - s0
+     - tag SRAM read, and mask SRAM read for SET, CLEAR, READ_MASK and FREE
+   * - 3
+     - s1
+     - way compare, held, merge of the mask update into the SRAM word or the bypassed word
+   * - 4
+     - s2, answer register
+     - merged word held for the write
+   * - 5
+     - s3, answer channel register
+     - mask write (and tag write for INSTALL, MARK and FREE), ``ldg_rsp_valid`` at the slice's port
+
+The arbiter refuses a request that would make the ports collide or read a stale word:
+
+* a SET, CLEAR, READ_MASK or FREE one slot after any of these, because its read would miss the write
+  of the one before and no bypass covers that distance,
+* a SET, CLEAR, READ_MASK or FREE three slots after a SET, CLEAR or FREE, because that write takes the
+  mask port in the cycle of the read,
+* any request three slots after an INSTALL, MARK or FREE, because that write takes the tag port,
+* a slice whose request was granted in one of the last three slots, because its channel register
+  still shows that request.
+
+Two slots after an update to the same set, s1 takes the merged word held for the write instead of the
+SRAM output. Four or more slots after an update, the read follows the write. One slice can therefore
+be granted once every four cycles, and two slices can keep the mask SRAM busy with an update every
+other cycle.
+
+Scenarios and sizes
+~~~~~~~~~~~~~~~~~~~
+
+The model starts in one of two scenarios, because two slices together with region commands did not
+finish within five minutes (more than 10 million states).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Scenario
+     - Content
+   * - traffic
+     - Two slices send any sequence of QUERY, SET and CLEAR. Two of the three regions of the first set
+       are held from the start, and no region command is given.
+   * - regions
+     - One slice sends any sequence of requests. The host gives any sequence of ENABLE and FLUSH for
+       the three regions, which runs LOOKUP, INSTALL, MARK, the settle wait, the fence, READ_MASK and
+       FREE, and evicts the oldest region when both ways are held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - slices
+     - 2 (round robin over two)
+     - 4
+   * - sets
+     - 2
+     - 256
+   * - ways per set
+     - 2
+     - 4
+   * - regions of the first set
+     - 3
+     - any number
+   * - mask bits per region
+     - 2
+     - 64
+   * - ``LEDGER_LATENCY``
+     - 5
+     - 5
+   * - settle wait after the mark
+     - 8 cycles
+     - 8 cycles
+
+Two ways with three regions keep the victim choice by age and the eviction of a held region. Two bits
+per region are the fewest with which a CLEAR can remove the wrong bit. The second set holds one fixed
+region in way 0, and every request to it is a CLEAR, so its word stays zero. An update to one set that
+takes the other set's word in the bypass is then seen in the mask of one of the two. Round robin over
+two slices is the four-slice order with two slices idle. Regions and bits are scalarsets.
+
+Properties
+~~~~~~~~~~
+
+A reference follows each region (free, held, draining) at the cycle of its tag write and the mask bits
+that the accepted updates leave, applied in acceptance order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Property
+     - Check
+   * - no lost update
+     - READ_MASK returns exactly the reference bits of the drained region, and with the pipeline
+       empty every held way's mask equals its region's reference bits and every free way's mask is zero
+   * - CLEAR removes only its bit
+     - as above, and the second set's word stays zero
+   * - held answer
+     - ``ldg_rsp_held`` is 1 exactly when the region is held and not draining at the tag read
+   * - fence
+     - every held answer reaches the slice's port before the fence of its region does
+   * - fixed latency and order
+     - every accepted request is answered exactly ``LEDGER_LATENCY`` cycles after its acceptance, and
+       no answer comes at another time, so answers come in acceptance order
+   * - one grant a request
+     - a request in a channel register is granted once
+   * - 1RW SRAMs
+     - each SRAM has at most one access a cycle
+   * - update rate
+     - no two mask updates are granted in consecutive cycles
+   * - tag row
+     - after each tag write the row matches the reference, no region is held twice, and the ages of
+       the valid ways are distinct and below their number
+   * - deadlock
+     - rumur liveness: from every state, every slice's request can be accepted and the pipeline and
+       drain engine can return to idle
+
+Decisions made in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's request register is folded into the channel register. A new request appears in the
+channel register at any cycle from the fourth cycle after the grant, which is the earliest at which the
+slice's register can show it there, and stays until it is granted. The address of a request is chosen
+when the ledger first uses it, the set at the s0 load and the region and bit in s1, since nothing
+reads them before. The answer tag is not carried, because the exact latency already fixes which request
+an answer belongs to. The stages s2 and s3 keep only the write enables and the set.
+
+A mark takes effect at the MARK's tag write. A request granted one or two slots after the MARK's grant
+reads the tags before that write and can be answered held. Its answer reaches the slice 9 cycles after
+the MARK's grant, and the fence reaches the slices 16 cycles after it. The settle wait could be as
+short as 2 cycles. An ENABLE is answered to the host before its INSTALL has
+written the tags, so a SET in the meantime is answered not held and the write goes through to the host.
+
+The fence handshake and the mask walk with its write-backs take any number of cycles (at least one),
+because they make no ledger access.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time (2 threads)
+     - result
+   * - dcc_ledger
+     - 1,309,744
+     - 3,406,430
+     - 124 s
+     - no error found
+
+About 34 seconds go to the search and the rest to the liveness proof. The model finds no
+counterexample in the RTL's pipeline. To show that each check can fail, the model was run with one
+piece of the design logic changed at a time. Every change was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Failure
+   * - no bypass
+     - settled mask differs from the accepted updates
+   * - bypass without the set compare
+     - second set's word changes
+   * - READ_MASK without the bypass
+     - drain reads a mask that differs from the updates before it
+   * - no refusal one slot after a mask access
+     - second set's word changes
+   * - no refusal three slots after a mask update
+     - mask SRAM accessed twice in one cycle
+   * - no refusal three slots after a tag update
+     - tag SRAM accessed twice in one cycle
+   * - no slot-2 or slot-3 mask of a granted slice
+     - one request granted twice
+   * - settle wait of 1 cycle
+     - held answer reaches the slice in the cycle of the fence
+   * - FREE keeps the freed way's mask
+     - settled mask of a free way is not zero
+   * - CLEAR only on a held way, or of every bit of the way
+     - settled mask differs from the accepted updates
+   * - ``LEDGER_LATENCY`` of 6
+     - answer with no request accepted 6 cycles before it
+
+A settle wait of 2 cycles passes.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two slices together with region commands. Engine operations meet the requests of one slice only,
+  so a drain or install between two slices' back-to-back updates is not covered.
+* Four slices, four ways, 256 sets and 64-bit masks. The second set has no region commands and
+  sees only CLEARs.
+* FLUSH_ALL, whose ledger operations are those of FLUSH in every set.
+* The reset sweep, a core reset in mid-traffic and test mode.
+* The slice's side of the fence and the drain write-backs, which are replaced by a delay of any length.

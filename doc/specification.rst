@@ -415,8 +415,12 @@ the ``axil_aclk`` pin.
      - AXI4-Lite
      - clears the AXI4-Lite registers and handshakes only
 
-Both resets are asynchronous at their pins and synchronized in their own domain by ``dcc_sync``. Logic
+Both resets are asynchronous at their pins. Each goes through ``dcc_reset_sync`` in its own domain,
+whose two registers are cleared at once by the pin and released on the second clock edge after it. Logic
 uses the synchronized resets synchronously, because no ASAP7 scan register has an asynchronous reset.
+The asynchronous clear matters for ``axil_aresetn``: at power-up both resets may be released together,
+while ``axil_aclk`` is still stopped by the core reset, and the AXI4-Lite registers must still see two
+reset edges once the clock starts.
 Each slice receives the synchronized core reset on its ``rst_n`` and pipelines it through two
 registers. Every ready is low while the logic behind its port is in reset.
 

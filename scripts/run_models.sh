@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/model"
+build="${MODEL_BUILD:-$root/build/model}"
+threads="${MODEL_THREADS:-4}"
 limit=300
 status=0
 mkdir -p "$build"
@@ -11,7 +12,7 @@ mkdir -p "$build"
 for model in "$root"/model/murphi/*.m; do
   name=$(basename "$model" .m)
   echo "model $name: generating verifier"
-  if ! rumur --threads 4 --output "$build/$name.c" "$model" > "$build/$name.rumur.log" 2>&1; then
+  if ! rumur --threads "$threads" --output "$build/$name.c" "$model" > "$build/$name.rumur.log" 2>&1; then
     echo "FAIL $name (rumur, see $build/$name.rumur.log)"
     status=1
     continue
@@ -25,7 +26,7 @@ for model in "$root"/model/murphi/*.m; do
   fi
 
   # Run with a time limit and keep the progress lines on the console
-  echo "model $name: checking"
+  echo "model $name: checking with $threads threads"
   start=$(date +%s)
   timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
   code=$?

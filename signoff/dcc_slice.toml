@@ -22,26 +22,26 @@ sdc = ["constraints/dcc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcc_slice_shift.sdc"]
 
-# Slice port budgets: the top's 400 and 500 ps plus its port buffer, channel wire and tap spread
+# Slice port budgets: the top's 400 and 500 ps plus its port buffer and column wire
 [[timing.port]]
 name = "fab_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "mem_*"
-input_ns = [0.0, 0.57]
-output_ns = [0.0, 0.57]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Slice-to-top ports, registered on both sides, take half the period
+# Slice-to-top, test and scan ports, registered on both sides, leave 300 ps to the slice
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -2,8 +2,9 @@
 # Chains are stitched by location after global placement: the registers are
 # cut into equal bands from west to east, one chain a band, and each band is
 # walked in a serpentine from south to north. A chain never ends on the first
-# stage of a synchronizer, whose output could settle late in capture.
-proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix} {
+# stage of a synchronizer, whose output could settle late in capture. Chain i
+# runs between the port bits of index first_chain + i.
+proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix {first_chain 0}} {
   set block [ord::get_db_block]
 
   # Collect the scan registers with their places
@@ -54,8 +55,12 @@ proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix} {
   # Connect the chains
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered [lindex $chains $chain]
-    set scan_in [$block findBTerm "${scan_in_prefix}\[$chain\]"]
-    set scan_out [$block findBTerm "${scan_out_prefix}\[$chain\]"]
+    set port [expr {$first_chain + $chain}]
+    set scan_in [$block findBTerm "${scan_in_prefix}\[$port\]"]
+    set scan_out [$block findBTerm "${scan_out_prefix}\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan stitch: no port ${scan_in_prefix}\[$port\] or ${scan_out_prefix}\[$port\]"
+    }
     set previous [$scan_in getNet]
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
@@ -85,6 +90,6 @@ proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix} {
         odb::dbNet_destroy $tied
       }
     }
-    puts "scan stitch: chain $chain has [llength $ordered] registers, ends at [[lindex $ordered end] getName]"
+    puts "scan stitch: chain $port has [llength $ordered] registers, ends at [[lindex $ordered end] getName]"
   }
 }

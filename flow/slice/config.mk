@@ -4,9 +4,10 @@ export DESIGN_NICKNAME = dcc_slice
 export PLATFORM        = asap7
 
 # Sources
-SLICE_RTL ?= $(PROJECT_ROOT)/rtl/slice/*.sv
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/dcc_pkg.sv \
-                       $(wildcard $(PROJECT_ROOT)/rtl/common/dcc_[cs]*.sv) \
+SLICE_SOURCE ?= $(PROJECT_ROOT)
+SLICE_RTL ?= $(SLICE_SOURCE)/rtl/slice/*.sv
+export VERILOG_FILES = $(SLICE_SOURCE)/rtl/common/dcc_pkg.sv \
+                       $(wildcard $(SLICE_SOURCE)/rtl/common/dcc_[crs]*.sv) \
                        $(wildcard $(SLICE_RTL))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dcc_slice_func.sdc

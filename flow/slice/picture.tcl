@@ -1,17 +1,31 @@
 # Slice layout and congestion pictures
-read_db build/dcc_slice/groute.odb
+source flow/slice/setup.tcl
+read_slice_lefs
+read_db $slice_build/groute.odb
 
-# Draw the layout
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.1 build/dcc_slice/placed.png
+# Load the global route for the congestion map
+read_global_route_segments $slice_build/route.segments
 
-# Draw the routing congestion
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.1 build/dcc_slice/congestion.png
-puts "picture: wrote build/dcc_slice/placed.png and congestion.png"
+# Draw the layout, then the congestion
+# save_image writes nothing from a session started with -gui and -exit, so
+# the drawing runs inside gui::show.
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -resolution 0.1 $slice_build/placed.png
+
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -resolution 0.1 $slice_build/congestion.png
+} false
+foreach image {placed congestion} {
+  if {![file exists $slice_build/$image.png]} {
+    error "picture: $slice_build/$image.png was not written"
+  }
+}
+puts "picture: wrote $slice_build/placed.png and congestion.png"

@@ -2,7 +2,6 @@
 # Edge pins go on every third M4 track and every second M6 track on the west
 # and east edges, and on every second M5 track on the south edge. Tracks
 # under the M6 and M5 supply straps are skipped.
-set pin_depth 0.6
 set pin_widths {M4 0.024 M5 0.024 M6 0.032}
 
 # Ports whose names match any of the patterns, in name order
@@ -70,9 +69,9 @@ proc free_tracks {layer_name step low high} {
 # West and east pins are given from north to south, south pins from west to
 # east, so buses keep their order along the edge.
 proc place_edge_pins {side names layer_steps} {
-  global pin_depth pin_widths die_width die_height margin
-  set low [expr {$margin + 0.5}]
-  set high [expr {($side eq "south" ? $die_width : $die_height) - $margin - 0.5}]
+  global pin_depth pin_widths die_width die_height core_margin
+  set low [expr {$core_margin + 0.5}]
+  set high [expr {($side eq "south" ? $die_width : $die_height) - $core_margin - 0.5}]
   set slots {}
   foreach {layer step} $layer_steps {
     lappend slots {*}[free_tracks $layer $step $low $high]
@@ -113,15 +112,15 @@ proc place_edge_pins {side names layer_steps} {
 # Fabric ports on the west edge
 # Requests sit to the north, beside the write data SRAMs, and responses south.
 set west_pins [concat [ports_matching {fab_in_*}] [ports_matching {fab_out_*}]]
-place_edge_pins west $west_pins {M4 3 M6 2}
+place_edge_pins west $west_pins $side_pin_layers
 
 # Memory-side ports on the east edge
 set east_pins [concat [ports_matching {mem_cmd_*}] [ports_matching {mem_rd_*}] [ports_matching {mem_ack_*}]]
-place_edge_pins east $east_pins {M4 3 M6 2}
+place_edge_pins east $east_pins $side_pin_layers
 
 # Slice-to-top, test and reset ports on the south edge
 set south_pins [ports_matching {rst_n test_mode scan_en scan_in* scan_out* slice_id* ldg_* drn_* ord_* cfg_* stat_*}]
-place_edge_pins south $south_pins {M5 2}
+place_edge_pins south $south_pins $south_pin_layers
 
 # Clock pin at the slice's centre
 # The top's H-tree tap lands on it from M7, so it is an M6 shape on the free
@@ -135,8 +134,9 @@ foreach slot [free_tracks M6 1 [expr {$centre_y - 3.0}] [expr {$centre_y + 3.0}]
     set clock_distance $distance
   }
 }
-place_pin -pin_name clk -layer M6 -location [list [expr {$die_width / 2}] $clock_track] -pin_size {1.0 0.032}
-puts "pins: clk at [expr {$die_width / 2}] $clock_track on M6"
+set clock_y $clock_track
+place_pin -pin_name clk -layer M6 -location [list [expr {$die_width / 2}] $clock_y] -pin_size {1.0 0.032}
+puts "pins: clk at [expr {$die_width / 2}] $clock_y on M6"
 
 # Check that every pin is placed
 set unplaced 0

@@ -8,6 +8,10 @@ module dcc_intake
   input  logic [1:0]   slice_id,
   input  logic         init_done,
 
+  // miss check, which borrows the query port for one cycle
+  input  logic         miss_check,
+  input  logic [24:0]  miss_index,
+
   // fabric in
   input  logic         fab_in_valid,
   output logic         fab_in_ready,
@@ -26,6 +30,7 @@ module dcc_intake
   input  logic         slot_found,
   input  logic [5:0]   slot_free,
   output logic         slot_allocate,
+  output logic [5:0]   slot_allocate_slot,
   output logic         slot_wait_fill,
   output logic         slot_write_index,
   input  logic         fill_expected,
@@ -42,7 +47,7 @@ module dcc_intake
   // write tracker
   output logic [35:0]  query_address,
   input  logic         forward_found,
-  input  logic         forward_saturated,
+  input  logic         index_busy,
   input  logic         entry_free,
   input  logic         sram_open,
   input  logic         forward_queue_full,
@@ -55,6 +60,7 @@ module dcc_intake
   // memory issue
   input  logic         read_queue_full,
   output logic         read_push,
+  output logic         read_blocked,
 
   // request fields
   output logic [5:0]   request_id,
@@ -62,11 +68,11 @@ module dcc_intake
 
   // responses to fab_out
   output logic         response_valid,
+  output logic         response_first_class,
+  output logic         response_fill,
   output logic [2:0]   response_op,
   output logic [5:0]   response_id,
   output logic [35:0]  response_address,
-  output logic         response_has_data,
-  output logic         response_release,
   input  logic         response_taken,
 
   // status
@@ -95,11 +101,18 @@ module dcc_intake
   logic         fill_stepped;
   logic         fill_step;
   logic         fill_allocate;
+  logic         fill_drop;
   logic         read_forward;
   logic         read_issue;
-  logic         read_fetch;
+  logic         fetch_decide;
+  logic         fetch_ready;
+  logic [5:0]   fetch_slot;
+  logic         active;
+  logic         drain_active;
   logic         write_accept;
-  logic         fill_drop;
+  logic         misroute_offer;
+  logic         fill_offer;
+  logic         fetch_offer;
 
   // Buffer requests behind a skid register
   dcc_skid_buffer #(
@@ -127,6 +140,9 @@ module dcc_intake
   assign is_write = request_valid && !misrouted && (request_op == FAB_IN_WRITE);
   assign is_fill = request_valid && (request_op == FAB_IN_FILL);
 
+  // Pause every decision that uses the query port while a miss checks its index
+  assign active = !miss_check;
+
   // Hold one drain write-back
   assign drain_ready = !drain_held && !reset;
 
@@ -147,25 +163,53 @@ module dcc_intake
   end
 
   // Give a drain write-back the allocation port ahead of intake
-  assign drain_immediate = drain_held && !init_done;
-  assign drain_allocate = drain_held && init_done && entry_free;
-  assign query_address = drain_allocate ? drain_held_address : request_address;
+  assign drain_active = drain_held && active;
+  assign drain_immediate = drain_active && !init_done;
+  assign drain_allocate = drain_active && init_done && entry_free;
+
+  always_comb begin
+    if (miss_check) begin
+      query_address = {9'd0, miss_index, 2'd0};
+    end else if (drain_allocate) begin
+      query_address = drain_held_address;
+    end else begin
+      query_address = request_address;
+    end
+  end
 
   // Decide a read
-  assign read_fetch = is_read && !init_done && slot_found;
-  assign read_forward = is_read && init_done && !drain_allocate && forward_found && !forward_saturated
-                        && !forward_queue_full;
-  assign read_issue = is_read && init_done && !drain_allocate && !forward_found && slot_found && !read_queue_full;
+  // A read before initialization is forwarded like any other, or else fetched in the next cycle.
+  assign read_forward = is_read && active && !drain_allocate && forward_found && !forward_queue_full;
+  assign read_issue = is_read && active && init_done && !fetch_ready && !drain_allocate && !forward_found && slot_found
+                      && !read_queue_full;
+  assign fetch_decide = is_read && active && !init_done && !fetch_ready && !drain_allocate && !forward_found && slot_found;
+
+  // Reserve the slot of a fetch, so its ID holds while the fetch waits for fab_out
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_ready <= 1'b0;
+    end else if (request_take) begin
+      fetch_ready <= 1'b0;
+    end else if (fetch_decide) begin
+      fetch_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_decide) begin
+      fetch_slot <= slot_free;
+    end
+  end
 
   // Decide a write
-  assign write_accept = is_write && !drain_allocate && entry_free && sram_open;
+  assign write_accept = is_write && active && !drain_allocate && entry_free && sram_open;
 
   // Decide a fill in two steps: tracker allocation, then the response
   assign fill_slot = request_id;
-  assign fill_drop = is_fill && !fill_stepped && !fill_expected;
-  assign fill_allocate = is_fill && !fill_stepped && fill_expected && init_done && miss_found && !miss_stale
+  assign fill_drop = is_fill && active && !fill_stepped && !fill_expected;
+  assign fill_allocate = is_fill && active && !fill_stepped && fill_expected && init_done && miss_found && !miss_stale
                          && !drain_allocate && entry_free && sram_open;
-  assign fill_step = is_fill && !fill_stepped && fill_expected
+  assign fill_step = is_fill && active && !fill_stepped && fill_expected
                      && (fill_allocate || !(init_done && miss_found && !miss_stale && entry_free));
 
   always_ff @(posedge clk) begin
@@ -182,36 +226,26 @@ module dcc_intake
   assign miss_release = fill_step && miss_found;
 
   // Offer responses that intake answers itself
-  always_comb begin
-    response_valid = 1'b0;
-    response_op = FAB_OUT_ERROR;
-    response_id = request_id;
-    response_address = request_address;
-    response_has_data = 1'b0;
-    response_release = 1'b0;
-    if (request_valid && misrouted && (request_op != FAB_IN_FILL)) begin
-      response_valid = 1'b1;
-    end else if (read_fetch) begin
-      response_valid = 1'b1;
-      response_op = FAB_OUT_FETCH;
-      response_id = slot_free;
-    end else if (is_fill && fill_stepped) begin
-      response_valid = 1'b1;
-      response_op = FAB_OUT_READ_DATA;
-      response_id = fill_requester;
-      response_has_data = 1'b1;
-      response_release = 1'b1;
-    end
-  end
+  assign misroute_offer = request_valid && misrouted && (request_op != FAB_IN_FILL);
+  assign fill_offer = is_fill && fill_stepped;
+  assign fetch_offer = is_read && fetch_ready;
+  assign response_valid = misroute_offer || fill_offer || fetch_offer;
+  assign response_first_class = !fetch_offer;
+  assign response_fill = fill_offer;
+  assign response_op = fill_offer ? FAB_OUT_READ_DATA : (fetch_offer ? FAB_OUT_FETCH : FAB_OUT_ERROR);
+  assign response_id = fill_offer ? fill_requester : (fetch_offer ? fetch_slot : request_id);
+  assign response_address = fetch_offer ? request_address : 36'd0;
 
   // Take the request when its action is done
   assign request_take = (response_valid && response_taken) || read_forward || read_issue || write_accept || fill_drop;
 
   // Drive the trackers
-  assign slot_allocate = (read_fetch && response_taken) || read_issue;
-  assign slot_wait_fill = !init_done;
+  assign slot_allocate = (fetch_offer && response_taken) || read_issue;
+  assign slot_allocate_slot = read_issue ? slot_free : fetch_slot;
+  assign slot_wait_fill = !read_issue;
   assign slot_write_index = read_issue;
   assign read_push = read_issue;
+  assign read_blocked = index_busy;
   assign forward_push = read_forward;
   assign stale_mark = write_accept;
   assign allocate = drain_allocate || write_accept || fill_allocate;
@@ -220,9 +254,9 @@ module dcc_intake
   assign allocate_write_data = write_accept || fill_allocate;
 
   // Report status
-  assign misrouted_pulse = (request_valid && misrouted && (request_op != FAB_IN_FILL) && response_taken) || fill_drop;
+  assign misrouted_pulse = (misroute_offer && response_taken) || fill_drop;
   assign write_pulse = write_accept;
   assign forward_pulse = read_forward;
-  assign fetch_pulse = read_fetch && response_taken;
+  assign fetch_pulse = fetch_offer && response_taken;
 
 endmodule

@@ -10,7 +10,15 @@ module dcc_memory_issue
   input  logic         read_push,
   input  logic [5:0]   read_slot,
   input  logic [24:0]  read_index,
+  input  logic         read_blocked,
   output logic         read_queue_full,
+  output logic         read_issued,
+  output logic [5:0]   read_issued_slot,
+  output logic         read_issued_blocked,
+
+  // tracker allocations, which block the misses of queued reads on their index
+  input  logic         track_allocate,
+  input  logic [24:0]  track_index,
 
   // tag reads and writes from the write tracker
   input  logic         tag_read_valid,
@@ -50,12 +58,11 @@ module dcc_memory_issue
 
   logic [5:0]  queue_slot [READ_DEPTH];
   logic [24:0] queue_index [READ_DEPTH];
+  logic [READ_DEPTH-1:0] queue_blocked;
   logic [1:0]  queue_read_pointer;
   logic [1:0]  queue_write_pointer;
   logic [2:0]  queue_count;
   logic        queue_valid;
-  logic        cmd_open;
-  logic        pick_write;
   logic        pick_read;
   logic        pick_tag_read;
   logic        pick_init;
@@ -66,7 +73,6 @@ module dcc_memory_issue
   logic [24:0] init_index;
   logic        init_request;
   logic        count_write;
-  logic        data_clk;
 
   // Queue HBM reads
   assign queue_valid = queue_count != 3'd0;
@@ -95,17 +101,59 @@ module dcc_memory_issue
     end
   end
 
-  // Arbitrate the command link
-  // Staged writes go first because they hold the tracker's SRAM output path; reads and tag reads alternate.
-  assign cmd_open = !cmd_valid || cmd_ready;
+  // Mark queued reads whose index gets a tracker entry before their HBM read issues
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < READ_DEPTH; q++) begin
+      if (read_push && (queue_write_pointer == q[1:0])) begin
+        queue_blocked[q] <= read_blocked;
+      end else if (track_allocate && (queue_index[q] == track_index)) begin
+        queue_blocked[q] <= 1'b1;
+      end
+    end
+  end
+
+  assign read_issued = pick_read;
+  assign read_issued_slot = queue_slot[queue_read_pointer];
+  assign read_issued_blocked = queue_blocked[queue_read_pointer] || (track_allocate && (queue_index[queue_read_pointer] == track_index));
+
+  // Present tracker writes straight from the write tracker's staging register
+  // The staging register holds each write until its transfer, so only reads, tag reads and
+  // initialization writes pass through the command register.
+  logic reg_valid;
+  logic reg_write;
+  logic [24:0] reg_index;
+  logic [7:0] reg_id;
+  logic reg_held;
+  logic write_owner;
+  logic transfer;
+  logic reg_open;
+
+  assign write_owner = write_valid && !reg_held;
+  assign cmd_valid = write_owner || reg_valid;
+  assign cmd_write = write_owner || reg_write;
+  assign cmd_index = write_owner ? write_index : reg_index;
+  assign cmd_id = write_owner ? {1'b1, epoch, write_entry} : reg_id;
+  assign cmd_data = write_data & {576{write_owner}};
+  assign transfer = cmd_valid && cmd_ready;
+  assign write_taken = transfer && write_owner;
+
+  // Keep a presented register command on the link until it is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reg_held <= 1'b0;
+    end else begin
+      reg_held <= reg_valid && !write_owner && !cmd_ready;
+    end
+  end
+
+  // Arbitrate the command register: reads and tag reads alternate, initialization comes last
+  assign reg_open = !reg_valid || (cmd_ready && !write_owner);
   assign init_request = init_running && !outstanding[epoch][7];
-  assign pick_write = cmd_open && write_valid;
-  assign pick_read = cmd_open && !write_valid && queue_valid && (!tag_read_valid || !prefer_tag_read);
-  assign pick_tag_read = cmd_open && !write_valid && tag_read_valid && (!queue_valid || prefer_tag_read);
-  assign pick_init = cmd_open && !write_valid && !queue_valid && !tag_read_valid && init_request;
-  assign write_taken = pick_write;
+  assign pick_read = reg_open && queue_valid && (!tag_read_valid || !prefer_tag_read);
+  assign pick_tag_read = reg_open && tag_read_valid && (!queue_valid || prefer_tag_read);
+  assign pick_init = reg_open && !queue_valid && !tag_read_valid && init_request;
   assign tag_read_taken = pick_tag_read;
-  assign count_write = pick_write || pick_init;
+  assign count_write = transfer && cmd_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,40 +166,24 @@ module dcc_memory_issue
   // Load the command register
   always_ff @(posedge clk) begin
     if (reset) begin
-      cmd_valid <= 1'b0;
-      cmd_write <= 1'b0;
-      cmd_index <= 25'd0;
-      cmd_id <= 8'd0;
-    end else if (cmd_open) begin
-      cmd_valid <= pick_write || pick_read || pick_tag_read || pick_init;
-      cmd_write <= pick_write || pick_init;
-      if (pick_write) begin
-        cmd_index <= write_index;
-        cmd_id <= {1'b1, epoch, write_entry};
-      end else if (pick_read) begin
-        cmd_index <= queue_index[queue_read_pointer];
-        cmd_id <= {2'b00, queue_slot[queue_read_pointer]};
+      reg_valid <= 1'b0;
+      reg_write <= 1'b0;
+      reg_index <= 25'd0;
+      reg_id <= 8'd0;
+    end else if (reg_open) begin
+      reg_valid <= pick_read || pick_tag_read || pick_init;
+      reg_write <= pick_init;
+      if (pick_read) begin
+        reg_index <= queue_index[queue_read_pointer];
+        reg_id <= {2'b00, queue_slot[queue_read_pointer]};
       end else if (pick_tag_read) begin
-        cmd_index <= tag_read_index;
-        cmd_id <= {2'b10, tag_read_entry};
+        reg_index <= tag_read_index;
+        reg_id <= {2'b10, tag_read_entry};
       end else if (pick_init) begin
-        cmd_index <= init_index;
-        cmd_id <= {1'b1, epoch, INIT_SLOT};
+        reg_index <= init_index;
+        reg_id <= {1'b1, epoch, INIT_SLOT};
       end
     end
-  end
-
-  // Carry write data only with writes
-  // An initialization write is an all-zero line with the invalid tag word, which encodes as zero.
-  dcc_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (cmd_open),
-    .test_enable (test_mode),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    cmd_data <= write_data & {576{pick_write}};
   end
 
   // Count outstanding writes in each acknowledgment epoch
@@ -162,19 +194,20 @@ module dcc_memory_issue
     end else begin
       for (int i = 0; i < 2; i++) begin
         outstanding[i] <= outstanding[i]
-                          + {7'd0, count_write && (epoch == i[0])}
+                          + {7'd0, count_write && (cmd_id[ID_EPOCH] == i[0])}
                           - {7'd0, ack_valid && (ack_id[ID_EPOCH] == i[0])};
       end
     end
   end
 
   // Step the initialization sequencer
+  // A start while the sequencer runs or after it has finished is ignored.
   always_ff @(posedge clk) begin
     if (reset) begin
       init_running <= 1'b0;
       init_done <= 1'b0;
       init_index <= 25'd0;
-    end else if (init_start) begin
+    end else if (init_start && !init_running && !init_done) begin
       init_running <= init_first <= init_last;
       init_done <= init_first > init_last;
       init_index <= init_first;
@@ -218,8 +251,9 @@ module dcc_memory_issue
             fence_state <= FENCE_ISSUE;
           end
         end
+        // Flip the epoch only while no tracker write waits on the link, because its ID carries the epoch
         FENCE_ISSUE: begin
-          if (!fence_pending) begin
+          if (!fence_pending && !(write_owner && !cmd_ready)) begin
             epoch <= !epoch;
             fence_state <= FENCE_DRAIN;
           end

@@ -2,12 +2,14 @@
 module dcc_miss_table (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   // allocation on a read miss
   input  logic        allocate_request,
   input  logic [5:0]  allocate_slot,
   input  logic [24:0] allocate_index,
   input  logic        index_busy,
+  input  logic        read_blocked,
 
   // stale marking on an accepted write
   input  logic        mark_valid,
@@ -55,9 +57,10 @@ module dcc_miss_table (
     end
   end
 
-  // Allocate only when no tracker operation on the index is pending
+  // Allocate only when no tracker entry is on the index now or was when the HBM read issued
   // A write accepted in the same cycle counts as pending, because its stale marking cannot see the new entry.
-  assign allocate = allocate_request && free_found && !index_busy && !(mark_valid && (mark_index == allocate_index));
+  assign allocate = allocate_request && free_found && !index_busy && !read_blocked
+                    && !(mark_valid && (mark_index == allocate_index));
 
   // Update entry state
   always_ff @(posedge clk) begin
@@ -80,12 +83,27 @@ module dcc_miss_table (
     end
   end
 
-  // Store slot and index
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_slot[free_entry] <= allocate_slot;
-      entry_index[free_entry] <= allocate_index;
+  // Store slot and index behind one clock gate per entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    dcc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate && (free_entry == i[3:0])),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [5:0]  slot;
+    logic [24:0] index;
+
+    always_ff @(posedge entry_clk) begin
+      slot <= allocate_slot;
+      index <= allocate_index;
     end
+
+    assign entry_slot[i] = slot;
+    assign entry_index[i] = index;
   end
 
 endmodule

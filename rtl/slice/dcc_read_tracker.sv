@@ -2,6 +2,7 @@
 module dcc_read_tracker (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   // slot allocation at intake
   input  logic        avoid_valid,
@@ -16,17 +17,25 @@ module dcc_read_tracker (
   input  logic [5:0]  allocate_requester,
   input  logic [24:0] allocate_index,
 
-  // return lookup
+  // HBM read issue
+  input  logic        issue_valid,
+  input  logic [5:0]  issue_slot,
+  input  logic        issue_blocked,
+
+  // return lookup at E0
   input  logic [5:0]  return_slot,
   output logic [8:0]  return_tag,
   output logic [5:0]  return_requester,
+
+  // miss handling
   input  logic        index_read,
   input  logic [5:0]  index_read_slot,
   output logic [24:0] index_read_data,
+  input  logic        miss_valid,
+  input  logic [5:0]  miss_slot,
+  output logic        miss_blocked,
 
-  // miss and fill
-  input  logic        set_wait_fill,
-  input  logic [5:0]  set_wait_fill_slot,
+  // fill
   input  logic [5:0]  fill_slot,
   output logic        fill_expected,
   output logic [5:0]  fill_requester,
@@ -39,10 +48,10 @@ module dcc_read_tracker (
 
   logic [63:0] busy;
   logic [63:0] wait_fill;
+  logic [63:0] blocked;
   logic [8:0]  slot_tag [64];
   logic [5:0]  slot_requester [64];
-  logic [31:0] free_even;
-  logic [31:0] free_odd;
+  logic [63:0] slot_load;
   logic        found_even;
   logic        found_odd;
   logic [4:0]  row_even;
@@ -50,43 +59,30 @@ module dcc_read_tracker (
   logic        prefer_odd;
   logic        use_odd;
   logic        read_bank;
-  logic        read_fresh;
-  logic [24:0] fresh_data;
-  logic [24:0] held_data;
   logic [27:0] bank_read_data [2];
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
   logic [5:0]  bank_address [2];
 
-  // Split free slots by bank
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      free_even[i] = !busy[2 * i];
-      free_odd[i] = !busy[2 * i + 1];
-    end
-  end
-
   // Find the lowest free slot of each bank
   always_comb begin
     found_even = 1'b0;
     row_even = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (free_even[i]) begin
-        found_even = 1'b1;
-        row_even = i[4:0];
-      end
-    end
     found_odd = 1'b0;
     row_odd = 5'd0;
     for (int i = 31; i >= 0; i--) begin
-      if (free_odd[i]) begin
+      if (!busy[2 * i]) begin
+        found_even = 1'b1;
+        row_even = i[4:0];
+      end
+      if (!busy[2 * i + 1]) begin
         found_odd = 1'b1;
         row_odd = i[4:0];
       end
     end
   end
 
-  // Choose a bank the return path does not read this cycle
+  // Choose a bank that the miss path does not read this cycle
   always_comb begin
     if (avoid_valid) begin
       use_odd = !avoid_bank;
@@ -120,8 +116,8 @@ module dcc_read_tracker (
       if (clear_wait_fill) begin
         wait_fill[fill_slot] <= 1'b0;
       end
-      if (set_wait_fill) begin
-        wait_fill[set_wait_fill_slot] <= 1'b1;
+      if (miss_valid) begin
+        wait_fill[miss_slot] <= 1'b1;
       end
       if (allocate) begin
         busy[allocate_slot] <= 1'b1;
@@ -130,22 +126,63 @@ module dcc_read_tracker (
     end
   end
 
-  // Store tag and requester in registers
+  // Record whether a tracker entry was on the index when the HBM read issued
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      slot_tag[allocate_slot] <= allocate_tag;
-      slot_requester[allocate_slot] <= allocate_requester;
+    if (issue_valid) begin
+      blocked[issue_slot] <= issue_blocked;
     end
   end
 
-  // Look up the returning slot and the filled slot
-  assign return_tag = slot_tag[return_slot];
-  assign return_requester = slot_requester[return_slot];
+  // Store tag and requester behind one clock gate per slot
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      slot_load[s] = allocate && (allocate_slot == s[5:0]);
+    end
+  end
+
+  for (genvar s = 0; s < 64; s++) begin : g_slot
+    logic slot_clk;
+
+    dcc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [8:0] tag;
+    logic [5:0] requester;
+
+    always_ff @(posedge slot_clk) begin
+      tag <= allocate_tag;
+      requester <= allocate_requester;
+    end
+
+    assign slot_tag[s] = tag;
+    assign slot_requester[s] = requester;
+  end
+
+  // Look up the returning, filled and missed slots
+  always_comb begin
+    return_tag = 9'd0;
+    return_requester = 6'd0;
+    fill_requester = 6'd0;
+    for (int s = 0; s < 64; s++) begin
+      if (return_slot == s[5:0]) begin
+        return_tag = return_tag | slot_tag[s];
+        return_requester = return_requester | slot_requester[s];
+      end
+      if (fill_slot == s[5:0]) begin
+        fill_requester = fill_requester | slot_requester[s];
+      end
+    end
+  end
+
   assign fill_expected = wait_fill[fill_slot] && busy[fill_slot];
-  assign fill_requester = slot_requester[fill_slot];
+  assign miss_blocked = blocked[miss_slot];
 
   // Access the index banks
-  // Even slots live in bank 0 and odd slots in bank 1, so an intake write and a return read never share a bank.
+  // Even slots live in bank 0 and odd slots in bank 1, so an intake write and a miss read never share a bank.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = allocate && allocate_write_index && (allocate_slot[0] == b[0]);
@@ -167,27 +204,11 @@ module dcc_read_tracker (
 
   // Select the bank of the last read
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_bank <= 1'b0;
-      read_fresh <= 1'b0;
-    end else begin
-      read_fresh <= index_read;
-      if (index_read) begin
-        read_bank <= index_read_slot[0];
-      end
+    if (index_read) begin
+      read_bank <= index_read_slot[0];
     end
   end
 
-  assign fresh_data = read_bank ? bank_read_data[1][24:0] : bank_read_data[0][24:0];
-
-  // Keep the index after its first cycle
-  // An intake write to the same bank may disturb the macro output, so a held return uses this copy.
-  always_ff @(posedge clk) begin
-    if (read_fresh) begin
-      held_data <= fresh_data;
-    end
-  end
-
-  assign index_read_data = read_fresh ? fresh_data : held_data;
+  assign index_read_data = read_bank ? bank_read_data[1][24:0] : bank_read_data[0][24:0];
 
 endmodule

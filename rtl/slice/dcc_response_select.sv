@@ -2,34 +2,36 @@
 module dcc_response_select
   import dcc_pkg::*;
 (
+  input  logic         test_mode,
   input  logic         clk,
   input  logic         reset,
-  input  logic         test_mode,
 
-  // return path
-  input  logic         e3_valid,
-  input  logic [2:0]   e3_op,
-  input  logic [5:0]   e3_id,
-  input  logic [35:0]  e3_address,
-  input  logic         e3_has_data,
-  input  logic         e3_release,
-  input  logic [5:0]   e3_slot,
-  input  logic [511:0] e3_data,
-  output logic         e3_taken,
+  // return path fetches and responses
+  input  logic         fetch_valid,
+  input  logic [5:0]   fetch_slot,
+  input  logic [35:0]  fetch_address,
+  output logic         fetch_taken,
+  input  logic         return_valid,
+  input  logic         return_hit,
+  input  logic [5:0]   return_id,
+  input  logic [5:0]   return_slot,
+  input  logic [511:0] return_data,
+  output logic         return_taken,
 
   // intake responses
   input  logic         intake_valid,
+  input  logic         intake_first_class,
+  input  logic         intake_fill,
   input  logic [2:0]   intake_op,
   input  logic [5:0]   intake_id,
   input  logic [35:0]  intake_address,
-  input  logic         intake_has_data,
-  input  logic         intake_release,
   input  logic [5:0]   intake_slot,
   input  logic [511:0] intake_data,
   output logic         intake_taken,
 
   // write tracker staging
   input  logic         staging_valid,
+  input  logic         staging_first_class,
   input  logic [2:0]   staging_op,
   input  logic [5:0]   staging_id,
   input  logic [35:0]  staging_address,
@@ -56,88 +58,91 @@ module dcc_response_select
   output logic         writeback_pulse
 );
 
-  logic out_register_valid;
-  logic transfer;
-  logic out_release;
-  logic out_event;
-  logic out_open;
-  logic intake_first_class;
-  logic staging_first_class;
-  logic pick_e3;
-  logic pick_intake;
-  logic pick_staging;
-  logic load;
-  logic data_clk;
+  localparam int SOURCES = 4;
+  localparam int FETCH   = 0;
+  localparam int RETURN  = 1;
+  localparam int INTAKE  = 2;
+  localparam int STAGING = 3;
 
-  // Hold the valid low in test mode
-  assign out_valid = out_register_valid && !test_mode;
-  assign transfer = out_valid && out_ready;
-  assign out_open = !out_register_valid || out_ready;
+  logic [SOURCES-1:0] offer;
+  logic [SOURCES-1:0] priority_pick;
+  logic [SOURCES-1:0] held_pick;
+  logic               held;
+  logic [SOURCES-1:0] pick;
+  logic               transfer;
 
-  // Pick by priority: return path, read data and errors, fetches, then write-tracker transfers
-  assign intake_first_class = intake_op != FAB_OUT_FETCH;
-  assign staging_first_class = (staging_op == FAB_OUT_READ_DATA) || (staging_op == FAB_OUT_ERROR);
-  assign pick_e3 = out_open && e3_valid;
-  assign pick_intake = out_open && !e3_valid && intake_valid
-                       && (intake_first_class || !(staging_valid && staging_first_class));
-  assign pick_staging = out_open && !e3_valid && staging_valid && !pick_intake;
-  assign load = pick_e3 || pick_intake || pick_staging;
-  assign e3_taken = pick_e3;
-  assign intake_taken = pick_intake;
-  assign staging_taken = pick_staging;
+  // Drive fab_out straight from the source registers
+  // Every source holds its payload until its transfer, so the port needs no data register of its own.
+  assign offer[FETCH] = fetch_valid;
+  assign offer[RETURN] = return_valid;
+  assign offer[INTAKE] = intake_valid;
+  assign offer[STAGING] = staging_valid;
 
-  // Load the west output register
+  // Pick by priority: the return path, read data and errors, fetches, then tracker transfers
+  always_comb begin
+    priority_pick = '0;
+    if (fetch_valid) begin
+      priority_pick[FETCH] = 1'b1;
+    end else if (return_valid) begin
+      priority_pick[RETURN] = 1'b1;
+    end else if (intake_valid && (intake_first_class || !(staging_valid && staging_first_class))) begin
+      priority_pick[INTAKE] = 1'b1;
+    end else if (staging_valid) begin
+      priority_pick[STAGING] = 1'b1;
+    end
+  end
+
+  // Keep the offered transfer until it is taken
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_register_valid <= 1'b0;
-      out_release <= 1'b0;
-      out_event <= 1'b0;
-    end else if (out_open) begin
-      out_register_valid <= load;
-      out_release <= (pick_e3 && e3_release) || (pick_intake && intake_release);
-      out_event <= pick_staging;
+      held <= 1'b0;
+    end else begin
+      held <= out_valid && !out_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      if (pick_e3) begin
-        out_op <= e3_op;
-        out_id <= e3_id;
-        out_address <= e3_address;
-        release_slot <= e3_slot;
-      end else if (pick_intake) begin
-        out_op <= intake_op;
-        out_id <= intake_id;
-        out_address <= intake_address;
-        release_slot <= intake_slot;
-      end else begin
-        out_op <= staging_op;
-        out_id <= staging_id;
-        out_address <= staging_address;
-        release_slot <= 6'd0;
-      end
-      event_type <= staging_event;
-      event_entry <= staging_entry;
+    held_pick <= pick;
+  end
+
+  assign pick = held ? held_pick : priority_pick;
+  assign out_valid = (|offer) && !test_mode;
+  assign transfer = out_valid && out_ready;
+  assign fetch_taken = transfer && pick[FETCH];
+  assign return_taken = transfer && pick[RETURN];
+  assign intake_taken = transfer && pick[INTAKE];
+  assign staging_taken = transfer && pick[STAGING];
+
+  // Select the fields
+  always_comb begin
+    out_op = staging_op;
+    out_id = staging_id;
+    out_address = staging_address;
+    if (pick[FETCH]) begin
+      out_op = FAB_OUT_FETCH;
+      out_id = fetch_slot;
+      out_address = fetch_address;
+    end else if (pick[RETURN]) begin
+      out_op = return_hit ? FAB_OUT_READ_DATA : FAB_OUT_ERROR;
+      out_id = return_id;
+      out_address = 36'd0;
+    end else if (pick[INTAKE]) begin
+      out_op = intake_op;
+      out_id = intake_id;
+      out_address = intake_address;
     end
   end
 
-  dcc_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_mode),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    out_data <= (e3_data & {512{pick_e3 && e3_has_data}})
-                | (intake_data & {512{pick_intake && intake_has_data}})
-                | (staging_data & {512{pick_staging && staging_has_data}});
-  end
+  assign out_data = (return_data & {512{pick[RETURN] && return_hit}})
+                    | (intake_data & {512{pick[INTAKE] && intake_fill}})
+                    | (staging_data & {512{pick[STAGING] && staging_has_data}});
 
   // Report the transfer to the trackers
-  assign release_valid = transfer && out_release;
-  assign event_valid = transfer && out_event;
+  assign release_valid = (return_taken || (intake_taken && intake_fill));
+  assign release_slot = pick[RETURN] ? return_slot : intake_slot;
+  assign event_valid = staging_taken;
+  assign event_type = staging_event;
+  assign event_entry = staging_entry;
   assign writeback_pulse = transfer && (out_op == FAB_OUT_WRITE_BACK);
 
 endmodule

@@ -13,23 +13,23 @@ module dcc_return_path
   input  logic [7:0]   mem_rd_id,
   input  logic [575:0] mem_rd_data,
 
-  // read tracker lookups
-  output logic         e0_read_valid,
-  output logic         e0_read_bank,
+  // lookups at E0
   output logic [5:0]   lookup_slot,
   input  logic [8:0]   slot_tag,
   input  logic [5:0]   slot_requester,
+  input  logic [8:0]   entry_tag,
+
+  // miss path
   output logic         index_read,
+  output logic [5:0]   index_read_slot,
   input  logic [24:0]  index_read_data,
-
-  // write tracker lookups
-  input  logic [35:2]  entry_address,
-
-  // read outcomes
   output logic         miss_valid,
   output logic [5:0]   miss_slot,
   output logic [24:0]  miss_index,
+
+  // status
   output logic         hit_pulse,
+  output logic         miss_pulse,
   output logic         corrected_pulse,
   output logic         uncorrectable_pulse,
 
@@ -43,59 +43,58 @@ module dcc_return_path
   output logic [8:0]   result_old_tag,
   output logic [511:0] result_data,
 
-  // response toward fab_out
-  output logic         e3_valid,
-  output logic [2:0]   e3_op,
-  output logic [5:0]   e3_id,
-  output logic [35:0]  e3_address,
-  output logic         e3_has_data,
-  output logic         e3_release,
-  output logic [5:0]   e3_slot,
-  output logic [511:0] e3_data,
-  input  logic         e3_taken
+  // read responses and fetches toward fab_out
+  output logic         response_valid,
+  output logic         response_hit,
+  output logic [5:0]   response_id,
+  output logic [5:0]   response_slot,
+  output logic [511:0] response_data,
+  input  logic         response_taken,
+  output logic         fetch_valid,
+  output logic [5:0]   fetch_slot,
+  output logic [35:0]  fetch_address,
+  input  logic         fetch_taken
 );
 
   logic         e0_valid;
   logic [583:0] e0_payload;
   logic [7:0]   e0_id;
   logic [575:0] e0_data;
-  logic         e0_move;
   logic         e0_kind;
+  logic         e0_move;
+  logic [5:0]   e0_syndrome;
+  logic         e0_parity;
+  logic [10:0]  e0_fixed;
+  logic         e0_corrected;
+  logic         e0_uncorrectable;
+  logic [8:0]   e0_expected_tag;
+  logic         e0_tag_equal;
+  logic         e0_hit;
 
   logic         e1_valid;
   logic         e1_kind;
   logic [5:0]   e1_slot;
-  logic [511:0] e1_data;
-  logic [10:0]  e1_payload;
-  logic [5:0]   e1_syndrome;
-  logic         e1_parity;
-  logic [8:0]   e1_tag;
-  logic [24:0]  e1_entry_index;
-  logic [5:0]   e1_requester;
-  logic         e1_move;
-  logic         e1_free;
-  logic [5:0]   e0_syndrome;
-  logic         e0_parity;
-
-  logic         e2_valid;
-  logic         e2_kind;
-  logic [5:0]   e2_slot;
-  logic [511:0] e2_data;
-  logic [10:0]  e2_payload;
-  logic         e2_corrected;
-  logic         e2_uncorrectable;
-  logic [8:0]   e2_tag;
-  logic [24:0]  e2_index;
-  logic [5:0]   e2_requester;
-  logic         e2_move;
-  logic         e2_free;
-  logic [10:0]  e1_fixed;
   logic         e1_corrected;
   logic         e1_uncorrectable;
+  logic         e1_line_valid;
+  logic         e1_tag_equal;
+  logic         e1_state;
+  logic [8:0]   e1_old_tag;
+  logic [8:0]   e1_expected_tag;
+  logic [5:0]   e1_requester;
+  logic         e1_respond;
+  logic         e1_hit;
+  logic         e1_miss;
+  logic [511:0] e1_data;
+  logic         e1_move;
+  logic         e1_free;
 
-  logic         e3_free;
-  logic         e2_hit;
-  logic         e2_response;
+  logic         e2_valid;
+  logic         e2_first;
+  logic [5:0]   e2_slot;
+  logic [8:0]   e2_tag;
+  logic [24:0]  e2_index_held;
+  logic         e2_free;
 
   // Register the return at E0 with a skid register
   dcc_skid_buffer #(
@@ -115,30 +114,38 @@ module dcc_return_path
   assign e0_id = e0_payload[583:576];
   assign e0_data = e0_payload[575:0];
   assign e0_kind = e0_id[ID_KIND];
-
-  // Advance the stages
-  // Tag read results leave at E2 for the write tracker, so they never wait for fab_out.
-  assign e3_free = !e3_valid || e3_taken;
-  assign e2_move = e2_valid && (e2_kind || e3_free);
-  assign e2_free = !e2_valid || e2_move;
-  assign e1_move = e1_valid && e2_free;
-  assign e1_free = !e1_valid || e1_move;
-  assign e0_move = e0_valid && e1_free;
-
-  // Look up the slot and read its index
-  assign e0_read_valid = e0_valid && !e0_kind;
-  assign e0_read_bank = e0_id[0];
   assign lookup_slot = e0_id[5:0];
-  assign index_read = e0_move && !e0_kind;
 
-  // Compute the syndrome at E0
+  // Decode the tag word at E0
   dcc_secded_syndrome u_syndrome (
     .codeword (e0_data[575:512]),
     .syndrome (e0_syndrome),
     .parity   (e0_parity)
   );
 
-  // Register E1
+  dcc_secded_correct u_correct (
+    .payload_in    (e0_data[522:512]),
+    .syndrome      (e0_syndrome),
+    .parity        (e0_parity),
+    .payload_out   (e0_fixed),
+    .corrected     (e0_corrected),
+    .uncorrectable (e0_uncorrectable)
+  );
+
+  // Compare with the slot's tag or the tracker entry's tag
+  assign e0_expected_tag = e0_kind ? entry_tag : slot_tag;
+  assign e0_tag_equal = e0_fixed[TAG_BITS-1:0] == e0_expected_tag;
+  assign e0_hit = !e0_uncorrectable && e0_fixed[VALID_BIT] && e0_tag_equal;
+
+  // Advance the stages
+  // Tag read results leave E1 for the write tracker at once, and misses move to E2, so only
+  // responses wait for fab_out.
+  assign e2_free = !e2_valid || fetch_taken;
+  assign e1_move = e1_valid && (e1_kind || (e1_respond ? response_taken : e2_free));
+  assign e1_free = !e1_valid || e1_move;
+  assign e0_move = e0_valid && e1_free;
+
+  // Register E1, the traverse stage
   logic e1_clk;
 
   dcc_clock_gate u_e1_gate (
@@ -159,112 +166,78 @@ module dcc_return_path
   always_ff @(posedge e1_clk) begin
     e1_kind <= e0_kind;
     e1_slot <= e0_id[5:0];
-    e1_data <= e0_data[511:0];
-    e1_payload <= e0_data[522:512];
-    e1_syndrome <= e0_syndrome;
-    e1_parity <= e0_parity;
-    e1_tag <= e0_kind ? entry_address[35:27] : slot_tag;
-    e1_entry_index <= entry_address[26:2];
+    e1_corrected <= e0_corrected;
+    e1_uncorrectable <= e0_uncorrectable;
+    e1_line_valid <= e0_fixed[VALID_BIT];
+    e1_tag_equal <= e0_tag_equal;
+    e1_state <= e0_fixed[STATE_BIT];
+    e1_old_tag <= e0_fixed[TAG_BITS-1:0];
+    e1_expected_tag <= e0_expected_tag;
     e1_requester <= slot_requester;
+    e1_respond <= !e0_kind && (e0_uncorrectable || e0_hit);
+    e1_hit <= e0_hit;
+    e1_miss <= !e0_kind && !e0_uncorrectable && !e0_hit;
+    e1_data <= e0_data[511:0];
   end
 
-  // Correct the tag word at E1
-  dcc_secded_correct u_correct (
-    .payload_in    (e1_payload),
-    .syndrome      (e1_syndrome),
-    .parity        (e1_parity),
-    .payload_out   (e1_fixed),
-    .corrected     (e1_corrected),
-    .uncorrectable (e1_uncorrectable)
-  );
+  // Report each return once
+  assign hit_pulse = e1_move && !e1_kind && e1_hit;
+  assign miss_pulse = e1_move && e1_miss;
+  assign corrected_pulse = e1_move && e1_corrected;
+  assign uncorrectable_pulse = e1_move && e1_uncorrectable;
 
-  // Register E2
-  logic e2_clk;
+  // Hand tag read results to the write tracker
+  assign result_valid = e1_valid && e1_kind;
+  assign result_entry = e1_slot;
+  assign result_uncorrectable = e1_uncorrectable;
+  assign result_line_valid = e1_line_valid;
+  assign result_tag_equal = e1_tag_equal;
+  assign result_state = e1_state;
+  assign result_old_tag = e1_old_tag;
+  assign result_data = e1_data;
 
-  dcc_clock_gate u_e2_gate (
-    .clk         (clk),
-    .enable      (e1_move),
-    .test_enable (test_mode),
-    .gated_clk   (e2_clk)
-  );
+  // Offer read responses
+  assign response_valid = e1_valid && e1_respond;
+  assign response_hit = e1_hit;
+  assign response_id = e1_requester;
+  assign response_slot = e1_slot;
+  assign response_data = e1_data;
 
+  // Read the line address of a miss
+  // The read repeats while E1 waits, and intake keeps off the bank meanwhile.
+  assign index_read = e1_valid && e1_miss;
+  assign index_read_slot = e1_slot;
+
+  // Register E2, the fetch stage
   always_ff @(posedge clk) begin
     if (reset) begin
       e2_valid <= 1'b0;
-    end else if (e2_free) begin
-      e2_valid <= e1_move;
+      e2_first <= 1'b0;
+    end else begin
+      if (e2_free) begin
+        e2_valid <= e1_move && e1_miss;
+      end
+      e2_first <= e1_move && e1_miss;
     end
   end
-
-  always_ff @(posedge e2_clk) begin
-    e2_kind <= e1_kind;
-    e2_slot <= e1_slot;
-    e2_data <= e1_data;
-    e2_payload <= e1_fixed;
-    e2_corrected <= e1_corrected;
-    e2_uncorrectable <= e1_uncorrectable;
-    e2_tag <= e1_tag;
-    e2_index <= e1_kind ? e1_entry_index : index_read_data;
-    e2_requester <= e1_requester;
-  end
-
-  // Classify at E2
-  assign e2_hit = e2_payload[VALID_BIT] && (e2_payload[TAG_BITS-1:0] == e2_tag);
-  assign e2_response = e2_move && !e2_kind;
-
-  assign corrected_pulse = e2_move && e2_corrected;
-  assign uncorrectable_pulse = e2_move && e2_uncorrectable;
-  assign hit_pulse = e2_response && !e2_uncorrectable && e2_hit;
-  assign miss_valid = e2_response && !e2_uncorrectable && !e2_hit;
-  assign miss_slot = e2_slot;
-  assign miss_index = e2_index;
-
-  assign result_valid = e2_move && e2_kind;
-  assign result_entry = e2_slot;
-  assign result_uncorrectable = e2_uncorrectable;
-  assign result_line_valid = e2_payload[VALID_BIT];
-  assign result_tag_equal = e2_payload[TAG_BITS-1:0] == e2_tag;
-  assign result_state = e2_payload[STATE_BIT];
-  assign result_old_tag = e2_payload[TAG_BITS-1:0];
-  assign result_data = e2_data;
-
-  // Register the response at E3
-  logic e3_clk;
-
-  dcc_clock_gate u_e3_gate (
-    .clk         (clk),
-    .enable      (e2_response),
-    .test_enable (test_mode),
-    .gated_clk   (e3_clk)
-  );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      e3_valid <= 1'b0;
-    end else if (e3_free) begin
-      e3_valid <= e2_response;
+    if (e1_move && e1_miss) begin
+      e2_slot <= e1_slot;
+      e2_tag <= e1_expected_tag;
+    end
+    if (e2_first) begin
+      e2_index_held <= index_read_data;
     end
   end
 
-  always_ff @(posedge e3_clk) begin
-    e3_id <= e2_requester;
-    e3_address <= {e2_tag, e2_index, slice_id};
-    e3_slot <= e2_slot;
-    e3_data <= e2_data;
-    if (e2_uncorrectable) begin
-      e3_op <= FAB_OUT_ERROR;
-      e3_has_data <= 1'b0;
-      e3_release <= 1'b1;
-    end else if (e2_hit) begin
-      e3_op <= FAB_OUT_READ_DATA;
-      e3_has_data <= 1'b1;
-      e3_release <= 1'b1;
-    end else begin
-      e3_op <= FAB_OUT_FETCH;
-      e3_id <= e2_slot;
-      e3_has_data <= 1'b0;
-      e3_release <= 1'b0;
-    end
-  end
+  assign miss_valid = e2_first;
+  assign miss_slot = e2_slot;
+  assign miss_index = index_read_data;
+
+  // Offer the fetch from the held copy, so no SRAM output reaches fab_out
+  assign fetch_valid = e2_valid && !e2_first;
+  assign fetch_slot = e2_slot;
+  assign fetch_address = {e2_tag, e2_index_held, slice_id};
 
 endmodule

@@ -63,11 +63,7 @@ module dcc_skid_buffer #(
 
   // Load the main register from the skid register first
   always_ff @(posedge main_clk) begin
-    if (skid_valid) begin
-      out_data <= skid_data;
-    end else begin
-      out_data <= in_data;
-    end
+    out_data <= (skid_data & {WIDTH{skid_valid}}) | (in_data & {WIDTH{!skid_valid}});
   end
 
   // Hold a transfer that arrived while the main register was blocked

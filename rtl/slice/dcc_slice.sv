@@ -88,6 +88,7 @@ module dcc_slice #(
 
   logic [1:0]   reset_pipe;
   logic         reset;
+  logic [1:0]   slice_id_register;
 
   // Pipeline the reset
   always_ff @(posedge clk) begin
@@ -97,11 +98,18 @@ module dcc_slice #(
   assign reset = !reset_pipe[1];
   assign scan_out = 8'd0;
 
+  // Register the strap
+  // The strap is constant, so its register removes the port from every internal path.
+  always_ff @(posedge clk) begin
+    slice_id_register <= slice_id;
+  end
+
   // intake signals
   logic         init_done;
   logic         slot_found;
   logic [5:0]   slot_free;
   logic         slot_allocate;
+  logic [5:0]   slot_allocate_slot;
   logic         slot_wait_fill;
   logic         slot_write_index;
   logic         fill_expected;
@@ -114,7 +122,7 @@ module dcc_slice #(
   logic         stale_mark;
   logic [35:0]  query_address;
   logic         forward_found;
-  logic         forward_saturated;
+  logic         index_busy;
   logic         entry_free;
   logic         sram_open;
   logic         forward_queue_full;
@@ -125,36 +133,36 @@ module dcc_slice #(
   logic         forward_push;
   logic         read_queue_full;
   logic         read_push;
+  logic         read_blocked;
   logic [5:0]   request_id;
   logic [511:0] request_data;
   logic         intake_valid;
+  logic         intake_first_class;
+  logic         intake_fill;
   logic [2:0]   intake_op;
   logic [5:0]   intake_id;
   logic [35:0]  intake_address;
-  logic         intake_has_data;
-  logic         intake_release;
   logic         intake_taken;
   logic         misrouted_pulse;
   logic         write_pulse;
   logic         forward_pulse;
   logic         fetch_pulse;
   logic         drain_immediate;
-  logic         drain_ready_internal;
 
   // return path signals
-  logic         mem_rd_ready_internal;
-  logic         e0_read_valid;
-  logic         e0_read_bank;
   logic [5:0]   lookup_slot;
   logic [8:0]   slot_tag;
   logic [5:0]   slot_requester;
+  logic [8:0]   entry_tag;
   logic         index_read;
+  logic [5:0]   index_read_slot;
   logic [24:0]  index_read_data;
-  logic [35:2]  entry_address;
   logic         miss_valid;
   logic [5:0]   miss_slot;
   logic [24:0]  miss_index;
+  logic         miss_blocked;
   logic         hit_pulse;
+  logic         miss_pulse;
   logic         corrected_pulse;
   logic         uncorrectable_pulse;
   logic         result_valid;
@@ -165,18 +173,18 @@ module dcc_slice #(
   logic         result_state;
   logic [8:0]   result_old_tag;
   logic [511:0] result_data;
-  logic         e3_valid;
-  logic [2:0]   e3_op;
-  logic [5:0]   e3_id;
-  logic [35:0]  e3_address;
-  logic         e3_has_data;
-  logic         e3_release;
-  logic [5:0]   e3_slot;
-  logic [511:0] e3_data;
-  logic         e3_taken;
+  logic         return_valid;
+  logic         return_hit;
+  logic [5:0]   return_id;
+  logic [5:0]   return_slot;
+  logic [511:0] return_data;
+  logic         return_taken;
+  logic         fetch_valid;
+  logic [5:0]   fetch_slot;
+  logic [35:0]  fetch_address;
+  logic         fetch_taken;
 
   // write tracker signals
-  logic         miss_index_busy;
   logic         tag_read_valid;
   logic [5:0]   tag_read_entry;
   logic [24:0]  tag_read_index;
@@ -188,6 +196,7 @@ module dcc_slice #(
   logic         write_taken;
   logic         ledger_valid;
   logic         staging_valid;
+  logic         staging_first_class;
   logic [2:0]   staging_op;
   logic [5:0]   staging_id;
   logic [35:0]  staging_address;
@@ -211,92 +220,102 @@ module dcc_slice #(
   logic         writeback_pulse;
 
   // memory issue signals
+  logic         read_issued;
+  logic [5:0]   read_issued_slot;
+  logic         read_issued_blocked;
   logic         cmd_register_valid;
   logic         fence_done;
 
   // Request intake
   dcc_intake u_intake (
-    .clk                 (clk),
-    .reset               (reset),
-    .test_mode           (test_mode),
-    .slice_id            (slice_id),
-    .init_done           (init_done),
-    .fab_in_valid        (fab_in_valid),
-    .fab_in_ready        (fab_in_ready),
-    .fab_in_op           (fab_in_op),
-    .fab_in_addr         (fab_in_addr),
-    .fab_in_id           (fab_in_id),
-    .fab_in_data         (fab_in_data),
-    .drain_valid         (drn_req_valid),
-    .drain_ready         (drain_ready_internal),
-    .drain_address       (drn_req_addr),
-    .drain_immediate     (drain_immediate),
-    .slot_found          (slot_found),
-    .slot_free           (slot_free),
-    .slot_allocate       (slot_allocate),
-    .slot_wait_fill      (slot_wait_fill),
-    .slot_write_index    (slot_write_index),
-    .fill_expected       (fill_expected),
-    .fill_requester      (fill_requester),
-    .fill_clear          (fill_clear),
-    .fill_slot           (fill_slot),
-    .miss_found          (miss_found),
-    .miss_stale          (miss_stale),
-    .miss_release        (miss_release),
-    .stale_mark          (stale_mark),
-    .query_address       (query_address),
-    .forward_found       (forward_found),
-    .forward_saturated   (forward_saturated),
-    .entry_free          (entry_free),
-    .sram_open           (sram_open),
-    .forward_queue_full  (forward_queue_full),
-    .allocate            (allocate),
-    .allocate_kind       (allocate_kind),
-    .allocate_pre_init   (allocate_pre_init),
-    .allocate_write_data (allocate_write_data),
-    .forward_push        (forward_push),
-    .read_queue_full     (read_queue_full),
-    .read_push           (read_push),
-    .request_id          (request_id),
-    .request_data        (request_data),
-    .response_valid      (intake_valid),
-    .response_op         (intake_op),
-    .response_id         (intake_id),
-    .response_address    (intake_address),
-    .response_has_data   (intake_has_data),
-    .response_release    (intake_release),
-    .response_taken      (intake_taken),
-    .misrouted_pulse     (misrouted_pulse),
-    .write_pulse         (write_pulse),
-    .forward_pulse       (forward_pulse),
-    .fetch_pulse         (fetch_pulse)
+    .clk                  (clk),
+    .reset                (reset),
+    .test_mode            (test_mode),
+    .slice_id             (slice_id_register),
+    .init_done            (init_done),
+    .miss_check           (miss_valid),
+    .miss_index           (miss_index),
+    .fab_in_valid         (fab_in_valid),
+    .fab_in_ready         (fab_in_ready),
+    .fab_in_op            (fab_in_op),
+    .fab_in_addr          (fab_in_addr),
+    .fab_in_id            (fab_in_id),
+    .fab_in_data          (fab_in_data),
+    .drain_valid          (drn_req_valid),
+    .drain_ready          (drn_req_ready),
+    .drain_address        (drn_req_addr),
+    .drain_immediate      (drain_immediate),
+    .slot_found           (slot_found),
+    .slot_free            (slot_free),
+    .slot_allocate        (slot_allocate),
+    .slot_allocate_slot   (slot_allocate_slot),
+    .slot_wait_fill       (slot_wait_fill),
+    .slot_write_index     (slot_write_index),
+    .fill_expected        (fill_expected),
+    .fill_requester       (fill_requester),
+    .fill_clear           (fill_clear),
+    .fill_slot            (fill_slot),
+    .miss_found           (miss_found),
+    .miss_stale           (miss_stale),
+    .miss_release         (miss_release),
+    .stale_mark           (stale_mark),
+    .query_address        (query_address),
+    .forward_found        (forward_found),
+    .index_busy           (index_busy),
+    .entry_free           (entry_free),
+    .sram_open            (sram_open),
+    .forward_queue_full   (forward_queue_full),
+    .allocate             (allocate),
+    .allocate_kind        (allocate_kind),
+    .allocate_pre_init    (allocate_pre_init),
+    .allocate_write_data  (allocate_write_data),
+    .forward_push         (forward_push),
+    .read_queue_full      (read_queue_full),
+    .read_push            (read_push),
+    .read_blocked         (read_blocked),
+    .request_id           (request_id),
+    .request_data         (request_data),
+    .response_valid       (intake_valid),
+    .response_first_class (intake_first_class),
+    .response_fill        (intake_fill),
+    .response_op          (intake_op),
+    .response_id          (intake_id),
+    .response_address     (intake_address),
+    .response_taken       (intake_taken),
+    .misrouted_pulse      (misrouted_pulse),
+    .write_pulse          (write_pulse),
+    .forward_pulse        (forward_pulse),
+    .fetch_pulse          (fetch_pulse)
   );
-
-  assign drn_req_ready = drain_ready_internal;
 
   // Read tracker
   dcc_read_tracker u_read_tracker (
     .clk                  (clk),
     .reset                (reset),
-    .avoid_valid          (e0_read_valid),
-    .avoid_bank           (e0_read_bank),
+    .test_mode            (test_mode),
+    .avoid_valid          (index_read),
+    .avoid_bank           (index_read_slot[0]),
     .free_found           (slot_found),
     .free_slot            (slot_free),
     .allocate             (slot_allocate),
-    .allocate_slot        (slot_free),
+    .allocate_slot        (slot_allocate_slot),
     .allocate_wait_fill   (slot_wait_fill),
     .allocate_write_index (slot_write_index),
     .allocate_tag         (query_address[35:27]),
     .allocate_requester   (request_id),
     .allocate_index       (query_address[26:2]),
+    .issue_valid          (read_issued),
+    .issue_slot           (read_issued_slot),
+    .issue_blocked        (read_issued_blocked),
     .return_slot          (lookup_slot),
     .return_tag           (slot_tag),
     .return_requester     (slot_requester),
     .index_read           (index_read),
-    .index_read_slot      (lookup_slot),
+    .index_read_slot      (index_read_slot),
     .index_read_data      (index_read_data),
-    .set_wait_fill        (miss_valid),
-    .set_wait_fill_slot   (miss_slot),
+    .miss_valid           (miss_valid),
+    .miss_slot            (miss_slot),
+    .miss_blocked         (miss_blocked),
     .fill_slot            (fill_slot),
     .fill_expected        (fill_expected),
     .fill_requester       (fill_requester),
@@ -309,10 +328,12 @@ module dcc_slice #(
   dcc_miss_table u_miss_table (
     .clk              (clk),
     .reset            (reset),
+    .test_mode        (test_mode),
     .allocate_request (miss_valid),
     .allocate_slot    (miss_slot),
     .allocate_index   (miss_index),
-    .index_busy       (miss_index_busy || (allocate && (query_address[26:2] == miss_index))),
+    .index_busy       (index_busy),
+    .read_blocked     (miss_blocked),
     .mark_valid       (stale_mark),
     .mark_index       (query_address[26:2]),
     .fill_slot        (fill_slot),
@@ -326,23 +347,23 @@ module dcc_slice #(
     .clk                  (clk),
     .reset                (reset),
     .test_mode            (test_mode),
-    .slice_id             (slice_id),
+    .slice_id             (slice_id_register),
     .mem_rd_valid         (mem_rd_valid),
-    .mem_rd_ready         (mem_rd_ready_internal),
+    .mem_rd_ready         (mem_rd_ready),
     .mem_rd_id            (mem_rd_id),
     .mem_rd_data          (mem_rd_data),
-    .e0_read_valid        (e0_read_valid),
-    .e0_read_bank         (e0_read_bank),
     .lookup_slot          (lookup_slot),
     .slot_tag             (slot_tag),
     .slot_requester       (slot_requester),
+    .entry_tag            (entry_tag),
     .index_read           (index_read),
+    .index_read_slot      (index_read_slot),
     .index_read_data      (index_read_data),
-    .entry_address        (entry_address),
     .miss_valid           (miss_valid),
     .miss_slot            (miss_slot),
     .miss_index           (miss_index),
     .hit_pulse            (hit_pulse),
+    .miss_pulse           (miss_pulse),
     .corrected_pulse      (corrected_pulse),
     .uncorrectable_pulse  (uncorrectable_pulse),
     .result_valid         (result_valid),
@@ -353,18 +374,17 @@ module dcc_slice #(
     .result_state         (result_state),
     .result_old_tag       (result_old_tag),
     .result_data          (result_data),
-    .e3_valid             (e3_valid),
-    .e3_op                (e3_op),
-    .e3_id                (e3_id),
-    .e3_address           (e3_address),
-    .e3_has_data          (e3_has_data),
-    .e3_release           (e3_release),
-    .e3_slot              (e3_slot),
-    .e3_data              (e3_data),
-    .e3_taken             (e3_taken)
+    .response_valid       (return_valid),
+    .response_hit         (return_hit),
+    .response_id          (return_id),
+    .response_slot        (return_slot),
+    .response_data        (return_data),
+    .response_taken       (return_taken),
+    .fetch_valid          (fetch_valid),
+    .fetch_slot           (fetch_slot),
+    .fetch_address        (fetch_address),
+    .fetch_taken          (fetch_taken)
   );
-
-  assign mem_rd_ready = mem_rd_ready_internal;
 
   // Write tracker
   dcc_write_tracker #(
@@ -373,10 +393,10 @@ module dcc_slice #(
     .clk                  (clk),
     .reset                (reset),
     .test_mode            (test_mode),
-    .slice_id             (slice_id),
+    .slice_id             (slice_id_register),
     .query_address        (query_address[35:2]),
     .forward_found        (forward_found),
-    .forward_saturated    (forward_saturated),
+    .index_busy           (index_busy),
     .free_found           (entry_free),
     .sram_open            (sram_open),
     .allocate             (allocate),
@@ -388,8 +408,8 @@ module dcc_slice #(
     .forward_push         (forward_push),
     .forward_requester    (request_id),
     .forward_queue_full   (forward_queue_full),
-    .miss_index           (miss_index),
-    .miss_index_busy      (miss_index_busy),
+    .lookup_entry         (lookup_slot),
+    .lookup_tag           (entry_tag),
     .result_valid         (result_valid),
     .result_entry         (result_entry),
     .result_uncorrectable (result_uncorrectable),
@@ -398,8 +418,6 @@ module dcc_slice #(
     .result_state         (result_state),
     .result_old_tag       (result_old_tag),
     .result_data          (result_data),
-    .lookup_entry         (lookup_slot[$clog2(WT_DEPTH)-1:0]),
-    .lookup_address       (entry_address),
     .tag_read_valid       (tag_read_valid),
     .tag_read_entry       (tag_read_entry),
     .tag_read_index       (tag_read_index),
@@ -418,6 +436,7 @@ module dcc_slice #(
     .answer_tag           (ldg_rsp_tag),
     .answer_held          (ldg_rsp_held),
     .staging_valid        (staging_valid),
+    .staging_first_class  (staging_first_class),
     .staging_op           (staging_op),
     .staging_id           (staging_id),
     .staging_address      (staging_address),
@@ -440,84 +459,92 @@ module dcc_slice #(
 
   // Response select
   dcc_response_select u_response_select (
-    .clk              (clk),
-    .reset            (reset),
-    .test_mode        (test_mode),
-    .e3_valid         (e3_valid),
-    .e3_op            (e3_op),
-    .e3_id            (e3_id),
-    .e3_address       (e3_address),
-    .e3_has_data      (e3_has_data),
-    .e3_release       (e3_release),
-    .e3_slot          (e3_slot),
-    .e3_data          (e3_data),
-    .e3_taken         (e3_taken),
-    .intake_valid     (intake_valid),
-    .intake_op        (intake_op),
-    .intake_id        (intake_id),
-    .intake_address   (intake_address),
-    .intake_has_data  (intake_has_data),
-    .intake_release   (intake_release),
-    .intake_slot      (request_id),
-    .intake_data      (request_data),
-    .intake_taken     (intake_taken),
-    .staging_valid    (staging_valid),
-    .staging_op       (staging_op),
-    .staging_id       (staging_id),
-    .staging_address  (staging_address),
-    .staging_has_data (staging_has_data),
-    .staging_event    (staging_event),
-    .staging_entry    (staging_entry),
-    .staging_data     (staging_data),
-    .staging_taken    (staging_taken),
-    .out_valid        (fab_out_valid),
-    .out_ready        (fab_out_ready),
-    .out_op           (fab_out_op),
-    .out_id           (fab_out_id),
-    .out_address      (fab_out_addr),
-    .out_data         (fab_out_data),
-    .release_valid    (release_valid),
-    .release_slot     (release_slot),
-    .event_valid      (event_valid),
-    .event_type       (event_type),
-    .event_entry      (event_entry),
-    .writeback_pulse  (writeback_pulse)
+    .clk                 (clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .fetch_valid         (fetch_valid),
+    .fetch_slot          (fetch_slot),
+    .fetch_address       (fetch_address),
+    .fetch_taken         (fetch_taken),
+    .return_valid        (return_valid),
+    .return_hit          (return_hit),
+    .return_id           (return_id),
+    .return_slot         (return_slot),
+    .return_data         (return_data),
+    .return_taken        (return_taken),
+    .intake_valid        (intake_valid),
+    .intake_first_class  (intake_first_class),
+    .intake_fill         (intake_fill),
+    .intake_op           (intake_op),
+    .intake_id           (intake_id),
+    .intake_address      (intake_address),
+    .intake_slot         (request_id),
+    .intake_data         (request_data),
+    .intake_taken        (intake_taken),
+    .staging_valid       (staging_valid),
+    .staging_first_class (staging_first_class),
+    .staging_op          (staging_op),
+    .staging_id          (staging_id),
+    .staging_address     (staging_address),
+    .staging_has_data    (staging_has_data),
+    .staging_event       (staging_event),
+    .staging_entry       (staging_entry),
+    .staging_data        (staging_data),
+    .staging_taken       (staging_taken),
+    .out_valid           (fab_out_valid),
+    .out_ready           (fab_out_ready),
+    .out_op              (fab_out_op),
+    .out_id              (fab_out_id),
+    .out_address         (fab_out_addr),
+    .out_data            (fab_out_data),
+    .release_valid       (release_valid),
+    .release_slot        (release_slot),
+    .event_valid         (event_valid),
+    .event_type          (event_type),
+    .event_entry         (event_entry),
+    .writeback_pulse     (writeback_pulse)
   );
 
   // Memory-side issue
   dcc_memory_issue u_memory_issue (
-    .clk             (clk),
-    .reset           (reset),
-    .test_mode       (test_mode),
-    .read_push       (read_push),
-    .read_slot       (slot_free),
-    .read_index      (query_address[26:2]),
-    .read_queue_full (read_queue_full),
-    .tag_read_valid  (tag_read_valid),
-    .tag_read_entry  (tag_read_entry),
-    .tag_read_index  (tag_read_index),
-    .tag_read_taken  (tag_read_taken),
-    .write_valid     (write_valid),
-    .write_entry     (write_entry),
-    .write_index     (write_index),
-    .write_data      (write_data),
-    .write_taken     (write_taken),
-    .init_start      (cfg_init_start),
-    .init_first      (cfg_init_first),
-    .init_last       (cfg_init_last),
-    .init_done       (init_done),
-    .fence_valid     (ord_fence_valid),
-    .fence_mark      (fence_mark),
-    .fence_pending   (fence_pending),
-    .fence_done      (fence_done),
-    .cmd_valid       (cmd_register_valid),
-    .cmd_ready       (mem_cmd_ready && !test_mode),
-    .cmd_write       (mem_cmd_write),
-    .cmd_index       (mem_cmd_index),
-    .cmd_id          (mem_cmd_id),
-    .cmd_data        (mem_cmd_data),
-    .ack_valid       (mem_ack_valid && mem_ack_ready),
-    .ack_id          (mem_ack_id)
+    .clk                 (clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .read_push           (read_push),
+    .read_slot           (slot_free),
+    .read_index          (query_address[26:2]),
+    .read_blocked        (read_blocked),
+    .read_queue_full     (read_queue_full),
+    .read_issued         (read_issued),
+    .read_issued_slot    (read_issued_slot),
+    .read_issued_blocked (read_issued_blocked),
+    .track_allocate      (allocate),
+    .track_index         (query_address[26:2]),
+    .tag_read_valid      (tag_read_valid),
+    .tag_read_entry      (tag_read_entry),
+    .tag_read_index      (tag_read_index),
+    .tag_read_taken      (tag_read_taken),
+    .write_valid         (write_valid),
+    .write_entry         (write_entry),
+    .write_index         (write_index),
+    .write_data          (write_data),
+    .write_taken         (write_taken),
+    .init_start          (cfg_init_start),
+    .init_first          (cfg_init_first),
+    .init_last           (cfg_init_last),
+    .init_done           (init_done),
+    .fence_valid         (ord_fence_valid),
+    .fence_mark          (fence_mark),
+    .fence_pending       (fence_pending),
+    .fence_done          (fence_done),
+    .cmd_valid           (cmd_register_valid),
+    .cmd_ready           (mem_cmd_ready && !test_mode),
+    .cmd_write           (mem_cmd_write),
+    .cmd_index           (mem_cmd_index),
+    .cmd_id              (mem_cmd_id),
+    .cmd_data            (mem_cmd_data),
+    .ack_valid           (mem_ack_valid && mem_ack_ready),
+    .ack_id              (mem_ack_id)
   );
 
   assign mem_cmd_valid = cmd_register_valid && !test_mode;
@@ -577,7 +604,7 @@ module dcc_slice #(
       stat_uncorrectable <= uncorrectable_pulse;
       stat_misrouted <= misrouted_pulse;
       stat_read_hit <= hit_pulse || forward_pulse;
-      stat_read_miss <= miss_valid || fetch_pulse;
+      stat_read_miss <= miss_pulse || fetch_pulse;
       stat_write <= write_pulse;
       stat_writeback <= writeback_pulse;
     end

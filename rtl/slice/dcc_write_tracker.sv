@@ -13,7 +13,7 @@ module dcc_write_tracker
   // query port for intake and drain
   input  logic [35:2]  query_address,
   output logic         forward_found,
-  output logic         forward_saturated,
+  output logic         index_busy,
   output logic         free_found,
   output logic         sram_open,
 
@@ -30,11 +30,9 @@ module dcc_write_tracker
   input  logic [5:0]   forward_requester,
   output logic         forward_queue_full,
 
-  // miss check
-  input  logic [24:0]  miss_index,
-  output logic         miss_index_busy,
-
-  // tag read results from the return path
+  // entry lookup at E0 and tag read results at E1
+  input  logic [5:0]   lookup_entry,
+  output logic [8:0]   lookup_tag,
   input  logic         result_valid,
   input  logic [5:0]   result_entry,
   input  logic         result_uncorrectable,
@@ -43,8 +41,6 @@ module dcc_write_tracker
   input  logic         result_state,
   input  logic [8:0]   result_old_tag,
   input  logic [511:0] result_data,
-  input  logic [INDEX_BITS-1:0] lookup_entry,
-  output logic [35:2]  lookup_address,
 
   // tag reads and writes to memory issue
   output logic         tag_read_valid,
@@ -69,6 +65,7 @@ module dcc_write_tracker
 
   // host transfers to response select
   output logic         staging_valid,
+  output logic         staging_first_class,
   output logic [2:0]   staging_op,
   output logic [5:0]   staging_id,
   output logic [35:0]  staging_address,
@@ -95,99 +92,110 @@ module dcc_write_tracker
   localparam logic [1:0] EVENT_HOST    = 2'd0;
   localparam logic [1:0] EVENT_FORWARD = 2'd1;
   localparam logic [1:0] EVENT_VICTIM  = 2'd2;
+  localparam logic [1:0] HOST_THROUGH = 2'd0;
+  localparam logic [1:0] HOST_DONE    = 2'd1;
+  localparam logic [1:0] HOST_ERROR   = 2'd2;
+  localparam logic [1:0] HOST_BACK    = 2'd3;
   localparam int POOL_ROWS = 4;
   localparam logic [5:0] POOL_BASE = 6'd60;
   localparam logic [5:0] CLEAR_TAG = 6'd63;
 
   // entry state
-  logic [WT_DEPTH-1:0] entry_valid;
-  logic [1:0]          entry_kind [WT_DEPTH];
-  logic [35:2]         entry_address [WT_DEPTH];
-  logic [5:0]          entry_requester [WT_DEPTH];
-  logic [5:0]          entry_pred [WT_DEPTH];
-  logic [2:0]          entry_host_op [WT_DEPTH];
-  logic [2:0]          entry_forwards [WT_DEPTH];
-  logic [WT_DEPTH-1:0] entry_waiting;
-  logic [WT_DEPTH-1:0] entry_tail;
-  logic [WT_DEPTH-1:0] entry_newest;
-  logic [WT_DEPTH-1:0] entry_tag_needed;
-  logic [WT_DEPTH-1:0] entry_decided;
-  logic [WT_DEPTH-1:0] entry_need_request;
-  logic [WT_DEPTH-1:0] entry_request_sent;
-  logic [WT_DEPTH-1:0] entry_victim_pending;
-  logic [WT_DEPTH-1:0] entry_clear_pending;
-  logic [WT_DEPTH-1:0] entry_hbm_pending;
-  logic [WT_DEPTH-1:0] entry_hbm_in_flight;
-  logic [WT_DEPTH-1:0] entry_hbm_state;
-  logic [WT_DEPTH-1:0] entry_host_pending;
-  logic [WT_DEPTH-1:0] entry_host_in_flight;
-  logic [WT_DEPTH-1:0] entry_held;
-  logic [WT_DEPTH-1:0] entry_fence;
-  logic [WT_DEPTH-1:0] entry_error;
+  logic [WT_DEPTH-1:0]   entry_valid;
+  logic [WT_DEPTH-1:0]   entry_waiting;
+  logic [WT_DEPTH-1:0]   entry_tail;
+  logic [WT_DEPTH-1:0]   entry_newest;
+  logic [WT_DEPTH-1:0]   entry_tag_needed;
+  logic [WT_DEPTH-1:0]   entry_decided;
+  logic [WT_DEPTH-1:0]   entry_need_request;
+  logic [WT_DEPTH-1:0]   entry_request_sent;
+  logic [WT_DEPTH-1:0]   entry_victim_pending;
+  logic [WT_DEPTH-1:0]   entry_clear_pending;
+  logic [WT_DEPTH-1:0]   entry_hbm_pending;
+  logic [WT_DEPTH-1:0]   entry_hbm_in_flight;
+  logic [WT_DEPTH-1:0]   entry_hbm_state;
+  logic [WT_DEPTH-1:0]   entry_host_pending;
+  logic [WT_DEPTH-1:0]   entry_host_in_flight;
+  logic [WT_DEPTH-1:0]   entry_held;
+  logic [WT_DEPTH-1:0]   entry_fence;
+  logic [1:0]            entry_host_op [WT_DEPTH];
+  logic [2:0]            entry_forwards [WT_DEPTH];
+
+  // entry fields written only at allocation
+  logic [1:0]            entry_kind [WT_DEPTH];
+  logic [35:2]           entry_address [WT_DEPTH];
+  logic [5:0]            entry_requester [WT_DEPTH];
+  logic [INDEX_BITS-1:0] entry_pred [WT_DEPTH];
 
   // victim pool
-  logic [POOL_ROWS-1:0] pool_valid;
-  logic [POOL_ROWS-1:0] pool_sent;
-  logic [POOL_ROWS-1:0] pool_cleared;
-  logic [5:0]           pool_owner [POOL_ROWS];
-  logic [35:2]          pool_address [POOL_ROWS];
+  logic [POOL_ROWS-1:0]  pool_valid;
+  logic [POOL_ROWS-1:0]  pool_granted;
+  logic [POOL_ROWS-1:0]  pool_taken;
+  logic [POOL_ROWS-1:0]  pool_clear_sent;
+  logic [POOL_ROWS-1:0]  pool_cleared;
+  logic [5:0]            pool_owner [POOL_ROWS];
+  logic [8:0]            pool_tag [POOL_ROWS];
 
   // derived vectors
-  logic [5:0]          forward_entry;
-  logic [WT_DEPTH-1:0] index_match;
-  logic [WT_DEPTH-1:0] line_match;
-  logic [WT_DEPTH-1:0] miss_match;
-  logic [WT_DEPTH-1:0] forward_candidates;
-  logic [WT_DEPTH-1:0] tail_candidates;
-  logic [WT_DEPTH-1:0] ordered_done;
-  logic [WT_DEPTH-1:0] done_vector;
-  logic [WT_DEPTH-1:0] release_entry;
-  logic [WT_DEPTH-1:0] tag_read_ready;
-  logic [WT_DEPTH-1:0] write_out_ready;
-  logic [WT_DEPTH-1:0] request_ready;
-  logic [5:0]          free_entry;
-  logic                pred_found;
-  logic [5:0]          pred_entry;
-  logic                pred_done;
+  logic [WT_DEPTH-1:0]   index_match;
+  logic [WT_DEPTH-1:0]   line_match;
+  logic [WT_DEPTH-1:0]   forward_candidates;
+  logic [WT_DEPTH-1:0]   tail_candidates;
+  logic [WT_DEPTH-1:0]   ordered_done;
+  logic [WT_DEPTH-1:0]   done_vector;
+  logic [WT_DEPTH-1:0]   release_entry;
+  logic [WT_DEPTH-1:0]   free_select;
+  logic [5:0]            free_entry;
+  logic [5:0]            forward_entry;
+  logic [INDEX_BITS-1:0] pred_entry;
+  logic                  pred_found;
+  logic                  pred_done;
 
   // Match the query and the miss index against every entry
   always_comb begin
     for (int e = 0; e < WT_DEPTH; e++) begin
       index_match[e] = entry_valid[e] && (entry_address[e][26:2] == query_address[26:2]);
       line_match[e] = index_match[e] && (entry_address[e][35:27] == query_address[35:27]);
-      miss_match[e] = entry_valid[e] && (entry_address[e][26:2] == miss_index);
-      forward_candidates[e] = line_match[e] && entry_newest[e] && (entry_kind[e] != KIND_DRAIN) && !entry_error[e];
+      forward_candidates[e] = line_match[e] && entry_newest[e];
       tail_candidates[e] = index_match[e] && entry_tail[e];
     end
   end
 
-  assign miss_index_busy = |miss_match;
+  assign forward_found = |forward_candidates;
+  assign index_busy = |index_match;
+  assign pred_found = |tail_candidates;
+  assign pred_done = |(tail_candidates & done_vector);
 
-  // Encode the newest line match, the index tail and a free entry
+  // Encode the newest line match and the index tail
+  // Each vector holds at most one bit, so an OR of the selected numbers encodes it.
   always_comb begin
-    forward_found = 1'b0;
     forward_entry = 6'd0;
-    pred_found = 1'b0;
-    pred_entry = 6'd0;
-    free_found = 1'b0;
-    free_entry = 6'd0;
-    for (int e = WT_DEPTH - 1; e >= 0; e--) begin
+    pred_entry = '0;
+    for (int e = 0; e < WT_DEPTH; e++) begin
       if (forward_candidates[e]) begin
-        forward_found = 1'b1;
-        forward_entry = e[5:0];
+        forward_entry = forward_entry | e[5:0];
       end
       if (tail_candidates[e]) begin
-        pred_found = 1'b1;
-        pred_entry = e[5:0];
+        pred_entry = pred_entry | e[INDEX_BITS-1:0];
       end
+    end
+  end
+
+  // Find the lowest free entry
+  always_comb begin
+    free_found = 1'b0;
+    free_entry = 6'd0;
+    free_select = '0;
+    for (int e = WT_DEPTH - 1; e >= 0; e--) begin
       if (!entry_valid[e]) begin
         free_found = 1'b1;
         free_entry = e[5:0];
       end
     end
+    for (int e = 0; e < WT_DEPTH; e++) begin
+      free_select[e] = free_found && (free_entry == e[5:0]);
+    end
   end
-
-  assign forward_saturated = entry_forwards[forward_entry[INDEX_BITS-1:0]] == 3'd7;
 
   // Decide when an entry is done for ordering and when it frees
   always_comb begin
@@ -196,71 +204,84 @@ module dcc_write_tracker
                         && !entry_hbm_pending[e] && !entry_hbm_in_flight[e] && !entry_host_pending[e]
                         && !entry_host_in_flight[e] && !entry_victim_pending[e] && !entry_clear_pending[e];
       done_vector[e] = !entry_valid[e] || ordered_done[e];
-      release_entry[e] = ordered_done[e] && (entry_forwards[e] == 3'd0);
+      release_entry[e] = ordered_done[e] && (entry_forwards[e] == 3'd0) && !(forward_push && forward_candidates[e]);
     end
   end
 
-  assign pred_done = done_vector[pred_entry[INDEX_BITS-1:0]];
-
-  // Look up the entry of a returning tag read
-  assign lookup_address = entry_address[lookup_entry];
+  // Look up the tag of a returning tag read
+  always_comb begin
+    lookup_tag = 9'd0;
+    for (int e = 0; e < WT_DEPTH; e++) begin
+      if (lookup_entry[INDEX_BITS-1:0] == e[INDEX_BITS-1:0]) begin
+        lookup_tag = lookup_tag | entry_address[e][35:27];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
-  // SRAM arbitration and the operation pipeline
+  // SRAM arbitration
 
-  logic         pending_valid;
-  logic         pending_to_staging;
-  logic         pending_to_cmd;
-  logic [2:0]   pending_op;
-  logic [5:0]   pending_id;
-  logic [35:0]  pending_address;
-  logic         pending_has_data;
-  logic [1:0]   pending_event;
-  logic [5:0]   pending_entry;
-  logic [24:0]  pending_index;
-  logic [63:0]  pending_tag_word;
-  logic         sram_accessible;
-  logic         staging_copy;
-  logic         cmd_copy;
-  logic         staging_free_for_grant;
-  logic         cmd_free_for_grant;
-  logic         result_hit;
-  logic         result_victim;
-  logic         result_dirty_drain;
-  logic [1:0]   result_kind;
-  logic         pool_free_found;
-  logic [1:0]   pool_free_row;
-  logic         result_needs_sram;
-  logic         result_drop;
-  logic         result_write;
-  logic         intake_write;
-  logic         grant_open;
+  logic                 pending_to_host;
+  logic                 pending_to_cmd;
+  logic [2:0]           pending_op;
+  logic [5:0]           pending_id;
+  logic [35:2]          pending_line;
+  logic                 pending_has_data;
+  logic [1:0]           pending_event;
+  logic [5:0]           pending_entry;
+  logic                 pending_state;
+  logic                 staging_cmd_valid;
+  logic [35:2]          staging_line;
+  logic                 staging_state;
+  logic                 staging_free;
+  logic                 staging_copy;
+  logic                 sram_accessible;
+  logic [1:0]           result_kind;
+  logic                 result_hit;
+  logic                 result_victim;
+  logic                 result_dirty_drain;
+  logic                 result_needs_sram;
+  logic                 result_drop;
+  logic                 result_write;
+  logic                 pool_free_found;
+  logic [1:0]           pool_free_row;
+  logic                 intake_write;
+  logic                 grant_open;
   logic [POOL_ROWS-1:0] victim_ready;
-  logic         victim_grant;
-  logic [1:0]   victim_row;
-  logic         entry_grant;
-  logic [5:0]   grant_entry;
-  logic         forward_grant;
-  logic         prefer_forward;
-  logic         operation_grant;
-  logic [5:0]   sram_address;
-  logic [255:0] sram_read_low;
-  logic [255:0] sram_read_high;
-  logic [511:0] sram_write_data;
-  logic         forward_queue_valid;
-  logic [5:0]   forward_head_entry;
-  logic [5:0]   forward_head_requester;
-  logic [35:2]  grant_address;
-  logic [63:0]  grant_tag_word;
-  logic [2:0]   grant_host_op;
+  logic                 victim_found;
+  logic [1:0]           victim_row;
+  logic                 victim_grant;
+  logic [WT_DEPTH-1:0]  write_out_ready;
+  logic                 entry_found;
+  logic [5:0]           grant_entry;
+  logic [5:0]           port_entry;
+  logic                 entry_grant;
+  logic                 forward_queue_valid;
+  logic                 forward_grant;
+  logic                 prefer_forward;
+  logic                 operation_grant;
+  logic [5:0]           forward_head_entry;
+  logic [5:0]           forward_head_requester;
+  logic [35:2]          grant_address;
+  logic [5:0]           grant_requester;
+  logic [1:0]           grant_host_op;
+  logic                 grant_hbm_pending;
+  logic                 grant_host_pending;
+  logic                 grant_hbm_state;
+  logic [63:0]          write_tag_word;
+  logic [5:0]           sram_address;
+  logic                 sram_enable;
+  logic                 sram_write;
+  logic [511:0]         sram_write_data;
+  logic [255:0]         sram_read_low;
+  logic [255:0]         sram_read_high;
 
-  // Resolve the pending copy for certain before the next access
-  // The macro output holds only until the next access, so no access starts while a copy may still wait.
-  assign staging_copy = pending_valid && pending_to_staging && (!staging_valid || staging_taken);
-  assign cmd_copy = pending_valid && pending_to_cmd && (!write_valid || write_taken);
-  assign sram_accessible = !pending_valid || ((!pending_to_staging || !staging_valid) && (!pending_to_cmd || !write_valid));
-  assign staging_free_for_grant = !(pending_valid && pending_to_staging);
-  assign cmd_free_for_grant = !(pending_valid && pending_to_cmd);
+  // Copy the SRAM output of the last grant into the staging register
+  // The SRAM is accessed again only when the copy is certain from registers alone, because the macro
+  // output holds only until the next access.
+  assign staging_free = (!staging_valid || staging_taken) && (!staging_cmd_valid || write_taken);
+  assign staging_copy = (pending_to_host || pending_to_cmd) && staging_free;
+  assign sram_accessible = !(pending_to_host || pending_to_cmd) || (!staging_valid && !staging_cmd_valid);
 
   // Classify the tag read result
   assign result_kind = entry_kind[result_entry[INDEX_BITS-1:0]];
@@ -286,43 +307,39 @@ module dcc_write_tracker
   assign result_write = result_needs_sram && !result_drop;
   assign sram_open = sram_accessible && !result_write;
   assign intake_write = allocate && allocate_write_data;
-  assign grant_open = sram_open && !intake_write;
+  assign grant_open = sram_open && !intake_write && !pending_to_host && !pending_to_cmd;
 
   // Choose the next operation that reads the data SRAMs
   always_comb begin
     for (int p = 0; p < POOL_ROWS; p++) begin
-      victim_ready[p] = pool_valid[p] && !pool_sent[p];
+      victim_ready[p] = pool_valid[p] && !pool_granted[p];
     end
-    for (int e = 0; e < WT_DEPTH; e++) begin
-      write_out_ready[e] = entry_valid[e] && entry_decided[e] && (entry_hbm_pending[e] || entry_host_pending[e])
-                           && !entry_need_request[e] && !entry_request_sent[e] && !entry_victim_pending[e]
-                           && (!entry_hbm_pending[e] || cmd_free_for_grant)
-                           && (!entry_host_pending[e] || staging_free_for_grant);
-    end
-  end
-
-  always_comb begin
-    victim_grant = 1'b0;
+    victim_found = 1'b0;
     victim_row = 2'd0;
     for (int p = POOL_ROWS - 1; p >= 0; p--) begin
       if (victim_ready[p]) begin
-        victim_grant = grant_open && staging_free_for_grant;
+        victim_found = 1'b1;
         victim_row = p[1:0];
       end
     end
-    entry_grant = 1'b0;
+    for (int e = 0; e < WT_DEPTH; e++) begin
+      write_out_ready[e] = entry_valid[e] && !entry_waiting[e] && entry_decided[e]
+                           && (entry_hbm_pending[e] || entry_host_pending[e])
+                           && !entry_need_request[e] && !entry_request_sent[e] && !entry_victim_pending[e];
+    end
+    entry_found = 1'b0;
     grant_entry = 6'd0;
     for (int e = WT_DEPTH - 1; e >= 0; e--) begin
       if (write_out_ready[e]) begin
-        entry_grant = 1'b1;
+        entry_found = 1'b1;
         grant_entry = e[5:0];
       end
     end
-    forward_grant = grant_open && !victim_grant && staging_free_for_grant && forward_queue_valid
-                    && (prefer_forward || !entry_grant);
-    entry_grant = entry_grant && grant_open && !victim_grant && !forward_grant;
   end
 
+  assign victim_grant = grant_open && victim_found;
+  assign forward_grant = grant_open && !victim_found && forward_queue_valid && (prefer_forward || !entry_found);
+  assign entry_grant = grant_open && !victim_found && !forward_grant && entry_found;
   assign operation_grant = victim_grant || forward_grant || entry_grant;
 
   always_ff @(posedge clk) begin
@@ -333,39 +350,51 @@ module dcc_write_tracker
     end
   end
 
-  // Encode the tag word of the granted write
-  assign grant_address = entry_address[grant_entry[INDEX_BITS-1:0]];
-  assign grant_host_op = entry_host_op[grant_entry[INDEX_BITS-1:0]];
+  // Read the granted entry, or a victim's owner for its index, through one port
+  assign port_entry = victim_found ? pool_owner[victim_row] : grant_entry;
 
-  dcc_secded_encode u_encode (
-    .payload  ({46'd0, entry_hbm_state[grant_entry[INDEX_BITS-1:0]], 1'b1, grant_address[35:27]}),
-    .codeword (grant_tag_word)
-  );
+  always_comb begin
+    grant_address = '0;
+    grant_requester = 6'd0;
+    grant_host_op = 2'd0;
+    grant_hbm_pending = 1'b0;
+    grant_host_pending = 1'b0;
+    grant_hbm_state = 1'b0;
+    for (int e = 0; e < WT_DEPTH; e++) begin
+      if (port_entry[INDEX_BITS-1:0] == e[INDEX_BITS-1:0]) begin
+        grant_address = grant_address | entry_address[e];
+        grant_requester = grant_requester | entry_requester[e];
+        grant_host_op = grant_host_op | entry_host_op[e];
+        grant_hbm_pending = grant_hbm_pending | entry_hbm_pending[e];
+        grant_host_pending = grant_host_pending | entry_host_pending[e];
+        grant_hbm_state = grant_hbm_state | entry_hbm_state[e];
+      end
+    end
+  end
 
   // Drive the data SRAMs
   always_comb begin
     if (result_write) begin
       sram_address = result_victim ? (POOL_BASE + {4'd0, pool_free_row}) : result_entry;
-      sram_write_data = result_data;
     end else if (intake_write) begin
       sram_address = free_entry;
-      sram_write_data = allocate_data;
     end else if (victim_grant) begin
       sram_address = POOL_BASE + {4'd0, victim_row};
-      sram_write_data = allocate_data;
     end else if (forward_grant) begin
       sram_address = forward_head_entry;
-      sram_write_data = allocate_data;
     end else begin
       sram_address = grant_entry;
-      sram_write_data = allocate_data;
     end
   end
 
+  assign sram_write_data = result_write ? result_data : allocate_data;
+  assign sram_write = result_write || intake_write;
+  assign sram_enable = sram_write || operation_grant;
+
   dcc_sram_64x256 u_data_low (
     .clk        (clk),
-    .enable     (result_write || intake_write || operation_grant),
-    .write      (result_write || intake_write),
+    .enable     (sram_enable),
+    .write      (sram_write),
     .address    (sram_address),
     .write_data (sram_write_data[255:0]),
     .read_data  (sram_read_low)
@@ -373,8 +402,8 @@ module dcc_write_tracker
 
   dcc_sram_64x256 u_data_high (
     .clk        (clk),
-    .enable     (result_write || intake_write || operation_grant),
-    .write      (result_write || intake_write),
+    .enable     (sram_enable),
+    .write      (sram_write),
     .address    (sram_address),
     .write_data (sram_write_data[511:256]),
     .read_data  (sram_read_high)
@@ -383,85 +412,77 @@ module dcc_write_tracker
   // Record the granted operation for the copy in the next cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_valid <= 1'b0;
-      pending_to_staging <= 1'b0;
+      pending_to_host <= 1'b0;
       pending_to_cmd <= 1'b0;
     end else if (operation_grant) begin
-      pending_valid <= 1'b1;
-      pending_to_staging <= victim_grant || forward_grant || entry_host_pending[grant_entry[INDEX_BITS-1:0]];
-      pending_to_cmd <= entry_grant && entry_hbm_pending[grant_entry[INDEX_BITS-1:0]];
-    end else begin
-      pending_to_staging <= pending_to_staging && !staging_copy;
-      pending_to_cmd <= pending_to_cmd && !cmd_copy;
-      pending_valid <= (pending_to_staging && !staging_copy) || (pending_to_cmd && !cmd_copy);
+      pending_to_host <= victim_grant || forward_grant || grant_host_pending;
+      pending_to_cmd <= entry_grant && grant_hbm_pending;
+    end else if (staging_copy) begin
+      pending_to_host <= 1'b0;
+      pending_to_cmd <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (operation_grant) begin
+      pending_line <= grant_address;
+      pending_state <= grant_hbm_state;
       if (victim_grant) begin
         pending_op <= FAB_OUT_WRITE_BACK;
         pending_id <= 6'd0;
-        pending_address <= {pool_address[victim_row], slice_id};
+        pending_line[35:27] <= pool_tag[victim_row];
         pending_has_data <= 1'b1;
         pending_event <= EVENT_VICTIM;
-        pending_entry <= pool_owner[victim_row];
+        pending_entry <= {4'd0, victim_row};
       end else if (forward_grant) begin
         pending_op <= FAB_OUT_READ_DATA;
         pending_id <= forward_head_requester;
-        pending_address <= {entry_address[forward_head_entry[INDEX_BITS-1:0]], slice_id};
         pending_has_data <= 1'b1;
         pending_event <= EVENT_FORWARD;
         pending_entry <= forward_head_entry;
       end else begin
-        pending_op <= grant_host_op;
-        pending_id <= (grant_host_op == FAB_OUT_WRITE_BACK) ? 6'd0 : entry_requester[grant_entry[INDEX_BITS-1:0]];
-        pending_address <= {grant_address, slice_id};
-        pending_has_data <= (grant_host_op == FAB_OUT_WRITE_THROUGH) || (grant_host_op == FAB_OUT_WRITE_BACK);
+        case (grant_host_op)
+          HOST_THROUGH: pending_op <= FAB_OUT_WRITE_THROUGH;
+          HOST_DONE: pending_op <= FAB_OUT_WRITE_DONE;
+          HOST_ERROR: pending_op <= FAB_OUT_ERROR;
+          default: pending_op <= FAB_OUT_WRITE_BACK;
+        endcase
+        pending_id <= (grant_host_op == HOST_BACK) ? 6'd0 : grant_requester;
+        pending_has_data <= (grant_host_op == HOST_THROUGH) || (grant_host_op == HOST_BACK);
         pending_event <= EVENT_HOST;
         pending_entry <= grant_entry;
       end
-      pending_index <= grant_address[26:2];
-      pending_tag_word <= grant_tag_word;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Staging registers toward the fabric and the memory link
+  // Staging register toward the fabric and the memory link
 
   logic staging_clk;
-  logic cmd_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       staging_valid <= 1'b0;
-      write_valid <= 1'b0;
+      staging_cmd_valid <= 1'b0;
+    end else if (staging_copy) begin
+      staging_valid <= pending_to_host;
+      staging_cmd_valid <= pending_to_cmd;
     end else begin
-      if (staging_copy) begin
-        staging_valid <= 1'b1;
-      end else if (staging_taken) begin
-        staging_valid <= 1'b0;
-      end
-      if (cmd_copy) begin
-        write_valid <= 1'b1;
-      end else if (write_taken) begin
-        write_valid <= 1'b0;
-      end
+      staging_valid <= staging_valid && !staging_taken;
+      staging_cmd_valid <= staging_cmd_valid && !write_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (staging_copy) begin
       staging_op <= pending_op;
+      staging_first_class <= (pending_op == FAB_OUT_READ_DATA) || (pending_op == FAB_OUT_ERROR);
       staging_id <= pending_id;
-      staging_address <= pending_address;
+      staging_line <= pending_line;
+      staging_state <= pending_state;
       staging_has_data <= pending_has_data;
       staging_event <= pending_event;
       staging_entry <= pending_entry;
-    end
-    if (cmd_copy) begin
-      write_entry <= pending_entry;
-      write_index <= pending_index;
     end
   end
 
@@ -472,20 +493,23 @@ module dcc_write_tracker
     .gated_clk   (staging_clk)
   );
 
-  dcc_clock_gate u_cmd_gate (
-    .clk         (clk),
-    .enable      (cmd_copy),
-    .test_enable (test_mode),
-    .gated_clk   (cmd_clk)
-  );
-
   always_ff @(posedge staging_clk) begin
     staging_data <= {sram_read_high, sram_read_low};
   end
 
-  always_ff @(posedge cmd_clk) begin
-    write_data <= {pending_tag_word, sram_read_high, sram_read_low};
-  end
+  // Send read data and errors without an address
+  assign staging_address = staging_first_class ? 36'd0 : {staging_line, slice_id};
+
+  // Encode the tag word of the staged HBM write
+  dcc_secded_encode u_encode (
+    .payload  ({46'd0, staging_state, 1'b1, staging_line[35:27]}),
+    .codeword (write_tag_word)
+  );
+
+  assign write_valid = staging_cmd_valid;
+  assign write_entry = staging_entry;
+  assign write_index = staging_line[26:2];
+  assign write_data = {write_tag_word, staging_data};
 
   // ---------------------------------------------------------------------------------------------
   // Forward queue
@@ -527,25 +551,73 @@ module dcc_write_tracker
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Tag read candidate
+  // Tag reads and ledger requests share one read port of the entry addresses
 
-  logic       tag_read_load;
-  logic       tag_read_found;
-  logic [5:0] tag_read_pick;
+  logic                tag_read_found;
+  logic [5:0]          tag_read_pick;
+  logic                request_found;
+  logic [5:0]          request_pick;
+  logic                clear_found;
+  logic [1:0]          clear_row;
+  logic                tag_read_load;
+  logic                request_load;
+  logic                clear_load;
+  logic                prefer_request;
+  logic [5:0]          issue_entry;
+  logic [35:2]         issue_address;
+  logic [1:0]          issue_kind;
+  logic [1:0]          ledger_row;
+  logic                ledger_is_clear;
 
   always_comb begin
     tag_read_found = 1'b0;
     tag_read_pick = 6'd0;
+    request_found = 1'b0;
+    request_pick = 6'd0;
     for (int e = WT_DEPTH - 1; e >= 0; e--) begin
-      tag_read_ready[e] = entry_valid[e] && entry_tag_needed[e] && !entry_waiting[e];
-      if (tag_read_ready[e]) begin
+      if (entry_valid[e] && entry_tag_needed[e] && !entry_waiting[e]) begin
         tag_read_found = 1'b1;
         tag_read_pick = e[5:0];
+      end
+      if (entry_valid[e] && entry_need_request[e]) begin
+        request_found = 1'b1;
+        request_pick = e[5:0];
+      end
+    end
+    clear_found = 1'b0;
+    clear_row = 2'd0;
+    for (int p = POOL_ROWS - 1; p >= 0; p--) begin
+      if (pool_valid[p] && pool_taken[p] && !pool_clear_sent[p]) begin
+        clear_found = 1'b1;
+        clear_row = p[1:0];
       end
     end
   end
 
-  assign tag_read_load = tag_read_found && (!tag_read_valid || tag_read_taken);
+  // Load each register only when empty, so no load waits on a port handshake of the same cycle
+  assign clear_load = clear_found && !ledger_valid;
+  assign request_load = request_found && !ledger_valid && !clear_found && (prefer_request || tag_read_valid || !tag_read_found);
+  assign tag_read_load = tag_read_found && !tag_read_valid && !request_load && !clear_load;
+  assign issue_entry = clear_load ? pool_owner[clear_row] : (request_load ? request_pick : tag_read_pick);
+
+  always_comb begin
+    issue_address = '0;
+    issue_kind = 2'd0;
+    for (int e = 0; e < WT_DEPTH; e++) begin
+      if (issue_entry[INDEX_BITS-1:0] == e[INDEX_BITS-1:0]) begin
+        issue_address = issue_address | entry_address[e];
+        issue_kind = issue_kind | entry_kind[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefer_request <= 1'b0;
+    end else if (request_load || tag_read_load) begin
+      prefer_request <= tag_read_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -560,47 +632,14 @@ module dcc_write_tracker
   always_ff @(posedge clk) begin
     if (tag_read_load) begin
       tag_read_entry <= tag_read_pick;
-      tag_read_index <= entry_address[tag_read_pick[INDEX_BITS-1:0]][26:2];
+      tag_read_index <= issue_address[26:2];
     end
   end
-
-  // ---------------------------------------------------------------------------------------------
-  // Ledger request register
-
-  logic                 ledger_load;
-  logic                 clear_found;
-  logic [1:0]           clear_row;
-  logic                 request_found;
-  logic [5:0]           request_pick;
-  logic                 ledger_load_clear;
-
-  always_comb begin
-    clear_found = 1'b0;
-    clear_row = 2'd0;
-    for (int p = POOL_ROWS - 1; p >= 0; p--) begin
-      if (pool_valid[p] && !pool_cleared[p]) begin
-        clear_found = 1'b1;
-        clear_row = p[1:0];
-      end
-    end
-    request_found = 1'b0;
-    request_pick = 6'd0;
-    for (int e = WT_DEPTH - 1; e >= 0; e--) begin
-      request_ready[e] = entry_valid[e] && entry_need_request[e];
-      if (request_ready[e]) begin
-        request_found = 1'b1;
-        request_pick = e[5:0];
-      end
-    end
-  end
-
-  assign ledger_load = (clear_found || request_found) && (!ledger_valid || ledger_taken);
-  assign ledger_load_clear = ledger_load && clear_found;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ledger_valid <= 1'b0;
-    end else if (ledger_load) begin
+    end else if (clear_load || request_load) begin
       ledger_valid <= 1'b1;
     end else if (ledger_taken) begin
       ledger_valid <= 1'b0;
@@ -609,42 +648,57 @@ module dcc_write_tracker
 
   // Send clears with a tag that no entry uses, so their answers are ignored
   always_ff @(posedge clk) begin
-    if (ledger_load) begin
-      if (clear_found) begin
-        ledger_op <= LEDGER_CLEAR;
-        ledger_address <= {pool_address[clear_row], slice_id};
-        ledger_tag <= CLEAR_TAG;
-      end else begin
-        ledger_op <= (entry_kind[request_pick[INDEX_BITS-1:0]] == KIND_FILL) ? LEDGER_QUERY : LEDGER_SET;
-        ledger_address <= {entry_address[request_pick[INDEX_BITS-1:0]], slice_id};
-        ledger_tag <= request_pick;
-      end
+    if (clear_load) begin
+      ledger_op <= LEDGER_CLEAR;
+      ledger_address <= {pool_tag[clear_row], issue_address[26:2], slice_id};
+      ledger_tag <= CLEAR_TAG;
+      ledger_row <= clear_row;
+      ledger_is_clear <= 1'b1;
+    end else if (request_load) begin
+      ledger_op <= (issue_kind == KIND_FILL) ? LEDGER_QUERY : LEDGER_SET;
+      ledger_address <= {issue_address, slice_id};
+      ledger_tag <= request_pick;
+      ledger_is_clear <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Victim pool state
 
+  logic clear_accepted;
+
+  assign clear_accepted = ledger_taken && ledger_is_clear;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pool_valid <= '0;
-      pool_sent <= '0;
+      pool_granted <= '0;
+      pool_taken <= '0;
+      pool_clear_sent <= '0;
       pool_cleared <= '0;
     end else begin
       for (int p = 0; p < POOL_ROWS; p++) begin
-        if (pool_valid[p] && pool_sent[p] && pool_cleared[p]) begin
+        if (pool_valid[p] && pool_taken[p] && pool_cleared[p]) begin
           pool_valid[p] <= 1'b0;
         end
         if (victim_grant && (victim_row == p[1:0])) begin
-          pool_sent[p] <= 1'b1;
+          pool_granted[p] <= 1'b1;
         end
-        if (ledger_load_clear && (clear_row == p[1:0])) begin
+        if (transfer_valid && (transfer_event == EVENT_VICTIM) && (transfer_entry[1:0] == p[1:0])) begin
+          pool_taken[p] <= 1'b1;
+        end
+        if (clear_load && (clear_row == p[1:0])) begin
+          pool_clear_sent[p] <= 1'b1;
+        end
+        if (clear_accepted && (ledger_row == p[1:0])) begin
           pool_cleared[p] <= 1'b1;
         end
       end
       if (result_write && result_victim) begin
         pool_valid[pool_free_row] <= 1'b1;
-        pool_sent[pool_free_row] <= 1'b0;
+        pool_granted[pool_free_row] <= 1'b0;
+        pool_taken[pool_free_row] <= 1'b0;
+        pool_clear_sent[pool_free_row] <= 1'b0;
         pool_cleared[pool_free_row] <= 1'b0;
       end
     end
@@ -653,12 +707,20 @@ module dcc_write_tracker
   always_ff @(posedge clk) begin
     if (result_write && result_victim) begin
       pool_owner[pool_free_row] <= result_entry;
-      pool_address[pool_free_row] <= {result_old_tag, entry_address[result_entry[INDEX_BITS-1:0]][26:2]};
+      pool_tag[pool_free_row] <= result_old_tag;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Entry state updates
+
+  logic [1:0] transfer_owner_row;
+  logic [5:0] victim_taken_owner;
+  logic [5:0] clear_owner;
+
+  assign transfer_owner_row = transfer_entry[1:0];
+  assign victim_taken_owner = pool_owner[transfer_owner_row];
+  assign clear_owner = pool_owner[ledger_row];
 
   assign fence_pending = |entry_fence;
   assign drain_decided = result_valid && !result_drop && (result_kind == KIND_DRAIN) && !result_dirty_drain;
@@ -685,18 +747,15 @@ module dcc_write_tracker
       entry_host_in_flight <= '0;
       entry_held <= '0;
       entry_fence <= '0;
-      entry_error <= '0;
       for (int e = 0; e < WT_DEPTH; e++) begin
         entry_forwards[e] <= 3'd0;
-        entry_host_op[e] <= 3'd0;
-        entry_pred[e] <= 6'd0;
-        entry_kind[e] <= 2'd0;
+        entry_host_op[e] <= HOST_THROUGH;
       end
     end else begin
       for (int e = 0; e < WT_DEPTH; e++) begin
 
         // Wait for the older entry on the index
-        if (entry_waiting[e] && done_vector[entry_pred[e][INDEX_BITS-1:0]]) begin
+        if (entry_waiting[e] && done_vector[entry_pred[e]]) begin
           entry_waiting[e] <= 1'b0;
         end
 
@@ -712,18 +771,18 @@ module dcc_write_tracker
           end else begin
             entry_decided[e] <= 1'b1;
             if (result_uncorrectable) begin
-              entry_newest[e] <= 1'b0;
-              entry_error[e] <= 1'b1;
               if (entry_kind[e] == KIND_WRITE) begin
                 entry_host_pending[e] <= 1'b1;
-                entry_host_op[e] <= FAB_OUT_ERROR;
+                entry_host_op[e] <= HOST_ERROR;
+              end else begin
+                entry_newest[e] <= 1'b0;
               end
             end else if (entry_kind[e] == KIND_DRAIN) begin
               if (result_dirty_drain) begin
                 entry_hbm_pending[e] <= 1'b1;
                 entry_hbm_state[e] <= 1'b0;
                 entry_host_pending[e] <= 1'b1;
-                entry_host_op[e] <= FAB_OUT_WRITE_BACK;
+                entry_host_op[e] <= HOST_BACK;
               end
             end else if (result_hit && (entry_kind[e] == KIND_FILL)) begin
               entry_newest[e] <= 1'b0;
@@ -731,7 +790,7 @@ module dcc_write_tracker
               entry_hbm_pending[e] <= 1'b1;
               entry_hbm_state[e] <= 1'b0;
               entry_host_pending[e] <= 1'b1;
-              entry_host_op[e] <= FAB_OUT_WRITE_THROUGH;
+              entry_host_op[e] <= HOST_THROUGH;
             end else begin
               entry_need_request[e] <= 1'b1;
               if (result_victim) begin
@@ -743,12 +802,9 @@ module dcc_write_tracker
         end
 
         // Send the ledger request
-        if (ledger_load && !clear_found && (request_pick == e[5:0])) begin
+        if (request_load && (request_pick == e[5:0])) begin
           entry_need_request[e] <= 1'b0;
           entry_request_sent[e] <= 1'b1;
-        end
-        if (ledger_load_clear && (pool_owner[clear_row] == e[5:0])) begin
-          entry_clear_pending[e] <= 1'b0;
         end
 
         // Apply the ledger answer
@@ -759,7 +815,7 @@ module dcc_write_tracker
           entry_held[e] <= answer_held;
           if (entry_kind[e] == KIND_WRITE) begin
             entry_host_pending[e] <= 1'b1;
-            entry_host_op[e] <= answer_held ? FAB_OUT_WRITE_DONE : FAB_OUT_WRITE_THROUGH;
+            entry_host_op[e] <= answer_held ? HOST_DONE : HOST_THROUGH;
           end
         end
 
@@ -783,18 +839,19 @@ module dcc_write_tracker
         end
 
         // Complete host transfers
-        if (transfer_valid && (transfer_entry == e[5:0])) begin
-          if (transfer_event == EVENT_HOST) begin
-            entry_host_in_flight[e] <= 1'b0;
-          end
-          if (transfer_event == EVENT_VICTIM) begin
-            entry_victim_pending[e] <= 1'b0;
-          end
+        if (transfer_valid && (transfer_event == EVENT_HOST) && (transfer_entry == e[5:0])) begin
+          entry_host_in_flight[e] <= 1'b0;
+        end
+        if (transfer_valid && (transfer_event == EVENT_VICTIM) && (victim_taken_owner == e[5:0])) begin
+          entry_victim_pending[e] <= 1'b0;
+        end
+        if (clear_accepted && (clear_owner == e[5:0])) begin
+          entry_clear_pending[e] <= 1'b0;
         end
 
         // Count reads forwarded from this entry
         entry_forwards[e] <= entry_forwards[e]
-                             + {2'd0, forward_push && (forward_entry == e[5:0])}
+                             + {2'd0, forward_push && forward_candidates[e]}
                              - {2'd0, transfer_valid && (transfer_event == EVENT_FORWARD) && (transfer_entry == e[5:0])};
 
         // Release the entry
@@ -804,7 +861,6 @@ module dcc_write_tracker
           entry_newest[e] <= 1'b0;
           entry_decided[e] <= 1'b0;
           entry_held[e] <= 1'b0;
-          entry_error[e] <= 1'b0;
         end
 
         // Pass the index tail and the newest line to a new entry
@@ -814,41 +870,59 @@ module dcc_write_tracker
         if (allocate && line_match[e] && (allocate_kind != KIND_DRAIN)) begin
           entry_newest[e] <= 1'b0;
         end
-      end
 
-      // Allocate a new entry
-      if (allocate) begin
-        entry_valid[free_entry[INDEX_BITS-1:0]] <= 1'b1;
-        entry_kind[free_entry[INDEX_BITS-1:0]] <= allocate_kind;
-        entry_pred[free_entry[INDEX_BITS-1:0]] <= pred_entry;
-        entry_waiting[free_entry[INDEX_BITS-1:0]] <= pred_found && !pred_done;
-        entry_tail[free_entry[INDEX_BITS-1:0]] <= 1'b1;
-        entry_newest[free_entry[INDEX_BITS-1:0]] <= allocate_kind != KIND_DRAIN;
-        entry_tag_needed[free_entry[INDEX_BITS-1:0]] <= !allocate_pre_init;
-        entry_decided[free_entry[INDEX_BITS-1:0]] <= allocate_pre_init;
-        entry_need_request[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_request_sent[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_victim_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_clear_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_hbm_pending[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_hbm_in_flight[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_host_pending[free_entry[INDEX_BITS-1:0]] <= allocate_pre_init;
-        entry_host_in_flight[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_host_op[free_entry[INDEX_BITS-1:0]] <= FAB_OUT_WRITE_THROUGH;
-        entry_held[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_fence[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_error[free_entry[INDEX_BITS-1:0]] <= 1'b0;
-        entry_forwards[free_entry[INDEX_BITS-1:0]] <= 3'd0;
+        // Allocate a new entry
+        if (allocate && free_select[e]) begin
+          entry_valid[e] <= 1'b1;
+          entry_waiting[e] <= pred_found && !pred_done;
+          entry_tail[e] <= 1'b1;
+          entry_newest[e] <= allocate_kind != KIND_DRAIN;
+          entry_tag_needed[e] <= !allocate_pre_init;
+          entry_decided[e] <= allocate_pre_init;
+          entry_need_request[e] <= 1'b0;
+          entry_request_sent[e] <= 1'b0;
+          entry_victim_pending[e] <= 1'b0;
+          entry_clear_pending[e] <= 1'b0;
+          entry_hbm_pending[e] <= 1'b0;
+          entry_hbm_in_flight[e] <= 1'b0;
+          entry_host_pending[e] <= allocate_pre_init;
+          entry_host_in_flight[e] <= 1'b0;
+          entry_host_op[e] <= HOST_THROUGH;
+          entry_held[e] <= 1'b0;
+          entry_fence[e] <= 1'b0;
+          entry_forwards[e] <= 3'd0;
+        end
       end
     end
   end
 
-  // Store address and requester of a new entry
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_address[free_entry[INDEX_BITS-1:0]] <= query_address[35:2];
-      entry_requester[free_entry[INDEX_BITS-1:0]] <= allocate_requester;
+  // Store address, requester, kind and predecessor of a new entry
+  // Each entry has its own clock gate, so these registers need no load multiplexer.
+  for (genvar e = 0; e < WT_DEPTH; e++) begin : g_entry
+    logic                  entry_clk;
+    logic [35:2]           address;
+    logic [5:0]            requester;
+    logic [1:0]            kind;
+    logic [INDEX_BITS-1:0] pred;
+
+    dcc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate && free_select[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address <= query_address;
+      requester <= allocate_requester;
+      kind <= allocate_kind;
+      pred <= pred_entry;
     end
+
+    assign entry_address[e] = address;
+    assign entry_requester[e] = requester;
+    assign entry_kind[e] = kind;
+    assign entry_pred[e] = pred;
   end
 
 endmodule

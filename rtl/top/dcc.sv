@@ -5,7 +5,9 @@ module dcc (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [35:0]  scan_out,
 
   // AXI4-Lite registers
@@ -156,10 +158,10 @@ module dcc (
   logic axil_clk;
 
   // Synchronize the core reset
-  dcc_sync u_core_reset_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (core_rst_n)
+  dcc_reset_sync u_core_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (core_rst_n)
   );
 
   // Divide the core clock for the register block
@@ -180,10 +182,10 @@ module dcc (
   assign axil_aclk = axil_clk;
 
   // Synchronize the AXI4-Lite reset
-  dcc_sync u_axil_reset_sync (
-    .clk (axil_clk),
-    .d   (axil_aresetn),
-    .q   (axil_rst_n)
+  dcc_reset_sync u_axil_reset_sync (
+    .clk         (axil_clk),
+    .reset_in_n  (axil_aresetn),
+    .reset_out_n (axil_rst_n)
   );
 
   // Tie off the top's own scan chains
@@ -191,6 +193,7 @@ module dcc (
   assign scan_out[35:32] = '0;
 
   // slice-side signals
+  logic [SLICES-1:0]        slice_rst_n;
   logic [SLICES-1:0]        ldg_req_valid;
   logic [SLICES-1:0]        ldg_req_ready;
   logic [SLICES-1:0][1:0]   ldg_req_op;
@@ -250,7 +253,7 @@ module dcc (
   // Slice 0
   dcc_slice u_slice0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[0]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[0+7:0]),
@@ -313,7 +316,7 @@ module dcc (
   // Slice 1
   dcc_slice u_slice1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[1]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8+7:8]),
@@ -376,7 +379,7 @@ module dcc (
   // Slice 2
   dcc_slice u_slice2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[2]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[16+7:16]),
@@ -439,7 +442,7 @@ module dcc (
   // Slice 3
   dcc_slice u_slice3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[3]),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[24+7:24]),
@@ -505,6 +508,7 @@ module dcc (
       .clk                (clk),
       .rst_n              (core_rst_n),
       .test_mode          (test_mode),
+      .slice_rst_n        (slice_rst_n[s]),
       .ldg_req_valid      (ldg_req_valid[s]),
       .ldg_req_ready      (ldg_req_ready[s]),
       .ldg_req_op         (ldg_req_op[s]),

@@ -160,12 +160,12 @@ module dcc_drain_engine (
   logic       walk_bit;
   logic [1:0] walk_slice;
   logic       walk_advance;
+  logic [3:0] walk_load;
   logic       writebacks_finished;
 
   assign walk_bit = engine_mask[walk_index];
   assign walk_slice = walk_index[1:0];
   assign walk_advance = (state == WALK) & (~walk_bit | ~writeback_busy[walk_slice]);
-  assign writeback_addr = {drain_tag, current_set, walk_index};
   assign fence_region = {drain_tag, current_set};
   assign fence_start = (state == FENCE);
   assign busy = (state != IDLE);
@@ -173,11 +173,26 @@ module dcc_drain_engine (
   always_comb begin
     writebacks_finished = (writeback_busy == 4'd0);
     for (int s = 0; s < 4; s++) begin
-      writeback_load[s] = (state == WALK) & walk_bit & ~writeback_busy[s] & (walk_slice == 2'(s));
+      walk_load[s] = (state == WALK) & walk_bit & ~writeback_busy[s] & (walk_slice == 2'(s));
       if (outstanding[s] != 5'd0) begin
         writebacks_finished = 1'b0;
       end
     end
+  end
+
+  // Register write-backs before they leave the strip
+  // The channel register of an outer slice is across the inner slice, so the walk logic gets a
+  // cycle of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_load <= '0;
+    end else begin
+      writeback_load <= walk_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_addr <= {drain_tag, current_set, walk_index};
   end
 
   // Count write-backs in flight per slice
@@ -187,7 +202,7 @@ module dcc_drain_engine (
       outstanding <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (writeback_load[s]) begin
+        if (walk_load[s]) begin
           writeback_busy[s] <= 1'b1;
         end else if (writeback_taken[s]) begin
           writeback_busy[s] <= 1'b0;
@@ -260,8 +275,10 @@ module dcc_drain_engine (
         end
 
         DECIDE: begin
+          // Reply only while the request stands, because an AXI4-Lite reset drops the request and
+          // a stale reply would complete the next command unperformed.
           command_pending <= 1'b0;
-          if (command_pending) begin
+          if (command_pending && command_request) begin
             command_reply <= 1'b1;
             command_error <= 1'b0;
           end

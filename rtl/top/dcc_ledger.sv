@@ -63,7 +63,7 @@ module dcc_ledger
   logic       sweeping;
   logic [7:0] sweep_set;
 
-  // slot schedule (decided three cycles ahead of the tag read)
+  // slot schedule (decided four cycles ahead of the tag read)
   logic       slot1_valid;
   logic       slot1_engine;
   logic [1:0] slot1_slice;
@@ -72,9 +72,14 @@ module dcc_ledger
   logic       slot2_engine;
   logic [1:0] slot2_slice;
   logic [2:0] slot2_op;
+  logic       slot3_valid;
+  logic       slot3_engine;
+  logic [1:0] slot3_slice;
+  logic [2:0] slot3_op;
   logic [1:0] round_robin;
 
   // pipeline stages
+  // s0 reads tags and masks, s1 compares, merges and answers, s3 writes the merged words back.
   logic        s0_valid;
   logic        s0_engine;
   logic [1:0]  s0_slice;
@@ -140,7 +145,7 @@ module dcc_ledger
     end
   end
 
-  // Check the slot three cycles ahead
+  // Check the slot four cycles ahead
   // A tag write three slots back takes the tag port in this slot. A mask access in the previous
   // slot, or a mask write from three slots back, takes the mask port.
   logic       tag_port_taken;
@@ -151,15 +156,19 @@ module dcc_ledger
   logic [1:0] slice_pick;
   logic [1:0] slice_index;
 
-  assign tag_port_taken = s0_valid & updates_tags(s0_op);
-  assign mask_port_taken = (slot1_valid & uses_mask(slot1_op)) | (s0_valid & updates_mask(s0_op));
+  assign tag_port_taken = slot3_valid & updates_tags(slot3_op);
+  assign mask_port_taken = (slot1_valid & uses_mask(slot1_op)) | (slot3_valid & updates_mask(slot3_op));
 
+  // Skip a slice granted in the last three slots
+  // Its channel register still shows the granted request until its grant has reached the slice and
+  // the request's valid has been seen after the transfer.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slice_eligible[s] = ready
                         & request_valid[s]
                         & ~(slot1_valid & ~slot1_engine & (slot1_slice == 2'(s)))
                         & ~(slot2_valid & ~slot2_engine & (slot2_slice == 2'(s)))
+                        & ~(slot3_valid & ~slot3_engine & (slot3_slice == 2'(s)))
                         & ~(uses_mask({1'b0, request_op[s]}) & mask_port_taken)
                         & ~tag_port_taken;
     end
@@ -181,10 +190,17 @@ module dcc_ledger
   end
 
   // Grant the slot, the drain engine first
-  always_comb begin
-    engine_grant = engine_eligible;
-    for (int s = 0; s < 4; s++) begin
-      grant[s] = ~engine_eligible & slice_found & (slice_pick == 2'(s));
+  // A slice's grant is registered here and again in its channel, so it reaches the slice two cycles
+  // after the decision and the request is accepted there.
+  assign engine_grant = engine_eligible;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        grant[s] <= ~engine_eligible & slice_found & (slice_pick == 2'(s));
+      end
     end
   end
 
@@ -193,10 +209,12 @@ module dcc_ledger
     if (!rst_n) begin
       slot1_valid <= 1'b0;
       slot2_valid <= 1'b0;
+      slot3_valid <= 1'b0;
       round_robin <= 2'd0;
     end else begin
       slot1_valid <= engine_eligible | slice_found;
       slot2_valid <= slot1_valid;
+      slot3_valid <= slot2_valid;
       if (!engine_eligible && slice_found) begin
         round_robin <= slice_pick + 2'd1;
       end
@@ -210,25 +228,30 @@ module dcc_ledger
     slot2_engine <= slot1_engine;
     slot2_slice <= slot1_slice;
     slot2_op <= slot1_op;
+    slot3_engine <= slot2_engine;
+    slot3_slice <= slot2_slice;
+    slot3_op <= slot2_op;
   end
 
   // Take the granted request into the tag read stage
+  // The slice accepted the request in the previous cycle, so its channel register holds that
+  // request's payload now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= slot2_valid;
+      s0_valid <= slot3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s0_engine <= slot2_engine;
-    s0_slice <= slot2_slice;
-    s0_op <= slot2_op;
-    s0_set <= slot2_engine ? engine_set : request_addr[slot2_slice][13:6];
-    s0_region_tag <= slot2_engine ? engine_region_tag : request_addr[slot2_slice][35:14];
-    s0_bit <= request_addr[slot2_slice][5:0];
-    s0_answer_tag <= request_tag[slot2_slice];
+    s0_engine <= slot3_engine;
+    s0_slice <= slot3_slice;
+    s0_op <= slot3_op;
+    s0_set <= slot3_engine ? engine_set : request_addr[slot3_slice][13:6];
+    s0_region_tag <= slot3_engine ? engine_region_tag : request_addr[slot3_slice][35:14];
+    s0_bit <= request_addr[slot3_slice][5:0];
+    s0_answer_tag <= request_tag[slot3_slice];
     s0_way <= engine_way;
   end
 

@@ -7,17 +7,25 @@ module dcc_registers (
   // AXI4-Lite port
   input  logic              s_axil_awvalid,
   output logic              s_axil_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]       s_axil_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              s_axil_wvalid,
   output logic              s_axil_wready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       s_axil_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]        s_axil_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic              s_axil_bvalid,
   input  logic              s_axil_bready,
   output logic [1:0]        s_axil_bresp,
   input  logic              s_axil_arvalid,
   output logic              s_axil_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]       s_axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic              s_axil_rvalid,
   input  logic              s_axil_rready,
   output logic [31:0]       s_axil_rdata,
@@ -58,8 +66,7 @@ module dcc_registers (
   logic        aw_held;
   logic [9:0]  aw_word;
   logic        w_held;
-  logic [31:0] w_data;
-  logic [3:0]  w_strobe;
+  logic [29:0] w_data;
   logic        b_valid;
   logic        ar_held;
   logic [9:0]  ar_word;
@@ -71,10 +78,11 @@ module dcc_registers (
   assign s_axil_awready = axil_rst_n & ~aw_held & ~b_valid;
   assign s_axil_wready = axil_rst_n & ~w_held & ~b_valid;
   assign s_axil_arready = axil_rst_n & ~ar_held & ~r_valid;
-  assign s_axil_bvalid = b_valid & ~test_mode;
-  assign s_axil_rvalid = r_valid & ~test_mode;
+  assign s_axil_bvalid = b_valid & axil_rst_n & ~test_mode;
+  assign s_axil_rvalid = r_valid & axil_rst_n & ~test_mode;
 
   // Decode the held write
+  // Only REGION_ADDR, REGION_CMD, STATUS and the initialization registers take writes.
   logic       write_ready;
   logic       write_region_addr;
   logic       write_region_cmd;
@@ -90,15 +98,14 @@ module dcc_registers (
     write_region_addr = aw_word == ADDR_REGION_ADDR;
     write_region_cmd = aw_word == ADDR_REGION_CMD;
     write_status = aw_word == ADDR_STATUS;
-    write_known = (aw_word <= 10'h013 && aw_word[1:0] != 2'd3) ||
-                  (aw_word >= 10'h014 && aw_word <= 10'h02B) ||
-                  (aw_word <= ADDR_OCCUPANCY);
     for (int s = 0; s < 4; s++) begin
       write_first[s] = aw_word == 10'(4 + 4 * s);
       write_last[s] = aw_word == 10'(5 + 4 * s);
       write_control[s] = aw_word == 10'(6 + 4 * s);
     end
-    command_needed = write_region_cmd & w_strobe[0] & (w_data[1:0] != 2'd0);
+    write_known = write_region_addr | write_region_cmd | write_status |
+                  (|write_first) | (|write_last) | (|write_control);
+    command_needed = write_region_cmd & (w_data[1:0] != 2'd0);
   end
 
   // Capture write address and data
@@ -120,8 +127,7 @@ module dcc_registers (
       end
       if (s_axil_wvalid && s_axil_wready) begin
         w_held <= 1'b1;
-        w_data <= s_axil_wdata;
-        w_strobe <= s_axil_wstrb;
+        w_data <= s_axil_wdata[29:0];
       end
 
       // Perform the write
@@ -142,11 +148,11 @@ module dcc_registers (
           s_axil_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
           aw_held <= 1'b0;
           w_held <= 1'b0;
-          if (write_status && w_strobe[1]) begin
+          if (write_status) begin
             status_clear <= w_data[15:8];
           end
           for (int s = 0; s < 4; s++) begin
-            if (write_control[s] && w_strobe[0] && w_data[0]) begin
+            if (write_control[s] && w_data[0]) begin
               init_start[s] <= 1'b1;
             end
           end
@@ -160,8 +166,9 @@ module dcc_registers (
     end
   end
 
-  // Update configuration registers with byte strobes
-  assign config_load = write_ready & ~command_needed & (write_region_addr | (|write_first) | (|write_last));
+  // Update configuration registers
+  // Byte strobes are ignored, so every write replaces the whole register.
+  assign config_load = write_ready & (write_region_addr | (|write_first) | (|write_last));
 
   dcc_clock_gate u_config_gate (
     .clk         (axil_clk),
@@ -176,28 +183,15 @@ module dcc_registers (
       init_first <= '0;
       init_last <= '0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
-        if (write_region_addr && w_strobe[b]) begin
-          command_region[8*b +: 8] <= w_data[8*b +: 8];
-        end
-      end
-      if (write_region_addr && w_strobe[3]) begin
-        command_region[29:24] <= w_data[29:24];
+      if (write_region_addr) begin
+        command_region <= w_data[29:0];
       end
       for (int s = 0; s < 4; s++) begin
-        for (int b = 0; b < 3; b++) begin
-          if (write_first[s] && w_strobe[b]) begin
-            init_first[s][8*b +: 8] <= w_data[8*b +: 8];
-          end
-          if (write_last[s] && w_strobe[b]) begin
-            init_last[s][8*b +: 8] <= w_data[8*b +: 8];
-          end
+        if (write_first[s]) begin
+          init_first[s] <= w_data[24:0];
         end
-        if (write_first[s] && w_strobe[3]) begin
-          init_first[s][24] <= w_data[24];
-        end
-        if (write_last[s] && w_strobe[3]) begin
-          init_last[s][24] <= w_data[24];
+        if (write_last[s]) begin
+          init_last[s] <= w_data[24:0];
         end
       end
     end
@@ -206,16 +200,16 @@ module dcc_registers (
   // Select the read word
   logic [31:0] read_word;
   logic        read_known;
-  logic [3:0]  counter_kind;
+  logic [2:0]  counter_kind;
 
   always_comb begin
     read_word = 32'd0;
     read_known = 1'b1;
-    counter_kind = ar_word[5:2] - 4'd5;
+    counter_kind = 3'(ar_word[5:2] - 4'd5);
     if (ar_word == ADDR_REGION_ADDR) begin
       read_word = {2'd0, command_region};
     end else if (ar_word == ADDR_REGION_CMD) begin
-      read_word = 32'd0;
+      read_known = 1'b0;
     end else if (ar_word == ADDR_STATUS) begin
       read_word = {16'd0, sticky_misrouted, sticky_uncorrectable, 2'd0, ledger_ready, drain_busy, init_done};
     end else if (ar_word == ADDR_OCCUPANCY) begin
@@ -228,7 +222,7 @@ module dcc_registers (
         default: read_known = 1'b0;
       endcase
     end else if (ar_word <= 10'h02B) begin
-      read_word = counters[{counter_kind[2:0], ar_word[1:0]}];
+      read_word = counters[{counter_kind, ar_word[1:0]}];
     end else begin
       read_known = 1'b0;
     end

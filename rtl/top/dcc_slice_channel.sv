@@ -3,6 +3,7 @@ module dcc_slice_channel (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  output logic         slice_rst_n,
 
   // slice ledger port
   input  logic         ldg_req_valid,
@@ -65,14 +66,25 @@ module dcc_slice_channel (
   output logic [6:0]   status_pulses
 );
 
+  logic reset_n;
+  logic ldg_req_ready_q;
   logic ldg_rsp_valid_q;
   logic drn_req_valid_q;
   logic ord_fence_valid_q;
   logic cfg_init_start_q;
 
+  // Retime the core reset beside the slice
+  // Each channel and its slice take the reset from this register, so the synchronizer in the strip
+  // drives four loads instead of crossing the inner slice to every slice register.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign slice_rst_n = reset_n;
+
   // Register ledger requests
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= ldg_req_valid;
@@ -87,11 +99,11 @@ module dcc_slice_channel (
 
   // Register grants and answers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ldg_req_ready <= 1'b0;
+    if (!reset_n) begin
+      ldg_req_ready_q <= 1'b0;
       ldg_rsp_valid_q <= 1'b0;
     end else begin
-      ldg_req_ready <= grant;
+      ldg_req_ready_q <= grant;
       ldg_rsp_valid_q <= answer_valid;
     end
   end
@@ -104,7 +116,7 @@ module dcc_slice_channel (
   // Hold a write-back until the slice takes it
   // The slice's ready is used here directly, so this stage must sit beside the slice's edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       drn_req_valid_q <= 1'b0;
       writeback_taken <= 1'b0;
       writeback_done <= 1'b0;
@@ -127,7 +139,7 @@ module dcc_slice_channel (
 
   // Register fence and initialization controls
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ord_fence_valid_q <= 1'b0;
       fence_done <= 1'b0;
       cfg_init_start_q <= 1'b0;
@@ -149,10 +161,11 @@ module dcc_slice_channel (
     cfg_init_last <= init_last;
   end
 
-  // Hold valids low in test mode
-  assign ldg_rsp_valid = ldg_rsp_valid_q & ~test_mode;
-  assign drn_req_valid = drn_req_valid_q & ~test_mode;
-  assign ord_fence_valid = ord_fence_valid_q & ~test_mode;
-  assign cfg_init_start = cfg_init_start_q & ~test_mode;
+  // Hold readys and valids low in reset and valids low in test mode
+  assign ldg_req_ready = ldg_req_ready_q & reset_n;
+  assign ldg_rsp_valid = ldg_rsp_valid_q & reset_n & ~test_mode;
+  assign drn_req_valid = drn_req_valid_q & reset_n & ~test_mode;
+  assign ord_fence_valid = ord_fence_valid_q & reset_n & ~test_mode;
+  assign cfg_init_start = cfg_init_start_q & reset_n & ~test_mode;
 
 endmodule

@@ -1,0 +1,149 @@
+# Top floorplan
+source flow/top/setup.tcl
+source flow/common/scan_swap.tcl
+puts "floorplan: reading the synthesized netlist from $top_build"
+read_top_lefs
+read_top_libs
+read_verilog $top_build/synth.v
+link_design dcc
+
+# Swap registers for scan registers
+swap_scan_registers scan_en
+
+# Size the die
+# Four slices of 100.44 um stack north to south around a 92 um strip, with
+# channels of at most 10 um. The 9.936 um columns on the west and east edges
+# hold the port buffers, and the core margin of 1.08 um keeps the straps clear
+# of the edge pins.
+set slices [instances_of dcc_slice]
+if {[llength $slices] != 4} {
+  error "floorplan: expected four slices, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set column 9.936
+set channel 10.0
+set strip_height 92.0
+set die_width [expr {$slice_width + 2 * $column}]
+set die_height 540.0
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# Snap a coordinate to a grid, down or up
+proc snap {value grid direction} {
+  set steps [expr {$value / $grid}]
+  set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [format %.3f [expr {$steps * $grid}]]
+}
+
+# Place the slices
+# Slices 0 and 1 are R0 and slices 2 and 3 MX, so every slice's south LEF edge
+# faces the strip. Origins lie on a 0.192 um grid, which puts the slices' M4
+# and M6 edge pins on the top's tracks (M4 only when mirrored), and each is
+# snapped towards the strip so that no channel grows past 10 um. The origins
+# are kept exactly, because place_macro would otherwise move a mirrored slice
+# to put its M6 pins on track.
+set pin_grid 0.192
+set strip_bottom [expr {($die_height - $strip_height) / 2}]
+set strip_top [expr {$strip_bottom + $strip_height}]
+set slice_y(1) [snap [expr {$strip_top + $channel}] $pin_grid down]
+set slice_y(0) [snap [expr {$slice_y(1) + $slice_height + $channel}] $pin_grid down]
+set slice_y(2) [snap [expr {$strip_bottom - $channel - $slice_height}] $pin_grid up]
+set slice_y(3) [snap [expr {$slice_y(2) - $channel - $slice_height}] $pin_grid up]
+set slice_orientation {0 R0 1 R0 2 MX 3 MX}
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_slice$index]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance u_slice$index"
+  }
+  place_macro -macro_name u_slice$index -location [list $column $slice_y($index)] \
+    -orientation [dict get $slice_orientation $index] -exact
+  puts [format "floorplan: u_slice%d at (%.3f, %.3f) %s" $index $column $slice_y($index) \
+    [dict get $slice_orientation $index]]
+}
+
+# Report the channels
+set gaps [list \
+  "slice 0 to slice 1" [expr {$slice_y(0) - $slice_y(1) - $slice_height}] \
+  "slice 1 to strip" [expr {$slice_y(1) - $strip_top}] \
+  "strip to slice 2" [expr {$strip_bottom - $slice_y(2) - $slice_height}] \
+  "slice 2 to slice 3" [expr {$slice_y(2) - $slice_y(3) - $slice_height}]]
+foreach {name gap} $gaps {
+  puts [format "floorplan: channel %s %.3f um" $name $gap]
+  if {$gap > 10.0} {
+    error "floorplan: channel $name is wider than 10 um"
+  }
+}
+
+# Place the ledger SRAMs
+# Both stand in the east half of the strip with their pin edges facing each
+# other across a 20 um channel that holds the ledger pipeline. The mask SRAM
+# is flush with the slices' east edge, and the tag SRAM is mirrored so that
+# its pins face east. The west half holds the drain engine, the AXI4-Lite
+# registers at the west end, and the clock root at the strip's centre.
+set mask_sram [instances_of fakeram7_256x256]
+set tag_sram [instances_of fakeram_256x128]
+if {[llength $mask_sram] != 1 || [llength $tag_sram] != 1} {
+  error "floorplan: expected one fakeram7_256x256 and one fakeram_256x128"
+}
+set mask_width [ord::dbu_to_microns [[$mask_sram getMaster] getWidth]]
+set tag_width [ord::dbu_to_microns [[$tag_sram getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[$mask_sram getMaster] getHeight]]
+set ledger_channel 20.0
+set sram_y [snap [expr {$die_height / 2 - $sram_height / 2}] 0.048 down]
+set mask_x [snap [expr {$column + $slice_width - $mask_width}] 0.048 down]
+set tag_x [snap [expr {$mask_x - $ledger_channel - $tag_width}] 0.048 down]
+place_macro -macro_name [$mask_sram getName] -location [list $mask_x $sram_y] -orientation R0
+place_macro -macro_name [$tag_sram getName] -location [list $tag_x $sram_y] -orientation MY
+puts [format "floorplan: [$mask_sram getName] at (%.3f, %.3f) R0, [$tag_sram getName] at (%.3f, %.3f) MY" \
+  $mask_x $sram_y $tag_x $sram_y]
+
+# Cut rows around the macros and insert taps
+# A 2 um halo east and west of every macro leaves the SRAM pin edges free for
+# hold buffers. North and south one row is cut, since the channels are only
+# 10 um.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 \
+  -halo_width_y 0.54
+
+# Build the power grid
+source flow/top/pdn.tcl
+
+# Place the pins
+source flow/top/pins.tcl
+
+# Keep rows free for the clock root
+# The root buffer sits at the strip's centre, so a soft blockage keeps the
+# placer off the rows around it.
+set clock_x [expr {$die_width / 2}]
+set clock_y [expr {$die_height / 2}]
+set root_area [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$clock_x - 3.0}]] [ord::microns_to_dbu [expr {$clock_y - 1.62}]] \
+  [ord::microns_to_dbu [expr {$clock_x + 3.0}]] [ord::microns_to_dbu [expr {$clock_y + 1.62}]]]
+$root_area setSoft
+
+# Report the utilization of the rows
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts [format "floorplan: rows %.1f um2, standard cells %.1f um2, utilization %.1f%%" \
+  $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
+
+write_db $top_build/floorplan.odb
+puts "floorplan: wrote $top_build/floorplan.odb"

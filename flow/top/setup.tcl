@@ -1,0 +1,116 @@
+# Top-level libraries
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/dcc"}]
+set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/dcc_slice/dcc_slice.lef"}]
+set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/dcc_slice/dcc_slice_SS.lib"}]
+set ledger_srams {fakeram7_256x256 fakeram_256x128}
+
+# Read the physical views
+proc read_top_lefs {} {
+  global platform slice_lef ledger_srams
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach sram $ledger_srams {
+    read_lef $platform/lef/$sram.lef
+  }
+  read_lef $slice_lef
+}
+
+# Read the slow corner with the slice's slow view
+# The kit's Liberty files give timing groups on output ports, which OpenSTA
+# reports thousands of times, so that warning is silenced.
+proc read_top_libs {} {
+  global platform slice_lib ledger_srams
+  suppress_message STA 1212
+  set lib_dir $platform/lib/NLDM
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] {
+        read_liberty $file
+      }
+    }
+  }
+  foreach sram $ledger_srams {
+    read_liberty $lib_dir/$sram.lib
+  }
+  read_liberty $slice_lib
+}
+
+# Set wire parasitics for estimates
+# The platform leaves M8 and M9 without resistance, which stops power analysis
+# on the M8 and M9 straps, so they get the extraction rules' values.
+proc set_top_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Instances of one master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Move cells off the macros
+# Repair and clock buffers on wires that cross a slice land on it, where no
+# row lies, so each is moved just past the nearest edge of the macro.
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set clearance [ord::microns_to_dbu 0.6]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach box $macros {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      set places [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance - [$master getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance - [$master getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
+      lassign [lindex [lsort -integer -index 0 $places] 0] - x y
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  puts "flow: $moved cells moved off the macros"
+}
+
+# Let every cell inside a fence join it
+# Global placement, repair and the clock tree put a few other cells inside
+# the fences, beside the registers they serve. In the channels between slices no row outside lies
+# within reach, so they stay where they are as members.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "flow: $joined further cells joined the fences they stand in"
+}
