@@ -271,9 +271,11 @@ Drain
 The drain engine takes a region from a FLUSH, from FLUSH_ALL (every way in turn), or from a way evicted
 for a new region. It runs these steps:
 
-1. Mark the way draining. From then on a SET for the region is answered "not held" at once.
-2. Wait until every ledger answer accepted before the mark has reached the slices, then send a fence to
-   every slice.
+1. Mark the way draining. The mark takes effect with its tag write, 7 cycles after its grant. From
+   then on a SET for the region is answered "not held" at once. Requests granted in the two slots after
+   the mark's grant can still be answered held, and step 2 waits for their answers.
+2. Wait until every answer to a request granted before the mark took effect has reached the slices
+   (8 cycles), then send a fence to every slice.
 3. Each slice marks its tracker entries whose SET was answered "held" for the region, waits until they
    have issued their HBM writes, flips its acknowledgment epoch, waits until the old epoch's count is
    zero, and pulses ``ord_fence_done``.
@@ -742,8 +744,9 @@ the 1,440 wires. The measured congestion of the slice's global route is in the R
 Ledger round trip
 ~~~~~~~~~~~~~~~~~
 
-The top raises ``ldg_req_ready`` for at most one requester a cycle, so a request never waits after its
-acceptance and contention only delays acceptance. Counted from the cycle of acceptance at the slice's
+The top grants at most one requester a cycle, two cycles ahead of acceptance, and raises that
+requester's ``ldg_req_ready`` in the granted cycle. A request therefore never waits after its
+acceptance, and contention only delays acceptance. Counted from the cycle of acceptance at the slice's
 port:
 
 .. list-table::
@@ -757,16 +760,15 @@ port:
    * - 1
      - channel register beside the slice
    * - 2
-     - arbiter, tag and mask SRAM access
+     - tag and mask SRAM read
    * - 3
      - compare, held, mask update
    * - 4
      - answer register
    * - 5
-     - channel register toward the slice
-   * - 6
-     - ``ldg_rsp_valid`` at the slice's port, the planned ``LEDGER_LATENCY``
-   * - 7, 8
+     - channel register toward the slice, so ``ldg_rsp_valid`` is at the slice's port; this is
+       ``LEDGER_LATENCY``, and the tag and mask writes happen in the same cycle
+   * - 6 to 8
      - spare
 
 The longest wire is the crossing of slice 1 (or 2) by slice 0 (or 3): about 120 um of M7, with 1.5 kOhm
@@ -853,4 +855,5 @@ The protocol between slice, ledger, drain, ordering and host is checked with two
 one region, and checks ownership, data, order and deadlock. The ledger pipeline model follows the
 read-modify-write of the mask SRAM cycle by cycle, with the bypass and the every-other-cycle limit. The
 rules of `Ordering on one index`_, the victim wait, the fence and the stale miss are the ones the models
-hold the design to. The models have not been run yet, and what they leave out is recorded with them.
+hold the design to. Both models pass, and the protocol model's four counterexamples led to the rules
+above. The protocol model description gives their sizes, run times and what they leave out.
