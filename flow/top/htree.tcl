@@ -100,9 +100,7 @@ foreach net [list $clock_net $trunk $tap_net(north) $tap_net(south) $strip_net] 
   $net setSigType CLOCK
 }
 
-# Route the H-tree on M6 and M7
-# Its nets keep the default rule, and the strip's tree is built on the
-# layers below.
+# Keep every route at or below M7
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Legalize around the clock buffers
@@ -198,9 +196,51 @@ for {set count 0} {$count < 40} {incr count} {
   set stage [expr {$short - ($target - [mean_clock_arrival clk])}]
 }
 puts "htree: $count delay buffers ahead of the strip branch"
+
+# Clock the divider from an earlier point of the strip branch
+# The AXI4-Lite registers sit behind the divider, the test clock mux and their
+# own tree, so the divider takes its clock from the node of the strip branch
+# that brings them nearest the core registers.
+set divider [lindex [get_cells -hierarchical *clock_divider*toggle*] 0]
+set divider_clock [[sta::sta_to_db_inst $divider] findITerm CLK]
+set core_mean [mean_clock_arrival clk]
+set axil_mean [mean_clock_arrival axil_clk]
+set wanted [expr {[clock_arrival [get_full_name $divider]/CLK] - ($axil_mean - $core_mean)}]
+set nodes [list [$root findITerm A] [$root findITerm Y]]
+set net [[$strip findITerm A] getNet]
+while {$net ne $trunk} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nodes $iterm
+      set net [[[$iterm getInst] findITerm A] getNet]
+      break
+    }
+  }
+}
+set best {}
+foreach node $nodes {
+  set pin_name "[[$node getInst] getName]/[[$node getMTerm] getName]"
+  set distance [expr {abs([clock_arrival $pin_name] - $wanted)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $node]
+  }
+}
+set divider_net [[lindex $best 1] getNet]
+$divider_clock disconnect
+$divider_clock connect $divider_net
+estimate_parasitics -placement
+puts [format "htree: divider clocked from %s, AXI4-Lite registers at %.1f ps, core registers at %.1f ps" \
+  [$divider_net getName] [mean_clock_arrival axil_clk] [mean_clock_arrival clk]]
+
+# Legalize the delay buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Report timing with the slices' registers where their views put them
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 
 # Report the tap arrivals
 set arrivals {}
@@ -211,13 +251,8 @@ foreach index {0 1 2 3} {
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "htree: tap arrival spread %.1f ps" $spread]
-puts [format "htree: top registers at %.1f ps, slices' registers at %.1f ps" \
-  [mean_clock_arrival clk] [expr {[tap_mean] + $slice_insertion}]]
-
-# Report timing with the slices' registers where their views put them
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+puts [format "htree: top registers at %.1f ps, slices' registers at %.1f ps, AXI4-Lite registers at %.1f ps" \
+  [mean_clock_arrival clk] [expr {[tap_mean] + $slice_insertion}] [mean_clock_arrival axil_clk]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 write_db $top_build/htree.odb

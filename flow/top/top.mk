@@ -1,4 +1,4 @@
-# Top-level flow through placement
+# Top-level flow through placement and the H-tree
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 TOP_BUILD := $(TOP_ROOT)/build/dcc
 TOP_WORK := $(TOP_ROOT)/build/flow_top_work
@@ -18,12 +18,13 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Stages log through tee, so pipefail keeps a failing stage from passing.
 TOP_OPENROAD = set -o pipefail; cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-htree top-picture
 
 top-synth: slice-abstract $(TOP_BUILD)/synth.v
 top-floorplan: slice-abstract $(TOP_BUILD)/floorplan.odb
 top-place: slice-abstract $(TOP_BUILD)/placed.odb
-top-picture: $(TOP_BUILD)/placed.png
+top-htree: slice-abstract $(TOP_BUILD)/htree.odb
+top-picture: $(TOP_BUILD)/htree.png
 
 $(TOP_BUILD)/synth.v: $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints/dcc_func.sdc $(SLICE_LIB)
 	mkdir -p $(TOP_BUILD)
@@ -35,9 +36,12 @@ $(TOP_BUILD)/synth.v: $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/floorplan.log
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_ROOT)/constraints/dcc_func.sdc
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_ROOT)/constraints/dcc_func.sdc
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log
 
+$(TOP_BUILD)/htree.odb: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/htree.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl 2>&1 | tee $(TOP_BUILD)/htree.log
+
 # Pictures need the GUI, drawn off screen
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
-	set -o pipefail; cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
+$(TOP_BUILD)/htree.png: $(TOP_BUILD)/htree.odb $(TOP_FLOW)/picture.tcl
+	set -o pipefail; cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) TOP_STAGE=htree QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
