@@ -423,8 +423,8 @@ uses the synchronized resets synchronously, because no ASAP7 scan register has a
 The asynchronous clear matters for ``axil_aresetn``: at power-up both resets may be released together,
 while ``axil_aclk`` is still stopped by the core reset, and the AXI4-Lite registers must still see two
 reset edges once the clock starts.
-Each slice receives the synchronized core reset on its ``rst_n`` and pipelines it through two
-registers. Every ready is low while the logic behind its port is in reset.
+Each slice receives the synchronized core reset on its ``rst_n`` through a register in its channel, one
+cycle after the synchronizer, and pipelines it through two more registers. Every ready is low while the logic behind its port is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -108,6 +108,24 @@ module dcc_registers (
     command_needed = write_region_cmd & (w_data[1:0] != 2'd0);
   end
 
+  // Launch a region command on the edge that completes AW and W
+  // The held address and data are bypassed here, so an AXI4-Lite reset just after that edge cannot
+  // drop a command whose transfers were taken.
+  logic       aw_complete;
+  logic       w_complete;
+  logic [9:0] aw_word_next;
+  logic [1:0] command_code_next;
+  logic       command_launch;
+
+  always_comb begin
+    aw_complete = aw_held | (s_axil_awvalid & s_axil_awready);
+    w_complete = w_held | (s_axil_wvalid & s_axil_wready);
+    aw_word_next = aw_held ? aw_word : s_axil_awaddr[11:2];
+    command_code_next = w_held ? w_data[1:0] : s_axil_wdata[1:0];
+    command_launch = aw_complete & w_complete & ~b_valid & ~command_request & ~command_reply &
+                     (aw_word_next == ADDR_REGION_CMD) & (command_code_next != 2'd0);
+  end
+
   // Capture write address and data
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
@@ -130,13 +148,15 @@ module dcc_registers (
         w_data <= s_axil_wdata[29:0];
       end
 
+      if (command_launch) begin
+        command_request <= 1'b1;
+        command_code <= command_code_next;
+      end
+
       // Perform the write
       if (write_ready) begin
         if (command_needed) begin
-          if (!command_request && !command_reply) begin
-            command_request <= 1'b1;
-            command_code <= w_data[1:0];
-          end else if (command_request && command_reply) begin
+          if (command_request && command_reply) begin
             command_request <= 1'b0;
             b_valid <= 1'b1;
             s_axil_bresp <= command_error ? RESP_SLVERR : RESP_OKAY;

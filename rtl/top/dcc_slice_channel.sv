@@ -74,8 +74,8 @@ module dcc_slice_channel (
   logic cfg_init_start_q;
 
   // Retime the core reset beside the slice
-  // Each channel and its slice take the reset from this register, so the synchronizer in the strip
-  // drives four loads instead of crossing the inner slice to every slice register.
+  // Each channel and its slice take the reset from this register, so the synchronizer's net stays in
+  // the strip and does not cross the inner slice to every register of an outer slice.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -157,6 +157,21 @@ module dcc_slice_channel (
 
   always_ff @(posedge clk) begin
     ord_fence_region <= fence_region;
+  end
+
+  // Hold the initialization range from its start
+  // The registers behind it clear in an AXI4-Lite reset, and a running sequencer must keep the range
+  // it was started with.
+  logic range_clk;
+
+  dcc_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (init_start),
+    .test_enable (test_mode),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
     cfg_init_first <= init_first;
     cfg_init_last <= init_last;
   end
