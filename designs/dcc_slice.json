@@ -6,7 +6,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "dcc_tb",
-    "files": ["rtl/top/*.sv", "model/dcc_reference_model.sv", "tb/dcc_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv",
+              "model/dcc_reference_model.sv", "tb/dcc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
