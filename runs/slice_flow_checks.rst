@@ -88,5 +88,10 @@ period. Sign-off holds them by case analysis in ``func`` and times them at 100 M
      - passed
 
 The rule on unmatched constraints has not been seen to fail in a flow run, because the SDC has no
-unmatched name. It was seen to fail on a test design with ``set_input_delay`` on a port pattern that
-matches nothing (STA-0366 captured and turned into an error).
+unmatched name. On a two-cell test design, an SDC with ``set_input_delay`` on a port pattern that
+matches nothing stopped the read as intended:
+
+.. code-block:: text
+
+   [WARNING STA-0366] port 'fab_in_data*' not found.
+   Error: test.tcl, 8 sdc: bad.sdc gave 1 warnings, shown above

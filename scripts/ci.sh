@@ -60,12 +60,15 @@ run_signoff top-bench signoff/dcc.toml --only lock,design,bench --out build/sign
 # Take the slice through global placement
 run_own slice-flow make slice-place
 
-# Judge each level's constraints before routing
-run_own slice-early signoff run signoff/dcc_slice.toml --early build/dcc_slice/placed.odb --out build/signoff/ci_dcc_slice_early
-run_own top-early signoff run signoff/dcc.toml --early build/dcc/synth.v --out build/signoff/ci_dcc_early
-
 # Hold the placed slice to its floorplan and scan targets
 run_own floorplan-check make slice-floorplan-check
+
+# Judge the slice's constraints and taps before routing
+run_own slice-early signoff run signoff/dcc_slice.toml --early build/dcc_slice/placed.odb --out build/signoff/ci_dcc_slice_early
+
+# Synthesize the top against the placed slice's views and judge its constraints
+run_own top-flow make top-synth
+run_own top-early signoff run signoff/dcc.toml --early build/dcc/synth.v --out build/signoff/ci_dcc_early
 
 echo "ci: open items: ${open_items[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -2,28 +2,30 @@
 source flow/slice/setup.tcl
 read_slice_lefs
 
-# Write the LEF when no corner is named
 if {![info exists ::env(SLICE_CORNER)]} {
+
+  # Write the LEF when no corner is named
   read_db $slice_build/placed.odb
   write_abstract_lef -bloat_occupied_layers $slice_build/dcc_slice.lef
   puts "abstract: wrote $slice_build/dcc_slice.lef"
-  return
+
+} else {
+
+  # Load one corner alone
+  # With several corners loaded, a fast view takes the slow clock-to-output
+  # and hides hold misses at the top.
+  set corner $::env(SLICE_CORNER)
+  read_slice_libs $corner
+  read_db $slice_build/placed.odb
+
+  # Read the constraints without port drivers
+  # A driving cell on the clock port would be counted into every arc of the
+  # model, so this copy of the SDC leaves set_driving_cell out.
+  read_slice_sdc $slice_build/abstract.sdc
+  set_slice_rc
+  estimate_parasitics -placement
+
+  # Write the timing model
+  write_timing_model -library_name dcc_slice_$corner -cell_name dcc_slice $slice_build/dcc_slice_$corner.lib
+  puts "abstract: wrote $slice_build/dcc_slice_$corner.lib"
 }
-
-# Load one corner alone
-# With several corners loaded, a fast view takes the slow clock-to-output and
-# hides hold misses at the top.
-set corner $::env(SLICE_CORNER)
-read_slice_libs $corner
-read_db $slice_build/placed.odb
-
-# Read the constraints without port drivers
-# A driving cell on the clock port would be counted into every arc of the
-# model, so this copy of the SDC leaves set_driving_cell out.
-read_slice_sdc $slice_build/abstract.sdc
-set_slice_rc
-estimate_parasitics -placement
-
-# Write the timing model
-write_timing_model -library_name dcc_slice_$corner -cell_name dcc_slice $slice_build/dcc_slice_$corner.lib
-puts "abstract: wrote $slice_build/dcc_slice_$corner.lib"

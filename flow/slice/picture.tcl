@@ -16,12 +16,13 @@ gui::show {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  save_image -resolution 0.1 $slice_build/placed.png
+  save_image -resolution 0.25 $slice_build/placed.png
 
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -resolution 0.1 $slice_build/congestion.png
+  gui::dump_heatmap Routing $slice_build/congestion.csv
+  save_image -resolution 0.25 $slice_build/congestion.png
 } false
 foreach image {placed congestion} {
   if {![file exists $slice_build/$image.png]} {
