@@ -1,7 +1,9 @@
 Runs
 ====
 
-No flow run has reached placement yet, so the table below has no rows.
+Every figure is at SS (0.63 V, 100 C) unless a column says otherwise. Runs before the clock tree use ideal
+clocks. The top's runs use slice views written from a placed slice with an ideal clock, and every SRAM
+has a typical-only model, so the top's figures are estimates. A dash means the stage did not measure it.
 
 .. list-table::
    :header-rows: 1
@@ -13,4 +15,77 @@ No flow run has reached placement yet, so the table below has no rows.
      - Hold (ps)
      - Overflow
      - DRC count
-     - Area (um2)
+     - Area
+     - Record
+   * - slice run 1 (56,805 cells, fixed 150 by 100 um die)
+     - placement, global route stopped
+     - -979
+     - -3,711,762
+     - -9.9
+     - 83,767 after 5 iterations
+     - not run
+     - 80.4% placed
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - slice run 2 (56,805 cells, derived die 182.5 by 122.6 um)
+     - global route (50 iterations)
+     - -623 placed, -1,876 routed
+     - -2,565,881 placed
+     - -8.7
+     - 1,266
+     - not run
+     - 55.9% placed
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - slice run 3 (34,045 cells, derived die 161.4 by 109.1 um)
+     - placement, global route stopped
+     - -79 placed, -401 after 5 route iterations
+     - -11,657 placed
+     - -8.7
+     - 3,262 after 5 iterations
+     - not run
+     - 56.0% placed
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - slice flow checks
+     - placement
+     - see run 2
+     - see run 2
+     - see run 2
+     - not run
+     - not run
+     - see run 2
+     - `Slice flow checks <slice_flow_checks.rst>`_
+   * - slice early check (run 2)
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Slice early check <slice_early.rst>`_
+   * - top placement (provisional slice views)
+     - placement
+     - +3.1
+     - 0
+     - +44.9
+     - not run
+     - not run
+     - 17.5% of the strip
+     - `Top placement <top_placement.rst>`_
+   * - top early check
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top early check <top_early.rst>`_
+   * - top H-tree (provisional slice views)
+     - clock tree
+     - -79
+     - -358,572
+     - -79
+     - not run
+     - not run
+     - -
+     - `Top H-tree <top_htree.rst>`_

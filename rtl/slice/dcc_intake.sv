@@ -77,9 +77,7 @@ module dcc_intake
 
   // status
   output logic         misrouted_pulse,
-  output logic         write_pulse,
-  output logic         forward_pulse,
-  output logic         fetch_pulse
+  output logic         write_pulse
 );
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -96,9 +94,17 @@ module dcc_intake
   logic         is_write;
   logic         is_fill;
   logic         drain_held;
+  logic         drain_held_next;
   logic [35:0]  drain_held_address;
   logic         drain_allocate;
+  logic         fill_looked;
   logic         fill_stepped;
+  logic         fill_decide;
+  logic         fill_expected_held;
+  logic [5:0]   fill_requester_held;
+  logic         fill_cacheable;
+  logic         fill_entry_known;
+  logic         misroute_ready;
   logic         fill_step;
   logic         fill_allocate;
   logic         fill_drop;
@@ -109,6 +115,7 @@ module dcc_intake
   logic [5:0]   fetch_slot;
   logic         active;
   logic         drain_active;
+  logic         drain_query;
   logic         write_accept;
   logic         misroute_offer;
   logic         fill_offer;
@@ -144,15 +151,16 @@ module dcc_intake
   assign active = !miss_check;
 
   // Hold one drain write-back
-  assign drain_ready = !drain_held && !reset;
+  // The ready comes from its own register, because drain_held fans out across the query port.
+  assign drain_held_next = drain_held ? !(drain_allocate || drain_immediate) : (drain_valid && drain_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_held <= 1'b0;
-    end else if (drain_valid && drain_ready) begin
-      drain_held <= 1'b1;
-    end else if (drain_allocate || drain_immediate) begin
-      drain_held <= 1'b0;
+      drain_ready <= 1'b0;
+    end else begin
+      drain_held <= drain_held_next;
+      drain_ready <= !drain_held_next;
     end
   end
 
@@ -163,14 +171,16 @@ module dcc_intake
   end
 
   // Give a drain write-back the allocation port ahead of intake
+  // Give the query port to a held drain write-back from registers alone, so the port's select is early
   assign drain_active = drain_held && active;
   assign drain_immediate = drain_active && !init_done;
-  assign drain_allocate = drain_active && init_done && entry_free;
+  assign drain_query = drain_active && init_done;
+  assign drain_allocate = drain_query && entry_free;
 
   always_comb begin
     if (miss_check) begin
       query_address = {9'd0, miss_index, 2'd0};
-    end else if (drain_allocate) begin
+    end else if (drain_query) begin
       query_address = drain_held_address;
     end else begin
       query_address = request_address;
@@ -179,10 +189,10 @@ module dcc_intake
 
   // Decide a read
   // A read before initialization is forwarded like any other, or else fetched in the next cycle.
-  assign read_forward = is_read && active && !drain_allocate && forward_found && !forward_queue_full;
-  assign read_issue = is_read && active && init_done && !fetch_ready && !drain_allocate && !forward_found && slot_found
+  assign read_forward = is_read && active && !drain_query && forward_found && !forward_queue_full;
+  assign read_issue = is_read && active && init_done && !fetch_ready && !drain_query && !forward_found && slot_found
                       && !read_queue_full;
-  assign fetch_decide = is_read && active && !init_done && !fetch_ready && !drain_allocate && !forward_found && slot_found;
+  assign fetch_decide = is_read && active && !init_done && !fetch_ready && !drain_query && !forward_found && slot_found;
 
   // Reserve the slot of a fetch, so its ID holds while the fetch waits for fab_out
   always_ff @(posedge clk) begin
@@ -202,38 +212,64 @@ module dcc_intake
   end
 
   // Decide a write
-  assign write_accept = is_write && active && !drain_allocate && entry_free && sram_open;
+  assign write_accept = is_write && active && !drain_query && entry_free && sram_open;
 
-  // Decide a fill in two steps: tracker allocation, then the response
+  // Decide a fill in three steps: lookups, tracker allocation, then the response
+  // The lookups are registered first, so the allocation decision is shallow.
   assign fill_slot = request_id;
-  assign fill_drop = is_fill && active && !fill_stepped && !fill_expected;
-  assign fill_allocate = is_fill && active && !fill_stepped && fill_expected && init_done && miss_found && !miss_stale
-                         && !drain_allocate && entry_free && sram_open;
-  assign fill_step = is_fill && active && !fill_stepped && fill_expected
-                     && (fill_allocate || !(init_done && miss_found && !miss_stale && entry_free));
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      fill_looked <= 1'b0;
       fill_stepped <= 1'b0;
     end else if (request_take) begin
+      fill_looked <= 1'b0;
       fill_stepped <= 1'b0;
-    end else if (fill_step) begin
-      fill_stepped <= 1'b1;
+    end else begin
+      if (is_fill) begin
+        fill_looked <= 1'b1;
+      end
+      if (fill_step) begin
+        fill_stepped <= 1'b1;
+      end
     end
   end
 
-  assign fill_clear = fill_step;
-  assign miss_release = fill_step && miss_found;
+  always_ff @(posedge clk) begin
+    if (is_fill && !fill_looked) begin
+      fill_expected_held <= fill_expected;
+      fill_requester_held <= fill_requester;
+      fill_cacheable <= init_done && miss_found && !miss_stale;
+      fill_entry_known <= miss_found;
+    end
+  end
 
-  // Offer responses that intake answers itself
-  assign misroute_offer = request_valid && misrouted && (request_op != FAB_IN_FILL);
-  assign fill_offer = is_fill && fill_stepped;
-  assign fetch_offer = is_read && fetch_ready;
+  assign fill_decide = is_fill && active && fill_looked && !fill_stepped;
+  assign fill_drop = fill_decide && !fill_expected_held;
+  assign fill_allocate = fill_decide && fill_expected_held && fill_cacheable && !drain_query && entry_free && sram_open;
+  assign fill_step = fill_decide && fill_expected_held && (fill_allocate || !(fill_cacheable && entry_free));
+  assign fill_clear = fill_step;
+  assign miss_release = fill_step && fill_entry_known;
+
+  // Offer responses that intake answers itself from registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      misroute_ready <= 1'b0;
+    end else if (request_take) begin
+      misroute_ready <= 1'b0;
+    end else if (request_valid && misrouted && (request_op != FAB_IN_FILL)) begin
+      misroute_ready <= 1'b1;
+    end
+  end
+
+  assign misroute_offer = misroute_ready;
+  assign fill_offer = fill_stepped;
+  assign fetch_offer = fetch_ready;
   assign response_valid = misroute_offer || fill_offer || fetch_offer;
   assign response_first_class = !fetch_offer;
   assign response_fill = fill_offer;
   assign response_op = fill_offer ? FAB_OUT_READ_DATA : (fetch_offer ? FAB_OUT_FETCH : FAB_OUT_ERROR);
-  assign response_id = fill_offer ? fill_requester : (fetch_offer ? fetch_slot : request_id);
+  assign response_id = fill_offer ? fill_requester_held : (fetch_offer ? fetch_slot : request_id);
   assign response_address = fetch_offer ? request_address : 36'd0;
 
   // Take the request when its action is done
@@ -256,7 +292,5 @@ module dcc_intake
   // Report status
   assign misrouted_pulse = (misroute_offer && response_taken) || fill_drop;
   assign write_pulse = write_accept;
-  assign forward_pulse = read_forward;
-  assign fetch_pulse = fetch_offer && response_taken;
 
 endmodule

@@ -11,6 +11,13 @@ module dcc_ledger_check (
   logic [4:0] waiting;
   logic [4:0] recent;
 
+  // Judge only after the slice's reset has been seen, because registers start at random values
+  logic armed;
+
+  initial begin
+    armed = 1'b0;
+  end
+
   // Count requests accepted in the last seven cycles
   always_comb begin
     recent = 5'd0;
@@ -24,10 +31,11 @@ module dcc_ledger_check (
     if (reset) begin
       history <= 8'd0;
       waiting <= 5'd0;
+      armed <= 1'b1;
     end else begin
       history <= {history[6:0], request_taken};
       waiting <= waiting + {4'd0, request_taken} - {4'd0, answer_valid};
-      assert ((waiting - {4'd0, answer_valid}) <= recent)
+      assert (!armed || ((waiting - {4'd0, answer_valid}) <= recent))
         else $error("ledger answer later than 8 cycles after its request");
     end
   end

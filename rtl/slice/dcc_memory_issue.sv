@@ -151,7 +151,8 @@ module dcc_memory_issue
   assign init_request = init_running && !outstanding[epoch][7];
   assign pick_read = reg_open && queue_valid && (!tag_read_valid || !prefer_tag_read);
   assign pick_tag_read = reg_open && tag_read_valid && (!queue_valid || prefer_tag_read);
-  assign pick_init = reg_open && !queue_valid && !tag_read_valid && init_request;
+  // Start an initialization write only into an empty register, so the index counter never waits on the link's ready
+  assign pick_init = !reg_valid && !queue_valid && !tag_read_valid && init_request;
   assign tag_read_taken = pick_tag_read;
   assign count_write = transfer && cmd_write;
 
@@ -187,6 +188,27 @@ module dcc_memory_issue
   end
 
   // Count outstanding writes in each acknowledgment epoch
+  // Transfers and acknowledgments are registered first, because both follow late port inputs.
+  logic write_sent;
+  logic write_sent_epoch;
+  logic ack_seen;
+  logic ack_seen_epoch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_sent <= 1'b0;
+      ack_seen <= 1'b0;
+    end else begin
+      write_sent <= count_write;
+      ack_seen <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_sent_epoch <= cmd_id[ID_EPOCH];
+    ack_seen_epoch <= ack_id[ID_EPOCH];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding[0] <= 8'd0;
@@ -194,8 +216,8 @@ module dcc_memory_issue
     end else begin
       for (int i = 0; i < 2; i++) begin
         outstanding[i] <= outstanding[i]
-                          + {7'd0, count_write && (cmd_id[ID_EPOCH] == i[0])}
-                          - {7'd0, ack_valid && (ack_id[ID_EPOCH] == i[0])};
+                          + {7'd0, write_sent && (write_sent_epoch == i[0])}
+                          - {7'd0, ack_seen && (ack_seen_epoch == i[0])};
       end
     end
   end
@@ -234,7 +256,7 @@ module dcc_memory_issue
 
   assign fence_start = (fence_state == FENCE_IDLE) && (fence_queued != 2'd0);
   assign fence_mark = fence_start;
-  assign fence_finish = (fence_state == FENCE_DRAIN) && (outstanding[!epoch] == 8'd0);
+  assign fence_finish = (fence_state == FENCE_DRAIN) && (outstanding[!epoch] == 8'd0) && !write_sent;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -64,85 +64,93 @@ module dcc_response_select
   localparam int INTAKE  = 2;
   localparam int STAGING = 3;
 
-  logic [SOURCES-1:0] offer;
-  logic [SOURCES-1:0] priority_pick;
-  logic [SOURCES-1:0] held_pick;
-  logic               held;
   logic [SOURCES-1:0] pick;
+  logic               offer;
+  logic               out_register_valid;
+  logic               out_open;
+  logic               load;
   logic               transfer;
+  logic               out_release;
+  logic               out_event;
+  logic               data_clk;
 
-  // Drive fab_out straight from the source registers
-  // Every source holds its payload until its transfer, so the port needs no data register of its own.
-  assign offer[FETCH] = fetch_valid;
-  assign offer[RETURN] = return_valid;
-  assign offer[INTAKE] = intake_valid;
-  assign offer[STAGING] = staging_valid;
+  // Hold the valid low in test mode
+  assign out_valid = out_register_valid && !test_mode;
+  assign transfer = out_valid && out_ready;
+  assign out_open = !out_register_valid || out_ready;
 
   // Pick by priority: the return path, read data and errors, fetches, then tracker transfers
+  // Every offer comes from a register, and fab_out_ready enters only through the load enable.
   always_comb begin
-    priority_pick = '0;
+    pick = '0;
     if (fetch_valid) begin
-      priority_pick[FETCH] = 1'b1;
+      pick[FETCH] = 1'b1;
     end else if (return_valid) begin
-      priority_pick[RETURN] = 1'b1;
+      pick[RETURN] = 1'b1;
     end else if (intake_valid && (intake_first_class || !(staging_valid && staging_first_class))) begin
-      priority_pick[INTAKE] = 1'b1;
+      pick[INTAKE] = 1'b1;
     end else if (staging_valid) begin
-      priority_pick[STAGING] = 1'b1;
+      pick[STAGING] = 1'b1;
     end
   end
 
-  // Keep the offered transfer until it is taken
+  assign offer = fetch_valid || return_valid || intake_valid || staging_valid;
+  assign load = out_open && offer;
+  assign fetch_taken = out_open && pick[FETCH];
+  assign return_taken = out_open && pick[RETURN];
+  assign intake_taken = out_open && pick[INTAKE];
+  assign staging_taken = out_open && pick[STAGING];
+
+  // Load the west output register
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= 1'b0;
-    end else begin
-      held <= out_valid && !out_ready;
+      out_register_valid <= 1'b0;
+      out_release <= 1'b0;
+      out_event <= 1'b0;
+    end else if (out_open) begin
+      out_register_valid <= offer;
+      out_release <= pick[RETURN] || (pick[INTAKE] && intake_fill);
+      out_event <= pick[STAGING];
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_pick <= pick;
-  end
+  dcc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
 
-  assign pick = held ? held_pick : priority_pick;
-  assign out_valid = (|offer) && !test_mode;
-  assign transfer = out_valid && out_ready;
-  assign fetch_taken = transfer && pick[FETCH];
-  assign return_taken = transfer && pick[RETURN];
-  assign intake_taken = transfer && pick[INTAKE];
-  assign staging_taken = transfer && pick[STAGING];
-
-  // Select the fields
-  always_comb begin
-    out_op = staging_op;
-    out_id = staging_id;
-    out_address = staging_address;
+  always_ff @(posedge data_clk) begin
     if (pick[FETCH]) begin
-      out_op = FAB_OUT_FETCH;
-      out_id = fetch_slot;
-      out_address = fetch_address;
+      out_op <= FAB_OUT_FETCH;
+      out_id <= fetch_slot;
+      out_address <= fetch_address;
     end else if (pick[RETURN]) begin
-      out_op = return_hit ? FAB_OUT_READ_DATA : FAB_OUT_ERROR;
-      out_id = return_id;
-      out_address = 36'd0;
+      out_op <= return_hit ? FAB_OUT_READ_DATA : FAB_OUT_ERROR;
+      out_id <= return_id;
+      out_address <= 36'd0;
     end else if (pick[INTAKE]) begin
-      out_op = intake_op;
-      out_id = intake_id;
-      out_address = intake_address;
+      out_op <= intake_op;
+      out_id <= intake_id;
+      out_address <= intake_address;
+    end else begin
+      out_op <= staging_op;
+      out_id <= staging_id;
+      out_address <= staging_address;
     end
-  end
+    release_slot <= pick[RETURN] ? return_slot : intake_slot;
+    event_type <= staging_event;
+    event_entry <= staging_entry;
 
-  assign out_data = (return_data & {512{pick[RETURN] && return_hit}})
-                    | (intake_data & {512{pick[INTAKE] && intake_fill}})
-                    | (staging_data & {512{pick[STAGING] && staging_has_data}});
+    out_data <= (return_data & {512{pick[RETURN] && return_hit}})
+                | (intake_data & {512{pick[INTAKE] && intake_fill}})
+                | (staging_data & {512{pick[STAGING] && staging_has_data}});
+  end
 
   // Report the transfer to the trackers
-  assign release_valid = (return_taken || (intake_taken && intake_fill));
-  assign release_slot = pick[RETURN] ? return_slot : intake_slot;
-  assign event_valid = staging_taken;
-  assign event_type = staging_event;
-  assign event_entry = staging_entry;
+  assign release_valid = transfer && out_release;
+  assign event_valid = transfer && out_event;
   assign writeback_pulse = transfer && (out_op == FAB_OUT_WRITE_BACK);
 
 endmodule

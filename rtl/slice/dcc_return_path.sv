@@ -91,6 +91,8 @@ module dcc_return_path
 
   logic         e2_valid;
   logic         e2_first;
+  logic         e2_check;
+  logic         e2_offer;
   logic [5:0]   e2_slot;
   logic [8:0]   e2_tag;
   logic [24:0]  e2_index_held;
@@ -213,30 +215,59 @@ module dcc_return_path
     if (reset) begin
       e2_valid <= 1'b0;
       e2_first <= 1'b0;
+      e2_check <= 1'b0;
     end else begin
       if (e2_free) begin
         e2_valid <= e1_move && e1_miss;
       end
       e2_first <= e1_move && e1_miss;
+      e2_check <= e2_first;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (e1_move && e1_miss) begin
-      e2_slot <= e1_slot;
-      e2_tag <= e1_expected_tag;
-    end
-    if (e2_first) begin
-      e2_index_held <= index_read_data;
-    end
+  logic e2_clk;
+  logic e2_index_clk;
+
+  dcc_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (e1_move && e1_miss),
+    .test_enable (test_mode),
+    .gated_clk   (e2_clk)
+  );
+
+  dcc_clock_gate u_e2_index_gate (
+    .clk         (clk),
+    .enable      (e2_first),
+    .test_enable (test_mode),
+    .gated_clk   (e2_index_clk)
+  );
+
+  always_ff @(posedge e2_clk) begin
+    e2_slot <= e1_slot;
+    e2_tag <= e1_expected_tag;
   end
 
-  assign miss_valid = e2_first;
+  always_ff @(posedge e2_index_clk) begin
+    e2_index_held <= index_read_data;
+  end
+
+  // Check the index for a miss-table entry in the cycle after the SRAM read
+  assign miss_valid = e2_check;
   assign miss_slot = e2_slot;
-  assign miss_index = index_read_data;
+  assign miss_index = e2_index_held;
 
   // Offer the fetch from the held copy, so no SRAM output reaches fab_out
-  assign fetch_valid = e2_valid && !e2_first;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e2_offer <= 1'b0;
+    end else if (e2_first) begin
+      e2_offer <= 1'b1;
+    end else if (fetch_taken) begin
+      e2_offer <= 1'b0;
+    end
+  end
+
+  assign fetch_valid = e2_offer;
   assign fetch_slot = e2_slot;
   assign fetch_address = {e2_tag, e2_index_held, slice_id};
 

@@ -104,6 +104,38 @@ module dcc_slice #(
     slice_id_register <= slice_id;
   end
 
+  // Register the answers and commands from the top
+  // They arrive late in the cycle from the channel register, so each enters through a register.
+  logic         answer_valid;
+  logic [5:0]   answer_tag;
+  logic         answer_held;
+  logic         init_start;
+  logic [24:0]  init_first;
+  logic [24:0]  init_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+      init_start <= 1'b0;
+    end else begin
+      answer_valid <= ldg_rsp_valid;
+      init_start <= cfg_init_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_tag <= ldg_rsp_tag;
+    answer_held <= ldg_rsp_held;
+  end
+
+  // Hold the initialization range from its start pulse
+  always_ff @(posedge clk) begin
+    if (cfg_init_start) begin
+      init_first <= cfg_init_first;
+      init_last <= cfg_init_last;
+    end
+  end
+
   // intake signals
   logic         init_done;
   logic         slot_found;
@@ -145,8 +177,6 @@ module dcc_slice #(
   logic         intake_taken;
   logic         misrouted_pulse;
   logic         write_pulse;
-  logic         forward_pulse;
-  logic         fetch_pulse;
   logic         drain_immediate;
 
   // return path signals
@@ -283,9 +313,7 @@ module dcc_slice #(
     .response_address     (intake_address),
     .response_taken       (intake_taken),
     .misrouted_pulse      (misrouted_pulse),
-    .write_pulse          (write_pulse),
-    .forward_pulse        (forward_pulse),
-    .fetch_pulse          (fetch_pulse)
+    .write_pulse          (write_pulse)
   );
 
   // Read tracker
@@ -432,9 +460,9 @@ module dcc_slice #(
     .ledger_address       (ldg_req_addr),
     .ledger_tag           (ldg_req_tag),
     .ledger_taken         (ldg_req_valid && ldg_req_ready),
-    .answer_valid         (ldg_rsp_valid),
-    .answer_tag           (ldg_rsp_tag),
-    .answer_held          (ldg_rsp_held),
+    .answer_valid         (answer_valid),
+    .answer_tag           (answer_tag),
+    .answer_held          (answer_held),
     .staging_valid        (staging_valid),
     .staging_first_class  (staging_first_class),
     .staging_op           (staging_op),
@@ -529,9 +557,9 @@ module dcc_slice #(
     .write_index         (write_index),
     .write_data          (write_data),
     .write_taken         (write_taken),
-    .init_start          (cfg_init_start),
-    .init_first          (cfg_init_first),
-    .init_last           (cfg_init_last),
+    .init_start          (init_start),
+    .init_first          (init_first),
+    .init_last           (init_last),
     .init_done           (init_done),
     .fence_valid         (ord_fence_valid),
     .fence_mark          (fence_mark),
@@ -603,8 +631,8 @@ module dcc_slice #(
       stat_corrected <= corrected_pulse;
       stat_uncorrectable <= uncorrectable_pulse;
       stat_misrouted <= misrouted_pulse;
-      stat_read_hit <= hit_pulse || forward_pulse;
-      stat_read_miss <= miss_pulse || fetch_pulse;
+      stat_read_hit <= hit_pulse;
+      stat_read_miss <= miss_pulse;
       stat_write <= write_pulse;
       stat_writeback <= writeback_pulse;
     end

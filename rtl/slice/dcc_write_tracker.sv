@@ -423,35 +423,42 @@ module dcc_write_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operation_grant) begin
-      pending_line <= grant_address;
-      pending_state <= grant_hbm_state;
-      if (victim_grant) begin
-        pending_op <= FAB_OUT_WRITE_BACK;
-        pending_id <= 6'd0;
-        pending_line[35:27] <= pool_tag[victim_row];
-        pending_has_data <= 1'b1;
-        pending_event <= EVENT_VICTIM;
-        pending_entry <= {4'd0, victim_row};
-      end else if (forward_grant) begin
-        pending_op <= FAB_OUT_READ_DATA;
-        pending_id <= forward_head_requester;
-        pending_has_data <= 1'b1;
-        pending_event <= EVENT_FORWARD;
-        pending_entry <= forward_head_entry;
-      end else begin
-        case (grant_host_op)
-          HOST_THROUGH: pending_op <= FAB_OUT_WRITE_THROUGH;
-          HOST_DONE: pending_op <= FAB_OUT_WRITE_DONE;
-          HOST_ERROR: pending_op <= FAB_OUT_ERROR;
-          default: pending_op <= FAB_OUT_WRITE_BACK;
-        endcase
-        pending_id <= (grant_host_op == HOST_BACK) ? 6'd0 : grant_requester;
-        pending_has_data <= (grant_host_op == HOST_THROUGH) || (grant_host_op == HOST_BACK);
-        pending_event <= EVENT_HOST;
-        pending_entry <= grant_entry;
-      end
+  logic pending_clk;
+
+  dcc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (operation_grant),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_line <= grant_address;
+    pending_state <= grant_hbm_state;
+    if (victim_grant) begin
+      pending_op <= FAB_OUT_WRITE_BACK;
+      pending_id <= 6'd0;
+      pending_line[35:27] <= pool_tag[victim_row];
+      pending_has_data <= 1'b1;
+      pending_event <= EVENT_VICTIM;
+      pending_entry <= {4'd0, victim_row};
+    end else if (forward_grant) begin
+      pending_op <= FAB_OUT_READ_DATA;
+      pending_id <= forward_head_requester;
+      pending_has_data <= 1'b1;
+      pending_event <= EVENT_FORWARD;
+      pending_entry <= forward_head_entry;
+    end else begin
+      case (grant_host_op)
+        HOST_THROUGH: pending_op <= FAB_OUT_WRITE_THROUGH;
+        HOST_DONE: pending_op <= FAB_OUT_WRITE_DONE;
+        HOST_ERROR: pending_op <= FAB_OUT_ERROR;
+        default: pending_op <= FAB_OUT_WRITE_BACK;
+      endcase
+      pending_id <= (grant_host_op == HOST_BACK) ? 6'd0 : grant_requester;
+      pending_has_data <= (grant_host_op == HOST_THROUGH) || (grant_host_op == HOST_BACK);
+      pending_event <= EVENT_HOST;
+      pending_entry <= grant_entry;
     end
   end
 
@@ -473,19 +480,6 @@ module dcc_write_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (staging_copy) begin
-      staging_op <= pending_op;
-      staging_first_class <= (pending_op == FAB_OUT_READ_DATA) || (pending_op == FAB_OUT_ERROR);
-      staging_id <= pending_id;
-      staging_line <= pending_line;
-      staging_state <= pending_state;
-      staging_has_data <= pending_has_data;
-      staging_event <= pending_event;
-      staging_entry <= pending_entry;
-    end
-  end
-
   dcc_clock_gate u_staging_gate (
     .clk         (clk),
     .enable      (staging_copy),
@@ -494,6 +488,14 @@ module dcc_write_tracker
   );
 
   always_ff @(posedge staging_clk) begin
+    staging_op <= pending_op;
+    staging_first_class <= (pending_op == FAB_OUT_READ_DATA) || (pending_op == FAB_OUT_ERROR);
+    staging_id <= pending_id;
+    staging_line <= pending_line;
+    staging_state <= pending_state;
+    staging_has_data <= pending_has_data;
+    staging_event <= pending_event;
+    staging_entry <= pending_entry;
     staging_data <= {sram_read_high, sram_read_low};
   end
 
@@ -629,11 +631,19 @@ module dcc_write_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_read_load) begin
-      tag_read_entry <= tag_read_pick;
-      tag_read_index <= issue_address[26:2];
-    end
+  logic tag_read_clk;
+  logic ledger_clk;
+
+  dcc_clock_gate u_tag_read_gate (
+    .clk         (clk),
+    .enable      (tag_read_load),
+    .test_enable (test_mode),
+    .gated_clk   (tag_read_clk)
+  );
+
+  always_ff @(posedge tag_read_clk) begin
+    tag_read_entry <= tag_read_pick;
+    tag_read_index <= issue_address[26:2];
   end
 
   always_ff @(posedge clk) begin
@@ -647,14 +657,21 @@ module dcc_write_tracker
   end
 
   // Send clears with a tag that no entry uses, so their answers are ignored
-  always_ff @(posedge clk) begin
+  dcc_clock_gate u_ledger_gate (
+    .clk         (clk),
+    .enable      (clear_load || request_load),
+    .test_enable (test_mode),
+    .gated_clk   (ledger_clk)
+  );
+
+  always_ff @(posedge ledger_clk) begin
     if (clear_load) begin
       ledger_op <= LEDGER_CLEAR;
       ledger_address <= {pool_tag[clear_row], issue_address[26:2], slice_id};
       ledger_tag <= CLEAR_TAG;
       ledger_row <= clear_row;
       ledger_is_clear <= 1'b1;
-    end else if (request_load) begin
+    end else begin
       ledger_op <= (issue_kind == KIND_FILL) ? LEDGER_QUERY : LEDGER_SET;
       ledger_address <= {issue_address, slice_id};
       ledger_tag <= request_pick;
@@ -665,9 +682,21 @@ module dcc_write_tracker
   // ---------------------------------------------------------------------------------------------
   // Victim pool state
 
-  logic clear_accepted;
+  logic       clear_accepted;
+  logic [1:0] clear_accepted_row;
 
-  assign clear_accepted = ledger_taken && ledger_is_clear;
+  // Apply an accepted clear one cycle later, because the ledger's ready arrives late
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_accepted <= 1'b0;
+    end else begin
+      clear_accepted <= ledger_taken && ledger_is_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_accepted_row <= ledger_row;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -690,7 +719,7 @@ module dcc_write_tracker
         if (clear_load && (clear_row == p[1:0])) begin
           pool_clear_sent[p] <= 1'b1;
         end
-        if (clear_accepted && (ledger_row == p[1:0])) begin
+        if (clear_accepted && (clear_accepted_row == p[1:0])) begin
           pool_cleared[p] <= 1'b1;
         end
       end
@@ -720,7 +749,7 @@ module dcc_write_tracker
 
   assign transfer_owner_row = transfer_entry[1:0];
   assign victim_taken_owner = pool_owner[transfer_owner_row];
-  assign clear_owner = pool_owner[ledger_row];
+  assign clear_owner = pool_owner[clear_accepted_row];
 
   assign fence_pending = |entry_fence;
   assign drain_decided = result_valid && !result_drop && (result_kind == KIND_DRAIN) && !result_dirty_drain;
