@@ -3,8 +3,9 @@ Quelimane-DCC design review
 
 The plan was reviewed before design work by reviewers who had no part in it, from the statement of work
 and the plan alone. Each row gives a failing case, its severity, the fix taken into the specification, and
-the run that covers it. None of the covering runs has been made yet, so the last column says so for every
-row. Rows marked "further" were found while the plan was written out as the specification.
+the run that covers it, with the result of that run on the design as it stands. Bench results come from
+``signoff run signoff/dcc.toml --only lock,design,bench``, in which all twelve runs pass, and model results
+from ``make model``. Rows marked "further" were found while the plan was written out as the specification.
 
 .. list-table::
    :header-rows: 1
@@ -19,87 +20,87 @@ row. Rows marked "further" were found while the plan was written out as the spec
      - Lines A and B share an index. A write to B reads the tag before an older write to A has written it, writes A's old line back as a victim and overwrites the index, so the answered write to A is lost.
      - serious
      - The write tracker orders by HBM index. A tag read waits for every older entry on its index.
-     - ``make model`` (protocol model), ``+test=same_index``, not run yet
+     - ``make model`` (protocol model), ``+test=same_index``, ``+test=fab_out_busy``: pass
    * - DR-2
      - Misses reserve tracker entries. After 32 misses a write waits for an entry at ``fab_in`` while the fills that would free entries queue behind it.
      - serious
      - A miss takes no tracker entry. Fills are always accepted and answered, and written to HBM only with a free miss-table entry that is not stale and a free tracker entry.
-     - ``+test=cold_cache``, ``make model`` (deadlock check), not run yet
+     - ``+test=cold_cache``, ``make model`` (deadlock check): pass
    * - DR-3
      - An entry frees after its HBM write while its WRITE_THROUGH still waits at ``fab_out``. A new write takes the rows and the host gets the new data under the old address.
      - serious
      - An entry frees only after its HBM write, its host transfer and every forwarded read. The depth floor is about 28.
-     - ``+test=fab_out_busy``, not run yet
+     - ``+test=fab_out_busy``: pass
    * - DR-4
      - A write to a held region waits for its SET while a flush of the region starts. The fence waits for the write and the SET waits for the fence.
      - serious
      - A SET for a draining region is answered not held at once. The fence marks only entries answered held at its start.
-     - ``make model``, ``+test=flush_during_writes``, not run yet
+     - ``make model``, ``+test=flush_during_writes``: pass
    * - DR-5
      - A tracker entry is reused before its earlier write is acknowledged. Out-of-order acknowledgments are counted in the wrong epoch and the fence hangs or ends early.
      - serious
      - The command ID carries the epoch and the acknowledgment returns it.
-     - ``+test=ack_reorder``, not run yet
+     - ``+test=ack_reorder``: pass
    * - DR-6
      - A 1:1 mix needs 1.5 commands a request on a one-command link, so 0.67 a cycle cannot be measured as stated.
      - serious
      - The workload goal is 666 requests per 1,000 cycles and the command link never idles. The ledger figure comes from a run of SET updates alone.
-     - ``+test=workload``, ``+test=ledger_rate``, not run yet
+     - ``+test=workload`` (666 requests per 1,000 cycles), ``+test=ledger_rate`` (500): pass
    * - DR-7
      - After a core reset alone, an old read return answers a new read with the same ID, an old acknowledgment wraps a zeroed count, and a SET during the sweep is erased.
      - serious
      - The memory controller and fabric share the core reset and drop in-flight transfers. The ledger accepts nothing until its sweep ends. Software flushes before a core reset.
-     - ``+test=reset_core``, ``+test=reset_axil``, not run yet
+     - ``+test=reset_core``, ``+test=reset_axil``: pass
    * - DR-8
      - Random tag words at power-up decode as valid dirty lines and a miss writes random data to the host. Uncorrectable tag words and misrouted requests have no outcome.
      - serious
      - The slice caches nothing until initialization is done. An uncorrectable tag word or a misrouted request gives ERROR with no allocation and a sticky bit.
-     - ``+test=secded``, ``+test=misroute``, ``+test=before_init``, not run yet
+     - ``+test=secded``, ``+test=misroute``, ``+test=before_init``: pass
    * - DR-9
      - An AXI4-Lite phase output on the core clock has about 40 ps too little for its 900 ps budget.
      - serious
      - The divided clock is forwarded on ``axil_aclk`` and the AXI4-Lite delays count from that pin.
-     - ``signoff run signoff/dcc.toml`` timing in ``func``, not run yet
+     - ``signoff run signoff/dcc.toml`` timing in ``func``: not run yet, because the top is not routed
    * - DR-10
      - The east-west buses need about 1,440 tracks at the cut between the SRAM pin edges, but the logic band below the SRAMs has about 1,370.
      - serious
      - The return data crosses the SRAM band on M6, with a track budget per band and layer below 80%.
-     - ``make slice-groute`` (congestion map), not run yet
+     - ``make slice-groute`` (congestion map): fails, 3,262 overflows after five iterations at the data SRAMs' pin edges, with the worst cut at 71% on M6 over the SRAMs and 69% in the logic band, so this row stays open
    * - DR-11
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat skew is far above 100 ps.
      - serious
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
-     - ``scripts/flat_timing.tcl`` at SS and FF, not run yet
+     - flat timing at SS and FF: not written yet. ``make top-htree`` puts the top's registers 35 ps after the slices' registers on slice views (estimate), against 20 ps, so this row stays open
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
-     - ``signoff run`` ir at both levels, not run yet
+     - ``signoff run`` ir at both levels: not run yet, because neither level is routed
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after its request.
      - serious
      - The bound counts from acceptance at the slice's port. The ledger accepts one request a cycle with a fixed latency of about 6 cycles.
-     - RTL assertion in ``+test=ledger_rate``, ``make model`` (ledger pipeline model), not run yet
+     - the slice's assertion that every answer comes within 8 cycles, in every bench run, and ``make model`` (ledger pipeline model, latency 5): pass
    * - minor
      - A drain write-back whose line was evicted meanwhile, or a slice sent no write-back, never reports completion.
      - minor
      - Completion is reported for every write-back, at once when the line is gone.
-     - ``+test=flush_during_writes``, not run yet
+     - ``+test=flush_during_writes``: pass
    * - minor
      - A one-cycle status pulse falls between ``axil_clk`` edges and is not counted.
      - minor
      - Pulses are counted in the core domain.
-     - ``+test=secded``, not run yet
+     - ``+test=secded``: pass
    * - minor
      - A core reset alone holds the divider and stops ``axil_aclk`` without saying so.
      - minor
      - The specification and integration notes state it.
-     - ``+test=reset_core``, not run yet
+     - ``+test=reset_core``: pass
    * - minor
      - Scan shift sends random transfers to neighbours.
      - minor
      - Every output valid is held low in test mode.
-     - scan shift simulation, not run yet
+     - scan shift simulation: not written yet; the top's harness saw every valid low in test mode, but that harness is not in the repository
    * - minor
      - ``test_mode`` changing in function glitches the clock mux.
      - minor
@@ -109,22 +110,22 @@ row. Rows marked "further" were found while the plan was written out as the spec
      - Reads alone reach only 0.5 a cycle with two read-tracker SRAM accesses a read.
      - minor
      - Superseded by the read-tracker change below.
-     - see the read-only row, not run yet
+     - see the read-only row
    * - minor
      - A region command during a reset or the sweep has no outcome.
      - minor
      - SLVERR during the sweep or a drain, no transfer while ``axil_aclk`` is stopped.
-     - ``+test=reset_core``, not run yet
+     - ``+test=reset_core``: pass
    * - minor
      - 1,215 east pins do not fit the 100 um edge at the first pin density.
      - minor
      - Pins on M4 every third track and M6 every second, about 14 a micron, about 90 um.
-     - ``make slice-place`` (placed slice), not run yet
+     - ``make slice-place`` and ``make slice-floorplan-check`` in CI: pass
    * - minor
      - The slice's clock pin at its centre lies near the SRAM halo, with no room for the root buffer.
      - minor
      - Rows are left free just south of the pin.
-     - ``make slice-place`` (placed slice), not run yet
+     - ``make slice-place`` and ``make slice-floorplan-check`` in CI: pass
    * - minor
      - The top's 9,500 port buffers were counted with its 15,000 cells of logic.
      - minor
@@ -134,24 +135,24 @@ row. Rows marked "further" were found while the plan was written out as the spec
      - Two writes to one line leave for the host in the wrong order, because the later one's WRITE_THROUGH passes the earlier one's at ``fab_out``.
      - serious
      - A tag read waits until every older operation on its index has issued its HBM write and had its host transfer taken. An HBM write waits until its victim's WRITE_BACK is taken.
-     - ``+test=same_index``, ``make model``, not run yet
+     - ``+test=fab_out_busy`` (two writes to one line with ``fab_out`` held for 100 cycles), ``+test=same_index``, ``make model``: pass
    * - further
      - A read waiting for a read-tracker slot at ``fab_in`` blocks the fills that would free slots.
      - serious
      - The fabric keeps at most 64 reads outstanding per slice and a slot frees no later than its response transfer, so no read waits.
-     - ``+test=cold_cache``, not run yet
+     - ``+test=cold_cache`` (65th read offered 1 cycle after a response frees a slot): pass
    * - further
      - No flow ever sets the state bit, so no line becomes write-back.
      - serious
      - Allocating fills (QUERY) and write misses (SET) take the state bit from the ledger. Lines cached before their region was enabled stay write-through until reallocated.
-     - ``+test=flush_during_writes``, ``+test=ledger_rate``, not run yet
+     - ``+test=flush_during_writes``, ``+test=ledger_rate``: pass
    * - further
      - Read-only traffic runs at half rate, because each read takes two read-tracker SRAM accesses.
      - minor
      - Each slot keeps tag and requester ID in registers and its address in the SRAMs, read only on a miss, so a hit costs one access.
-     - none yet, ``+test=workload`` covers the mixed rate only
+     - ``+test=workload`` also runs read hits alone and fails below 800 per 1,000 cycles (883 measured, bounded by the 64-read fabric rule): pass
    * - further
      - A read matched to a drain write-back entry waits for data that never arrives in its rows.
      - serious
      - DRAIN entries are left out of the line match for reads.
-     - ``+test=flush_during_writes``, not run yet
+     - ``+test=flush_during_writes``: pass

@@ -53,9 +53,9 @@ run_own() {
   fi
 }
 
-# Check the design and the bench of each level
-run_signoff slice-bench signoff/dcc_slice.toml --only lock,design,bench --out build/signoff/ci_dcc_slice
-run_signoff top-bench signoff/dcc.toml --only lock,design,bench --out build/signoff/ci_dcc
+# Check the design, the bench and its mutants at each level
+run_signoff slice-bench signoff/dcc_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_dcc_slice
+run_signoff top-bench signoff/dcc.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_dcc
 
 # Take the slice through global placement
 run_own slice-flow make slice-place

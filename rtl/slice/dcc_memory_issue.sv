@@ -64,6 +64,8 @@ module dcc_memory_issue
   logic [2:0]  queue_count;
   logic        queue_valid;
   logic        pick_read;
+  logic        select_read;
+  logic        select_tag_read;
   logic        pick_tag_read;
   logic        pick_init;
   logic        prefer_tag_read;
@@ -149,8 +151,10 @@ module dcc_memory_issue
   // Arbitrate the command register: reads and tag reads alternate, initialization comes last
   assign reg_open = !reg_valid || (cmd_ready && !write_owner);
   assign init_request = init_running && !outstanding[epoch][7];
-  assign pick_read = reg_open && queue_valid && (!tag_read_valid || !prefer_tag_read);
-  assign pick_tag_read = reg_open && tag_read_valid && (!queue_valid || prefer_tag_read);
+  assign select_read = queue_valid && (!tag_read_valid || !prefer_tag_read);
+  assign select_tag_read = tag_read_valid && (!queue_valid || prefer_tag_read);
+  assign pick_read = reg_open && select_read;
+  assign pick_tag_read = reg_open && select_tag_read;
   // Start an initialization write only into an empty register, so the index counter never waits on the link's ready
   assign pick_init = !reg_valid && !queue_valid && !tag_read_valid && init_request;
   assign tag_read_taken = pick_tag_read;
@@ -165,25 +169,36 @@ module dcc_memory_issue
   end
 
   // Load the command register
+  // The field selects do not depend on the link's ready, which enters only through the clock gate.
+  logic reg_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_valid <= 1'b0;
       reg_write <= 1'b0;
-      reg_index <= 25'd0;
-      reg_id <= 8'd0;
     end else if (reg_open) begin
       reg_valid <= pick_read || pick_tag_read || pick_init;
       reg_write <= pick_init;
-      if (pick_read) begin
-        reg_index <= queue_index[queue_read_pointer];
-        reg_id <= {2'b00, queue_slot[queue_read_pointer]};
-      end else if (pick_tag_read) begin
-        reg_index <= tag_read_index;
-        reg_id <= {2'b10, tag_read_entry};
-      end else if (pick_init) begin
-        reg_index <= init_index;
-        reg_id <= {1'b1, epoch, INIT_SLOT};
-      end
+    end
+  end
+
+  dcc_clock_gate u_reg_gate (
+    .clk         (clk),
+    .enable      (reg_open),
+    .test_enable (test_mode),
+    .gated_clk   (reg_clk)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (select_read) begin
+      reg_index <= queue_index[queue_read_pointer];
+      reg_id <= {2'b00, queue_slot[queue_read_pointer]};
+    end else if (select_tag_read) begin
+      reg_index <= tag_read_index;
+      reg_id <= {2'b10, tag_read_entry};
+    end else begin
+      reg_index <= init_index;
+      reg_id <= {1'b1, epoch, INIT_SLOT};
     end
   end
 

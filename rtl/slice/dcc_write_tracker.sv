@@ -103,6 +103,7 @@ module dcc_write_tracker
   // entry state
   logic [WT_DEPTH-1:0]   entry_valid;
   logic [WT_DEPTH-1:0]   entry_waiting;
+  logic [WT_DEPTH-1:0]   entry_successor;
   logic [WT_DEPTH-1:0]   entry_tail;
   logic [WT_DEPTH-1:0]   entry_newest;
   logic [WT_DEPTH-1:0]   entry_tag_needed;
@@ -149,6 +150,8 @@ module dcc_write_tracker
   logic [5:0]            forward_entry;
   logic [INDEX_BITS-1:0] pred_entry;
   logic                  pred_found;
+  logic                  wake_found;
+  logic [INDEX_BITS-1:0] wake_entry;
   logic                  pred_done;
 
   // Match the query and the miss index against every entry
@@ -204,7 +207,21 @@ module dcc_write_tracker
                         && !entry_hbm_pending[e] && !entry_hbm_in_flight[e] && !entry_host_pending[e]
                         && !entry_host_in_flight[e] && !entry_victim_pending[e] && !entry_clear_pending[e];
       done_vector[e] = !entry_valid[e] || ordered_done[e];
-      release_entry[e] = ordered_done[e] && (entry_forwards[e] == 3'd0) && !(forward_push && forward_candidates[e]);
+      release_entry[e] = ordered_done[e] && !entry_successor[e] && (entry_forwards[e] == 3'd0)
+                         && !(forward_push && forward_candidates[e]);
+    end
+  end
+
+  // Wake the waiting successor of one finished entry a cycle
+  // A finished entry with a successor stays valid until it has woken that successor.
+  always_comb begin
+    wake_found = 1'b0;
+    wake_entry = '0;
+    for (int e = WT_DEPTH - 1; e >= 0; e--) begin
+      if (ordered_done[e] && entry_successor[e]) begin
+        wake_found = 1'b1;
+        wake_entry = e[INDEX_BITS-1:0];
+      end
     end
   end
 
@@ -232,7 +249,6 @@ module dcc_write_tracker
   logic                 pending_state;
   logic                 staging_cmd_valid;
   logic [35:2]          staging_line;
-  logic                 staging_state;
   logic                 staging_free;
   logic                 staging_copy;
   logic                 sram_accessible;
@@ -269,6 +285,8 @@ module dcc_write_tracker
   logic                 grant_host_pending;
   logic                 grant_hbm_state;
   logic [63:0]          write_tag_word;
+  logic [63:0]          pending_tag_word;
+  logic [63:0]          staging_tag_word;
   logic [5:0]           sram_address;
   logic                 sram_enable;
   logic                 sram_write;
@@ -492,21 +510,24 @@ module dcc_write_tracker
     staging_first_class <= (pending_op == FAB_OUT_READ_DATA) || (pending_op == FAB_OUT_ERROR);
     staging_id <= pending_id;
     staging_line <= pending_line;
-    staging_state <= pending_state;
     staging_has_data <= pending_has_data;
     staging_event <= pending_event;
     staging_entry <= pending_entry;
     staging_data <= {sram_read_high, sram_read_low};
+    staging_tag_word <= pending_tag_word;
   end
+
+  // Encode the tag word of the HBM write before the staging register, so the memory link sends registers only
+  dcc_secded_encode u_encode (
+    .payload  ({46'd0, pending_state, 1'b1, pending_line[35:27]}),
+    .codeword (pending_tag_word)
+  );
+
+  assign write_tag_word = staging_tag_word;
 
   // Send read data and errors without an address
   assign staging_address = staging_first_class ? 36'd0 : {staging_line, slice_id};
 
-  // Encode the tag word of the staged HBM write
-  dcc_secded_encode u_encode (
-    .payload  ({46'd0, staging_state, 1'b1, staging_line[35:27]}),
-    .codeword (write_tag_word)
-  );
 
   assign write_valid = staging_cmd_valid;
   assign write_entry = staging_entry;
@@ -761,6 +782,7 @@ module dcc_write_tracker
     if (reset) begin
       entry_valid <= '0;
       entry_waiting <= '0;
+      entry_successor <= '0;
       entry_tail <= '0;
       entry_newest <= '0;
       entry_tag_needed <= '0;
@@ -784,8 +806,14 @@ module dcc_write_tracker
       for (int e = 0; e < WT_DEPTH; e++) begin
 
         // Wait for the older entry on the index
-        if (entry_waiting[e] && done_vector[entry_pred[e]]) begin
+        if (wake_found && (entry_pred[e] == wake_entry)) begin
           entry_waiting[e] <= 1'b0;
+        end
+        if (wake_found && (wake_entry == e[INDEX_BITS-1:0])) begin
+          entry_successor[e] <= 1'b0;
+        end
+        if (allocate && tail_candidates[e] && !done_vector[e]) begin
+          entry_successor[e] <= 1'b1;
         end
 
         // Hand the tag read to memory issue
