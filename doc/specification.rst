@@ -39,8 +39,8 @@ and design file under ``designs/``. Slices are numbered 0 to 3 from north to sou
 holds the ledger sits between slice 1 and slice 2.
 
 The sizing parameter is the write-tracker depth ``WT_DEPTH``, a parameter of ``dcc_write_tracker``
-and ``dcc_slice`` with its default in ``dcc_pkg``. The range is 16 to 48 and the planned value is 32.
-Throughput sets a floor of about 28 (see `Write-tracker depth`_). The victim pool uses data rows 60 to
+and ``dcc_slice``, set by ``WT_DEPTH_DEFAULT`` in ``dcc_pkg``. The range is 16 to 48, the planned value was 32, and the value
+chosen is 26, the lowest depth that holds the workload's rate (see `Write-tracker depth`_). The victim pool uses data rows 60 to
 63, so the depth can never exceed 60. The read tracker has 64 slots and the miss table 16 entries.
 
 Addresses
@@ -634,6 +634,36 @@ cycles, plus queueing at ``mem_cmd`` and ``fab_out`` of about 10 cycles. At 1/3 
 entries in use are 0.335 x 83, about 28, which is the floor. A depth of 32 tolerates 95 cycles a write,
 so about 22 cycles of queueing. Fills and drain write-backs take entries that writes free on their own
 and are absent from the hit workload.
+
+The writes in the workload return sooner than this estimate, because the command link gives tag reads
+priority. The workload run measured the floor, and ORFS synthesis gave the cell count at each depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WT_DEPTH``
+     - Requests per 1,000 cycles
+     - Slice cells
+   * - 24
+     - 615 (below 666)
+     - not synthesized
+   * - 26
+     - 666
+     - 30,249
+   * - 28
+     - 666
+     - 30,922
+   * - 32
+     - 667
+     - 32,944
+   * - 40
+     - 666
+     - 35,927
+
+The rates at 24 and 40 come from a slice-level harness that is not in the repository, and those at 26,
+28 and 32 from ``+test=workload``. The cell counts vary by about 500 from one ORFS synthesis to the next. Every depth stays above 28,000 cells, so 26, the lowest depth at the
+rate, is used. The rest of the gap to 28,000 lies in the 512-bit data registers of the fabric and
+memory ports and the response select.
 
 Read-tracker slots
 ~~~~~~~~~~~~~~~~~~

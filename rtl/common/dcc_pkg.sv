@@ -24,6 +24,9 @@ package dcc_pkg;
   localparam int ID_EPOCH = 6;
   localparam logic [5:0] INIT_SLOT = 6'd63;
 
+  // write-tracker depth of every slice
+  localparam int WT_DEPTH_DEFAULT = 26;
+
   // tag word payload fields
   localparam int TAG_BITS    = 9;
   localparam int VALID_BIT   = 9;

@@ -1,6 +1,6 @@
 // Cache slice
 module dcc_slice #(
-  parameter int WT_DEPTH = 32
+  parameter int WT_DEPTH = dcc_pkg::WT_DEPTH_DEFAULT
 ) (
   // clock, reset and test
   input  logic         clk,

@@ -2,7 +2,7 @@
 module dcc_write_tracker
   import dcc_pkg::*;
 #(
-  parameter int WT_DEPTH = 32,
+  parameter int WT_DEPTH = WT_DEPTH_DEFAULT,
   localparam int INDEX_BITS = $clog2(WT_DEPTH)
 ) (
   input  logic         clk,

@@ -12,11 +12,11 @@ Figures come from the runs named beside them. Figures at the top rest on slice v
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice requests per 1000 cycles (1:1 hit mix, 64-cycle round trip) | at least 666 | 666 at `WT_DEPTH` 26 and 28, 667 at 32 | `signoff run signoff/dcc.toml --only lock,design,bench`, `+test=workload` |
+| slice requests per 1000 cycles (1:1 hit mix, 64-cycle round trip) | at least 666 | 666 at `WT_DEPTH` 26 (used) and 28, 667 at 32 | `signoff run signoff/dcc.toml --only lock,design,bench`, `+test=workload` |
 | ledger updates per 1000 cycles | at least 500 | 500 | same run, `+test=ledger_rate` |
 | east return to west response | at most 6 cycles | 3 cycles | same run, `+test=workload` |
 | ledger query to answer | at most 8 cycles | 5 cycles for every slice | ledger pipeline model (`make model`) and the slice's own assertion in every bench run |
-| slice size | about 28,000 cells (limit 56,000) | 33,590 cells at `WT_DEPTH` 32 | `make slice-synth` in CI |
+| slice size | about 28,000 cells (limit 56,000) | 30,249 cells at `WT_DEPTH` 26, the lowest depth at the workload's rate | `make slice-synth` |
 | core clock at SS, 0.63 V, 100 C | 1.0 GHz | slice placed: WNS -72.6 ps, TNS -19.9 ns, hold -8.6 ps (ideal clock) | `make slice-place` in CI |
 | top timing after the H-tree | no violation | setup -79 ps, hold -79 ps (estimate) | `make top-htree` ([record](runs/top_htree.rst)) |
 | tap arrival spread at SS | at most 15 ps | 0.1 ps (estimate) | `make top-htree` |
