@@ -44,6 +44,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - not run
      - 56.0% placed
      - `Slice floorplan <slice_floorplan.rst>`_
+   * - slice in CI (30,249 cells, ``WT_DEPTH`` 26, eight chains of 1,020 or 1,021)
+     - placement
+     - -75.9
+     - -6,253
+     - -9.3
+     - not run
+     - not run
+     - 55.3% placed
+     - ``make ci`` log, ``make slice-place``
    * - slice flow checks
      - placement
      - see run 2

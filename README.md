@@ -17,7 +17,7 @@ Figures come from the runs named beside them. Figures at the top rest on slice v
 | east return to west response | at most 6 cycles | 3 cycles | same run, `+test=workload` |
 | ledger query to answer | at most 8 cycles | 5 cycles for every slice | ledger pipeline model (`make model`) and the slice's own assertion in every bench run |
 | slice size | about 28,000 cells (limit 56,000) | 30,249 cells at `WT_DEPTH` 26, the lowest depth at the workload's rate | `make slice-synth` |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | slice placed: WNS -72.6 ps, TNS -19.9 ns, hold -8.6 ps (ideal clock) | `make slice-place` in CI |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz | slice placed at 55.3%: WNS -75.9 ps, TNS -6.3 ns, hold -9.3 ps (ideal clock) | `make slice-place` in CI (36 min in all on a clean checkout) |
 | top timing after the H-tree | no violation | setup -79 ps, hold -79 ps (estimate) | `make top-htree` ([record](runs/top_htree.rst)) |
 | tap arrival spread at SS | at most 15 ps | 0.1 ps (estimate) | `make top-htree` |
 | insertion delay | 595 ps core, 714 ps divided | port to tap 196 ps, slices' registers 597 ps, AXI4-Lite registers 689 ps (estimates, slice tree assumed 400 ps) | `make top-htree` |
@@ -26,7 +26,7 @@ Figures come from the runs named beside them. Figures at the top rest on slice v
 | hold buffers | under 10% of cell area | not measured | none yet |
 | SLVT share | at most 35% of cells | not measured | none yet |
 | static IR drop | 1.6% top, 0.4% slice | not measured | none yet |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | 23 of 30 at each level; the control draw passes | `signoff run ... --only lock,design,bench,mutants` in CI |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 21 of 30, top 24 of 30; the control draws pass | `signoff run ... --only lock,design,bench,mutants` in CI |
 
 ## Tools
 
