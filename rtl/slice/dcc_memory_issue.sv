@@ -122,9 +122,9 @@ module dcc_memory_issue
   // Command output stage
   // The output register drives the link, and a spare register takes a command that finds it blocked,
   // so the sources see registers only and the link's ready reaches only the output register's hold,
-  // the data pointer and the valid registers. The command's data is zero unless it is a tracker
-  // write. The write tracker keeps the write's data in its staging register until that data is in a
-  // data slot, and learns so a cycle later.
+  // the data pointer, the data selects and the valid registers. The command's data is zero unless it
+  // is a tracker write. The write tracker keeps the write's data in its staging register until that
+  // data is in a data slot, and learns so a cycle later.
   logic         out_valid;
   logic         out_write;
   logic         spare_valid;
