@@ -6,11 +6,14 @@ export DESIGN_NAME = dcc
 export DESIGN_NICKNAME = dcc
 
 # Sources
+# TOP_SOURCE is the tree that rtl/ is read from. Point it at a copy of rtl/
+# to synthesize a fixed snapshot while the checkout changes.
+TOP_SOURCE ?= $(DCC_ROOT)
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(DCC_ROOT)/rtl/common/dcc_pkg.sv \
-                       $(wildcard $(DCC_ROOT)/rtl/common/dcc_[crs]*.sv) \
+export VERILOG_FILES = $(TOP_SOURCE)/rtl/common/dcc_pkg.sv \
+                       $(wildcard $(TOP_SOURCE)/rtl/common/dcc_[crs]*.sv) \
                        $(TOP_RTL)
-TOP_RTL ?= $(wildcard $(DCC_ROOT)/rtl/top/*.sv)
+TOP_RTL ?= $(wildcard $(TOP_SOURCE)/rtl/top/*.sv)
 export SDC_FILE = $(DCC_ROOT)/constraints/dcc_func.sdc
 
 # Slice abstract

@@ -5,6 +5,10 @@ TOP_WORK := $(TOP_ROOT)/build/flow_top_work
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS ?= 4
 
+# Tree that the RTL is read from
+# Point it at a copy of rtl/ to synthesize a fixed snapshot of the sources.
+TOP_SOURCE ?= $(TOP_ROOT)
+
 # Slice abstract
 # The slice flow's slice-abstract target writes the LEF and one Liberty view a
 # corner. SLICE_INSERTION is the slice's own tree from its clock pin to its
@@ -19,7 +23,7 @@ export SLICE_INSERTION_FF ?= 0
 export SLICE_INSERTION ?= $(SLICE_INSERTION_SS)
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK)/orfs \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK)/orfs TOP_SOURCE=$(TOP_SOURCE) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" NUM_CORES=$(TOP_THREADS)
 
 # Stages log through tee, so pipefail keeps a failing stage from passing.
@@ -36,8 +40,9 @@ top-route: slice-abstract $(TOP_BUILD)/routed.odb
 top-final: slice-abstract $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/htree.png $(TOP_BUILD)/routed_gds.png
 
-$(TOP_BUILD)/synth.v: $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints/dcc_func.sdc $(SLICE_LIB)
+$(TOP_BUILD)/synth.v: $(wildcard $(TOP_SOURCE)/rtl/top/*.sv $(TOP_SOURCE)/rtl/common/*.sv) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints/dcc_func.sdc $(SLICE_LIB)
 	mkdir -p $(TOP_BUILD)
+	rm -rf $(TOP_WORK)/orfs
 	$(TOP_ORFS) synth
 	cp $(TOP_WORK)/orfs/results/asap7/dcc/base/1_2_yosys.v $@
 	cp $(TOP_WORK)/orfs/logs/asap7/dcc/base/1_2_yosys.log $(TOP_BUILD)/synth.log
