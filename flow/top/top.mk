@@ -94,11 +94,14 @@ $(TOP_VIEWS)/dcc_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_ROOT)
 	$(TOP_OPENROAD:openroad=TOP_CORNER=$* openroad) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/views_$*.log
 
 # Judge the clock tree at SS and FF on the routed top
-CLOCK_REPORT = set -o pipefail; cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) CLOCK_STAGE=final \
+# Both corners are reported before the target fails.
+CLOCK_REPORT = cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) CLOCK_STAGE=final \
   CLOCK_PARASITICS=$(TOP_BUILD)/final.spef openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_ROOT)/scripts/clock_tree_report.tcl
 top-clock-report: $(TOP_BUILD)/final.odb
-	$(CLOCK_REPORT:openroad=CLOCK_CORNER=SS SLICE_INSERTION=$(SLICE_INSERTION_SS) openroad) 2>&1 | tee $(TOP_BUILD)/clock_SS.rpt
-	$(CLOCK_REPORT:openroad=CLOCK_CORNER=FF SLICE_INSERTION=$(SLICE_INSERTION_FF) openroad) 2>&1 | tee $(TOP_BUILD)/clock_FF.rpt
+	set -o pipefail; status=0; \
+	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=SS SLICE_INSERTION=$(SLICE_INSERTION_SS) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_SS.rpt || status=1; \
+	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=FF SLICE_INSERTION=$(SLICE_INSERTION_FF) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_FF.rpt || status=1; \
+	exit $$status
 
 # Draw the routed top from its GDS
 $(TOP_BUILD)/routed_gds.png: $(TOP_BUILD)/final.gds $(TOP_FLOW)/gds_picture.py
