@@ -440,17 +440,48 @@ dict for {label driver} $branches {
   delay_group $label $driver A clk [dict get $groups $label] $target
 }
 
+# Move a late clock gate up the tree that feeds it
+# A gate hangs at a leaf of the tree above it and its own tree comes on top,
+# which put the ledger's tag registers 55 ps after the top's mean. While its
+# registers are more than 15 ps late, the gate's clock pin moves to the input
+# of the buffer that drives it, up to the strip or channel branch's net.
+proc raise_gate {label inst clock names stop_nets} {
+  set clock_pin [$inst findITerm CLK]
+  set raised 0
+  while {1} {
+    sta::worst_slack_cmd max
+    set late [expr {[dict get [group_means $clock [dict create $label $names]] $label] - [mean_clock_arrival $clock]}]
+    set net [$clock_pin getNet]
+    if {$late <= 15.0 || [$net getName] in $stop_nets} break
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    incr raised
+  }
+  puts [format "htree: %s raised %d buffers, %.1f ps after its clock's mean" $label $raised $late]
+}
+
 # Balance the gated branches
 # The tree builder does not balance a gated branch against the free tree, and
-# the channels' gated registers came out up to 60 ps early. Buffers go ahead
-# of each clock gate until its registers arrive with the mean of the top's
-# registers of their clock.
+# the channels' gated registers came out up to 60 ps early. Late gates are
+# raised first, and then buffers go ahead of each clock gate until its
+# registers arrive with the mean of the top's registers of their clock.
+set stop_nets [lmap net $branch_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} continue
   set names [registers_behind [[$inst findITerm GCLK] getNet]]
+  set label [string map {\\ {}} [$inst getName]]
   foreach clock {clk axil_clk} {
-    if {[dict size [group_means $clock [dict create gate $names]]]} {
-      delay_group [string map {\\ {}} [$inst getName]] $inst CLK $clock $names [mean_clock_arrival $clock]
+    if {[dict size [group_means $clock [dict create $label $names]]]} {
+      raise_gate $label $inst $clock $names $stop_nets
+      delay_group $label $inst CLK $clock $names [mean_clock_arrival $clock]
       break
     }
   }
