@@ -64,7 +64,7 @@ from ``make model``. Rows marked "further" were found while the plan was written
      - The east-west buses need about 1,440 tracks at the cut between the SRAM pin edges, but the logic band below the SRAMs has about 1,370.
      - serious
      - The return data crosses the SRAM band on M6, with a track budget per band and layer below 80%.
-     - ``make slice-groute`` (congestion map in ``doc/images/slice_congestion.png``): pass on slice runs 5 and 6, 0 overflow after 14 and 28 iterations, once the data channel became 40 um wide without rows and the read-tracker SRAMs moved 30 um in from the east edge (3,262 after five iterations on the old floorplan). Fails on run 7 of the current RTL, with 440 overflow after 50 iterations at the fabric edge, where the response data enters the ``fab_out`` queue, so this row is open again
+     - ``make slice-groute`` (congestion map in ``doc/images/slice_congestion.png``): pass on slice runs 5 and 6, 0 overflow after 14 and 28 iterations, once the data channel became 40 um wide without rows and the read-tracker SRAMs moved 30 um in from the east edge (3,262 after five iterations on the old floorplan). Failed on run 7 (RTL ffacb7e), with 440 overflow after 50 iterations at the fabric edge, where the response data enters the ``fab_out`` queue. Passes again on slice run 8 of the current RTL (a49a3c1, selects copied per 64 bits): 0 overflow after 17 iterations, worst cuts 49% (M2), 82% (M4) and 68% (M6) in the logic band and 59% on M6 over the SRAMs; the map is of that route. The row stays open because the slice's detailed route does not converge (20,139 violations after two passes of run 8)
    * - DR-11
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat skew is far above 100 ps.
      - serious

@@ -129,9 +129,8 @@ Global route ran on the database with the tree and its buffers and converged to 
 
 The track budget's worst cuts are 53% (M2), 86% (M4) and 78% (M6) in the logic band and 62% on M6
 over the SRAMs. M2 and M4 over the SRAMs show only the core margin's tracks and the pin-edge gcells,
-as in the floorplan record. ``doc/images/slice_congestion.png`` is the congestion map of the clean
-route of the floorplan experiment (RTL of 00:20, placed database, 0 overflow after 27 iterations); the
-map of this run's route was not drawn.
+as in the floorplan record. The map of this run's route was not drawn, and
+``doc/images/slice_congestion.png`` now shows the route of slice run 8.
 
 The stage then repairs slew and fanout (581 buffers, 166 resized cells) and hold, each followed by
 legalization and an incremental route. Its first attempt stopped in legalization (DPL-0036) on three

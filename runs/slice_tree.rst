@@ -108,6 +108,73 @@ violations are on M2 and M4, where global route is allowed 75% and 100% of the t
 route of run 7's tree with more tracks kept back (0.40 on every layer, M2 0.50, M4 0.20, M6 0.20)
 left 11,234 congested gcells after 10 iterations and was stopped.
 
+Run 8 through global route and detailed route
+---------------------------------------------
+
+Run 8 is the RTL of commit a49a3c1, where the wide data selects are copied per 64 bits and the memory
+command data sits in two slots, on the flow of run 7 and four threads. Its tree stage left -9.1 ps of
+setup and -38.9 ps of hold at SS. The repair's own summary, "Inserted 4 hold buffers", undercounts: its
+table took hold TNS from -140,411 ps to -75.3 ps for 7.2% more area, and the database after global
+route holds 7,537 hold cells, of which 4,986 end on a scan register's SI pin and 1,188 on its D pin.
+The SI paths are the scan chain's hops between leaves, which the flow repairs because the SDC leaves
+``scan_en`` free.
+
+Global route ran without overflow after 17 extra iterations (6.5 minutes), where run 7 had 440 at the
+fabric edge, so the copied selects also removed the bus that ran into the ``fab_out`` queue twice:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              365222        172775           47.31%             0 /  0 /  0
+   M3              523986        272329           51.97%             0 /  0 /  0
+   M4              540717        271274           50.17%             0 /  0 /  0
+   M5              415793        138936           33.41%             0 /  0 /  0
+   M6              385083        175569           45.59%             0 /  0 /  0
+   Total          2230801       1030883           46.21%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 8
+     - Setup WNS at SS
+     - Hold WNS at SS
+     - Hold WNS at FF
+   * - after the tree and its repair
+     - -9.1 ps
+     - -38.9 ps
+     - -13.5 ps
+   * - global route, before repair
+     - -228.1 ps
+     - -58.4 ps
+     - -28.8 ps
+   * - global route, after repair (46,990 cells, 62% of the core)
+     - -5.9 ps
+     - +10.2 ps
+     - -2.0 ps
+
+The worst cuts of the track budget are 49% (M2), 82% (M4) and 68% (M6) in the logic band, and 59% on
+M6 over the SRAMs. The obstructed M2 and M4 cuts over the SRAMs (52 and 41 free tracks) read 94% and
+134%, as on the earlier floorplans. ``doc/images/slice_congestion.png`` is this route's congestion map.
+A trial from the same tree with more tracks kept back (M2 0.45, M3 0.35, M4 and M5 0.10) ended its 50
+iterations with 248 overflow and -775.9 ps before repair, so the slice has little routing to spare.
+
+The detailed route on eight threads took 49 minutes for its first pass and 61 for its second:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    629      0    447      0    153      0
+   EOL                  0    746      0    527      0    546      0    121      0     55
+   Metal Spacing       89    469      0   1625      0    856      0    187      0     83
+   Recheck              3    413      0    267      0     27      0      0      0      0
+   Short                0   1593    104    887     22   1304     25    205     12     84
+   eolKeepOut           0   3048      0   1677      0   3020      0    690      0    225
+
+The passes left 40,836 and then 20,139 violations. At half a pass an hour, the router could not finish
+in the session, and the router writes nothing until it ends, so that run was stopped in its third pass.
+The cells fill about 65% of the logic area in 5 um bins, and 90% or more in 23 bins, most of them
+beside the west pins and in a block near the south-west corner.
+
 Global route of run 7
 ---------------------
 

@@ -51,6 +51,12 @@ set route_adjustment 0.25
 set m4_adjustment 0.0
 set m6_adjustment 0.10
 set route_iterations 64
+# A pass of the detailed router takes about an hour on eight threads at this
+# size, so a first layout for the views and sign-off can be drawn after fewer
+# passes with SLICE_ROUTE_ITERATIONS.
+if {[info exists ::env(SLICE_ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(SLICE_ROUTE_ITERATIONS)
+}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
