@@ -53,7 +53,7 @@ set m6_adjustment 0.10
 set route_iterations 64
 # A pass of the detailed router takes about an hour on eight threads at this
 # size, so a first layout for the views and sign-off can be drawn after fewer
-# passes with SLICE_ROUTE_ITERATIONS.
+# passes with SLICE_ROUTE_ITERATIONS. The router runs passes 0 to that number.
 if {[info exists ::env(SLICE_ROUTE_ITERATIONS)]} {
   set route_iterations $::env(SLICE_ROUTE_ITERATIONS)
 }
