@@ -59,7 +59,11 @@ if {[info exists ::env(SLICE_ROUTE_ITERATIONS)]} {
 }
 
 # Fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every threshold flavour in the rows needs fillers of its own implant.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Placement
 # The density target stays close to the cells' share of the free rows, so the
