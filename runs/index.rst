@@ -81,13 +81,22 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 62% after the tree
      - `Slice tree and gate enables <slice_tree.rst>`_
    * - slice run 8 (34,934 cells, RTL a49a3c1, select copies per 64 bits)
-     - clock tree; global route running
-     - -19.5 placed, -9.1 after the tree and setup repair
-     - -
-     - -38.9 (SS), -13.5 (FF) after the tree
-     - -
-     - not run
+     - detailed route bounded to two passes, final stage, GDS and views
+     - -19.5 placed, -9.1 after the tree, -5.9 at global route, -64.2 routed (SS)
+     - -15,101 routed
+     - +10.2 (SS), -2.0 (FF) at global route; +5.1 (SS), +1.7 (FF) routed
+     - 0
+     - 20,139 after two passes
      - 62% after the tree
+     - `Slice tree and gate enables <slice_tree.rst>`_
+   * - sign-off of slice run 8 (first routed layout, ``--only logic,layout,timing`` and ``--only decks``)
+     - sign-off
+     - -64.2 setup, -8.6 output setup
+     - -15,090
+     - met at every corner
+     - -
+     - 747 shorts in lvs, 18,616 routing lines
+     - IR 2.83% VDD, 0.92% VSS
      - `Slice tree and gate enables <slice_tree.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
@@ -153,13 +162,22 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 15.0% of the free core
      - `Top route <top_route.rst>`_
    * - top run r2 (views of slice run 6's tree, reworked H-tree)
-     - detailed route
-     - -
-     - -
-     - slices' data pins left to routed views
-     - -
+     - final stage, views, clock report, sign-off without the function checks, gatesim, drc and lvs
+     - -116.3 SS, +196.7 FF (extracted)
+     - -834
+     - -31.3 SS, -76.7 FF; slices' data pins left to routed views
+     - 0
      - 850 after detailed route
      - -
+     - `Top H-tree <top_htree.rst>`_
+   * - top run r3 (views of slice run 8's global route, late gates raised up the tree)
+     - final stage, views, clock report, sign-off without the function checks, gatesim, drc and lvs
+     - +34.7 SS, +133.1 TT, +180.8 FF (extracted)
+     - 0
+     - -35.7 SS, -75.7 FF; slices' data pins left to routed views
+     - 0
+     - 47 after detailed route
+     - die 185.274 by 579.960 um
      - `Top H-tree <top_htree.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair

@@ -170,10 +170,80 @@ The detailed route on eight threads took 49 minutes for its first pass and 61 fo
    Short                0   1593    104    887     22   1304     25    205     12     84
    eolKeepOut           0   3048      0   1677      0   3020      0    690      0    225
 
-The passes left 40,836 and then 20,139 violations. At half a pass an hour, the router could not finish
-in the session, and the router writes nothing until it ends, so that run was stopped in its third pass.
+The passes left 40,836 and then 20,139 violations. At half the violations a pass and an hour a pass,
+the router could not finish in the session, and it writes nothing until it ends, so that run was
+stopped in its third pass. The route was then run again from the same global route on ten threads with
+``SLICE_ROUTE_ITERATIONS=1``, which ends after the same two passes (49 and 59 minutes) with the same
+20,139 violations, so that the final stage, the GDS, the views and sign-off could read a first layout.
+The eco stage was left out, because its detailed route would again work on every violation, and
+``route.odb`` was copied to ``eco.odb``. On the route's extracted parasitics:
+
+.. code-block:: text
+
+   route: 20139 violations left
+   route: SS setup WNS -64.2 ps, hold WNS 5.1 ps
+   route: FF setup WNS 122.7 ps, hold WNS 1.7 ps
+   tns max -15100.75
+
+Counted in 10 um bins of ``route_drc.rpt``, the violations gather in two places. Most lie under the
+mouth of the data channel between the 64x256 SRAMs (x 50 to 110 um, y 20 to 60 um, 1,185 and 1,607 in
+the worst bins), where the channel's wires turn into the logic below, and the rest in the dense block
+near the south-west corner (x 30 to 60 um, y 0 to 20 um, up to 723 in a bin). The pin columns on the
+west and east edges hold few. Keeping cells out of the logic under the channel's mouth and lowering
+the density of the south-west block are the changes that these counts point to, and neither has been
+tried.
+
+The first final stage stopped on ``[ERROR DPL-0050] No fillers found for LVTN``, because the filler
+list named only the regular flavour while repair places LVT and SLVT cells. The list now holds the
+fillers of all three flavours.
 The cells fill about 65% of the logic area in 5 um bins, and 90% or more in 23 bins, most of them
 beside the west pins and in a block near the south-west corner.
+
+Sign-off of run 8's first layout
+--------------------------------
+
+The final stage filled the routed database and wrote the netlist and SPEF, the GDS was streamed, and
+the LEF and one Liberty view a corner were written, each corner in a session of its own, from that
+layout. ``signoff run signoff/dcc_slice.toml -D slice_build=<run 8 build>`` then ran on it in two
+parts: ``--only logic,layout,timing`` on four threads and ``--only decks`` on two. The function
+checks ran in CI instead, and gatesim and the project checks were left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 8
+   * - placement, size, grid, crossings, equiv, parasitics, corners, macros, power
+     - pass
+   * - structure
+     - 48 constant outputs and 40 unread inputs were not listed; with the list of commit 54c7dda it passes
+   * - slack
+     - setup -64.2 ps at SS (560 of 21,104 endpoints), fab_out_data output setup -8.6 ps; hold passes
+   * - electrical
+     - 636 pins over the 320 ps slew limit at SS (worst 912 ps), 236 at TT, 253 at FF
+   * - routing
+     - 29 of 33 rule items fail (18,616 lines in the violations list)
+   * - ir
+     - 2.83% on VDD and 0.92% on VSS against 0.4%
+   * - rtl
+     - 5,649 of 9,817 register next states, 592 SRAM inputs and ``ldg_req_op[1]`` differ; 435 RTL and 425
+       netlist registers have no partner
+   * - lvs
+     - 747 shorts
+   * - drc
+     - 3 of 14 items pass; M4.S.2 (399), M4.AUX.3 (264), M4.S.1 (252), M5.S.2 (96), V4 (87), V5 (52)
+
+The route's shorts explain lvs, drc, routing and much of the slew. The drop's worst point on VDD lies
+beside the eastern data SRAM (117.8, 61.3 um), with the rails fed only at their 21 M6 pin shapes, so
+the slice's grid must be reworked as well as its route. The rtl check's mismatch has not been traced.
+Equiv passes between the synthesized and the final netlist, so the mismatch arises between the RTL
+and the synthesized netlist or in how its registers are paired, and gatesim, which would show whether
+the netlist's behaviour differs, was not run.
+
+The top's slack check ran on top run r3 with these routed views (``--only slack``): setup is met at
+every corner (+34.7 ps at SS), and the worst hold is -26.7 ps at SS, -25.5 ps at TT and -27.7 ps at FF
+in func and -40.1 ps at SS in shift, all inside the top, where the views of run 8's global route had
+shown -67.4 ps at FF at the slices' data pins.
 
 Global route of run 7
 ---------------------
@@ -205,18 +275,22 @@ tried.
 What failed or stays open
 -------------------------
 
-- No slice has been detailed-routed, so there is still no slice GDS, routed views or sign-off run.
-- Run 7 overflows global route at the fabric edge (440 after 50 iterations), so DR-10 is open
-  again for the current RTL.
+- No slice has a clean detailed route. Run 8's two passes leave 20,139 violations, and its GDS, views
+  and sign-off run are of that unfinished layout.
+- Run 7 overflowed global route at the fabric edge (440 after 50 iterations); run 8 of the current RTL
+  has no overflow.
 - Run 7 misses placed setup by 192.4 ps (the wide select trees above), against the limit of -50 ps.
   Commit a49a3c1 copies those selects per 64 bits and holds the memory command data in two slots.
   A placement of it on two threads gave -19.5 ps (TNS -1.28 ns, 34,934 cells at synthesis, worst
   enable +386.7 ps). Slice run 8 took it through the tree on four threads: -19.48 ps placed, mean
   register arrival 370.7 ps at SS and 203.9 ps at FF, leaves from 392.4 to 447.9 ps after 314
   balancing buffers, -147.0 ps before repair and -9.1 ps at SS after it. Hold repair then inserted
-  only 4 buffers for 7,910 endpoints (RSZ-0064) and left -38.9 ps at SS and -13.5 ps at FF, which
-  has not been traced. Its global route was still running when this record was written.
-- Run 6's detailed route was stopped after one and a third passes, and the cause of its slow passes
-  (M2 and M4 crowding with little adjustment) is not yet removed.
-- The views that the top read in this session were written from the trees of runs 6 and 7 (one
-  corner a session, SDC without ``set_driving_cell``), not from a routed slice.
+  only 4 buffers for 7,910 endpoints (RSZ-0064) and left -38.9 ps at SS and -13.5 ps at FF. That
+  count undercounts, as the section on run 8 shows, and global route's repair brought hold to +10.2 ps
+  at SS and -2.0 ps at FF.
+- Run 6's detailed route was stopped after one and a third passes and run 8's after two. Run 8's
+  violations gather under the data channel's mouth and in the south-west block, and no change against
+  that has been tried.
+- Top runs r2 and r3 were built on views of slice runs 6 and 8 before detailed routing (one corner a
+  session, SDC without ``set_driving_cell``). Only the top's slack check has read the routed views of
+  run 8, and no top has been repaired against them.

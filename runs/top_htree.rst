@@ -139,10 +139,91 @@ repair at 7,214 buffers, so run r2 leaves those pins' hold to the routed slice v
 tracks were moved onto the mirrored slices' pins. The top's four scan chains shift in
 ``make own-scan-shift-top`` on this run, each at its listed length. After repair, with SS and FF loaded
 together, setup was -105.6 ps at SS and +213.4 ps at FF. At global route there was no overflow, with
-setup -158.0 ps and hold -19.2 ps at SS. Fill, extraction, the views, the routed clock report and a
-sign-off run of this top were not run. On an earlier scratch top routed and extracted with the same
+setup -158.0 ps and hold -19.2 ps at SS. Its final stage, views and routed clock report followed
+later (see the table under top run r3). On an earlier scratch top routed and extracted with the same
 H-tree (views of slice run 6's floorplan, structure only), the taps arrived at 202.9, 204.2, 196.8
 and 196.1 ps, a spread of 8.1 ps. The mirrored slices' M4 and M6 pins cannot both sit on the kit's
 tracks (they differ by 0.008 um modulo 0.016 um), so the floorplan keeps the mirrored origins on the
 M4 tracks and moves the M6 tracks south of the strip by 0.056 um onto their pins. Each of the top's
 208 tie cells drives one load.
+
+Top run r3
+----------
+
+Top run r3 is the top flow of commit 46c9d41 on the RTL of c4e2c64, read from a snapshot through
+``TOP_SOURCE``. Its slice views were written one corner a session from the global-routed database of
+slice run 8, with ``SLICE_INSERTION`` of 370.7 ps at SS and 203.9 ps at FF. The slice is now 165.402 by
+111.24 um, so the die is 185.274 by 579.960 um.
+
+A clock gate hangs at a leaf of the strip's tree and adds its own tree below it, so in run r2 the
+ledger's tag registers arrived 55 ps after the top's mean, which delay buffers cannot take back. The
+H-tree script now moves a late gate's clock pin up the feeding tree, one buffer at a time, while its
+registers are more than 15 ps late. After the H-tree every gated group was within 9 ps of its clock's
+mean, the taps arrived at 205.5 ps and the top registers at 570.7 ps against the slices' 576.2 ps.
+
+Global route had no overflow, with -14.9 ps of setup at SS (r2: -158.0 ps). The detailed route (six
+passes, three threads) left 47 violations, against 850 in r2: 45 Rect Only markers on the H-tree's
+double-width nets at the branch buffers and 2 at a pin of ``u_slice2``. Setup is met at every corner
+after extraction. The routed clock report of both runs reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, routed
+     - Limit
+     - r2
+     - r3
+   * - tap arrival spread
+     - 15 ps
+     - 15.3 ps
+     - 21.7 ps
+   * - core insertion delay
+     - 595 ps
+     - 685.7 ps
+     - 630.2 ps
+   * - core skew
+     - 100 ps
+     - 95.0 ps
+     - 74.1 ps
+   * - top registers against the slices'
+     - 20 ps
+     - 15.1 ps
+     - 0.8 ps
+   * - ledger SRAMs against the slices' (SS / FF)
+     - 20 ps
+     - 9.0 / 26.7 ps
+     - 22.5 / 43.9 ps
+   * - divided insertion and skew
+     - 714 / 100 ps
+     - 614.8 / 90.0 ps
+     - 580.3 / 43.1 ps
+   * - setup at SS / TT / FF, extracted
+     - 0
+     - -116.3 / +85.2 / +196.7 ps
+     - +34.7 / +133.1 / +180.8 ps
+   * - hold at SS / TT / FF, extracted
+     - 0
+     - -31.3 / -39.2 / -76.7 ps
+     - -35.7 / -53.9 / -75.7 ps
+
+The detailed router put 60.6 um of the south trunk on M3, which made the south taps (222.8 and
+221.5 ps) about 21 ps later than the north ones (201.2 and 201.7 ps), although the global route's
+parasitics read a spread of 0.1 ps. Channel 0's range-gated registers came out 47 ps after the mean,
+against 8 ps at placement, and set the core insertion. The worst hold at FF is at
+``u_slice2/mem_cmd_ready``, a slice data pin whose hold is left to routed slice views. The top's scan
+shift (``scripts/own/scan_shift.sh top`` on r3's final database with slice run 8's global route)
+passes with 42,725 registers and no bit error.
+
+``signoff run signoff/dcc.toml`` ran on both tops with every check except the function checks,
+gatesim, drc and lvs (about 95 minutes each). On r3 lock, size, structure, crossings, placement,
+equiv, grid, rtl, parasitics, corners, macros, exceptions, constrained and sdc pass. Slack fails on
+hold only (-26.7 ps at SS at a scan input, -67.4 ps at FF at ``u_slice2/mem_cmd_ready``), electrical on
+one port buffer's input slew (327 ps against 320), and routing on the 47 markers. Every item of the
+clocks check passes (port skew 46.8 ps at SS against 50, clock slew 25.4 ps), so the check fails only
+because its pending row had nothing under it. Power, ir and levels need a slice GDS at
+``build/dcc_slice/final.gds``, goals need the bench in the run, and record needs a row in
+``runs/signoff.csv``, so those did not run to a result.
+
+Not tried yet: the double-width rule on M6 and M7 only, trunks kept off M3, and the range gates of
+the channels brought in earlier after routing. The slices' registers already arrive at 582.5 ps
+against the core insertion limit of 595 ps, so the H-tree has little room.
