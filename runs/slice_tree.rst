@@ -213,7 +213,8 @@ checks ran in CI instead, and gatesim and the project checks were left out.
 
    * - Check
      - Result on run 8
-   * - placement, size, grid, crossings, equiv, parasitics, corners, macros, power
+   * - placement, size, grid, crossings, equiv, parasitics, corners, macros, power, sdc, constrained,
+       exceptions
      - pass
    * - structure
      - 48 constant outputs and 40 unread inputs were not listed; with the list of commit 54c7dda it passes
@@ -228,6 +229,8 @@ checks ran in CI instead, and gatesim and the project checks were left out.
    * - rtl
      - 5,649 of 9,817 register next states, 592 SRAM inputs and ``ldg_req_op[1]`` differ; 435 RTL and 425
        netlist registers have no partner
+   * - clocks
+     - clock slew up to 138.3 ps at TT against 60 ps on 96 of 10,020 clock pins
    * - lvs
      - 747 shorts
    * - drc
