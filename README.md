@@ -36,7 +36,7 @@ Figures come from the runs named beside them. CI is `make ci` on a clean checkou
 | scan shift at 100 MHz | every chain, valids low | slice: 8 chains of 1,174 or 1,175, no bit error, valids low; top: four chains shift with every chain at its listed length | CI (`make own-scan-shift-slice`), `make own-scan-shift-top` on top runs r2 and r3 (42,725 registers) |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 
-Four mutants survive the bench, and none of them changes a valid transfer at the ports (runs of `signoff run ... --only lock,design,bench,mutants,coverage` on commit 41fd56c, not yet in CI). In the slice, mutant 13 keeps the odd bank of the read tracker's index SRAM enabled, which only refreshes that bank's output between misses, and the return path captures the output only in the cycle after a real read. Mutant 23 removes `entry_valid` from the fence mark of entry 6, but a free entry never has its held or HBM-write flags set. At the top, mutant 8 raises the register block's command request while the previous reply is still high, but the drain engine drops its reply one core cycle after the request falls, before a new command can be held. Control mutant 100 removes the HOST_THROUGH default that slice 3 gives entry 26 at allocation. Only a write before initialization reads that default, and a core reset has already set it by then, so the change shows only in the `fab_out` payload while `fab_out_valid` is low. Slice control mutant 106 is caught by the write-hit rate check of `+test=workload` (398 writes per 1000 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in `+test=secded`. Those runs gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top. Mutant 7 is caught only while an error decision lands in the same cycle as a write-back transfer, so a change to the bench's timing can let it survive again.
+Four mutants survive the bench, and none of them changes a valid transfer at the ports (CI on commit d474900, which gave the same survivors as the runs on 41fd56c). In the slice, mutant 13 keeps the odd bank of the read tracker's index SRAM enabled, which only refreshes that bank's output between misses, and the return path captures the output only in the cycle after a real read. Mutant 23 removes `entry_valid` from the fence mark of entry 6, but a free entry never has its held or HBM-write flags set. At the top, mutant 8 raises the register block's command request while the previous reply is still high, but the drain engine drops its reply one core cycle after the request falls, before a new command can be held. Control mutant 100 removes the HOST_THROUGH default that slice 3 gives entry 26 at allocation. Only a write before initialization reads that default, and a core reset has already set it by then, so the change shows only in the `fab_out` payload while `fab_out_valid` is low. Slice control mutant 106 is caught by the write-hit rate check of `+test=workload` (398 writes per 1000 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in `+test=secded`. Those runs gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top. Mutant 7 is caught only while an error decision lands in the same cycle as a write-back transfer, so a change to the bench's timing can let it survive again.
 
 RTL freeze is not declared. The slice's current RTL routes globally without overflow, but its detailed route has not converged, and the changes that it needs (keeping cells out from under the data channel's mouth, a lower density in the south-west block) have not been tried, so it is not yet known whether the RTL must change again.
 
