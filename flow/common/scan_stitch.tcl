@@ -109,3 +109,147 @@ proc write_scan_chains {chains scan_in_prefix scan_out_prefix file {first_chain 
   close $stream
   puts "scan stitch: wrote $file"
 }
+
+# Reorder stitched chains by clock leaf
+# Registers on one leaf net follow each other in a serpentine, so that only
+# the hops between leaves see the leaves' skew. The leaves follow each other
+# from south to north by their registers' centre. Each chain keeps its
+# registers, and so its band.
+proc reorder_scan_chains {chains scan_out_prefix {first_chain 0}} {
+  set block [ord::get_db_block]
+  set reordered {}
+  set chain $first_chain
+  foreach ordered $chains {
+    set head [[[lindex $ordered 0] findITerm SI] getNet]
+    set old_tail [[[lindex $ordered end] findITerm QN] getNet]
+
+    # Group the registers by leaf net
+    set groups [dict create]
+    foreach inst $ordered {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {name members} $groups {
+      set rows {}
+      set sum 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum [expr {$sum + $y}]
+        set stripe [expr {$y / 2160}]
+        lappend rows [list $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
+      }
+      set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+      lappend keyed [list [expr {$sum / [llength $members]}] [lmap row $rows {lindex $row 2}]]
+    }
+    set new {}
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend new {*}[lindex $entry 1]
+    }
+
+    # Move a synchronizer first stage off the end of the chain
+    set end [lindex $new end]
+    if {[string match *first_stage* [$end getName]]} {
+      set new [linsert [lrange $new 0 end-1] end-1 $end]
+    }
+
+    # Reconnect the shift path
+    set emptied {}
+    set previous $head
+    foreach inst $new {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        $si connect $previous
+        lappend emptied [$old getName]
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Move scan_out to the new last register
+    # The port may sit behind the placer's buffers, so walk back from it to
+    # the old last register's net.
+    set port [$block findBTerm "${scan_out_prefix}\[$chain\]"]
+    set net [$port getNet]
+    set hops 0
+    while {$net ne $old_tail} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [incr hops] > 10} {
+        error "scan reorder: no path from [$port getName] back to its last register"
+      }
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      set net [$input getNet]
+    }
+    if {$old_tail ne $previous} {
+      if {$hops == 0} {
+        $port disconnect
+        $port connect $previous
+      } else {
+        $input connect $previous
+      }
+    }
+
+    # Remove buffers left without loads
+    set removed 0
+    while {[llength $emptied]} {
+      set net [$block findNet [lindex $emptied 0]]
+      set emptied [lrange $emptied 1 end]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend emptied [[$iterm getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    puts "scan reorder: chain $chain has [dict size $groups] leaves, ends at [[lindex $new end] getName], $removed buffers removed"
+    lappend reordered $new
+    incr chain
+  }
+  return $reordered
+}
+
+# Read a chain order written by write_scan_chains
+proc read_scan_chains {file} {
+  set block [ord::get_db_block]
+  set chains {}
+  set stream [open $file r]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "chain"} {
+      if {[info exists ordered]} {
+        lappend chains $ordered
+      }
+      set ordered {}
+      continue
+    }
+    set inst [$block findInst $line]
+    if {$inst eq "NULL"} {
+      error "scan reorder: no register $line from $file"
+    }
+    lappend ordered $inst
+  }
+  close $stream
+  lappend chains $ordered
+  return $chains
+}

@@ -8,6 +8,7 @@ read_slice_sdc constraints/dcc_slice_func.sdc
 free_test_controls
 set_slice_dont_use
 set_slice_rc
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Balancing settings
 set balance_buffer BUFx4f_ASAP7_75t_R
@@ -316,6 +317,15 @@ puts [format "cts: %d balancing buffers, leaves now from %.1f to %.1f ps at SS" 
   $added [lindex $latencies 0] [lindex $latencies end]]
 detailed_placement
 global_connect
+estimate_parasitics -placement
+
+# Reorder the scan chains by clock leaf
+# Stitched before the tree, about half the shift hops crossed between
+# leaves and took a hold buffer each (4,986 on slice run 8).
+source flow/common/scan_stitch.tcl
+set chains [read_scan_chains $slice_build/scan_chains_placed.txt]
+set chains [reorder_scan_chains $chains scan_out]
+write_scan_chains $chains scan_in scan_out $slice_build/scan_chains.txt
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -9,6 +9,7 @@ read_slice_sdc constraints/dcc_slice_func.sdc
 free_test_controls
 set_slice_dont_use
 set_slice_rc
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Time the routed slice on its extracted parasitics
 # The route stage extracted them after writing its database, so the router's

@@ -143,6 +143,15 @@ set root_area [odb::dbBlockage_create $block \
   [ord::microns_to_dbu [expr {$clock_x + 3.0}]] [ord::microns_to_dbu $root_top]]
 $root_area setSoft
 
+# Hold the zone under the channel's mouth to a lower density
+set mouth_area [odb::dbBlockage_create $block \
+  [expr {$channel_west - [ord::microns_to_dbu $mouth_overhang]}] \
+  [expr {$channel_bottom - [ord::microns_to_dbu [expr {$macro_halo + $mouth_depth}]]}] \
+  [expr {$channel_east + [ord::microns_to_dbu $mouth_overhang]}] \
+  [expr {$channel_bottom - [ord::microns_to_dbu $macro_halo]}]]
+$mouth_area setSoft
+$mouth_area setMaxDensity $mouth_density
+
 # Report the utilization
 set cell_area 0.0
 set macro_area 0.0

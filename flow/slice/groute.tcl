@@ -10,6 +10,7 @@ read_slice_sdc constraints/dcc_slice_func.sdc
 free_test_controls
 set_slice_dont_use
 set_slice_rc
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Route on M2 to M6
 set_routing_layers -signal $signal_layers -clock $clock_layers

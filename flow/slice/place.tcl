@@ -15,16 +15,19 @@ set_slice_dont_use
 # Place the cells
 # Pins and SRAMs are fixed by the floorplan.
 puts "place: global placement at density $placement_density"
-global_placement -density $placement_density -timing_driven -routability_driven -pad_left 0 -pad_right 0
+global_placement -density $placement_density -timing_driven -routability_driven \
+  -pad_left $cell_padding -pad_right $cell_padding
 
 # Stitch the scan chains by location
 set chains [stitch_scan_chains $scan_chains scan_in scan_out]
 write_scan_chains $chains scan_in scan_out $slice_build/scan_chains.txt
+file copy -force $slice_build/scan_chains.txt $slice_build/scan_chains_placed.txt
 
 # Repair slew and fanout, then legalize
 puts "place: repair and legalization"
 estimate_parasitics -placement
 repair_design
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
 # Connect the supplies of the new buffers

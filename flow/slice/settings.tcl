@@ -13,6 +13,14 @@ set macro_halo 2.0
 # controls) out of its southern mouth on M3 and M5, and holds no cells.
 set data_channel 40.0
 
+# Zone under the channel's mouth
+# The channel's wires turn east and west into the logic below its mouth, and
+# run 8's detailed route left most of its violations there. Global placement
+# holds that zone, which reaches past both channel walls, to a lower density.
+set mouth_overhang 10.0
+set mouth_depth 20.0
+set mouth_density 40
+
 # Column east of the 64x28 SRAMs for the memory-side port registers
 # The memory-side pins' wires cross it westward on M2, M4 and M6, where the
 # SRAMs leave only M5 and M6, so it is wide enough to hold the port
@@ -70,3 +78,8 @@ foreach flavour {R L SL} {
 # placer spreads the logic evenly instead of leaving open ground beside dense
 # clusters that the buses must cross.
 set placement_density 0.60
+
+# One site of padding on each side of every cell leaves room for the M2 pin
+# escapes, where run 8's detailed route met most of its M2 end-of-line and
+# short violations.
+set cell_padding 1
