@@ -61,19 +61,28 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so its wires stay valid.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {old_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement -max_displacement {1000 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 }
-detailed_placement -max_displacement {1000 200}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_new_cells $old_cells
+
+# Mend the hold misses that repair leaves
+# The delay cells go in after the first legalization, which readies the
+# placer for them.
+mend_hold_misses eco
+legalize_new_cells $old_cells
 
 # Take the wires off every net whose pins changed or moved
 proc destroy_wires {names} {

@@ -77,6 +77,7 @@ if {![info exists ::env(SLICE_SKIP_SETUP_REPAIR)]} {
   repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_iterations
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+mend_hold_misses groute
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $slice_build/congestion_repair_timing.rpt

@@ -126,3 +126,49 @@ proc count_route_violations {report} {
   close $stream
   return $count
 }
+
+# Mend the hold misses that repair leaves
+# Hold repair can stop short on a few endpoints (RSZ-0064), such as a port
+# that feeds registers on a late leaf directly, so a delay cell goes in front
+# of each such pin, one a round, as long as its setup stays met. The placer
+# must have run in the session before. The cells are named hold_STAGE_N, so
+# the hold-buffer count takes them in.
+proc hold_violations {scene} {
+  utl::teeStringBegin
+  report_checks -path_delay min -scene $scene -format end -group_path_count 1000
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc mend_hold_misses {stage} {
+  set mended 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [lsort -unique [concat [hold_violations SS] [hold_violations FF]]]
+    if {![llength $pins]} break
+    foreach pin_name $pins {
+      set pin [get_pins $pin_name]
+      set setup [get_property $pin slack_max]
+      if {$setup >= 100} {
+        set cell HB4xp67_ASAP7_75t_R
+      } elseif {$setup >= 40} {
+        set cell HB1xp67_ASAP7_75t_R
+      } else {
+        puts "hold mend: $pin_name keeps its miss, setup slack [format %.1f $setup] ps"
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net [get_full_name [$pin net]] -load_pins [list $pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "hold_${stage}_$mended" -net_name "hold_${stage}_net_$mended"
+      incr mended
+    }
+  }
+  puts "hold mend: $mended delay cells put in front of hold misses"
+  return $mended
+}
