@@ -28,3 +28,6 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA        = 0
 export NUM_CORES       = 4
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Elaboration
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/slice/canonicalize.tcl

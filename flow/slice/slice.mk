@@ -48,7 +48,7 @@ slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 
 # Synthesis
-$(SLICE_BUILD)/synth.sum: $(SLICE_SOURCE)/rtl/common/dcc_pkg.sv $(wildcard $(SLICE_SOURCE)/rtl/common/dcc_[crs]*.sv $(SLICE_SOURCE)/rtl/slice/*.sv) $(SLICE_FLOW)/config.mk FORCE
+$(SLICE_BUILD)/synth.sum: $(SLICE_SOURCE)/rtl/common/dcc_pkg.sv $(wildcard $(SLICE_SOURCE)/rtl/common/dcc_[crs]*.sv $(SLICE_SOURCE)/rtl/slice/*.sv) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/canonicalize.tcl FORCE
 	@$(SLICE_SUM)
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.sum
