@@ -3,9 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-open_items=()
+results=build/ci_results
+rm -rf "$results"
+mkdir -p "$results"
 
 # Tell whether an own check's key is listed as open
 is_open() {
@@ -17,22 +17,22 @@ run_signoff() {
   local name=$1
   shift
   echo "ci: running signoff $*"
-  local log
-  log=$(mktemp)
-  signoff run "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  local log=$results/$name.log
+  signoff run "$@" >"$log" 2>&1
+  local status=$?
   local verdict
   verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$log" | tail -1)
-  rm -f "$log"
   if [ "$status" -eq 0 ] && [ -n "$verdict" ]; then
     echo "ci: $name gave $verdict"
-    passed=$((passed + 1))
     if [ "$verdict" = "SIGNOFF OPEN" ]; then
-      open_items+=("$name")
+      echo open >"$results/$name"
+    else
+      echo pass >"$results/$name"
     fi
   else
+    tail -40 "$log"
     echo "ci: $name FAILED with ${verdict:-no verdict} (exit $status)"
-    failed=$((failed + 1))
+    echo fail >"$results/$name"
   fi
 }
 
@@ -41,41 +41,50 @@ run_own() {
   local key=$1
   shift
   echo "ci: running $key"
-  if "$@"; then
+  local log=$results/$key.log
+  if "$@" >"$log" 2>&1; then
     echo "ci: $key passed"
-    passed=$((passed + 1))
+    echo pass >"$results/$key"
   elif is_open "$key"; then
+    tail -20 "$log"
     echo "ci: $key did not pass and stands open in signoff/pending"
-    open_items+=("$key")
+    echo listed >"$results/$key"
   else
+    tail -40 "$log"
     echo "ci: $key FAILED"
-    failed=$((failed + 1))
+    echo fail >"$results/$key"
   fi
 }
 
 # Check the design, the bench, its mutants and its coverage at each level
-run_signoff slice-bench signoff/dcc_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_dcc_slice
-run_signoff top-bench signoff/dcc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_dcc
+# The three groups share no outputs, so they run side by side.
+run_signoff slice-bench signoff/dcc_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_dcc_slice &
+run_signoff top-bench signoff/dcc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_dcc &
 
-# Take the slice through global placement
-run_own slice-flow make slice-place
+# Take the slice through global placement and the top through synthesis
+(
+  run_own slice-flow make slice-place
+  run_own floorplan-check make slice-floorplan-check
+  run_own slice-early signoff run signoff/dcc_slice.toml --early build/dcc_slice/placed.odb --out build/signoff/ci_dcc_slice_early
+  run_own top-flow make top-synth
+  run_own top-early signoff run signoff/dcc.toml --early build/dcc/synth.v --out build/signoff/ci_dcc_early
+  run_own reset-sim make own-reset-sim
+  run_own scan-shift make own-scan-shift-slice
+) &
+wait
 
-# Hold the placed slice to its floorplan and scan targets
-run_own floorplan-check make slice-floorplan-check
-
-# Judge the slice's constraints and taps before routing
-run_own slice-early signoff run signoff/dcc_slice.toml --early build/dcc_slice/placed.odb --out build/signoff/ci_dcc_slice_early
-
-# Synthesize the top against the placed slice's views and judge its constraints
-run_own top-flow make top-synth
-run_own top-early signoff run signoff/dcc.toml --early build/dcc/synth.v --out build/signoff/ci_dcc_early
-
-# Simulate both synthesized levels from an unknown state through reset
-run_own reset-sim make own-reset-sim
-
-# Shift a pattern through every chain of the placed slice
-run_own scan-shift make own-scan-shift-slice
-
+# Count the results
+passed=0
+failed=0
+open_items=()
+for name in slice-bench top-bench slice-flow floorplan-check slice-early top-flow top-early reset-sim scan-shift; do
+  case $(cat "$results/$name" 2>/dev/null) in
+    pass) passed=$((passed + 1)) ;;
+    open) passed=$((passed + 1)); open_items+=("$name") ;;
+    listed) open_items+=("$name") ;;
+    *) echo "ci: $name gave no result"; failed=$((failed + 1)) ;;
+  esac
+done
 echo "ci: open items: ${open_items[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
