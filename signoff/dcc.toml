@@ -16,57 +16,59 @@ gds = "$top_build/final.gds"
 # Each rail's bumps stand 50 um apart in both directions on its own M9 straps,
 # VSS offset by half a pitch. Each bump feeds its strap at three points under
 # its 16 um pad.
+# make own-ir-bumps writes the list from the floorplan's M9 straps, here for
+# the 185.274 by 579.960 um die.
 [power]
 sources.VDD = [
-  ["M9", 10.28, 28.58], ["M9", 10.28, 34.58], ["M9", 10.28, 40.58], ["M9", 10.28, 78.58], ["M9", 10.28, 84.58], ["M9", 10.28, 90.58],
-  ["M9", 10.28, 128.58], ["M9", 10.28, 134.58], ["M9", 10.28, 140.58], ["M9", 10.28, 178.58], ["M9", 10.28, 184.58], ["M9", 10.28, 190.58],
-  ["M9", 10.28, 228.58], ["M9", 10.28, 234.58], ["M9", 10.28, 240.58], ["M9", 10.28, 278.58], ["M9", 10.28, 284.58], ["M9", 10.28, 290.58],
-  ["M9", 10.28, 328.58], ["M9", 10.28, 334.58], ["M9", 10.28, 340.58], ["M9", 10.28, 378.58], ["M9", 10.28, 384.58], ["M9", 10.28, 390.58],
-  ["M9", 10.28, 428.58], ["M9", 10.28, 434.58], ["M9", 10.28, 440.58], ["M9", 10.28, 478.58], ["M9", 10.28, 484.58], ["M9", 10.28, 490.58],
-  ["M9", 10.28, 528.58], ["M9", 10.28, 534.58], ["M9", 10.28, 540.58], ["M9", 60.28, 28.58], ["M9", 60.28, 34.58], ["M9", 60.28, 40.58],
-  ["M9", 60.28, 78.58], ["M9", 60.28, 84.58], ["M9", 60.28, 90.58], ["M9", 60.28, 128.58], ["M9", 60.28, 134.58], ["M9", 60.28, 140.58],
-  ["M9", 60.28, 178.58], ["M9", 60.28, 184.58], ["M9", 60.28, 190.58], ["M9", 60.28, 228.58], ["M9", 60.28, 234.58], ["M9", 60.28, 240.58],
-  ["M9", 60.28, 278.58], ["M9", 60.28, 284.58], ["M9", 60.28, 290.58], ["M9", 60.28, 328.58], ["M9", 60.28, 334.58], ["M9", 60.28, 340.58],
-  ["M9", 60.28, 378.58], ["M9", 60.28, 384.58], ["M9", 60.28, 390.58], ["M9", 60.28, 428.58], ["M9", 60.28, 434.58], ["M9", 60.28, 440.58],
-  ["M9", 60.28, 478.58], ["M9", 60.28, 484.58], ["M9", 60.28, 490.58], ["M9", 60.28, 528.58], ["M9", 60.28, 534.58], ["M9", 60.28, 540.58],
-  ["M9", 110.28, 28.58], ["M9", 110.28, 34.58], ["M9", 110.28, 40.58], ["M9", 110.28, 78.58], ["M9", 110.28, 84.58], ["M9", 110.28, 90.58],
-  ["M9", 110.28, 128.58], ["M9", 110.28, 134.58], ["M9", 110.28, 140.58], ["M9", 110.28, 178.58], ["M9", 110.28, 184.58], ["M9", 110.28, 190.58],
-  ["M9", 110.28, 228.58], ["M9", 110.28, 234.58], ["M9", 110.28, 240.58], ["M9", 110.28, 278.58], ["M9", 110.28, 284.58], ["M9", 110.28, 290.58],
-  ["M9", 110.28, 328.58], ["M9", 110.28, 334.58], ["M9", 110.28, 340.58], ["M9", 110.28, 378.58], ["M9", 110.28, 384.58], ["M9", 110.28, 390.58],
-  ["M9", 110.28, 428.58], ["M9", 110.28, 434.58], ["M9", 110.28, 440.58], ["M9", 110.28, 478.58], ["M9", 110.28, 484.58], ["M9", 110.28, 490.58],
-  ["M9", 110.28, 528.58], ["M9", 110.28, 534.58], ["M9", 110.28, 540.58], ["M9", 160.28, 28.58], ["M9", 160.28, 34.58], ["M9", 160.28, 40.58],
-  ["M9", 160.28, 78.58], ["M9", 160.28, 84.58], ["M9", 160.28, 90.58], ["M9", 160.28, 128.58], ["M9", 160.28, 134.58], ["M9", 160.28, 140.58],
-  ["M9", 160.28, 178.58], ["M9", 160.28, 184.58], ["M9", 160.28, 190.58], ["M9", 160.28, 228.58], ["M9", 160.28, 234.58], ["M9", 160.28, 240.58],
-  ["M9", 160.28, 278.58], ["M9", 160.28, 284.58], ["M9", 160.28, 290.58], ["M9", 160.28, 328.58], ["M9", 160.28, 334.58], ["M9", 160.28, 340.58],
-  ["M9", 160.28, 378.58], ["M9", 160.28, 384.58], ["M9", 160.28, 390.58], ["M9", 160.28, 428.58], ["M9", 160.28, 434.58], ["M9", 160.28, 440.58],
-  ["M9", 160.28, 478.58], ["M9", 160.28, 484.58], ["M9", 160.28, 490.58], ["M9", 160.28, 528.58], ["M9", 160.28, 534.58], ["M9", 160.28, 540.58],
+  ["M9", 10.28, 33.98], ["M9", 10.28, 39.98], ["M9", 10.28, 45.98], ["M9", 10.28, 83.98], ["M9", 10.28, 89.98], ["M9", 10.28, 95.98],
+  ["M9", 10.28, 133.98], ["M9", 10.28, 139.98], ["M9", 10.28, 145.98], ["M9", 10.28, 183.98], ["M9", 10.28, 189.98], ["M9", 10.28, 195.98],
+  ["M9", 10.28, 233.98], ["M9", 10.28, 239.98], ["M9", 10.28, 245.98], ["M9", 10.28, 283.98], ["M9", 10.28, 289.98], ["M9", 10.28, 295.98],
+  ["M9", 10.28, 333.98], ["M9", 10.28, 339.98], ["M9", 10.28, 345.98], ["M9", 10.28, 383.98], ["M9", 10.28, 389.98], ["M9", 10.28, 395.98],
+  ["M9", 10.28, 433.98], ["M9", 10.28, 439.98], ["M9", 10.28, 445.98], ["M9", 10.28, 483.98], ["M9", 10.28, 489.98], ["M9", 10.28, 495.98],
+  ["M9", 10.28, 533.98], ["M9", 10.28, 539.98], ["M9", 10.28, 545.98], ["M9", 60.28, 33.98], ["M9", 60.28, 39.98], ["M9", 60.28, 45.98],
+  ["M9", 60.28, 83.98], ["M9", 60.28, 89.98], ["M9", 60.28, 95.98], ["M9", 60.28, 133.98], ["M9", 60.28, 139.98], ["M9", 60.28, 145.98],
+  ["M9", 60.28, 183.98], ["M9", 60.28, 189.98], ["M9", 60.28, 195.98], ["M9", 60.28, 233.98], ["M9", 60.28, 239.98], ["M9", 60.28, 245.98],
+  ["M9", 60.28, 283.98], ["M9", 60.28, 289.98], ["M9", 60.28, 295.98], ["M9", 60.28, 333.98], ["M9", 60.28, 339.98], ["M9", 60.28, 345.98],
+  ["M9", 60.28, 383.98], ["M9", 60.28, 389.98], ["M9", 60.28, 395.98], ["M9", 60.28, 433.98], ["M9", 60.28, 439.98], ["M9", 60.28, 445.98],
+  ["M9", 60.28, 483.98], ["M9", 60.28, 489.98], ["M9", 60.28, 495.98], ["M9", 60.28, 533.98], ["M9", 60.28, 539.98], ["M9", 60.28, 545.98],
+  ["M9", 110.28, 33.98], ["M9", 110.28, 39.98], ["M9", 110.28, 45.98], ["M9", 110.28, 83.98], ["M9", 110.28, 89.98], ["M9", 110.28, 95.98],
+  ["M9", 110.28, 133.98], ["M9", 110.28, 139.98], ["M9", 110.28, 145.98], ["M9", 110.28, 183.98], ["M9", 110.28, 189.98], ["M9", 110.28, 195.98],
+  ["M9", 110.28, 233.98], ["M9", 110.28, 239.98], ["M9", 110.28, 245.98], ["M9", 110.28, 283.98], ["M9", 110.28, 289.98], ["M9", 110.28, 295.98],
+  ["M9", 110.28, 333.98], ["M9", 110.28, 339.98], ["M9", 110.28, 345.98], ["M9", 110.28, 383.98], ["M9", 110.28, 389.98], ["M9", 110.28, 395.98],
+  ["M9", 110.28, 433.98], ["M9", 110.28, 439.98], ["M9", 110.28, 445.98], ["M9", 110.28, 483.98], ["M9", 110.28, 489.98], ["M9", 110.28, 495.98],
+  ["M9", 110.28, 533.98], ["M9", 110.28, 539.98], ["M9", 110.28, 545.98], ["M9", 160.28, 33.98], ["M9", 160.28, 39.98], ["M9", 160.28, 45.98],
+  ["M9", 160.28, 83.98], ["M9", 160.28, 89.98], ["M9", 160.28, 95.98], ["M9", 160.28, 133.98], ["M9", 160.28, 139.98], ["M9", 160.28, 145.98],
+  ["M9", 160.28, 183.98], ["M9", 160.28, 189.98], ["M9", 160.28, 195.98], ["M9", 160.28, 233.98], ["M9", 160.28, 239.98], ["M9", 160.28, 245.98],
+  ["M9", 160.28, 283.98], ["M9", 160.28, 289.98], ["M9", 160.28, 295.98], ["M9", 160.28, 333.98], ["M9", 160.28, 339.98], ["M9", 160.28, 345.98],
+  ["M9", 160.28, 383.98], ["M9", 160.28, 389.98], ["M9", 160.28, 395.98], ["M9", 160.28, 433.98], ["M9", 160.28, 439.98], ["M9", 160.28, 445.98],
+  ["M9", 160.28, 483.98], ["M9", 160.28, 489.98], ["M9", 160.28, 495.98], ["M9", 160.28, 533.98], ["M9", 160.28, 539.98], ["M9", 160.28, 545.98],
 ]
 sources.VSS = [
-  ["M9", 32.08, 3.58], ["M9", 32.08, 9.58], ["M9", 32.08, 15.58], ["M9", 32.08, 53.58], ["M9", 32.08, 59.58], ["M9", 32.08, 65.58],
-  ["M9", 32.08, 103.58], ["M9", 32.08, 109.58], ["M9", 32.08, 115.58], ["M9", 32.08, 153.58], ["M9", 32.08, 159.58], ["M9", 32.08, 165.58],
-  ["M9", 32.08, 203.58], ["M9", 32.08, 209.58], ["M9", 32.08, 215.58], ["M9", 32.08, 253.58], ["M9", 32.08, 259.58], ["M9", 32.08, 265.58],
-  ["M9", 32.08, 303.58], ["M9", 32.08, 309.58], ["M9", 32.08, 315.58], ["M9", 32.08, 353.58], ["M9", 32.08, 359.58], ["M9", 32.08, 365.58],
-  ["M9", 32.08, 403.58], ["M9", 32.08, 409.58], ["M9", 32.08, 415.58], ["M9", 32.08, 453.58], ["M9", 32.08, 459.58], ["M9", 32.08, 465.58],
-  ["M9", 32.08, 503.58], ["M9", 32.08, 509.58], ["M9", 32.08, 515.58], ["M9", 32.08, 553.58], ["M9", 32.08, 559.58], ["M9", 32.08, 565.58],
-  ["M9", 82.08, 3.58], ["M9", 82.08, 9.58], ["M9", 82.08, 15.58], ["M9", 82.08, 53.58], ["M9", 82.08, 59.58], ["M9", 82.08, 65.58],
-  ["M9", 82.08, 103.58], ["M9", 82.08, 109.58], ["M9", 82.08, 115.58], ["M9", 82.08, 153.58], ["M9", 82.08, 159.58], ["M9", 82.08, 165.58],
-  ["M9", 82.08, 203.58], ["M9", 82.08, 209.58], ["M9", 82.08, 215.58], ["M9", 82.08, 253.58], ["M9", 82.08, 259.58], ["M9", 82.08, 265.58],
-  ["M9", 82.08, 303.58], ["M9", 82.08, 309.58], ["M9", 82.08, 315.58], ["M9", 82.08, 353.58], ["M9", 82.08, 359.58], ["M9", 82.08, 365.58],
-  ["M9", 82.08, 403.58], ["M9", 82.08, 409.58], ["M9", 82.08, 415.58], ["M9", 82.08, 453.58], ["M9", 82.08, 459.58], ["M9", 82.08, 465.58],
-  ["M9", 82.08, 503.58], ["M9", 82.08, 509.58], ["M9", 82.08, 515.58], ["M9", 82.08, 553.58], ["M9", 82.08, 559.58], ["M9", 82.08, 565.58],
-  ["M9", 132.08, 3.58], ["M9", 132.08, 9.58], ["M9", 132.08, 15.58], ["M9", 132.08, 53.58], ["M9", 132.08, 59.58], ["M9", 132.08, 65.58],
-  ["M9", 132.08, 103.58], ["M9", 132.08, 109.58], ["M9", 132.08, 115.58], ["M9", 132.08, 153.58], ["M9", 132.08, 159.58], ["M9", 132.08, 165.58],
-  ["M9", 132.08, 203.58], ["M9", 132.08, 209.58], ["M9", 132.08, 215.58], ["M9", 132.08, 253.58], ["M9", 132.08, 259.58], ["M9", 132.08, 265.58],
-  ["M9", 132.08, 303.58], ["M9", 132.08, 309.58], ["M9", 132.08, 315.58], ["M9", 132.08, 353.58], ["M9", 132.08, 359.58], ["M9", 132.08, 365.58],
-  ["M9", 132.08, 403.58], ["M9", 132.08, 409.58], ["M9", 132.08, 415.58], ["M9", 132.08, 453.58], ["M9", 132.08, 459.58], ["M9", 132.08, 465.58],
-  ["M9", 132.08, 503.58], ["M9", 132.08, 509.58], ["M9", 132.08, 515.58], ["M9", 132.08, 553.58], ["M9", 132.08, 559.58], ["M9", 132.08, 565.58],
+  ["M9", 32.08, 8.98], ["M9", 32.08, 14.98], ["M9", 32.08, 20.98], ["M9", 32.08, 58.98], ["M9", 32.08, 64.98], ["M9", 32.08, 70.98],
+  ["M9", 32.08, 108.98], ["M9", 32.08, 114.98], ["M9", 32.08, 120.98], ["M9", 32.08, 158.98], ["M9", 32.08, 164.98], ["M9", 32.08, 170.98],
+  ["M9", 32.08, 208.98], ["M9", 32.08, 214.98], ["M9", 32.08, 220.98], ["M9", 32.08, 258.98], ["M9", 32.08, 264.98], ["M9", 32.08, 270.98],
+  ["M9", 32.08, 308.98], ["M9", 32.08, 314.98], ["M9", 32.08, 320.98], ["M9", 32.08, 358.98], ["M9", 32.08, 364.98], ["M9", 32.08, 370.98],
+  ["M9", 32.08, 408.98], ["M9", 32.08, 414.98], ["M9", 32.08, 420.98], ["M9", 32.08, 458.98], ["M9", 32.08, 464.98], ["M9", 32.08, 470.98],
+  ["M9", 32.08, 508.98], ["M9", 32.08, 514.98], ["M9", 32.08, 520.98], ["M9", 32.08, 558.98], ["M9", 32.08, 564.98], ["M9", 32.08, 570.98],
+  ["M9", 82.08, 8.98], ["M9", 82.08, 14.98], ["M9", 82.08, 20.98], ["M9", 82.08, 58.98], ["M9", 82.08, 64.98], ["M9", 82.08, 70.98],
+  ["M9", 82.08, 108.98], ["M9", 82.08, 114.98], ["M9", 82.08, 120.98], ["M9", 82.08, 158.98], ["M9", 82.08, 164.98], ["M9", 82.08, 170.98],
+  ["M9", 82.08, 208.98], ["M9", 82.08, 214.98], ["M9", 82.08, 220.98], ["M9", 82.08, 258.98], ["M9", 82.08, 264.98], ["M9", 82.08, 270.98],
+  ["M9", 82.08, 308.98], ["M9", 82.08, 314.98], ["M9", 82.08, 320.98], ["M9", 82.08, 358.98], ["M9", 82.08, 364.98], ["M9", 82.08, 370.98],
+  ["M9", 82.08, 408.98], ["M9", 82.08, 414.98], ["M9", 82.08, 420.98], ["M9", 82.08, 458.98], ["M9", 82.08, 464.98], ["M9", 82.08, 470.98],
+  ["M9", 82.08, 508.98], ["M9", 82.08, 514.98], ["M9", 82.08, 520.98], ["M9", 82.08, 558.98], ["M9", 82.08, 564.98], ["M9", 82.08, 570.98],
+  ["M9", 132.08, 8.98], ["M9", 132.08, 14.98], ["M9", 132.08, 20.98], ["M9", 132.08, 58.98], ["M9", 132.08, 64.98], ["M9", 132.08, 70.98],
+  ["M9", 132.08, 108.98], ["M9", 132.08, 114.98], ["M9", 132.08, 120.98], ["M9", 132.08, 158.98], ["M9", 132.08, 164.98], ["M9", 132.08, 170.98],
+  ["M9", 132.08, 208.98], ["M9", 132.08, 214.98], ["M9", 132.08, 220.98], ["M9", 132.08, 258.98], ["M9", 132.08, 264.98], ["M9", 132.08, 270.98],
+  ["M9", 132.08, 308.98], ["M9", 132.08, 314.98], ["M9", 132.08, 320.98], ["M9", 132.08, 358.98], ["M9", 132.08, 364.98], ["M9", 132.08, 370.98],
+  ["M9", 132.08, 408.98], ["M9", 132.08, 414.98], ["M9", 132.08, 420.98], ["M9", 132.08, 458.98], ["M9", 132.08, 464.98], ["M9", 132.08, 470.98],
+  ["M9", 132.08, 508.98], ["M9", 132.08, 514.98], ["M9", 132.08, 520.98], ["M9", 132.08, 558.98], ["M9", 132.08, 564.98], ["M9", 132.08, 570.98],
 ]
 
 # Hardened slice
 [[macro]]
 name = "dcc_slice"
 lef = "$slice_views/dcc_slice.lef"
-gds = "build/dcc_slice/final.gds"
+gds = "$slice_views/final.gds"
 lib = { slow = "$slice_views/dcc_slice_SS.lib", typical = "$slice_views/dcc_slice_TT.lib", fast = "$slice_views/dcc_slice_FF.lib" }
 
 [[macro]]
