@@ -137,10 +137,12 @@ foreach net [list $clock_net $port_net $trunk $core_net $tap_net(north) $tap_net
   $net setSigType CLOCK
 }
 
-# Widen the H-tree's wires
-# Double width and spacing on M4 to M7 halve the trunks' resistance, so that
-# the taps arrive early enough for the slices' own trees.
-create_ndr -name clock_double -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+# Widen the H-tree's wires on M6 and M7
+# Double width and spacing halve the trunks' resistance, so that the taps
+# arrive early enough for the slices' own trees. Below M6 the nets keep the
+# default rule, because double-width M4 beside the branch buffers' pins broke
+# the router's rectangle-only rule.
+create_ndr -name clock_double -width {M6:M7 0.064} -spacing {M6:M7 0.064}
 set double [[ord::get_db_block] findNonDefaultRule clock_double]
 foreach net [list $trunk $tap_net(north) $tap_net(south)] {
   $net setNonDefaultRule $double
@@ -351,24 +353,26 @@ set delay_count 0
 
 # Delay one group of registers to a target arrival
 # A first buffer measures the stage, and the rest go in at once. Single
-# buffers follow while the group is still more than half a stage early.
+# buffers follow while the group is still early, so that every group ends
+# up to one stage late. The route stage then trims each group to its target
+# by threshold swaps, which can only speed a path up.
 proc delay_group {label inst pin_name clock names target} {
   set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
   set stage 30.0
   set added 0
-  if {$early > $stage / 2} {
+  if {$early > 0.0} {
     delay_ahead $inst $pin_name 1
     set added 1
     set after [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
     set stage [expr {max($early - $after, 5.0)}]
     set early $after
-    set more [expr {int(round($early / $stage))}]
+    set more [expr {int(floor($early / $stage))}]
     if {$more > 0} {
       delay_ahead $inst $pin_name $more
       incr added $more
       set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
     }
-    while {$early > $stage / 2 && $added < 20} {
+    while {$early > 0.0 && $added < 20} {
       delay_ahead $inst $pin_name 1
       incr added
       set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
@@ -443,16 +447,16 @@ dict for {label driver} $branches {
 # Move a late clock gate up the tree that feeds it
 # A gate hangs at a leaf of the tree above it and its own tree comes on top,
 # which put the ledger's tag registers 55 ps after the top's mean. While its
-# registers are more than 15 ps late, the gate's clock pin moves to the input
-# of the buffer that drives it, up to the strip or channel branch's net.
-proc raise_gate {label inst clock names stop_nets} {
+# registers are late, the gate's clock pin moves to the input of the buffer
+# that drives it, up to the strip or channel branch's net.
+proc raise_gate {label inst clock names stop_nets target} {
   set clock_pin [$inst findITerm CLK]
   set raised 0
   while {1} {
     sta::worst_slack_cmd max
-    set late [expr {[dict get [group_means $clock [dict create $label $names]] $label] - [mean_clock_arrival $clock]}]
+    set late [expr {[dict get [group_means $clock [dict create $label $names]] $label] - $target}]
     set net [$clock_pin getNet]
-    if {$late <= 15.0 || [$net getName] in $stop_nets} break
+    if {$late <= 0.0 || [$net getName] in $stop_nets} break
     set driver {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -465,23 +469,26 @@ proc raise_gate {label inst clock names stop_nets} {
     estimate_parasitics -placement
     incr raised
   }
-  puts [format "htree: %s raised %d buffers, %.1f ps after its clock's mean" $label $raised $late]
+  puts [format "htree: %s raised %d buffers, %.1f ps after its target" $label $raised $late]
 }
 
 # Balance the gated branches
 # The tree builder does not balance a gated branch against the free tree, and
 # the channels' gated registers came out up to 60 ps early. Late gates are
 # raised first, and then buffers go ahead of each clock gate until its
-# registers arrive with the mean of the top's registers of their clock.
+# registers arrive with the slices' registers, or on the divided clock with
+# the mean of its registers.
 set stop_nets [lmap net $branch_nets {$net getName}]
+set core_target [expr {[tap_mean] + $slice_insertion}]
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} continue
   set names [registers_behind [[$inst findITerm GCLK] getNet]]
   set label [string map {\\ {}} [$inst getName]]
   foreach clock {clk axil_clk} {
     if {[dict size [group_means $clock [dict create $label $names]]]} {
-      raise_gate $label $inst $clock $names $stop_nets
-      delay_group $label $inst CLK $clock $names [mean_clock_arrival $clock]
+      set gate_target [expr {$clock eq "clk" ? $core_target : [mean_clock_arrival $clock]}]
+      raise_gate $label $inst $clock $names $stop_nets $gate_target
+      delay_group $label $inst CLK $clock $names $gate_target
       break
     }
   }
@@ -490,12 +497,12 @@ foreach inst [$block getInsts] {
 # Bring the ledger SRAMs' clocks to the slices' registers
 # The tree builder clocks the SRAMs from its macro tree, 50 to 60 ps before
 # the registers, so buffers go ahead of each SRAM's clock pin until it is
-# less than half a buffer early.
+# no longer early.
 set target [expr {[tap_mean] + $slice_insertion}]
 foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
   set pin_name [$sram getName]/clk
   set added 0
-  while {$added < 6 && $target - [clock_arrival $pin_name] > 15.0} {
+  while {$added < 6 && $target - [clock_arrival $pin_name] > 0.0} {
     delay_ahead $sram clk 1
     incr added
   }
