@@ -1,7 +1,12 @@
 # Top routing
 source flow/top/setup.tcl
 read_top_lefs
-read_top_libs
+
+# Load the slow and fast corners
+# The clock trim after global route judges both.
+define_corners slow fast
+read_top_libs SS slow
+read_top_libs FF fast
 read_db $top_build/repaired.odb
 set ::clock_tree_built 1
 read_sdc constraints/dcc_func.sdc
@@ -23,15 +28,114 @@ set_global_routing_layer_adjustment M2-M7 0.2
 # layers by capacity and uses M7 there.
 puts "route: global route"
 global_route -congestion_report_file $top_build/congestion.rpt -use_cugr -verbose
+
+# Report the taps and timing on the global routes
+proc report_taps {label} {
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set taps {}
+    foreach index {0 1 2 3} {
+      set vertex [lindex [[get_pins u_slice$index/clk] vertices] 0]
+      lappend taps [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]]
+    }
+    puts [format "%s: %s taps at %s ps, spread %.1f ps" $label $corner [join [lmap tap $taps {format %.1f $tap}] " "] \
+      [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+  }
+}
+estimate_parasitics -global_routing
+report_taps "route: global route"
+report_corner_slack "route: global route" {slow fast}
+
+# Trim the clock groups on the global routes
+source flow/top/trim.tcl
+report_corner_slack "route: after the clock trim" {slow fast}
+report_tns
+
+# Keep the H-tree on M6 and M7
+# The detailed router took 60.6 um of the south trunk down to M3 in the
+# strip, where no slice blocks the lower layers, and the south taps came out
+# 21 ps after the north ones. The H-tree nets get new guides: an M7 spine in
+# the global-cell column of the slices' clock pins, or of the driver on the
+# trunk, M4 and M6 links from any other pin outside that column, and all layers
+# from the pin's up to M7 only in each pin's own global cell. The slices'
+# pins need the spine over them, because the slices block their M6.
+proc spine_guides {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set columns [$grid getGridX]
+  set rows [$grid getGridY]
+  set die [$block getDieArea]
+  lappend columns [$die xMax]
+  lappend rows [$die yMax]
+  set m7 [$tech findLayer M7]
+
+  # Global cell of each pin, with its lowest layer
+  set pins {}
+  set spine {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    set column [expr {max(0, [lsearch -integer -sorted -bisect $columns $x])}]
+    set row [expr {max(0, [lsearch -integer -sorted -bisect $rows $y])}]
+    set lowest 9
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          set lowest [expr {min($lowest, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+    lappend pins [list $column $row $lowest]
+    if {$lowest >= 6 || ($spine eq "" && [$iterm isOutputSignal])} {
+      set spine $column
+    }
+  }
+
+  # Replace the guides
+  $net clearGuides
+  set cell_box {apply {{columns rows column row} {
+    odb::new_Rect [lindex $columns $column] [lindex $rows $row] [lindex $columns [expr {$column + 1}]] [lindex $rows [expr {$row + 1}]]
+  }}}
+  set low_row [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+  set high_row [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+  odb::dbGuide_create $net $m7 $m7 [odb::new_Rect [lindex $columns $spine] [lindex $rows $low_row] \
+    [lindex $columns [expr {$spine + 1}]] [lindex $rows [expr {$high_row + 1}]]] 0
+  foreach pin $pins {
+    lassign $pin column row lowest
+    for {set level $lowest} {$level <= 7} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      odb::dbGuide_create $net $layer $layer [{*}$cell_box $columns $rows $column $row] 0
+    }
+    if {$column != $spine} {
+      set left [expr {min($column, $spine)}]
+      set right [expr {max($column, $spine)}]
+      foreach link {M4 M6} {
+        set layer [$tech findLayer $link]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $columns $left] [lindex $rows $row] \
+          [lindex $columns [expr {$right + 1}]] [lindex $rows [expr {$row + 1}]]] 0
+      }
+      foreach level {4 5 6} {
+        set layer [$tech findRoutingLayer $level]
+        odb::dbGuide_create $net $layer $layer [{*}$cell_box $columns $rows $spine $row] 0
+      }
+    }
+  }
+  puts "route: [$net getName] guided on an M7 spine over [expr {$high_row - $low_row + 1}] global cells"
+}
+foreach name {clock_trunk clock_tap_north clock_tap_south} {
+  spine_guides [$block findNet $name]
+}
 write_db $top_build/groute.odb
 puts "route: wrote $top_build/groute.odb"
 
-# Report timing on the global routes
-estimate_parasitics -global_routing
-puts "route: timing after global route"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+# Stop after global route on request
+# TOP_ROUTE_STAGE=global leaves the detailed route out, so that a change can
+# be judged on the global routes first.
+if {[info exists ::env(TOP_ROUTE_STAGE)] && $::env(TOP_ROUTE_STAGE) eq "global"} {
+  puts "route: stopped after global route"
+  exit
+}
 
 # Route in detail
 # TOP_ROUTE_ITERATIONS caps the router's repair iterations for a quick run.

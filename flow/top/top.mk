@@ -60,7 +60,7 @@ $(TOP_BUILD)/htree.odb: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/htree.odb $(TOP_FLOW)/repair.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl 2>&1 | tee $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/repaired.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/repaired.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/trim.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TOP_FLOW)/finish.tcl
