@@ -138,11 +138,13 @@ foreach net [list $clock_net $port_net $trunk $core_net $tap_net(north) $tap_net
 }
 
 # Widen the H-tree's wires on M6 and M7
-# Double width and spacing halve the trunks' resistance, so that the taps
-# arrive early enough for the slices' own trees. Below M6 the nets keep the
-# default rule, because double-width M4 beside the branch buffers' pins broke
-# the router's rectangle-only rule.
-create_ndr -name clock_double -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# Double width halves the trunks' resistance, so that the taps arrive early
+# enough for the slices' own trees. Below M6 the nets keep the default rule,
+# because double-width M4 beside the branch buffers' pins broke the router's
+# rectangle-only rule. The spacing of five tracks on M7 keeps signal wires
+# off the trunks: at double spacing, coupling was 19.6 of the trunk's 41.8 fF
+# on top run t1, and the north taps came out 17 ps after the south ones.
+create_ndr -name clock_double -width {M6:M7 0.064} -spacing {M6 0.064 M7 0.32}
 set double [[ord::get_db_block] findNonDefaultRule clock_double]
 foreach net [list $trunk $tap_net(north) $tap_net(south)] {
   $net setNonDefaultRule $double
@@ -328,10 +330,11 @@ proc group_means {clock groups} {
 }
 
 # Put delay buffers in series ahead of a clock pin
-# They stand at the pin and are legalized later.
+# They stand at the pin and are legalized later. They are LVT, so that the
+# route stage's trim can move each one to RVT or SLVT, slower or faster.
 proc delay_ahead {inst pin_name count} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set base [regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} [$inst getName]] _]
   for {set step 0} {$step < $count} {incr step} {
     set pin [$inst findITerm $pin_name]
@@ -353,26 +356,24 @@ set delay_count 0
 
 # Delay one group of registers to a target arrival
 # A first buffer measures the stage, and the rest go in at once. Single
-# buffers follow while the group is still early, so that every group ends
-# up to one stage late. The route stage then trims each group to its target
-# by threshold swaps, which can only speed a path up.
+# buffers follow while the group is still more than half a stage early.
 proc delay_group {label inst pin_name clock names target} {
   set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
   set stage 30.0
   set added 0
-  if {$early > 0.0} {
+  if {$early > $stage / 2} {
     delay_ahead $inst $pin_name 1
     set added 1
     set after [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
     set stage [expr {max($early - $after, 5.0)}]
     set early $after
-    set more [expr {int(floor($early / $stage))}]
+    set more [expr {int(round($early / $stage))}]
     if {$more > 0} {
       delay_ahead $inst $pin_name $more
       incr added $more
       set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
     }
-    while {$early > 0.0 && $added < 20} {
+    while {$early > $stage / 2 && $added < 20} {
       delay_ahead $inst $pin_name 1
       incr added
       set early [expr {$target - [dict get [group_means $clock [dict create $label $names]] $label]}]
@@ -497,12 +498,12 @@ foreach inst [$block getInsts] {
 # Bring the ledger SRAMs' clocks to the slices' registers
 # The tree builder clocks the SRAMs from its macro tree, 50 to 60 ps before
 # the registers, so buffers go ahead of each SRAM's clock pin until it is
-# no longer early.
+# less than half a buffer early.
 set target [expr {[tap_mean] + $slice_insertion}]
 foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
   set pin_name [$sram getName]/clk
   set added 0
-  while {$added < 6 && $target - [clock_arrival $pin_name] > 0.0} {
+  while {$added < 6 && $target - [clock_arrival $pin_name] > 15.0} {
     delay_ahead $sram clk 1
     incr added
   }

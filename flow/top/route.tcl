@@ -3,7 +3,7 @@ source flow/top/setup.tcl
 read_top_lefs
 
 # Load the slow and fast corners
-# The clock trim after global route judges both.
+# The clock trim after detailed route judges both.
 define_corners slow fast
 read_top_libs SS slow
 read_top_libs FF fast
@@ -45,11 +45,6 @@ proc report_taps {label} {
 estimate_parasitics -global_routing
 report_taps "route: global route"
 report_corner_slack "route: global route" {slow fast}
-
-# Trim the clock groups on the global routes
-source flow/top/trim.tcl
-report_corner_slack "route: after the clock trim" {slow fast}
-report_tns
 
 # Keep the H-tree on M6 and M7
 # The detailed router took 60.6 um of the south trunk down to M3 in the
@@ -147,6 +142,19 @@ if {[info exists ::env(TOP_ROUTE_ITERATIONS)]} {
 }
 detailed_route -output_drc $top_build/route_drc.rpt -output_maze $top_build/route_maze.log \
   {*}$iterations -verbose 1
+write_db $top_build/routed.odb
+
+# Trim the clock groups on the extracted routes
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_build/routed.spef
+read_spef -corner slow $top_build/routed.spef
+read_spef -corner fast $top_build/routed.spef
+report_taps "route: extracted"
+report_corner_slack "route: extracted" {slow fast}
+source flow/top/trim.tcl
+report_corner_slack "route: after the clock trim" {slow fast}
+report_tns
 write_db $top_build/routed.odb
 puts "route: wrote $top_build/routed.odb"
 

@@ -2,14 +2,6 @@
 set trim_corners {slow fast}
 set trim_insertion [dict create slow $::env(SLICE_INSERTION_SS) fast $::env(SLICE_INSERTION_FF)]
 set trim_flavours {R L SL}
-set trim_stage 36.0
-
-# Estimate the parasitics again
-# A swapped or removed cell drops the estimate of every net on its pins,
-# which would then time as ideal wires.
-proc trim_update {} {
-  estimate_parasitics -global_routing
-}
 
 # Clock arrival of every register and SRAM clock pin on clk, by corner
 proc trim_arrivals {} {
@@ -141,8 +133,9 @@ proc trim_registers {net} {
   return $found
 }
 
-# Next threshold flavour of a set of cells, or nothing at the fastest
-proc trim_faster {cells} {
+# Next threshold flavour of a set of cells towards faster (1) or slower (-1)
+# Nothing is returned once a cell is at the end of the flavours.
+proc trim_shift {cells direction} {
   global trim_flavours
   set swaps {}
   foreach inst $cells {
@@ -150,11 +143,11 @@ proc trim_faster {cells} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
       return {}
     }
-    set index [lsearch $trim_flavours $flavour]
-    if {$index == [llength $trim_flavours] - 1} {
+    set index [expr {[lsearch $trim_flavours $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $trim_flavours]} {
       return {}
     }
-    set master [[ord::get_db] findMaster $stem[lindex $trim_flavours [expr {$index + 1}]]]
+    set master [[ord::get_db] findMaster $stem[lindex $trim_flavours $index]]
     if {$master eq "NULL"} {
       return {}
     }
@@ -163,70 +156,40 @@ proc trim_faster {cells} {
   return $swaps
 }
 
-# Speed one group up towards its targets
-# Each step swaps one set of cells to the next faster flavour and is kept
-# only if it brings the worst corner's offset down. The first step that
-# does not ends the group. Sets are the delay buffers one at a time, then
-# the clock gate, then each level of its tree. The slow corner may end
-# early, since the fast corner often lags it.
+# Move one group towards its targets
+# A late group moves its sets of cells to faster flavours, an early one to
+# slower flavours. Each swap is kept only if it brings the worst corner's
+# offset down, and a set that gains nothing is left for the next. Sets are
+# the delay buffers one at a time, then the clock gate, then each level of
+# its tree.
 proc trim_group {label names steps} {
   set offsets [trim_offsets $names]
   set before $offsets
   set swapped 0
-  set step 0
-  while {$step < [llength $steps] && [trim_cost $offsets] > 2.0} {
-    set swaps [trim_faster [lindex $steps $step]]
-    if {![llength $swaps]} {
-      incr step
-      continue
-    }
-    set undo {}
-    foreach {inst master} $swaps {
-      lappend undo $inst [$inst getMaster]
-      $inst swapMaster $master
-    }
-    trim_update
-    set trial [trim_offsets $names]
-    if {[trim_cost $trial] < [trim_cost $offsets]} {
-      set offsets $trial
-      incr swapped [expr {[llength $swaps] / 2}]
-    } else {
-      foreach {inst master} $undo {
+  foreach step $steps {
+    while {[trim_cost $offsets] > 2.0} {
+      set direction [expr {[dict get $offsets slow] > 0.0 ? 1 : -1}]
+      set swaps [trim_shift $step $direction]
+      if {![llength $swaps]} break
+      set undo {}
+      foreach {inst master} $swaps {
+        lappend undo $inst [$inst getMaster]
         $inst swapMaster $master
       }
-      trim_update
-      break
+      set trial [trim_offsets $names]
+      if {[trim_cost $trial] >= [trim_cost $offsets]} {
+        foreach {inst master} $undo {
+          $inst swapMaster $master
+        }
+        break
+      }
+      set offsets $trial
+      incr swapped [expr {[llength $swaps] / 2}]
     }
   }
   puts [format "trim: %s, %d clock pins, slow %+.1f ps, fast %+.1f ps from the target after %d swaps (was %+.1f, %+.1f)" \
     $label [llength $names] [dict get $offsets slow] [dict get $offsets fast] $swapped \
     [dict get $before slow] [dict get $before fast]]
-}
-
-# Take delay buffers out ahead of a late group
-# A buffer is taken out for every stage the group is late at SS, rounded up
-# past three quarters, nearest the group first. Its loads go back on its
-# input net. All groups of a pass are measured before any buffer goes.
-proc trim_removals {label names pin} {
-  global trim_stage
-  set late [dict get [trim_offsets $names] slow]
-  set chain [trim_chain $pin]
-  set count [expr {min([llength $chain], max(0, int(floor(($late + $trim_stage / 4) / $trim_stage))))}]
-  puts [format "trim: %s, %+.1f ps from the target at SS, %d of %d delay buffers taken out" \
-    $label $late $count [llength $chain]]
-  return [lrange $chain 0 [expr {$count - 1}]]
-}
-proc trim_remove {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
 }
 
 # Groups of the trim
@@ -263,30 +226,15 @@ proc trim_groups {kind} {
   return $groups
 }
 
-# Give back delay buffers, branches first
+# Trim every group, branches first
 # The H-tree stage balances the strip, the channels, the clock gates and the
 # ledger SRAMs on placement estimates, which take every clock wire as M7. On
-# the global routes of top run t1 every group came out 60 to 130 ps after
-# the slices' registers at SS, so each group first gives back whole delay
-# buffers and is then trimmed by threshold swaps, judged at both corners on
-# the global routes' parasitics. The gates and SRAMs hang below the
-# branches, so they are judged after the branches' buffers are out and the
-# changed nets are routed again.
-foreach kind {branches leaves} {
-  set removals {}
-  foreach group [trim_groups $kind] {
-    lassign $group label names pin
-    set removals [concat $removals [trim_removals $label $names $pin]]
-  }
-  global_route -start_incremental
-  foreach inst $removals {
-    trim_remove $inst
-  }
-  global_route -end_incremental
-  trim_update
-}
-
-# Trim every group by threshold swaps
+# top run t1 the groups' extracted arrivals differed from those estimates by
+# tens of ps in either direction, and the global routes' estimate was further
+# off (60 to 130 ps late at SS, where extraction later read them early), so
+# the routed top is trimmed on its extracted parasitics. Threshold swaps keep
+# every footprint and pin, so no wire moves. The gates and SRAMs hang below
+# the branches, so they are trimmed after them.
 foreach kind {branches leaves} {
   foreach group [trim_groups $kind] {
     lassign $group label names pin steps
