@@ -121,7 +121,6 @@ proc reorder_scan_chains {chains scan_out_prefix {first_chain 0}} {
   set chain $first_chain
   foreach ordered $chains {
     set head [[[lindex $ordered 0] findITerm SI] getNet]
-    set old_tail [[[lindex $ordered end] findITerm QN] getNet]
 
     # Group the registers by leaf net
     set groups [dict create]
@@ -166,37 +165,23 @@ proc reorder_scan_chains {chains scan_out_prefix {first_chain 0}} {
     }
 
     # Move scan_out to the new last register
-    # The port may sit behind the placer's buffers, so walk back from it to
-    # the old last register's net.
+    # The port may sit behind a buffer that the placer put on the old last
+    # register's output, and that buffer can drive functional loads too, so
+    # the port alone moves and the buffer stays where it was. A buffer of its
+    # own keeps the port's net apart from the register's functional loads.
     set port [$block findBTerm "${scan_out_prefix}\[$chain\]"]
     set net [$port getNet]
-    set hops 0
-    while {$net ne $old_tail} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || [incr hops] > 10} {
-        error "scan reorder: no path from [$port getName] back to its last register"
-      }
-      set input ""
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input $iterm
-        }
-      }
-      set net [$input getNet]
-    }
-    if {$old_tail ne $previous} {
-      if {$hops == 0} {
-        $port disconnect
-        $port connect $previous
-      } else {
-        $input connect $previous
-      }
-    }
+    $port disconnect
+    lappend emptied [$net getName]
+    set last [lindex $new end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
 
     # Remove buffers left without loads
     set removed 0

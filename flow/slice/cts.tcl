@@ -322,11 +322,13 @@ estimate_parasitics -placement
 # Reorder the scan chains by clock leaf
 # Stitched before the tree, about half the shift hops crossed between
 # leaves and took a hold buffer each (4,986 on slice run 8).
-source flow/common/scan_stitch.tcl
-set chains [read_scan_chains $slice_build/scan_chains_placed.txt]
-set chains [reorder_scan_chains $chains scan_out]
-write_scan_chains $chains scan_in scan_out $slice_build/scan_chains.txt
-estimate_parasitics -placement
+if {$scan_reorder} {
+  source flow/common/scan_stitch.tcl
+  set chains [read_scan_chains $slice_build/scan_chains_placed.txt]
+  set chains [reorder_scan_chains $chains scan_out]
+  write_scan_chains $chains scan_in scan_out $slice_build/scan_chains.txt
+  estimate_parasitics -placement
+}
 
 # Report the tree before repair
 puts "cts: mean register arrival [format %.1f [mean_clock_arrival clk SS]] ps at SS, [format %.1f [mean_clock_arrival clk FF]] ps at FF"

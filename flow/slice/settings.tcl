@@ -37,6 +37,12 @@ set south_pin_layers {M5 2}
 # Scan
 set scan_chains 8
 
+# Reordering the chains by clock leaf after the tree cut the hold cells on
+# scan inputs from 4,986 to 318 (slice runs 9 to 12), but the netlist then
+# failed equiv on a few registers and outputs, so it stays off until that is
+# traced.
+set scan_reorder 0
+
 # Clock tree
 # BUFx12f in the tree and BUFx24 at the root, with the clock wires estimated
 # on M5, keep the insertion below 400 ps at SS.
