@@ -91,7 +91,7 @@ Hand-off views
    * - LEF
      - abstract with pins and obstructions
    * - Liberty
-     - timing model at the slow and the fast corner
+     - timing model at SS, TT and FF, each written in a session of its own
    * - netlist
      - final Verilog netlist
    * - SPEF
@@ -101,3 +101,11 @@ Hand-off views
 
 The SRAMs are the kit's abstract views, so figures that rest on them (area, power, IR drop and SRAM
 timing) are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c4e2c64 (``rtl/`` has not changed since). The misses that remain are
+physical: the slice's detailed route, its static drop and the top's hold, and none of the runs that
+show them has called for a change of logic. A change to ``rtl/`` after the freeze is made only for a
+fault that a test or a sign-off run finds, and the README names it with its commit.

@@ -98,6 +98,51 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 747 shorts in lvs, 18,616 routing lines
      - IR 2.83% VDD, 0.92% VSS
      - `Slice tree and gate enables <slice_tree.rst>`_
+   * - slice run 9 (run 8's placement, chains reordered by clock leaf)
+     - global route
+     - -147.1 after the tree before repair, -1.7 at global route
+     - -
+     - -55.2 (SS), -23.2 (FF) at global route, two endpoints
+     - 0
+     - not run
+     - 60% at global route, 2,871 hold cells
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - slice run 10 (run 9 with cell padding and the mouth zone, flow cdbd167)
+     - detailed route, stopped in its fourth pass
+     - -29.7 placed, -12.3 after the tree, -78.5 at global route
+     - -2,793 placed
+     - +15.8 (SS), -9.6 (FF) at global route
+     - 0
+     - 40,056, 15,217 and 14,735 after three passes
+     - 61% at global route, 3,449 hold cells
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - slice run 11 (run 10 with SRAM grids without halo)
+     - global route, stopped
+     - -34.7 placed, +6.3 after the tree
+     - -
+     - -42.9 (SS) after the tree
+     - 95 after 50 iterations
+     - not run
+     - -
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - slice run 12 (34,658 cells, flow b4a726d)
+     - detailed route bounded to two passes, final stage, GDS and views
+     - -22.5 placed, -8.7 after the tree, -150.3 at global route, -218.9 routed (SS)
+     - -521 placed, -7,657 routed
+     - +15.9 (SS), -12.7 (FF) at global route; +21.1 (SS), -7.9 (FF) routed
+     - 0 after 40 iterations
+     - 16,911 after two passes
+     - 61% at global route
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - sign-off of slice run 12 (``--only logic,layout,timing``, ``--only decks``, ``--only gatesim``)
+     - sign-off
+     - -218.9 setup, -24.6 output setup
+     - -7,241
+     - -10.8 (FF)
+     - -
+     - 701 shorts in lvs, 15,385 router markers
+     - equiv and gatesim fail (scan reorder fault), IR not measured
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
      - -38.8
@@ -178,6 +223,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0
      - 47 after detailed route
      - die 185.274 by 579.960 um
+     - `Top H-tree <top_htree.rst>`_
+   * - top runs r4 and r5 (flow dbccde2, placed views of slice run 9 with run 8's tree in their clock arcs)
+     - final stage (r5 with slice run 12's routed views in sign-off's timing checks)
+     - +60.8 (SS) on the placed views, +39.1 with run 12's views
+     - -
+     - -23.2 (FF) inside the top; -28.4 (FF) at the slices' memory pins with run 12's views
+     - -
+     - 0 (r5)
+     - clock report passes at SS and FF on run 8's tree, fails on run 12's
      - `Top H-tree <top_htree.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair

@@ -227,3 +227,94 @@ because its pending row had nothing under it. Power, ir and levels need a slice 
 Not tried yet: the double-width rule on M6 and M7 only, trunks kept off M3, and the range gates of
 the channels brought in earlier after routing. The slices' registers already arrive at 582.5 ps
 against the core insertion limit of 595 ps, so the H-tree has little room.
+
+Top runs r4 and r5
+------------------
+
+Both are the top flow of commit dbccde2 on the current RTL, with the views of slice run 9's
+placement (one corner a session) in a copy whose clock pin has the 2.2 fF of a root buffer and whose
+clock arcs carry the slice tree of run 8 (+370.7 ps at SS, +270 ps at TT, an estimate, and
++203.9 ps at FF). The figures are therefore estimates.
+
+- The H-tree's double-width rule is on M6 and M7 only, its three nets are guided along an M7 spine,
+  and they keep five tracks of spacing on M7. On r4, 19.6 fF of the trunk's 41.8 fF was coupling,
+  and the north taps came out 17 ps late.
+- Every clock group is matched to the slices' registers, not to the top's mean. The delay buffers
+  are LVT BUFx4, so a group can be made slower as well as faster.
+- After the detailed route, the route stage extracts the top, reads the parasitics at SS and FF,
+  and trims each clock group by swapping threshold flavours of its tree cells. Every footprint is
+  kept, so no wire moves. Run r4 trimmed on the global routes instead, whose estimate put every
+  group 60 to 130 ps late, and its clock report failed: tap spread 18.1 ps, top registers 67.3 ps
+  before the slices', ledger SRAMs 70.7 ps, core skew 129.4 ps.
+
+Run r5's detailed route left no violation (r3: 47, of which 45 were Rect Only on the double-width
+nets). The trunk runs 341.3 of its 347.9 um on M7, and each tap net 121.15 of 121.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock report, routed and extracted (r5)
+     - Limit
+     - SS
+     - FF
+   * - tap arrival spread
+     - 15 ps at SS
+     - 0.0 ps (every tap at 183.3 to 183.4 ps)
+     - 0.0 ps
+   * - core insertion delay
+     - 595 ps
+     - 574.5 ps
+     - 360.7 ps
+   * - core skew
+     - 100 ps
+     - 42.7 ps
+     - 51.2 ps
+   * - top registers against the slices'
+     - 20 ps
+     - 0.2 ps
+     - 8.8 ps
+   * - ledger SRAMs against the slices'
+     - 20 ps
+     - 1.4 ps
+     - 2.3 ps
+   * - divided insertion and skew
+     - 714 / 100 ps
+     - 572.3 / 42.1 ps
+     - 302.2 / 26.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - r5, extracted, one corner a session
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +60.8 ps
+     - +210.4 ps
+     - +263.9 ps
+   * - func hold inside the top
+     - +18.0 ps
+     - -16.9 ps
+     - -23.2 ps
+   * - shift hold inside the top
+     - +39.6 ps
+     - +9.5 ps
+     - -7.3 ps
+   * - hold at the slices' ``fab_in`` pins
+     - -7.6 ps
+     - -33.2 ps
+     - -20.1 ps
+
+Six scan hops miss hold at FF in func (-23.2 ps to -1.0 ps). The worst, from ``scan_in[32]`` to
+``g_channel[3].u_channel/cfg_init_last[3]``, ends on channel 3's range-gated group, which the trim
+left 21.8 ps late at FF. A hold repair on the routed top added 18 buffers, but its detailed route
+then started again on the whole top (about 595,000 markers) and was stopped, so those misses stay.
+A two-corner shift repair added 1,109 buffers against misses that one corner at a time does not
+show, and cost 100 ps of AXI4-Lite output setup, so it was not kept. The misses at the slices'
+``fab_in`` pins come from the placed views, whose hold the slice's own repair has not fixed yet.
+
+The double-width M6 and M7 can break the kit's V6.M7.AUX.2 (seen on a small test layout), which
+sign-off does not judge, and M7.W.3, which it does; drc has not run on r4 or r5. The slice tree of
+slice run 12 (mean 404.2 ps at SS) is 33.5 ps longer than the one that these views assume, which
+would put the core insertion at about 608 ps.
