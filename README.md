@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels have their full RTL, frozen at com
 
 ## Targets
 
-Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit b4a726d. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates.
+Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit cb87b3d. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures come from the runs named beside them. CI is `make ci` on a clean checkou
 | scan shift at 100 MHz | every chain, valids low | slice: 8 chains of 1,251 or 1,252, no bit error, valids low; top: four chains shift with every chain at its listed length | CI (`make own-scan-shift-slice`), `make own-scan-shift-top` on top runs r2 and r3 (42,725 registers) |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 
-Three mutants survive the bench, and none of them changes a valid transfer at the ports (CI on commit b4a726d). In the slice, mutant 13 keeps the odd bank of the read tracker's index SRAM enabled, which only refreshes that bank's output between misses, and the return path captures the output only in the cycle after a real read. Mutant 23 removes `entry_valid` from the fence mark of entry 6, but a free entry never has its held or HBM-write flags set, and the mutants check now proves it equivalent. At the top, mutant 8 raises the register block's command request while the previous reply is still high, but the drain engine drops its reply one core cycle after the request falls, before a new command can be held. Control mutant 100 removes the HOST_THROUGH default that slice 3 gives entry 26 at allocation. Only a write before initialization reads that default, and a core reset has already set it by then, so the change shows only in the `fab_out` payload while `fab_out_valid` is low. Slice control mutant 106 is caught by the write-hit rate check of `+test=workload` (398 writes per 1000 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in `+test=secded`. The runs on commit d474900 gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top. Mutant 7 is caught only while an error decision lands in the same cycle as a write-back transfer, so a change to the bench's timing can let it survive again.
+Three mutants survive the bench, and none of them changes a valid transfer at the ports (CI on commits b4a726d and cb87b3d). In the slice, mutant 13 keeps the odd bank of the read tracker's index SRAM enabled, which only refreshes that bank's output between misses, and the return path captures the output only in the cycle after a real read. Mutant 23 removes `entry_valid` from the fence mark of entry 6, but a free entry never has its held or HBM-write flags set, and the mutants check now proves it equivalent. At the top, mutant 8 raises the register block's command request while the previous reply is still high, but the drain engine drops its reply one core cycle after the request falls, before a new command can be held. Control mutant 100 removes the HOST_THROUGH default that slice 3 gives entry 26 at allocation. Only a write before initialization reads that default, and a core reset has already set it by then, so the change shows only in the `fab_out` payload while `fab_out_valid` is low. Slice control mutant 106 is caught by the write-hit rate check of `+test=workload` (398 writes per 1000 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in `+test=secded`. The runs on commit d474900 gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top. Mutant 7 is caught only while an error decision lands in the same cycle as a write-back transfer, so a change to the bench's timing can let it survive again.
 
 RTL freeze is declared at commit c4e2c64, whose `rtl/` is unchanged since (see the integration notes). The misses that remain are the slice's detailed route, its static drop and the top's hold, and no run has called for a change of logic to reach them.
 
@@ -50,7 +50,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 20 minutes on a loaded machine at the lowest priority (commit b4a726d, 69 minutes one step after the other on d474900), where it gave `ci: 9 passed, 0 failed`.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 15 minutes on commit cb87b3d (69 minutes one step after the other on d474900), where it gave `ci: 9 passed, 0 failed`.
 
 `make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. No full sign-off run has finished yet.
 
