@@ -169,9 +169,15 @@ proc reorder_scan_chains {chains scan_out_prefix {first_chain 0}} {
     # register's output, and that buffer can drive functional loads too, so
     # the port alone moves and the buffer stays where it was. A buffer of its
     # own keeps the port's net apart from the register's functional loads.
+    # The old net keeps its functional loads but takes a name of its own,
+    # since under the port's name the netlist writer joins it to the port
+    # bit again, and the old and new last registers then drive one net.
     set port [$block findBTerm "${scan_out_prefix}\[$chain\]"]
     set net [$port getNet]
     $port disconnect
+    if {[$net getName] eq [$port getName]} {
+      $net rename "scan_tail_net_$chain"
+    }
     lappend emptied [$net getName]
     set last [lindex $new end]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
