@@ -229,6 +229,43 @@ puts "cts: $moved clock gates moved to $copies leaf copies, [llength $kept] kept
 foreach name $kept {
   puts "cts: kept $name"
 }
+
+# Size the gated branches to their loads
+# The tree builder gives the root of every branch behind a clock gate the
+# root buffer and a double-spacing rule, like the slice's own root, so a
+# BUFx24 drove two clock gates or eight registers, and 124 such nets took
+# double spacing. In slice run 12's detailed route the read tracker's slot
+# branches alone left over 2,000 markers in its densest corner. A gated
+# branch is named after its module, so the slice's own trunk, whose nets
+# carry no module name, keeps its buffers and its rule.
+set branch_master [[ord::get_db] findMaster $branch_buffer]
+set wide_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set resized 0
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![string match *.* [$net getName]]} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads <= $branch_loads} {
+    set master $branch_master
+  } elseif {$loads <= 2 * $branch_loads} {
+    set master $wide_master
+  } else {
+    continue
+  }
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr resized
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match *.* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "cts: $resized gated branch buffers resized, $cleared gated branch nets without the spacing rule"
 global_connect
 
 # Legalize the tree buffers
