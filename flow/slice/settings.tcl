@@ -2,9 +2,16 @@
 
 # Floorplan
 # The core is sized from the synthesized netlist's cell area after the scan
-# swap, with the SRAMs, so that both fill 53% of it at the start.
-set utilization 0.53
-set aspect_ratio 1.5
+# swap, with the SRAMs, so that both fill this share of it at the start.
+# The specification's 53% at 3:2 did not route: three detailed routes missed
+# (slice runs 6, 8 and 10), and with the tree fixed, slice run 13's global
+# route overflowed at 15 gcells and its repair stopped on congestion
+# (GRT-0116). At 46% and 1.35:1, which adds rows for the east-west buses,
+# slice run 14's global route had no overflow and the worst logic-band cut
+# fell from 84% to 73% on M4. This misses the specification's floorplan
+# target, and the floorplan check says so.
+set utilization 0.46
+set aspect_ratio 1.35
 set core_margin 1.08
 set macro_halo 2.0
 
