@@ -40,5 +40,13 @@ if {![info exists ::env(SLICE_CORNER)]} {
 
   # Write the timing model
   write_timing_model -library_name dcc_slice_$corner -cell_name dcc_slice $slice_build/dcc_slice_$corner.lib
+
+  # Write the registers' mean clock arrival from the clock pin, in ps
+  # The top's tree allows for it at this corner. A placed slice has no tree.
+  set insertion [expr {$source eq "placed" ? 0.0 : [mean_clock_arrival clk]}]
+  set stream [open $slice_build/insertion_$corner.txt w]
+  puts $stream [format %.1f $insertion]
+  close $stream
+  puts [format "abstract: registers' mean clock arrival %.1f ps at %s" $insertion $corner]
   puts "abstract: wrote $slice_build/dcc_slice_$corner.lib from $source.odb"
 }

@@ -58,6 +58,7 @@ puts [format "groute: worst cut uses %.0f%% of its free tracks" [expr {100 * $wo
 estimate_parasitics -global_routing
 report_corner_slacks "groute before repair"
 report_tns
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 # Repair on the routed estimate
 # Repaired cells are legalized and their nets routed again. Buffers that

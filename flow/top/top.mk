@@ -13,13 +13,14 @@ TOP_SOURCE ?= $(TOP_ROOT)
 # The slice flow's slice-abstract target writes the LEF and one Liberty view a
 # corner. SLICE_INSERTION is the slice's own tree from its clock pin to its
 # registers at SS and FF, in ps, which its views count into their arcs: 0 for
-# views of a placed slice with an ideal clock.
+# views of a placed slice with an ideal clock. The views' run writes it beside
+# them; without that file the stages that need it stop on an empty value.
 SLICE_VIEWS ?= $(TOP_ROOT)/build/dcc_slice
 export SLICE_LEF ?= $(SLICE_VIEWS)/dcc_slice.lef
 export SLICE_LIB ?= $(SLICE_VIEWS)/dcc_slice_SS.lib
 export SLICE_GDS ?= $(SLICE_VIEWS)/final.gds
-export SLICE_INSERTION_SS ?= 0
-export SLICE_INSERTION_FF ?= 0
+export SLICE_INSERTION_SS ?= $(shell cat $(SLICE_VIEWS)/insertion_SS.txt 2>/dev/null)
+export SLICE_INSERTION_FF ?= $(shell cat $(SLICE_VIEWS)/insertion_FF.txt 2>/dev/null)
 export SLICE_INSERTION ?= $(SLICE_INSERTION_SS)
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
