@@ -17,51 +17,272 @@ gds = "$top_build/final.gds"
 # VSS offset by half a pitch. Each bump feeds its strap at three points under
 # its 16 um pad.
 # make own-ir-bumps writes the list from the floorplan's M9 straps, here for
-# the 185.274 by 579.960 um die.
+# the 187.758 by 638.280 um die.
 [power]
 sources.VDD = [
-  ["M9", 10.28, 33.98], ["M9", 10.28, 39.98], ["M9", 10.28, 45.98], ["M9", 10.28, 83.98], ["M9", 10.28, 89.98], ["M9", 10.28, 95.98],
-  ["M9", 10.28, 133.98], ["M9", 10.28, 139.98], ["M9", 10.28, 145.98], ["M9", 10.28, 183.98], ["M9", 10.28, 189.98], ["M9", 10.28, 195.98],
-  ["M9", 10.28, 233.98], ["M9", 10.28, 239.98], ["M9", 10.28, 245.98], ["M9", 10.28, 283.98], ["M9", 10.28, 289.98], ["M9", 10.28, 295.98],
-  ["M9", 10.28, 333.98], ["M9", 10.28, 339.98], ["M9", 10.28, 345.98], ["M9", 10.28, 383.98], ["M9", 10.28, 389.98], ["M9", 10.28, 395.98],
-  ["M9", 10.28, 433.98], ["M9", 10.28, 439.98], ["M9", 10.28, 445.98], ["M9", 10.28, 483.98], ["M9", 10.28, 489.98], ["M9", 10.28, 495.98],
-  ["M9", 10.28, 533.98], ["M9", 10.28, 539.98], ["M9", 10.28, 545.98], ["M9", 60.28, 33.98], ["M9", 60.28, 39.98], ["M9", 60.28, 45.98],
-  ["M9", 60.28, 83.98], ["M9", 60.28, 89.98], ["M9", 60.28, 95.98], ["M9", 60.28, 133.98], ["M9", 60.28, 139.98], ["M9", 60.28, 145.98],
-  ["M9", 60.28, 183.98], ["M9", 60.28, 189.98], ["M9", 60.28, 195.98], ["M9", 60.28, 233.98], ["M9", 60.28, 239.98], ["M9", 60.28, 245.98],
-  ["M9", 60.28, 283.98], ["M9", 60.28, 289.98], ["M9", 60.28, 295.98], ["M9", 60.28, 333.98], ["M9", 60.28, 339.98], ["M9", 60.28, 345.98],
-  ["M9", 60.28, 383.98], ["M9", 60.28, 389.98], ["M9", 60.28, 395.98], ["M9", 60.28, 433.98], ["M9", 60.28, 439.98], ["M9", 60.28, 445.98],
-  ["M9", 60.28, 483.98], ["M9", 60.28, 489.98], ["M9", 60.28, 495.98], ["M9", 60.28, 533.98], ["M9", 60.28, 539.98], ["M9", 60.28, 545.98],
-  ["M9", 110.28, 33.98], ["M9", 110.28, 39.98], ["M9", 110.28, 45.98], ["M9", 110.28, 83.98], ["M9", 110.28, 89.98], ["M9", 110.28, 95.98],
-  ["M9", 110.28, 133.98], ["M9", 110.28, 139.98], ["M9", 110.28, 145.98], ["M9", 110.28, 183.98], ["M9", 110.28, 189.98], ["M9", 110.28, 195.98],
-  ["M9", 110.28, 233.98], ["M9", 110.28, 239.98], ["M9", 110.28, 245.98], ["M9", 110.28, 283.98], ["M9", 110.28, 289.98], ["M9", 110.28, 295.98],
-  ["M9", 110.28, 333.98], ["M9", 110.28, 339.98], ["M9", 110.28, 345.98], ["M9", 110.28, 383.98], ["M9", 110.28, 389.98], ["M9", 110.28, 395.98],
-  ["M9", 110.28, 433.98], ["M9", 110.28, 439.98], ["M9", 110.28, 445.98], ["M9", 110.28, 483.98], ["M9", 110.28, 489.98], ["M9", 110.28, 495.98],
-  ["M9", 110.28, 533.98], ["M9", 110.28, 539.98], ["M9", 110.28, 545.98], ["M9", 160.28, 33.98], ["M9", 160.28, 39.98], ["M9", 160.28, 45.98],
-  ["M9", 160.28, 83.98], ["M9", 160.28, 89.98], ["M9", 160.28, 95.98], ["M9", 160.28, 133.98], ["M9", 160.28, 139.98], ["M9", 160.28, 145.98],
-  ["M9", 160.28, 183.98], ["M9", 160.28, 189.98], ["M9", 160.28, 195.98], ["M9", 160.28, 233.98], ["M9", 160.28, 239.98], ["M9", 160.28, 245.98],
-  ["M9", 160.28, 283.98], ["M9", 160.28, 289.98], ["M9", 160.28, 295.98], ["M9", 160.28, 333.98], ["M9", 160.28, 339.98], ["M9", 160.28, 345.98],
-  ["M9", 160.28, 383.98], ["M9", 160.28, 389.98], ["M9", 160.28, 395.98], ["M9", 160.28, 433.98], ["M9", 160.28, 439.98], ["M9", 160.28, 445.98],
-  ["M9", 160.28, 483.98], ["M9", 160.28, 489.98], ["M9", 160.28, 495.98], ["M9", 160.28, 533.98], ["M9", 160.28, 539.98], ["M9", 160.28, 545.98],
+  ["M9", 10.28, 38.14],
+  ["M9", 10.28, 44.14],
+  ["M9", 10.28, 50.14],
+  ["M9", 10.28, 88.14],
+  ["M9", 10.28, 94.14],
+  ["M9", 10.28, 100.14],
+  ["M9", 10.28, 138.14],
+  ["M9", 10.28, 144.14],
+  ["M9", 10.28, 150.14],
+  ["M9", 10.28, 188.14],
+  ["M9", 10.28, 194.14],
+  ["M9", 10.28, 200.14],
+  ["M9", 10.28, 238.14],
+  ["M9", 10.28, 244.14],
+  ["M9", 10.28, 250.14],
+  ["M9", 10.28, 288.14],
+  ["M9", 10.28, 294.14],
+  ["M9", 10.28, 300.14],
+  ["M9", 10.28, 338.14],
+  ["M9", 10.28, 344.14],
+  ["M9", 10.28, 350.14],
+  ["M9", 10.28, 388.14],
+  ["M9", 10.28, 394.14],
+  ["M9", 10.28, 400.14],
+  ["M9", 10.28, 438.14],
+  ["M9", 10.28, 444.14],
+  ["M9", 10.28, 450.14],
+  ["M9", 10.28, 488.14],
+  ["M9", 10.28, 494.14],
+  ["M9", 10.28, 500.14],
+  ["M9", 10.28, 538.14],
+  ["M9", 10.28, 544.14],
+  ["M9", 10.28, 550.14],
+  ["M9", 10.28, 588.14],
+  ["M9", 10.28, 594.14],
+  ["M9", 10.28, 600.14],
+  ["M9", 60.28, 38.14],
+  ["M9", 60.28, 44.14],
+  ["M9", 60.28, 50.14],
+  ["M9", 60.28, 88.14],
+  ["M9", 60.28, 94.14],
+  ["M9", 60.28, 100.14],
+  ["M9", 60.28, 138.14],
+  ["M9", 60.28, 144.14],
+  ["M9", 60.28, 150.14],
+  ["M9", 60.28, 188.14],
+  ["M9", 60.28, 194.14],
+  ["M9", 60.28, 200.14],
+  ["M9", 60.28, 238.14],
+  ["M9", 60.28, 244.14],
+  ["M9", 60.28, 250.14],
+  ["M9", 60.28, 288.14],
+  ["M9", 60.28, 294.14],
+  ["M9", 60.28, 300.14],
+  ["M9", 60.28, 338.14],
+  ["M9", 60.28, 344.14],
+  ["M9", 60.28, 350.14],
+  ["M9", 60.28, 388.14],
+  ["M9", 60.28, 394.14],
+  ["M9", 60.28, 400.14],
+  ["M9", 60.28, 438.14],
+  ["M9", 60.28, 444.14],
+  ["M9", 60.28, 450.14],
+  ["M9", 60.28, 488.14],
+  ["M9", 60.28, 494.14],
+  ["M9", 60.28, 500.14],
+  ["M9", 60.28, 538.14],
+  ["M9", 60.28, 544.14],
+  ["M9", 60.28, 550.14],
+  ["M9", 60.28, 588.14],
+  ["M9", 60.28, 594.14],
+  ["M9", 60.28, 600.14],
+  ["M9", 110.28, 38.14],
+  ["M9", 110.28, 44.14],
+  ["M9", 110.28, 50.14],
+  ["M9", 110.28, 88.14],
+  ["M9", 110.28, 94.14],
+  ["M9", 110.28, 100.14],
+  ["M9", 110.28, 138.14],
+  ["M9", 110.28, 144.14],
+  ["M9", 110.28, 150.14],
+  ["M9", 110.28, 188.14],
+  ["M9", 110.28, 194.14],
+  ["M9", 110.28, 200.14],
+  ["M9", 110.28, 238.14],
+  ["M9", 110.28, 244.14],
+  ["M9", 110.28, 250.14],
+  ["M9", 110.28, 288.14],
+  ["M9", 110.28, 294.14],
+  ["M9", 110.28, 300.14],
+  ["M9", 110.28, 338.14],
+  ["M9", 110.28, 344.14],
+  ["M9", 110.28, 350.14],
+  ["M9", 110.28, 388.14],
+  ["M9", 110.28, 394.14],
+  ["M9", 110.28, 400.14],
+  ["M9", 110.28, 438.14],
+  ["M9", 110.28, 444.14],
+  ["M9", 110.28, 450.14],
+  ["M9", 110.28, 488.14],
+  ["M9", 110.28, 494.14],
+  ["M9", 110.28, 500.14],
+  ["M9", 110.28, 538.14],
+  ["M9", 110.28, 544.14],
+  ["M9", 110.28, 550.14],
+  ["M9", 110.28, 588.14],
+  ["M9", 110.28, 594.14],
+  ["M9", 110.28, 600.14],
+  ["M9", 160.28, 38.14],
+  ["M9", 160.28, 44.14],
+  ["M9", 160.28, 50.14],
+  ["M9", 160.28, 88.14],
+  ["M9", 160.28, 94.14],
+  ["M9", 160.28, 100.14],
+  ["M9", 160.28, 138.14],
+  ["M9", 160.28, 144.14],
+  ["M9", 160.28, 150.14],
+  ["M9", 160.28, 188.14],
+  ["M9", 160.28, 194.14],
+  ["M9", 160.28, 200.14],
+  ["M9", 160.28, 238.14],
+  ["M9", 160.28, 244.14],
+  ["M9", 160.28, 250.14],
+  ["M9", 160.28, 288.14],
+  ["M9", 160.28, 294.14],
+  ["M9", 160.28, 300.14],
+  ["M9", 160.28, 338.14],
+  ["M9", 160.28, 344.14],
+  ["M9", 160.28, 350.14],
+  ["M9", 160.28, 388.14],
+  ["M9", 160.28, 394.14],
+  ["M9", 160.28, 400.14],
+  ["M9", 160.28, 438.14],
+  ["M9", 160.28, 444.14],
+  ["M9", 160.28, 450.14],
+  ["M9", 160.28, 488.14],
+  ["M9", 160.28, 494.14],
+  ["M9", 160.28, 500.14],
+  ["M9", 160.28, 538.14],
+  ["M9", 160.28, 544.14],
+  ["M9", 160.28, 550.14],
+  ["M9", 160.28, 588.14],
+  ["M9", 160.28, 594.14],
+  ["M9", 160.28, 600.14]
 ]
 sources.VSS = [
-  ["M9", 32.08, 8.98], ["M9", 32.08, 14.98], ["M9", 32.08, 20.98], ["M9", 32.08, 58.98], ["M9", 32.08, 64.98], ["M9", 32.08, 70.98],
-  ["M9", 32.08, 108.98], ["M9", 32.08, 114.98], ["M9", 32.08, 120.98], ["M9", 32.08, 158.98], ["M9", 32.08, 164.98], ["M9", 32.08, 170.98],
-  ["M9", 32.08, 208.98], ["M9", 32.08, 214.98], ["M9", 32.08, 220.98], ["M9", 32.08, 258.98], ["M9", 32.08, 264.98], ["M9", 32.08, 270.98],
-  ["M9", 32.08, 308.98], ["M9", 32.08, 314.98], ["M9", 32.08, 320.98], ["M9", 32.08, 358.98], ["M9", 32.08, 364.98], ["M9", 32.08, 370.98],
-  ["M9", 32.08, 408.98], ["M9", 32.08, 414.98], ["M9", 32.08, 420.98], ["M9", 32.08, 458.98], ["M9", 32.08, 464.98], ["M9", 32.08, 470.98],
-  ["M9", 32.08, 508.98], ["M9", 32.08, 514.98], ["M9", 32.08, 520.98], ["M9", 32.08, 558.98], ["M9", 32.08, 564.98], ["M9", 32.08, 570.98],
-  ["M9", 82.08, 8.98], ["M9", 82.08, 14.98], ["M9", 82.08, 20.98], ["M9", 82.08, 58.98], ["M9", 82.08, 64.98], ["M9", 82.08, 70.98],
-  ["M9", 82.08, 108.98], ["M9", 82.08, 114.98], ["M9", 82.08, 120.98], ["M9", 82.08, 158.98], ["M9", 82.08, 164.98], ["M9", 82.08, 170.98],
-  ["M9", 82.08, 208.98], ["M9", 82.08, 214.98], ["M9", 82.08, 220.98], ["M9", 82.08, 258.98], ["M9", 82.08, 264.98], ["M9", 82.08, 270.98],
-  ["M9", 82.08, 308.98], ["M9", 82.08, 314.98], ["M9", 82.08, 320.98], ["M9", 82.08, 358.98], ["M9", 82.08, 364.98], ["M9", 82.08, 370.98],
-  ["M9", 82.08, 408.98], ["M9", 82.08, 414.98], ["M9", 82.08, 420.98], ["M9", 82.08, 458.98], ["M9", 82.08, 464.98], ["M9", 82.08, 470.98],
-  ["M9", 82.08, 508.98], ["M9", 82.08, 514.98], ["M9", 82.08, 520.98], ["M9", 82.08, 558.98], ["M9", 82.08, 564.98], ["M9", 82.08, 570.98],
-  ["M9", 132.08, 8.98], ["M9", 132.08, 14.98], ["M9", 132.08, 20.98], ["M9", 132.08, 58.98], ["M9", 132.08, 64.98], ["M9", 132.08, 70.98],
-  ["M9", 132.08, 108.98], ["M9", 132.08, 114.98], ["M9", 132.08, 120.98], ["M9", 132.08, 158.98], ["M9", 132.08, 164.98], ["M9", 132.08, 170.98],
-  ["M9", 132.08, 208.98], ["M9", 132.08, 214.98], ["M9", 132.08, 220.98], ["M9", 132.08, 258.98], ["M9", 132.08, 264.98], ["M9", 132.08, 270.98],
-  ["M9", 132.08, 308.98], ["M9", 132.08, 314.98], ["M9", 132.08, 320.98], ["M9", 132.08, 358.98], ["M9", 132.08, 364.98], ["M9", 132.08, 370.98],
-  ["M9", 132.08, 408.98], ["M9", 132.08, 414.98], ["M9", 132.08, 420.98], ["M9", 132.08, 458.98], ["M9", 132.08, 464.98], ["M9", 132.08, 470.98],
-  ["M9", 132.08, 508.98], ["M9", 132.08, 514.98], ["M9", 132.08, 520.98], ["M9", 132.08, 558.98], ["M9", 132.08, 564.98], ["M9", 132.08, 570.98],
+  ["M9", 32.08, 13.14],
+  ["M9", 32.08, 19.14],
+  ["M9", 32.08, 25.14],
+  ["M9", 32.08, 63.14],
+  ["M9", 32.08, 69.14],
+  ["M9", 32.08, 75.14],
+  ["M9", 32.08, 113.14],
+  ["M9", 32.08, 119.14],
+  ["M9", 32.08, 125.14],
+  ["M9", 32.08, 163.14],
+  ["M9", 32.08, 169.14],
+  ["M9", 32.08, 175.14],
+  ["M9", 32.08, 213.14],
+  ["M9", 32.08, 219.14],
+  ["M9", 32.08, 225.14],
+  ["M9", 32.08, 263.14],
+  ["M9", 32.08, 269.14],
+  ["M9", 32.08, 275.14],
+  ["M9", 32.08, 313.14],
+  ["M9", 32.08, 319.14],
+  ["M9", 32.08, 325.14],
+  ["M9", 32.08, 363.14],
+  ["M9", 32.08, 369.14],
+  ["M9", 32.08, 375.14],
+  ["M9", 32.08, 413.14],
+  ["M9", 32.08, 419.14],
+  ["M9", 32.08, 425.14],
+  ["M9", 32.08, 463.14],
+  ["M9", 32.08, 469.14],
+  ["M9", 32.08, 475.14],
+  ["M9", 32.08, 513.14],
+  ["M9", 32.08, 519.14],
+  ["M9", 32.08, 525.14],
+  ["M9", 32.08, 563.14],
+  ["M9", 32.08, 569.14],
+  ["M9", 32.08, 575.14],
+  ["M9", 32.08, 613.14],
+  ["M9", 32.08, 619.14],
+  ["M9", 32.08, 625.14],
+  ["M9", 82.08, 13.14],
+  ["M9", 82.08, 19.14],
+  ["M9", 82.08, 25.14],
+  ["M9", 82.08, 63.14],
+  ["M9", 82.08, 69.14],
+  ["M9", 82.08, 75.14],
+  ["M9", 82.08, 113.14],
+  ["M9", 82.08, 119.14],
+  ["M9", 82.08, 125.14],
+  ["M9", 82.08, 163.14],
+  ["M9", 82.08, 169.14],
+  ["M9", 82.08, 175.14],
+  ["M9", 82.08, 213.14],
+  ["M9", 82.08, 219.14],
+  ["M9", 82.08, 225.14],
+  ["M9", 82.08, 263.14],
+  ["M9", 82.08, 269.14],
+  ["M9", 82.08, 275.14],
+  ["M9", 82.08, 313.14],
+  ["M9", 82.08, 319.14],
+  ["M9", 82.08, 325.14],
+  ["M9", 82.08, 363.14],
+  ["M9", 82.08, 369.14],
+  ["M9", 82.08, 375.14],
+  ["M9", 82.08, 413.14],
+  ["M9", 82.08, 419.14],
+  ["M9", 82.08, 425.14],
+  ["M9", 82.08, 463.14],
+  ["M9", 82.08, 469.14],
+  ["M9", 82.08, 475.14],
+  ["M9", 82.08, 513.14],
+  ["M9", 82.08, 519.14],
+  ["M9", 82.08, 525.14],
+  ["M9", 82.08, 563.14],
+  ["M9", 82.08, 569.14],
+  ["M9", 82.08, 575.14],
+  ["M9", 82.08, 613.14],
+  ["M9", 82.08, 619.14],
+  ["M9", 82.08, 625.14],
+  ["M9", 132.08, 13.14],
+  ["M9", 132.08, 19.14],
+  ["M9", 132.08, 25.14],
+  ["M9", 132.08, 63.14],
+  ["M9", 132.08, 69.14],
+  ["M9", 132.08, 75.14],
+  ["M9", 132.08, 113.14],
+  ["M9", 132.08, 119.14],
+  ["M9", 132.08, 125.14],
+  ["M9", 132.08, 163.14],
+  ["M9", 132.08, 169.14],
+  ["M9", 132.08, 175.14],
+  ["M9", 132.08, 213.14],
+  ["M9", 132.08, 219.14],
+  ["M9", 132.08, 225.14],
+  ["M9", 132.08, 263.14],
+  ["M9", 132.08, 269.14],
+  ["M9", 132.08, 275.14],
+  ["M9", 132.08, 313.14],
+  ["M9", 132.08, 319.14],
+  ["M9", 132.08, 325.14],
+  ["M9", 132.08, 363.14],
+  ["M9", 132.08, 369.14],
+  ["M9", 132.08, 375.14],
+  ["M9", 132.08, 413.14],
+  ["M9", 132.08, 419.14],
+  ["M9", 132.08, 425.14],
+  ["M9", 132.08, 463.14],
+  ["M9", 132.08, 469.14],
+  ["M9", 132.08, 475.14],
+  ["M9", 132.08, 513.14],
+  ["M9", 132.08, 519.14],
+  ["M9", 132.08, 525.14],
+  ["M9", 132.08, 563.14],
+  ["M9", 132.08, 569.14],
+  ["M9", 132.08, 575.14],
+  ["M9", 132.08, 613.14],
+  ["M9", 132.08, 619.14],
+  ["M9", 132.08, 625.14]
 ]
 
 # Hardened slice

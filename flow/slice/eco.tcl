@@ -106,7 +106,17 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-puts "eco: [llength $changed] nets changed, [destroy_wires $changed] wires removed"
+# Route every signal net again on its guides
+# With only the changed nets' wires removed, slice run 14's eco route stood
+# at 2,469 markers after eight passes, most of them shorts on M2 to M4 beside
+# the new cells, so every signal wire goes and the whole slice is routed again.
+set signal_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    lappend signal_nets [$net getName]
+  }
+}
+puts "eco: [llength $changed] nets changed, [destroy_wires $signal_nets] wires removed"
 global_route -end_incremental -congestion_report_file $slice_build/congestion_eco.rpt
 
 # Route the changed nets
@@ -122,10 +132,21 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set text [utl::teeStringEnd]
   if {!$status} break
+  # The router names either the net or the pin that has no access point.
   set stuck [regexp -all -inline {DRT-1231[^\n]*net ([^ \n]+)} "$text\n$message"]
   set names {}
   foreach {match name} $stuck {
     lappend names $name
+  }
+  set block [ord::get_db_block]
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin ([^ \n]+) does not have access point} "$text\n$message"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
   }
   if {$attempt >= 3 || ![llength $names]} {
     error "eco: detailed route failed: $message"
