@@ -19,7 +19,7 @@ if {[info exists ::env(SLICE_PICTURE)] && $::env(SLICE_PICTURE) eq "routed"} {
     error "picture: $slice_build/routed.png was not written"
   }
   puts "picture: wrote $slice_build/routed.png"
-  return
+  exit
 }
 
 read_db $slice_build/groute.odb

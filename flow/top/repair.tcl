@@ -32,7 +32,12 @@ unset_case_analysis [get_ports scan_en]
 # its hold repair (TOP_SLICE_PIN_HOLD=0) carry up to 305 ps, which stopped
 # the repair at 7,214 buffers. Hold buffers for them here would stand in for
 # the slice's repair, so those pins are not timed for hold in this session.
-set slice_pin_hold [expr {[info exists ::env(TOP_SLICE_PIN_HOLD)] ? $::env(TOP_SLICE_PIN_HOLD) : 1}]
+# With views of the routed slice (slice run 14n) the top's registers still
+# arrive 70 ps before the slices' at FF here, before the route stage trims the
+# clock groups at both corners: 5,667 endpoints missed hold, and the repair
+# stopped at 7,454 buffers (RSZ-0060, top run r6). So the pins stay untimed
+# for hold here unless TOP_SLICE_PIN_HOLD=1, and sign-off's slack judges them.
+set slice_pin_hold [expr {[info exists ::env(TOP_SLICE_PIN_HOLD)] ? $::env(TOP_SLICE_PIN_HOLD) : 0}]
 if {$::env(SLICE_INSERTION) == 0 || !$slice_pin_hold} {
   set_false_path -hold -to [get_pins {u_slice*/fab_in_* u_slice*/fab_out_ready u_slice*/mem_*}]
 }
