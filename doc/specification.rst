@@ -497,8 +497,10 @@ clock pin is on M6 at the slice's centre, with rows left free just south of it f
 sizes come from the abstract views, so every macro area and track count derived from them is an
 estimate.
 
-The flow derives the die from the synthesized cell area at 53%, keeping 3:2. With 33,903 cells the
-slice is 162.4 by 109.6 um. The channel between the data SRAMs' pin edges is 40 um wide and holds no
+The flow derives the die from the synthesized cell area. At 53% and 3:2 the slice of 34,658 cells was
+165.2 by 111.2 um, and no detailed route of it converged (slice runs 6 to 13). The flow now sizes the
+core at 46% and 1.35:1, which gives a 167.9 by 125.8 um slice (slice run 14) and routes clean; this
+misses the 53% at 3:2 above, which stays the target. The channel between the data SRAMs' pin edges is 40 um wide and holds no
 rows, so it carries wires only. With cells in a narrower channel, the write-data multiplexer pulled
 both 512-bit inputs into it and global routing overflowed at the pin edges. The 64x28 SRAMs sit 30 um
 in from the east edge, which leaves the memory-side ports a column for their registers.

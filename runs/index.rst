@@ -143,6 +143,33 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 701 shorts in lvs, 15,385 router markers
      - equiv and gatesim fail (scan reorder fault), IR not measured
      - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - slice run 13 (run 12's placement, tree stage of a16d0a6: gated branches resized, LVT tree)
+     - global route, repair stopped (``GRT-0116``)
+     - +4.8 after the tree, -888.7 at global route before repair
+     - -
+     - -25.0 (SS) after the tree
+     - 15 after 50 iterations (186 with 0.45/0.35 on M2/M3)
+     - not run
+     - 59% after the tree
+     - `Slice gated branches, core size and the first clean route <slice_clean_route.rst>`_
+   * - slice run 14 (34,658 cells, flow 3d4afc0, 46% at 1.35:1, die 167.886 by 125.820 um)
+     - detailed route; eco stage attempted three times
+     - -12.8 placed, -18.0 after the tree, -15.9 at global route, -80.8 routed (SS)
+     - -176 placed, -2,871 routed
+     - +9.4 (SS), -14.8 (FF) at global route; -2.0 (SS), -17.5 (FF) routed
+     - 0, no extra iteration
+     - 0 after 13 passes (37 minutes on 14 threads)
+     - 52% at global route
+     - `Slice gated branches, core size and the first clean route <slice_clean_route.rst>`_
+   * - sign-off of slice run 14n (run 14 without the eco stage, final stage of 579ef48)
+     - sign-off (``--only logic,layout,timing``, ``--only decks``, ``--only gatesim``)
+     - -80.8 setup, -3.1 output setup
+     - -2,866
+     - -5.0 (SS), -12.7 (FF)
+     - -
+     - 0: routing, drc and lvs pass
+     - equiv, rtl, gatesim pass; IR 0.584% / 0.515%; 360 slew pins; port skew 71.9 ps
+     - `Slice gated branches, core size and the first clean route <slice_clean_route.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
      - -38.8

@@ -144,6 +144,17 @@ detailed_route -output_drc $top_build/route_drc.rpt -output_maze $top_build/rout
   {*}$iterations -verbose 1
 write_db $top_build/routed.odb
 
+# Keep the router's wires with their patches
+# Extraction drops the router's patches from the database, and sign-off's
+# routing check of top run r7 found 12,963 M2 minimum-area markers and lvs
+# seven wires missing from its GDS. The final stage starts from this copy and
+# takes the trim's threshold swaps from trim_swaps.txt.
+file copy -force $top_build/routed.odb $top_build/routed_wires.odb
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # Trim the clock groups on the extracted routes
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -156,6 +167,17 @@ source flow/top/trim.tcl
 report_corner_slack "route: after the clock trim" {slow fast}
 report_tns
 write_db $top_build/routed.odb
+set stream [open $top_build/trim_swaps.txt w]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters_before [$inst getName]] ne $master} {
+    puts $stream [list [$inst getName] $master]
+    incr swapped
+  }
+}
+close $stream
+puts "route: $swapped threshold swaps written to $top_build/trim_swaps.txt"
 puts "route: wrote $top_build/routed.odb"
 
 # Count what the router left
