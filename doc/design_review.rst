@@ -64,17 +64,17 @@ from ``make model``. Rows marked "further" were found while the plan was written
      - The east-west buses need about 1,440 tracks at the cut between the SRAM pin edges, but the logic band below the SRAMs has about 1,370.
      - serious
      - The return data crosses the SRAM band on M6, with a track budget per band and layer below 80%.
-     - ``make slice-groute`` (congestion map in ``doc/images/slice_congestion.png``): pass on slice runs 5 and 6, 0 overflow after 14 and 28 iterations, once the data channel became 40 um wide without rows and the read-tracker SRAMs moved 30 um in from the east edge (3,262 after five iterations on the old floorplan). Failed on run 7 (RTL ffacb7e), with 440 overflow after 50 iterations at the fabric edge, where the response data enters the ``fab_out`` queue. Passes again on slice run 8 of the current RTL (a49a3c1, selects copied per 64 bits): 0 overflow after 17 iterations, worst cuts 49% (M2), 82% (M4) and 68% (M6) in the logic band and 59% on M6 over the SRAMs. Slice run 12 (flow b4a726d, reordered scan chains, padded cells, the reworked grid) also has no overflow, after 40 iterations, with worst cuts of 53% (M2), 84% (M4) and 68% (M6) in the logic band; the map is of that route and shows the usage high over the whole logic area rather than in a few hot spots. The row stays open because the slice's detailed route does not converge: run 8 left 20,139 violations after two passes, and run 10 40,056, 15,217 and 14,735 after three, stalling in its third pass
+     - ``make slice-groute`` (congestion map in ``doc/images/slice_congestion.png``): pass on slice runs 5 and 6, 0 overflow after 14 and 28 iterations, once the data channel became 40 um wide without rows and the read-tracker SRAMs moved 30 um in from the east edge (3,262 after five iterations on the old floorplan). Failed on run 7 (RTL ffacb7e), with 440 overflow after 50 iterations at the fabric edge, where the response data enters the ``fab_out`` queue. Passes again on slice run 8 of the current RTL (a49a3c1, selects copied per 64 bits): 0 overflow after 17 iterations, worst cuts 49% (M2), 82% (M4) and 68% (M6) in the logic band and 59% on M6 over the SRAMs. Slice run 12 (flow b4a726d, reordered scan chains, padded cells, the reworked grid) also has no overflow, after 40 iterations, with worst cuts of 53% (M2), 84% (M4) and 68% (M6) in the logic band; the map is of that route and shows the usage high over the whole logic area rather than in a few hot spots. The row stays open because the slice's detailed route does not converge: run 8 left 20,139 violations after two passes, and run 10 40,056, 15,217 and 14,735 after three, stalling in its third pass. Slice run 12's markers lay in three spots, two of them the clock branches behind the read tracker's and write tracker's gates, each rooted on a BUFx24 with double spacing; with those branches sized to their loads, slice run 13 at 53% still overflowed at 15 gcells. Slice run 14, at 46% starting utilization and 1.35:1, has no overflow with no extra iteration, worst logic-band cuts of 49% (M2), 73% (M4) and 47% (M6), and a detailed route with no violation after 13 passes; the map is now of that route. The route and the track budget pass, but only below the specification's 53%, so the row stays open on the utilization
    * - DR-11
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat skew is far above 100 ps.
      - serious
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
-     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. Fails, so this row stays open
+     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. With the slice's tree on LVT buffers (284.7 ps at SS on slice run 14n's routed views), top run r7's routed clock report passes at SS and FF: top registers 12.3 and 5.2 ps, ledger SRAM clocks 6.0 and 19.5 ps from the slices' registers, core skew 68.2 and 76.8 ps, core insertion 547.8 ps. Flat timing has not been run on the routed levels, and sign-off's hold misses by up to 38.7 ps where the trim left channel 3's branch 54 ps late, so this row stays open
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
-     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. This row stays open
+     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. On slice run 14n sign-off reads 0.584% (VDD) and 0.515% (VSS) at 35.78 mW, against 0.4%. Top run r7's sign-off ir passes at the bumps of the 187.758 by 638.280 um die, with the slices' power as their views give it. The slice misses, so this row stays open
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after its request.
      - serious

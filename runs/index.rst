@@ -260,6 +260,33 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 (r5)
      - clock report passes at SS and FF on run 8's tree, fails on run 12's
      - `Top H-tree <top_htree.rst>`_
+   * - top run r6 (views of slice run 14n, slices' pins timed for hold in repair; die 187.758 by 638.280 um)
+     - repair stopped (``RSZ-0060``)
+     - -132.6 (SS) before repair
+     - -
+     - -271.3 (SS), -238.6 (FF) before repair; 5,667 endpoints
+     - -
+     - not run
+     - -
+     - `Top on the routed slice's views <top_routed_slice.rst>`_
+   * - top run r7 (views of slice run 14n, flow c94ae9e)
+     - final stage, GDS, clock report, sign-off without drc
+     - +24.8 (sign-off)
+     - -
+     - -14.7 (SS), -29.4 (TT), -38.7 (FF) at channel 3 (sign-off)
+     - 0
+     - 1 after detailed route; 12,963 M2 minimum-area markers in sign-off (patches dropped)
+     - clock report passes at SS and FF; flat func SS setup -80.8, hold -26.0, FF hold -43.4
+     - `Top on the routed slice's views <top_routed_slice.rst>`_
+   * - top run r8 (r7 with the route stage's patches kept, flow c2ac8c4)
+     - final stage, GDS, clock report, sign-off
+     - +24.8 (sign-off)
+     - -
+     - as r7
+     - 0
+     - 1 after detailed route; sign-off: one M6 short, lvs passes, drc not finished
+     - clock report as r7
+     - `Top on the routed slice's views <top_routed_slice.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5

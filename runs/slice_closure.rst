@@ -222,3 +222,8 @@ What failed or was not run
 - IR was not measured by sign-off on the reworked grid, because the workload failed.
 - The slice tree of runs 11 and 12 is 24 to 34 ps longer (mean 395.0 and 404.2 ps at SS) than run
   8's 370.7 ps, which the top's H-tree was balanced to. The cause has not been traced.
+
+Later runs traced the reorder's fault (a functional net that kept the ``scan_out`` port's name and
+was written as the port bit), turned the reorder on again, resized the gated clock branches, put
+the tree on LVT buffers and routed the slice clean at 46% starting utilization: see `Slice gated
+branches, core size and the first clean route <slice_clean_route.rst>`_.
