@@ -69,7 +69,7 @@ from ``make model``. Rows marked "further" were found while the plan was written
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat skew is far above 100 ps.
      - serious
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
-     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. With the slice's tree on LVT buffers (284.7 ps at SS on slice run 14n's routed views), top run r7's routed clock report passes at SS and FF: top registers 12.3 and 5.2 ps, ledger SRAM clocks 6.0 and 19.5 ps from the slices' registers, core skew 68.2 and 76.8 ps, core insertion 547.8 ps. Flat timing has not been run on the routed levels, and sign-off's hold misses by up to 38.7 ps where the trim left channel 3's branch 54 ps late, so this row stays open
+     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. With the slice's tree on LVT buffers (284.7 ps at SS on slice run 14n's routed views), top run r7's routed clock report passes at SS and FF: top registers 12.3 and 5.2 ps, ledger SRAM clocks 6.0 and 19.5 ps from the slices' registers, core skew 68.2 and 76.8 ps, core insertion 547.8 ps. Flat timing on the routed levels (slice run 14n with top run r7, 5% OCV) misses hold by 26.0 ps at SS and 43.4 ps at FF, and sign-off's hold by up to 38.7 ps, at channel 3's registers, whose branch the trim left 54 ps late, so this row stays open
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
