@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels have their full RTL, frozen at com
 
 ## Targets
 
-Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit c2ac8c4. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates.
+Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit f7fe35b. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,9 +50,9 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 17 minutes on commit c2ac8c4 with an empty HOME, where it gave `ci: 8 passed, 0 failed` and listed the floorplan check as open (the slice's 46% starting utilization against the specification's 53%); on cb87b3d, before that change, it gave 9 passed in 15 minutes.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 15 minutes on commit f7fe35b with an empty HOME (17 on c2ac8c4), where it gave `ci: 8 passed, 0 failed` and listed the floorplan check as open (the slice's 46% starting utilization against the specification's 53%); on cb87b3d, before that change, it gave 9 passed in 15 minutes.
 
-`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. No whole sign-off run has finished yet: slice run 14n and top run r7 were judged group by group (`--only logic,layout,timing`, `--only decks`, `--only gatesim`), and the function group runs in CI. The top's make reads the slice's clock insertion from the files that the slice's views write beside them.
+`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. No whole sign-off run has finished yet: slice run 14n and top run r7 were judged group by group (`--only logic,layout,timing`, `--only decks`, `--only gatesim`), and the function group runs in CI. The top's make reads the slice's clock insertion from the files that the slice's views write beside them. `make signoff` has not been run end to end: its slice eco stage reroutes the whole slice, which on slice run 14 reached one marker and did not end in time, and the stage stops on a marker it leaves.
 
 ## Layout of the repository
 
