@@ -38,19 +38,20 @@ if {$::env(SLICE_INSERTION) == 0 || !$slice_pin_hold} {
 
 # Allow for what placement's estimate misses between clock groups
 # In shift the test clock reaches the AXI4-Lite registers through the clock
-# mux. On top run r9's repaired database the estimate read at worst +9.3 ps of
-# hold in shift at SS, where sign-off read -53.9 ps on the routed top, and at
-# least +14.8 ps in func at FF, where sign-off read -14.6 ps. The crossings,
-# and only those, get that difference as extra hold uncertainty, so that
-# in-group paths take no delay cells: a 70 ps margin on every path put 918
-# delay cells on 759 endpoints. Top run r10 shows the limit of this: sign-off
-# still read -53.0 ps in shift at command_region[19], a path that this
-# session, with the extra 70 ps, read at more than +65 ps, so the estimate
-# misses that path by far more than the crossing's average.
+# mux. On top run r9's repaired database the estimate read at least +14.8 ps
+# of hold in func at FF, where sign-off read -14.6 ps on the routed top. The
+# crossings, and only those, get extra hold uncertainty, so that in-group
+# paths take no delay cells: a 70 ps margin on every path put 918 delay cells
+# on 759 endpoints. Top runs r9 and r10 missed hold in shift by 53 ps at the
+# AXI4-Lite configuration registers, behind a clock gate whose test enable is
+# held at 1 there: with the kit's Liberty this session timed no path into
+# them at all. The libraries are now read without the gate's arc condition
+# (flow/common/gate_liberty.tcl), so the crossing into the mux's clock needs
+# only the estimate's error, taken as 30 ps.
 if {$mode eq "shift"} {
   create_generated_clock -name shift_mux -source [get_ports clk] -divide_by 1 [get_pins u_clock_mux.u_mux/Y]
   set_propagated_clock [get_clocks shift_mux]
-  set_clock_uncertainty -hold 70 -from [get_clocks clk] -to [get_clocks shift_mux]
+  set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks shift_mux]
 } else {
   set_clock_uncertainty -hold 50 -from [get_clocks axil_clk] -to [get_clocks clk]
 }

@@ -4,6 +4,7 @@ set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build
 set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/dcc_slice/dcc_slice.lef"}]
 set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : "build/dcc_slice/dcc_slice_SS.lib"}]
 set ledger_srams {fakeram7_256x256 fakeram_256x128}
+source flow/common/gate_liberty.tcl
 
 # Read the physical views
 proc read_top_lefs {} {
@@ -23,7 +24,7 @@ proc read_top_lefs {} {
 # reports thousands of times, so that warning is silenced. With a second
 # argument the files go to that STA corner of a multi-corner session.
 proc read_top_libs {{corner SS} {sta_corner {}}} {
-  global platform slice_lib ledger_srams
+  global platform slice_lib ledger_srams top_build
   suppress_message STA 1212
   set lib_dir $platform/lib/NLDM
   set option [expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}]
@@ -31,7 +32,7 @@ proc read_top_libs {{corner SS} {sta_corner {}}} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty {*}$option $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$date.lib.gz
     }
-    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    read_liberty {*}$option [gate_free_seq_lib $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib $top_build/liberty]
   }
   foreach sram $ledger_srams {
     read_liberty {*}$option $lib_dir/$sram.lib
