@@ -138,8 +138,10 @@ foreach net [list $clock_net $port_net $trunk $core_net $tap_net(north) $tap_net
 }
 
 # Widen the H-tree's wires on M6 and M7
-# Double width halves the trunks' resistance, so that the taps arrive early
-# enough for the slices' own trees. Below M6 the nets keep the default rule,
+# Three times the minimum width cuts the trunks' resistance, so that the taps
+# arrive early enough for the slices' own trees. The width is an odd multiple
+# of the layer's minimum: at twice the minimum (0.064 um, top run r10) the
+# deck flagged M6.W.3, since its width table allows no even multiple. Below M6 the nets keep the default rule,
 # because double-width M4 beside the branch buffers' pins broke the router's
 # rectangle-only rule. The spacing of five tracks on M7 keeps signal wires
 # off the trunks: at double spacing, coupling was 19.6 of the trunk's 41.8 fF
@@ -149,7 +151,7 @@ foreach net [list $clock_net $port_net $trunk $core_net $tap_net(north) $tap_net
 # strip and its south M7 on the track beside a buffered signal wire (20 fF of
 # coupling), so the channel2 and channel3 chains were clocked 29 and 42 ps
 # later at SS than estimated and the channel3 registers missed hold.
-create_ndr -name clock_double -width {M6:M7 0.064} -spacing {M6 0.064 M7 0.32}
+create_ndr -name clock_double -width {M6:M7 0.096} -spacing {M6 0.064 M7 0.32}
 set double [[ord::get_db_block] findNonDefaultRule clock_double]
 foreach net [list $trunk $tap_net(north) $tap_net(south) $core_net] {
   $net setNonDefaultRule $double
