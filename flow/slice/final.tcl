@@ -15,6 +15,12 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# Grow the SRAM supply vias' M4 pads to a legal height
+# Done here rather than in the grid stage, so that the routed slice need not
+# be built again: the pads grow inside the SRAMs' M4 obstruction only.
+source flow/common/sram_vias.tcl
+puts "final: [legalize_sram_via_pads] SRAM via rules changed"
+
 # Write the database, the DEF and the netlist
 # Taps and fillers carry no logic and stay out of the netlist.
 write_db $slice_build/final.odb

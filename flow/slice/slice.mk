@@ -114,7 +114,7 @@ $(SLICE_BUILD)/patch.odb: $(SLICE_BUILD)/patch.sum
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
 
 # Fill, netlist and parasitics
-$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/patch.odb $(SLICE_FLOW)/final.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/patch.odb $(SLICE_FLOW)/final.tcl $(PROJECT_ROOT)/flow/common/sram_vias.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
 	@$(SLICE_SUM)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.sum
