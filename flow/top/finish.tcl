@@ -2,26 +2,11 @@
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs
-read_db $top_build/routed_wires.odb
+read_db $top_build/patched.odb
 set block [ord::get_db_block]
 
-# Take the clock trim's threshold swaps
-# The routed copy keeps the router's patches, which the trim's extraction
-# dropped from routed.odb. A swap keeps the cell's footprint and pins.
-set stream [open $top_build/trim_swaps.txt r]
-set swapped 0
-while {[gets $stream line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "finish: cannot swap $name to $master_name"
-  }
-  $inst swapMaster $master
-  incr swapped
-}
-close $stream
-puts "finish: $swapped threshold swaps of the clock trim taken"
+# The patch stage took the clock trim's threshold swaps and the hold delay
+# cells on the routed copy that keeps the router's patches.
 
 # Fill the rows
 # Decap cells are left out, because cells added after routing can break

@@ -1,0 +1,196 @@
+# Top patch on the routed database
+# The hold stage repairs on placement's estimate. On top run r10 the routed
+# top then missed hold by 9.5 ps at FF in func (44 endpoints, scan hops such
+# as u_status_counters.counters[522] to counters[524], whose capture leaf ran
+# 61 ps where the launch leaf ran 24), and the detailed router left one short
+# on M6 at slice 2's west edge. This stage starts from the routed copy that
+# keeps the router's patches, takes the clock trim's threshold swaps, times
+# the routed top on its extracted parasitics, puts a delay cell in front of
+# each hold miss, takes the wires off the changed nets and the nets of any
+# router marker, and routes those nets again among the rest, whose cells are
+# locked.
+source flow/top/setup.tcl
+read_top_lefs
+
+# Load the fast corner alone
+# The misses lie at FF. With both corners in one session the divided
+# AXI4-Lite clock takes the slow corner's latency up to its divider at the
+# fast corner too: a first try of this stage on top run r10 with both read
+# -154.9 ps of hold at FF, where sign-off read -9.5 ps, and put 403 delay
+# cells in. Sign-off times one corner at a time, and so does this stage.
+read_top_libs FF
+read_db $top_build/routed_wires.odb
+set ::clock_tree_built 1
+read_sdc constraints/dcc_func.sdc
+set_top_rc
+set_top_dont_use
+set block [ord::get_db_block]
+set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
+
+# Take the clock trim's threshold swaps
+set stream [open $top_build/trim_swaps.txt r]
+set swapped 0
+while {[gets $stream line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "patch: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $stream
+puts "patch: $swapped threshold swaps of the clock trim taken"
+
+# Time the routed top on the route stage's extraction
+# The swaps change no wire, so that extraction still holds.
+read_spef $top_build/routed.spef
+report_worst "patch: before"
+
+# Report the worst setup and hold slack, in ps
+proc report_worst {label} {
+  foreach {kind delay} {setup max hold min} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts [format "%s: FF %s worst slack %.1f ps" $label $kind $worst]
+  }
+}
+
+# Record every net's pins and every cell's master and place
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Hold misses between core clock registers, as endpoint pins
+# Paths that the divided AXI4-Lite clock launches or captures are left to the
+# hold stage, which repairs them one mode and corner at a time.
+proc hold_misses {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    if {$start_clock eq "" || $end_clock eq ""} continue
+    if {[get_property $start_clock name] ne "clk" || [get_property $end_clock name] ne "clk"} continue
+    set pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    lappend pins [get_full_name $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+# Put a delay cell in front of each hold miss
+# The extra hold margin allows for the wires that the new cells bring. Only
+# FF is loaded, so a pin takes a delay cell only with at least 600 ps of setup
+# slack at FF: a path with that much slack at FF keeps about 200 ps at SS,
+# where a delay cell adds about 50 ps. Scan hops, the usual misses, have over
+# 900 ps.
+global_route -start_incremental
+set hold_margin [expr {[info exists ::env(TOP_PATCH_HOLD_MARGIN)] ? $::env(TOP_PATCH_HOLD_MARGIN) : 6}]
+set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [hold_misses]
+  puts "patch: round $round, [llength $pins] hold misses with a margin of $hold_margin ps"
+  if {![llength $pins]} break
+  foreach pin_name $pins {
+    set pin [get_pins $pin_name]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < 600} {
+      puts "patch: $pin_name keeps its miss, setup slack $setup ps at FF"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [$pin net]] -load_pins [list $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "hold_patch_$mended" -net_name "hold_patch_net_$mended"
+    incr mended
+  }
+}
+set_clock_uncertainty -hold 10 [all_clocks]
+puts "patch: $mended delay cells put in front of hold misses"
+
+# Legalize only the new cells
+# Every other cell is locked, so its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+move_off_macros
+join_fences
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+report_worst "patch: before routing"
+
+# Take the wires off every changed net and every net of a router marker
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set after [net_signatures]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set marked {}
+set stream [open $top_build/route_drc.rpt r]
+foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+  foreach {match net} [regexp -all -inline {net:(\S+)} $names] {
+    lappend marked $net
+  }
+}
+close $stream
+puts "patch: [llength $changed] nets changed, [llength [lsort -unique $marked]] nets with router markers, [destroy_wires [concat $changed $marked]] wires removed"
+global_route -end_incremental -congestion_report_file $top_build/congestion_patch.rpt
+
+# Route the changed nets
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_thread_count $threads
+detailed_route -output_drc $top_build/patch_drc.rpt -verbose 1
+write_db $top_build/patched.odb
+set stream [open $top_build/patch_drc.rpt r]
+set markers [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "patch: $markers router violations left"
+puts "patch: wrote $top_build/patched.odb"
