@@ -2,8 +2,10 @@
 # The eco stage's threshold swaps leave the misses that no swap can reach:
 # long wires over the slew limit, a select net of 62 loads in front of the
 # fabric outputs, and hold paths with no cell between two registers. This
-# stage enlarges the buffers that drive pins over the slew limit and puts a
-# delay cell in front of each hold miss. Every other cell stays locked in
+# stage enlarges the buffers that drive pins over the slew limit, puts a
+# repeater on each long wire that is still over it, splits the clock leaves
+# whose registers see too much clock slew, and puts a delay cell in front of
+# each hold miss. Every other cell stays locked in
 # place, the changed cells are legalized around them, only the nets whose
 # pins changed lose their wires, and the detailed router routes those nets
 # again among the rest.
@@ -18,6 +20,11 @@ free_test_controls
 set_slice_dont_use
 set_slice_rc
 set_placement_padding -global -left $cell_padding -right $cell_padding
+
+# Register clock slew at SS above which a clock leaf is split, in ps, and the
+# extra hold margin of the delay cells, in ps
+set leaf_slew_limit 62
+set patch_hold_margin 6
 
 # Time the routed slice on its extracted parasitics
 # The swaps changed no wire, so the route stage's extraction still holds.
@@ -100,6 +107,124 @@ global_route -start_incremental
 puts "patch: [patch_slew_drivers SS] slew drivers enlarged"
 report_corner_slacks "patch after enlarging"
 
+# Put a repeater on each long wire still over the slew limit
+# On slice run 16p, 17 pins stayed over the limit behind enlarged buffers:
+# single wires of 100 to 135 um from placement buffers across the slice, where
+# the wire itself sets the slew (515.7 ps at SS behind a BUFx12f). One
+# repeater drives the pins over the limit of each such net: halfway along the
+# wire behind a large buffer, and a third of the way behind a weaker cell.
+proc patch_long_wires {scene} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scene $scene
+  set text [utl::teeStringEnd]
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  dict for {net_name iterms} $nets {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || [vt_is_clock_cell [$driver getInst]]} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$driver_master getName] match flavour]} {
+      set flavour R
+    }
+    set fraction [expr {[regexp {^BUFx(12f|16f|24)_} [$driver_master getName]] ? 0.5 : 0.33}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x [expr {$driver_x + $fraction * ($sum_x / [llength $iterms] - $driver_x)}]
+    set y [expr {$driver_y + $fraction * ($sum_y / [llength $iterms] - $driver_y)}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$flavour -net $net_name -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name patch_repeater_$count -net_name patch_repeater_net_$count
+    puts "patch: repeater patch_repeater_$count on $net_name for [llength $pins] pins, [format %.0f%% [expr {100 * $fraction}]] along from [[$driver getInst] getName]"
+    incr count
+  }
+  return $count
+}
+puts "patch: [patch_long_wires SS] repeaters on long wires"
+
+# Split the clock leaves whose register clock pins are over the slew limit
+# On slice run 16p a BUFx24 leaf drove 40 registers of the response select's
+# output queue, spread so far that 22 clock pins saw 69.4 ps of slew at TT
+# against 60. The registers farther from the leaf move to a copy of the leaf
+# buffer at their centre, driven from the leaf's own input net, so that both
+# halves keep the leaf's insertion delay.
+proc split_clock_leaves {scene limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![vt_is_clock_cell $inst]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $iterm
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit || [llength $sinks] < 8} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set ranked [lsort -real -index 0 [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list [expr {hypot($x - $driver_x, $y - $driver_y)}] $iterm $x $y
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] patch_leaf_$count]
+    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [$input getNet]
+    set copy_net [odb::dbNet_create $block patch_leaf_net_$count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts [format "patch: leaf %s (%s, %d registers, %.1f ps at %s) split, %d registers to patch_leaf_%d" \
+      [$inst getName] [[$inst getMaster] getName] [llength $sinks] $worst $scene [llength $far] $count]
+    incr count
+  }
+  return $count
+}
+puts "patch: [split_clock_leaves SS $leaf_slew_limit] clock leaves split"
+report_corner_slacks "patch after repeaters and leaf splits"
+
 # Legalize only the new and resized cells
 # Every other cell is locked, so its wires stay valid.
 proc legalize_new_cells {old_cells} {
@@ -118,7 +243,14 @@ proc legalize_new_cells {old_cells} {
   global_connect
 }
 legalize_new_cells $old_cells
+
+# Mend hold with a margin
+# On slice run 16p, the one delay cell put before routing left a miss of
+# 2.3 ps at FF once the changed nets were routed again, so the mend runs
+# with extra hold uncertainty here and the SDC's own uncertainty after.
+set_clock_uncertainty -hold [expr {10 + $patch_hold_margin}] [get_clocks clk]
 mend_hold_misses patch
+set_clock_uncertainty -hold 10 [get_clocks clk]
 legalize_new_cells $old_cells
 report_corner_slacks "patch before routing"
 set added 0
