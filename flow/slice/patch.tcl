@@ -104,6 +104,9 @@ proc patch_slew_drivers {scene} {
 source flow/slice/vt_swap.tcl
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 global_route -start_incremental
+utl::teeStringBegin
+report_check_types -max_slew -violators -scene SS
+set initial_slew [utl::teeStringEnd]
 puts "patch: [patch_slew_drivers SS] slew drivers enlarged"
 report_corner_slacks "patch after enlarging"
 
@@ -113,20 +116,47 @@ report_corner_slacks "patch after enlarging"
 # the wire itself sets the slew (515.7 ps at SS behind a BUFx12f). One
 # repeater drives the pins over the limit of each such net: halfway along the
 # wire behind a large buffer, and a third of the way behind a weaker cell.
-proc patch_long_wires {scene} {
+# The pins are those over the limit now, and those over it before the
+# drivers grew that lie 60 um or more from their driver: on slice run 17p the
+# timer read the grown drivers' wires on the route stage's parasitics under
+# the limit, and after routing they stood at up to 500.3 ps.
+proc patch_long_wires {scene initial} {
   set block [ord::get_db_block]
   utl::teeStringBegin
   report_check_types -max_slew -violators -scene $scene
   set text [utl::teeStringEnd]
   set nets [dict create]
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $initial] {
+    lappend pins $line [list long $pin]
+  }
+  foreach {line pin} $pins {
+    set long_only 0
+    if {[llength $pin] == 2} {
+      set long_only 1
+      set pin [lindex $pin 1]
+    }
     set slash [string last / $pin]
     if {$slash < 0} continue
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
-    dict lappend nets [[$iterm getNet] getName] $iterm
+    if {$long_only} {
+      set driver NULL
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 60]} continue
+    }
+    set name [[$iterm getNet] getName]
+    if {[dict exists $nets $name] && $iterm in [dict get $nets $name]} continue
+    dict lappend nets $name $iterm
   }
   set count 0
   dict for {net_name iterms} $nets {
@@ -163,14 +193,15 @@ proc patch_long_wires {scene} {
   }
   return $count
 }
-puts "patch: [patch_long_wires SS] repeaters on long wires"
+puts "patch: [patch_long_wires SS $initial_slew] repeaters on long wires"
 
 # Split the clock leaves whose register clock pins are over the slew limit
 # On slice run 16p a BUFx24 leaf drove 40 registers of the response select's
 # output queue, spread so far that 22 clock pins saw 69.4 ps of slew at TT
-# against 60. The registers farther from the leaf move to a copy of the leaf
-# buffer at their centre, driven from the leaf's own input net, so that both
-# halves keep the leaf's insertion delay.
+# against 60. The registers are cut in two halves along the longer side of
+# their spread, and the half farther from the leaf moves to a copy of the
+# leaf buffer at its centre, driven from the leaf's own input net, so that
+# both halves keep the leaf's insertion delay.
 proc split_clock_leaves {scene limit} {
   set block [ord::get_db_block]
   set count 0
@@ -193,11 +224,34 @@ proc split_clock_leaves {scene limit} {
     }
     if {$worst <= $limit || [llength $sinks] < 8} continue
     lassign [$output getAvgXY] found driver_x driver_y
-    set ranked [lsort -real -index 0 [lmap iterm $sinks {
+    set points [lmap iterm $sinks {
       lassign [$iterm getAvgXY] found x y
-      list [expr {hypot($x - $driver_x, $y - $driver_y)}] $iterm $x $y
-    }]]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+      list $x $y $iterm
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lsort -real -index $axis $points]
+    set half [expr {[llength $ranked] / 2}]
+    set low [lrange $ranked 0 [expr {$half - 1}]]
+    set high [lrange $ranked $half end]
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set low_sum 0.0
+    foreach point $low {
+      set low_sum [expr {$low_sum + [lindex $point $axis]}]
+    }
+    set high_sum 0.0
+    foreach point $high {
+      set high_sum [expr {$high_sum + [lindex $point $axis]}]
+    }
+    set low_mean [expr {$low_sum / [llength $low]}]
+    set high_mean [expr {$high_sum / [llength $high]}]
+    if {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at)} {
+      set far_points $high
+    } else {
+      set far_points $low
+    }
+    set far [lmap point $far_points {list 0 [lindex $point 2] [lindex $point 0] [lindex $point 1]}]
     set sum_x 0.0
     set sum_y 0.0
     foreach entry $far {
@@ -247,9 +301,59 @@ legalize_new_cells $old_cells
 # Mend hold with a margin
 # On slice run 16p, the one delay cell put before routing left a miss of
 # 2.3 ps at FF once the changed nets were routed again, so the mend runs
-# with extra hold uncertainty here and the SDC's own uncertainty after.
+# with extra hold uncertainty here and the SDC's own uncertainty after. The
+# data SRAMs' write data pins face the data channel, which has no rows, so a
+# cell in front of one lands at the channel's mouth, 30 um away: a HB4xp67
+# there took 306 ps on that wire and setup fell to -17.8 ps at SS (slice run
+# 17p), and a BUFx4 there 163 ps and -108.3 ps (slice run 17q). The delay
+# cell for an SRAM pin goes in front of the buffer that drives the pin, so
+# that it drives only that buffer's input and the buffer still drives the
+# wire.
+proc patch_mend_hold_misses {} {
+  set mended 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [lsort -unique [concat [hold_violations SS] [hold_violations FF]]]
+    if {![llength $pins]} break
+    foreach pin_name $pins {
+      set pin [get_pins $pin_name]
+      set on_macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+      if {$on_macro} {
+        # Move to the input of the buffer that drives the SRAM pin
+        set driver NULL
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+          puts "hold mend: $pin_name keeps its miss, no buffer drives it"
+          continue
+        }
+        set pin_name "[$driver getName]/A"
+        set pin [get_pins $pin_name]
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup >= 100} {
+        set cell HB4xp67_ASAP7_75t_R
+      } elseif {$setup >= 40} {
+        set cell HB1xp67_ASAP7_75t_R
+      } else {
+        puts "hold mend: $pin_name keeps its miss, setup slack [format %.1f $setup] ps"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -net [get_full_name [$pin net]] -load_pins [list $pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "hold_patch_$mended" -net_name "hold_patch_net_$mended"
+      puts "hold mend: $cell in front of $pin_name, setup slack [format %.1f $setup] ps"
+      incr mended
+    }
+  }
+  puts "hold mend: $mended delay cells put in front of hold misses"
+  return $mended
+}
 set_clock_uncertainty -hold [expr {10 + $patch_hold_margin}] [get_clocks clk]
-mend_hold_misses patch
+patch_mend_hold_misses
 set_clock_uncertainty -hold 10 [get_clocks clk]
 legalize_new_cells $old_cells
 report_corner_slacks "patch before routing"
