@@ -215,6 +215,33 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 after the patch (44 nets); routing, drc and lvs pass
      - gatesim 24 of 24; 17 slew pins; clock slew 69.4 ps at TT; IR VSS 0.4026%; SLVT 8.5%
      - `Slice eco by threshold swaps, buffered ports and the full rebuild <slice_eco_swaps.rst>`_
+   * - slice run 17p (run 16's eco database, patch stage of 30dacad)
+     - patch stage
+     - -17.8 own
+     - -
+     - +6.0 (FF)
+     - -
+     - 0 after the patch (113 nets)
+     - 10 repeaters, 5 leaves split, 23 delay cells; 10 slew pins (own)
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 17q (run 16's eco database, patch stage with a BUFx4 at SRAM pins)
+     - patch stage
+     - -108.3 own
+     - -
+     - +4.2 (FF)
+     - -
+     - 0 after the patch
+     - 21 repeaters; a BUFx4 30 um from its SRAM pin took 163 ps
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 17r (run 16's eco database, patch stage of 6ff184a)
+     - views, sign-off in three groups
+     - +7.1 own; sign-off +7.3, met at every corner
+     - 0
+     - +3.9 (FF), met at every corner
+     - -
+     - 0 after the patch (130 nets); routing, drc and lvs pass
+     - gatesim 24 of 24; 7 slew pins (worst 323.5 ps); port skew 65.0 ps; IR VSS 0.4039%; SLVT 8.5%
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
      - -38.8
@@ -350,6 +377,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 1 (M6 short beside slice 2); lvs passes; drc: 262 M4.W.3 and 4 M6.W.3 markers
      - clock report: ledger SRAMs 17.1 / 25.2 ps against 20; IR 0.773%; hold buffers 4.71%, SLVT 7.4%
      - `Top on slice run 16, and hold in sessions of one mode and one corner <top_hold_sessions.rst>`_
+   * - top run r12 (flow cf78928 with the gate-free Liberty, the patch stage and the 0.096 um H-tree rule, on slice run 17r's views, from synthesis)
+     - final stage, GDS, views, clock report, sign-off
+     - +26.2 (sign-off)
+     - -
+     - -3.8 (FF, func, 17 slice inputs); shift met; flat: -8.7 (FF)
+     - -
+     - 0 after the patch stage; routing and lvs pass; drc: see the record
+     - clock report: ledger SRAMs 20.0 / 23.5 ps against 20; IR 0.773%; hold buffers 4.75%, SLVT 7.4%
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5
