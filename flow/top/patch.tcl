@@ -43,11 +43,6 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "patch: $swapped threshold swaps of the clock trim taken"
 
-# Time the routed top on the route stage's extraction
-# The swaps change no wire, so that extraction still holds.
-read_spef $top_build/routed.spef
-report_worst "patch: before"
-
 # Report the worst setup and hold slack, in ps
 proc report_worst {label} {
   foreach {kind delay} {setup max hold min} {
@@ -61,6 +56,11 @@ proc report_worst {label} {
     puts [format "%s: FF %s worst slack %.1f ps" $label $kind $worst]
   }
 }
+
+# Time the routed top on the route stage's extraction
+# The swaps change no wire, so that extraction still holds.
+read_spef $top_build/routed.spef
+report_worst "patch: before"
 
 # Record every net's pins and every cell's master and place
 proc net_signatures {} {
