@@ -377,13 +377,13 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 1 (M6 short beside slice 2); lvs passes; drc: 262 M4.W.3 and 4 M6.W.3 markers
      - clock report: ledger SRAMs 17.1 / 25.2 ps against 20; IR 0.773%; hold buffers 4.71%, SLVT 7.4%
      - `Top on slice run 16, and hold in sessions of one mode and one corner <top_hold_sessions.rst>`_
-   * - top run r12 (flow cf78928 with the gate-free Liberty, the patch stage and the 0.096 um H-tree rule, on slice run 17r's views, from synthesis)
+   * - top run r12 (flow 21245cb with the gate-free Liberty, the patch stage and the 0.096 um H-tree rule, on slice run 17r's views, from synthesis)
      - final stage, GDS, views, clock report, sign-off
      - +26.2 (sign-off)
      - -
      - -3.8 (FF, func, 17 slice inputs); shift met; flat: -8.7 (FF)
      - -
-     - 0 after the patch stage; routing and lvs pass; drc: see the record
+     - 0 after the patch stage; routing, lvs and drc (244 of 1,216 windows) pass
      - clock report: ledger SRAMs 20.0 / 23.5 ps against 20; IR 0.773%; hold buffers 4.75%, SLVT 7.4%
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - own checks (slice run 5, top snap4)

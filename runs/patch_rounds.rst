@@ -102,7 +102,7 @@ Top run r12
 -----------
 
 ``make`` of the top's final database, GDS and views from synthesis on run 17r's views, six threads
-(23:25 to about 00:25 UTC, 2026-12-25; a run r11 on run 17p's views reached its views and was
+(23:25 UTC on 2026-12-24 to 00:16 UTC; a run r11 on run 17p's views reached its views and was
 rebuilt, since the top's floorplan depends on the slice's views). The hold stage put 46, 38 and 24
 delay cells in its shift SS, shift FF and func FF sessions. The detailed route left the M6 short
 beside slice 2, and the clock trim swapped 20 cells.
@@ -153,7 +153,7 @@ group runs in CI.
      - pass (r10: one M6 short)
    * - drc
      - pass (45 of 221 windows)
-     - see below
+     - pass (244 of 1,216 windows, 50 minutes): no M4.W.3 or M6.W.3 marker (r10: 262 and 4)
    * - lvs, gatesim
      - lvs pass, gatesim 24 of 24
      - lvs pass; gatesim not run
@@ -170,3 +170,7 @@ func (64 endpoints, the worst each slice's ``u_memory_issue.g_data_select[7].low
 in the slice's own sign-off) and -1.6 ps in shift (12 endpoints). ``make own-slvt`` reads 7.4%,
 ``make own-hold-buffers`` 4.75% (slice 4.43%, top 7.40%) and ``make own-utilization`` passes (slice
 53.1%).
+
+The top's drc read 244 of the die's 1,216 windows, as on r10, and the other windows were not
+checked, so the two width fixes are seen to pass only on the windows read. 156,781 markers lie in 19 rules that the kit's stock blocks break too, which
+sign-off does not judge.
