@@ -339,9 +339,9 @@ proc group_means {clock groups} {
 # Put delay buffers in series ahead of a clock pin
 # They stand at the pin and are legalized later. They are LVT, so that the
 # route stage's trim can move each one to RVT or SLVT, slower or faster.
-proc delay_ahead {inst pin_name count} {
+proc delay_ahead {inst pin_name count {master_name BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $master_name]
   set base [regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} [$inst getName]] _]
   for {set step 0} {$step < $count} {incr step} {
     set pin [$inst findITerm $pin_name]
@@ -505,13 +505,18 @@ foreach inst [$block getInsts] {
 # Bring the ledger SRAMs' clocks to the slices' registers
 # The tree builder clocks the SRAMs from its macro tree, 50 to 60 ps before
 # the registers, so buffers go ahead of each SRAM's clock pin until it is
-# less than half a buffer early.
+# less than half a buffer early. The buffers are SLVT: an SRAM must meet
+# the slices' registers at SS and at FF, and a chain's delay grows less from
+# FF to SS in SLVT (1.55 times for a BUFx4 on top run r12) than in LVT (1.76)
+# or RVT (2.17 in front of the SRAM's clock pin), where the slices' trees
+# grow 1.65 times. With LVT buffers, which the clock trim could only move to
+# RVT, the tag SRAM stood 20.0 ps late at SS and 23.5 ps early at FF on r12.
 set target [expr {[tap_mean] + $slice_insertion}]
 foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
   set pin_name [$sram getName]/clk
   set added 0
   while {$added < 6 && $target - [clock_arrival $pin_name] > 15.0} {
-    delay_ahead $sram clk 1
+    delay_ahead $sram clk 1 BUFx4_ASAP7_75t_SL
     incr added
   }
   puts [format "htree: ledger SRAM %s, %.1f ps before the target after %d delay buffers" \

@@ -26,22 +26,8 @@ set_top_rc
 set_top_dont_use
 set block [ord::get_db_block]
 set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
-
-# Take the clock trim's threshold swaps
-set stream [open $top_build/trim_swaps.txt r]
-set swapped 0
-while {[gets $stream line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "patch: cannot swap $name to $master_name"
-  }
-  $inst swapMaster $master
-  incr swapped
-}
-close $stream
-puts "patch: $swapped threshold swaps of the clock trim taken"
+source flow/top/patch_common.tcl
+puts "patch: [take_trim_swaps] threshold swaps of the clock trim taken"
 
 # Report the worst setup and hold slack, in ps
 proc report_worst {label} {
@@ -100,14 +86,34 @@ proc hold_misses {} {
   return [lsort -unique $pins]
 }
 
+# Setup slack at SS of every pin that can take a delay cell
+# A separate session with SS alone wrote them (patch_setup.tcl).
+set setup_ss [dict create]
+set stream [open $top_build/patch_setup_SS.txt r]
+while {[gets $stream line] >= 0} {
+  if {[llength $line] != 2} {
+    error "patch: unparsed line in patch_setup_SS.txt: $line"
+  }
+  dict set setup_ss {*}$line
+}
+close $stream
+if {![dict size $setup_ss]} {
+  error "patch: patch_setup_SS.txt holds no slack"
+}
+
 # Put a delay cell in front of each hold miss
-# The extra hold margin allows for the wires that the new cells bring. Only
-# FF is loaded, so a pin takes a delay cell only with at least 600 ps of setup
-# slack at FF: a path with that much slack at FF keeps about 200 ps at SS,
-# where a delay cell adds about 50 ps. Scan hops, the usual misses, have over
-# 900 ps.
+# The extra hold margin allows for the wires that the new cells bring. A pin
+# takes a delay cell only with at least 100 ps of setup slack at SS, where a
+# HB1xp67 and its wire add about 50 ps. On top run r12 a rule of 600 ps at
+# FF, with FF alone to judge by, left 59 pins with their misses: the slices'
+# mem_cmd_ready pins had 296 ps at FF and 122 ps at SS, mem_rd_data about
+# 450 and 194 ps, and sign-off read -3.8 ps of hold at FF there.
 global_route -start_incremental
-set hold_margin [expr {[info exists ::env(TOP_PATCH_HOLD_MARGIN)] ? $::env(TOP_PATCH_HOLD_MARGIN) : 6}]
+# The margin also covers flat timing's 5% OCV, which read the path from
+# mem1_cmd_ready into slice 1 4.9 ps worse than sign-off did (r12: -8.7
+# against -3.8 ps at FF). On r12's routed copy a margin of 6 ps took 72
+# delay cells and 12 ps took 358.
+set hold_margin [expr {[info exists ::env(TOP_PATCH_HOLD_MARGIN)] ? $::env(TOP_PATCH_HOLD_MARGIN) : 12}]
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 set mended 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -116,11 +122,17 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![llength $pins]} break
   foreach pin_name $pins {
     set pin [get_pins $pin_name]
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < 600} {
-      puts "patch: $pin_name keeps its miss, setup slack $setup ps at FF"
+    if {![dict exists $setup_ss $pin_name]} {
+      puts "patch: $pin_name keeps its miss, no setup slack at SS for it"
       continue
     }
+    set setup [dict get $setup_ss $pin_name]
+    if {$setup < 100} {
+      puts "patch: $pin_name keeps its miss, setup slack $setup ps at SS"
+      continue
+    }
+    # A pin that misses again in the next round has 50 ps less to spend
+    dict set setup_ss $pin_name [expr {$setup - 50}]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [$pin net]] -load_pins [list $pin_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

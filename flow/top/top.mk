@@ -71,7 +71,10 @@ $(TOP_BUILD)/held.odb: $(TOP_BUILD)/repaired.odb $(TOP_FLOW)/hold.tcl $(TOP_ROOT
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/held.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/trim.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
 
-$(TOP_BUILD)/patched.odb: $(TOP_BUILD)/routed.odb $(TOP_FLOW)/patch.tcl
+$(TOP_BUILD)/patch_setup_SS.txt: $(TOP_BUILD)/routed.odb $(TOP_FLOW)/patch_setup.tcl $(TOP_FLOW)/patch_common.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/patch_setup.tcl 2>&1 | tee $(TOP_BUILD)/patch_setup.log
+
+$(TOP_BUILD)/patched.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/patch_setup_SS.txt $(TOP_FLOW)/patch.tcl $(TOP_FLOW)/patch_common.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/patch.tcl 2>&1 | tee $(TOP_BUILD)/patch.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/patched.odb $(TOP_FLOW)/finish.tcl
