@@ -242,6 +242,24 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 after the patch (130 nets); routing, drc and lvs pass
      - gatesim 24 of 24; 7 slew pins (worst 323.5 ps); port skew 65.0 ps; IR VSS 0.4039%; SLVT 8.5%
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 17s (run 16's eco database; patch with a 310 ps slew limit, doubled clock gates, SRAM clock buffer on a ground strap; withdrawn)
+     - patch, first route and one route of the markers' nets (stopped)
+     - -0.7 own (before the markers' route)
+     - -
+     - -18.6 (FF) own
+     - -
+     - 190 after the first route and again after the markers' nets were routed again
+     - 49 repeaters, 30 grown drivers
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 17t (as 17s with the 320 ps limit; withdrawn)
+     - patch, first route (8 markers), markers' nets routed again
+     - -8.6 own
+     - -74 own
+     - -34.3 (FF) own, behind a sibling clock gate whose input net was rerouted
+     - -
+     - 0 after the markers' route
+     - 8 slew pins (worst 326.7 ps)
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
      - -38.8
@@ -385,6 +403,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - -
      - 0 after the patch stage; routing, lvs and drc (244 of 1,216 windows) pass
      - clock report: ledger SRAMs 20.0 / 23.5 ps against 20; IR 0.773%; hold buffers 4.75%, SLVT 7.4%
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - top run r13 (flow b7225fa with SLVT SRAM clock chains and the patch stage judging setup at SS, on slice run 17r's views, from the H-tree stage on r12's placement)
+     - final stage, GDS, views, clock report, sign-off
+     - +1.9 (sign-off), met at every corner
+     - 0
+     - +7.3 (FF), met in both modes at every corner; flat: +3.9 (FF)
+     - -
+     - 0 after the patch stage (630 nets); routing and lvs pass
+     - clock report passes at SS and FF (ledger SRAMs 16.0 / 16.8 ps); IR 0.799%; hold buffers 4.79%, SLVT 7.4%; gatesim 24 of 24
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair

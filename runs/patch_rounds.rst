@@ -174,3 +174,103 @@ in the slice's own sign-off) and -1.6 ps in shift (12 endpoints). ``make own-slv
 The top's drc read 244 of the die's 1,216 windows, as on r10, and the other windows were not
 checked, so the two width fixes are seen to pass only on the windows read. 156,781 markers lie in 19 rules that the kit's stock blocks break too, which
 sign-off does not judge.
+
+Slice runs 17s and 17t (withdrawn)
+----------------------------------
+
+Two runs tried to close run 17r's three small slice misses in the patch stage, each from run 16's eco
+database in a folder of its own on eight threads. Neither was taken: the slice stays run 17r, and
+the patch stage stays that of commit 6ff184a.
+
+- **Slew margin.** The seven pins over the slew limit on run 17r stood 0.9 to 2.5 ps under it before
+  the stage, on the route stage's parasitics (``_39845_/A1`` 319.1 ps, ``_40109_/A1`` 318.4 ps; five
+  of them on nets that SDFHx1 registers of the write tracker drive over 46 to 60 um), and the
+  rerouted nets around them moved their coupling. Run 17s read pins within 10 ps of the limit as
+  over it (310 ps), which took 49 repeaters and 30 grown drivers against 21 and 21 on run 17r.
+- **Port-register skew.** On run 17r the 40 registers of the response queue's slot 1 arrive 65.0 ps
+  after the mean of the slice's port registers, both halves of their split leaf alike: the ICGx1 in
+  front of the leaf drives two BUFx24 inputs after the split. On run 17r's routed database, ICGx2
+  there takes 26 ps off the registers' clock (ICGx3 30 ps). Runs 17s and 17t doubled each ICGx1 in
+  front of a split leaf (three gates).
+- **VSS drop.** Run 17r's worst VSS node is ``sram_clock_buffer_3`` (2.83 mV, 0.40386%), at the west
+  end of a row beside the low data SRAM, 1.9 um along its rail from the nearest M5 ground strap that
+  crosses the row (the strap beside it stops 3.4 um below the row); its neighbours 0.5 and 0.8 um along the
+  rail read 2.35 and 2.13 mV. Runs 17s and 17t moved it along its row onto that strap.
+
+Run 17s's route stopped at 190 markers, 30 of the 49 repeaters' nets among their nets (69 shorts,
+47 spacing markers), after the router had once stopped on a pin without an access point
+(``u_write_tracker.staging_data[307]/SE``, DRT-1231) and been run again. The markers' nets, routed
+again without their wires in a session of their own, came back to 190 markers within two iterations,
+and that run was stopped. Run 17t kept the stage's 320 ps limit (21 repeaters, 21 grown drivers as on
+run 17r) with the gate doubling and the buffer move: 51 cells added, 24 resized, 138 nets changed. Its
+route met the same DRT-1231 and ended at 8 markers; a second session routed those markers' 4 nets
+again and left none. But the changed clock gate's input net, rerouted, gave its sibling gate
+``u_response_select.u_out_queue.g_slot[1].u_slot_gate.u_icg_leaf6`` 116.2 ps at FF from its clock
+input to its output, where run 17r reads 43.2 ps, so the registers behind it stood 63 ps later at
+FF: hold -34.3 ps at FF on scan hops into slot 1, and setup -8.6 ps at SS on ``mem_cmd_data`` outputs,
+with 8 pins over the slew limit (worst 326.7 ps). Another slice run and another top run on its views
+would not have fitted this session, so both changes were withdrawn from the flow, and the three
+misses stay open.
+
+Top run r13
+-----------
+
+``make`` of the top's final database, GDS and views on run 17r's views with the flow of commit
+b7225fa, six threads, 03:14 to 03:57 UTC on 2026-12-25. Synthesis, floorplan and placement were
+those of r12 (their inputs had not changed), so make went on from the H-tree stage. Two changes:
+
+- **SRAM clock chains in SLVT.** The H-tree stage puts SLVT buffers in front of each ledger SRAM's
+  clock pin, where r12 had LVT ones. On r12 the tag SRAM's chain grew 2.03 times from FF to SS (an
+  RVT BUFx4 in front of the pin, after the clock trim's swap, took 77.2 ps at SS and 35.5 ps at
+  FF), where the slices' trees grow 1.65 times, and a swap moves both corners the same way, so the
+  trim could bring the SRAM no closer than +20.0 ps at SS and -23.5 ps at FF. SLVT BUFx4 grew 1.55
+  times on r12's mask SRAM chain. On r13 the trim left the tag SRAM at +16.0 ps at SS and -16.8 ps
+  at FF and the mask SRAM at +11.3 and -13.4 ps.
+- **Setup at SS for the patch stage.** A session with SS alone (``flow/top/patch_setup.tcl``) writes
+  the setup slack of every input pin of the registers, the slices and the SRAMs on the routed copy
+  (13,357 pins), and the FF session puts a delay cell only where that slack is at least 100 ps, at
+  a hold margin of 12 ps. On r12 the slices' ``mem_cmd_ready`` inputs had 296 ps of setup slack at FF
+  and 117 ps at SS, ``mem_rd_data`` about 450 and 188 ps. On r12's routed copy the stage put in 72
+  delay cells at 6 ps of margin and 358 at 12 ps; the flat timing's 5% OCV had read the top-port
+  paths into the slices 4.9 ps worse than sign-off.
+
+The hold stage put 46, 40 and 24 delay cells in its shift SS, shift FF and func FF sessions. The
+patch stage read -9.6 ps of hold at FF on the extracted routes, put 318 delay cells in (two rounds),
+read +12.0 ps at FF with the margin before routing, and rerouted 630 changed nets with no router
+marker.
+
+Sign-off of top run r13
+-----------------------
+
+``signoff run signoff/dcc.toml`` with ``--only logic,layout,timing`` (four jobs, folder t19a),
+``--only decks`` (four jobs, t19b) and ``--only gatesim`` (two jobs, t19c), on 2026-12-25, with
+slice run 17r as the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top run r13
+   * - slack
+     - setup +1.9 ps at SS in func (``u_drain_engine.walk_index[0]`` to ``writeback_busy[0]``; r12:
+       +26.2 ps); hold met in every mode and corner, worst +7.3 ps at FF (r12: -3.8 ps at FF in func)
+   * - electrical, clocks, routing, power, ir
+     - pass; ir 0.799% on VDD and 0.768% on VSS at 16.2 mW
+   * - gatesim
+     - 24 of 24 (378 s)
+   * - every other check of the groups
+     - pass
+
+The project's own checks on r13 with slice run 17r: ``make top-clock-report`` passes at SS (tap
+spread 0.4 ps, core insertion 566.9 ps, core skew 59.8 ps, top registers 11.6 ps and the ledger
+SRAMs 16.0 ps from the slices' registers, divided insertion 538.6 ps and skew 45.9 ps) and at FF
+(core skew 47.1 ps, top registers 16.9 ps, ledger SRAMs 16.8 ps). ``make own-flat-timing`` on the
+sign-off folders s17a and t19a meets setup and hold in every mode and corner: setup +1.9 ps at SS
+in func, hold +14.3 ps at SS and +3.9 ps at FF in func and in shift (r12: -8.7 ps at FF in func, on
+paths from the top's ports into the slices). ``make own-slvt`` reads 7.4%, ``make own-hold-buffers``
+4.79% (slice 4.43%, top 7.77%), ``make own-utilization`` passes (slice 53.1%, top 13.5% of the area
+that the macros leave), and ``make own-scan-shift-top`` passes: 36 chains, 42,705 registers, a
+1,316-bit pattern with no bit error and the 10 output valids low in every test-mode cycle.
+
+``doc/images/top_routed.png`` is top run r13's GDS, with slice run 17r's layout in each slice, drawn by
+``make top-picture`` (``flow/top/gds_picture.py``).
