@@ -410,7 +410,7 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0
      - +7.3 (FF), met in both modes at every corner; flat: +3.9 (FF)
      - -
-     - 0 after the patch stage (630 nets); routing and lvs pass
+     - 0 after the patch stage (630 nets); routing, lvs and drc (244 of 1,216 windows) pass
      - clock report passes at SS and FF (ledger SRAMs 16.0 / 16.8 ps); IR 0.799%; hold buffers 4.79%, SLVT 7.4%; gatesim 24 of 24
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
    * - own checks (slice run 5, top snap4)

@@ -258,8 +258,14 @@ slice run 17r as the slice.
      - pass; ir 0.799% on VDD and 0.768% on VSS at 16.2 mW
    * - gatesim
      - 24 of 24 (378 s)
-   * - every other check of the groups
+   * - lvs
      - pass
+   * - drc
+     - pass on 244 of the die's 1,216 windows (52 minutes); 156,393 markers lie in 18 rules that the
+       kit's stock blocks break too, which sign-off does not judge
+   * - every other check of the groups
+     - pass (the logic, layout and timing groups ran again as folder t19d once the pending rows for
+       the top's slack, clock report and flat timing had gone: 19 passed)
 
 The project's own checks on r13 with slice run 17r: ``make top-clock-report`` passes at SS (tap
 spread 0.4 ps, core insertion 566.9 ps, core skew 59.8 ps, top registers 11.6 ps and the ledger
@@ -274,3 +280,6 @@ that the macros leave), and ``make own-scan-shift-top`` passes: 36 chains, 42,70
 
 ``doc/images/top_routed.png`` is top run r13's GDS, with slice run 17r's layout in each slice, drawn by
 ``make top-picture`` (``flow/top/gds_picture.py``).
+
+``make ci`` on a clean clone of commit 4fcb769 with an empty HOME gave ``ci: 8 passed, 0 failed``, with the
+floorplan check listed as open, in 18 minutes beside the top's sign-off runs.
