@@ -212,6 +212,16 @@ with 8 pins over the slew limit (worst 326.7 ps). Another slice run and another 
 would not have fitted this session, so both changes were withdrawn from the flow, and the three
 misses stay open.
 
+A probe of threshold swaps, which keep every footprint and wire, on run 17r's final database and
+parasitics (OpenSTA at SS and FF, not a flow stage and not signed off): SLVT for the response queue's
+``u_icg_leaf2`` takes 35.2 ps off its registers' clock at SS (SLVT leaves 6.0 ps more), which would
+bring the port-register skew from 65.0 to about 30 ps; SLVT for the three write-tracker registers
+that drive five of the seven slew pins takes those pins to 224 to 230 ps; worst setup at SS and hold
+at FF stay +7.1 and +3.9 ps. ``_45646_/A2`` stays at 320.02 ps whatever the flavour of its own cell
+or of its driver's driver, and RVT for ``sram_clock_buffer_3``, which takes 10% off its power at SS,
+costs 5.7 ps of hold at FF (-1.8 ps). Such swaps would change the slice's views, and with them the
+top's sign-off, which did not fit this session.
+
 Top run r13
 -----------
 
@@ -282,4 +292,5 @@ that the macros leave), and ``make own-scan-shift-top`` passes: 36 chains, 42,70
 ``make top-picture`` (``flow/top/gds_picture.py``).
 
 ``make ci`` on a clean clone of commit 4fcb769 with an empty HOME gave ``ci: 8 passed, 0 failed``, with the
-floorplan check listed as open, in 18 minutes beside the top's sign-off runs.
+floorplan check listed as open, in 18 minutes beside the top's sign-off runs, and again on commit
+6348693 in 16 minutes.
