@@ -52,7 +52,7 @@ make ci
 
 This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 16 minutes on commit 6348693 with an empty HOME (18 on 4fcb769 beside sign-off runs on the same machine, 14 on 39af76e), where it gave `ci: 8 passed, 0 failed` and listed the floorplan check as open (the slice's 46% starting utilization against the specification's 53%); on cb87b3d, before that change, it gave 9 passed in 15 minutes.
 
-`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. No whole sign-off run has finished yet: slice run 17r and top run r12 were judged group by group (`--only logic,layout,timing`, `--only decks`, and `--only gatesim` for the slice), and the function group runs in CI. The top's make reads the slice's clock insertion from the files that the slice's views write beside them. `make signoff` has not been run end to end. Slice run 16 was `make slice-views` on an empty build folder up to the eco stage; the patch stage of run 17r ran on its own on run 16's eco database with eight threads, its database was taken into the build folder once the stage's sum was written, and `make slice-views` went on from it. Top run r12 was `make` of the top's final database, GDS and views on those views, from synthesis; the top's gatesim was not run.
+`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. No whole sign-off run has finished yet: slice run 17r and top run r13 were judged group by group (`--only logic,layout,timing`, `--only decks` and `--only gatesim`), and the function group runs in CI. The top's make reads the slice's clock insertion from the files that the slice's views write beside them. `make signoff` has not been run end to end. Slice run 16 was `make slice-views` on an empty build folder up to the eco stage; the patch stage of run 17r ran on its own on run 16's eco database with eight threads, its database was taken into the build folder once the stage's sum was written, and `make slice-views` went on from it. Top run r12 was `make` of the top's final database, GDS and views on those views, from synthesis, and top run r13 the same make after the H-tree and patch stages changed, which went on from the H-tree stage on r12's placement.
 
 ## Layout of the repository
 
