@@ -3,7 +3,7 @@ source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs
 read_slice_corners
-read_db $slice_build/patch.odb
+read_db $slice_build/trim.odb
 set ::clock_tree_built 1
 read_slice_sdc constraints/dcc_slice_func.sdc
 free_test_controls

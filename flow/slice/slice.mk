@@ -43,7 +43,7 @@ slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-place: $(SLICE_BUILD)/placed.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
-slice-route: $(SLICE_BUILD)/patch.odb
+slice-route: $(SLICE_BUILD)/trim.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 
@@ -113,8 +113,16 @@ $(SLICE_BUILD)/patch.sum: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/patch.tcl $(SLICE
 $(SLICE_BUILD)/patch.odb: $(SLICE_BUILD)/patch.sum
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
 
+# Trim on the patched slice: threshold swaps on clock gates, slew drivers and
+# the top-edge SRAM clock buffer, hold swaps after them
+$(SLICE_BUILD)/trim.sum: $(SLICE_BUILD)/patch.odb $(SLICE_FLOW)/trim.tcl $(SLICE_FLOW)/vt_swap.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
+	@$(SLICE_SUM)
+
+$(SLICE_BUILD)/trim.odb: $(SLICE_BUILD)/trim.sum
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/trim.tcl 2>&1 | tee $(SLICE_BUILD)/trim.log
+
 # Fill, netlist and parasitics
-$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/patch.odb $(SLICE_FLOW)/final.tcl $(PROJECT_ROOT)/flow/common/sram_vias.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/trim.odb $(SLICE_FLOW)/final.tcl $(PROJECT_ROOT)/flow/common/sram_vias.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
 	@$(SLICE_SUM)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.sum

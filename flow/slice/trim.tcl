@@ -1,0 +1,314 @@
+# Slice trim on the patched database
+# The patch stage leaves three small misses in sign-off (slice run 17r):
+# - the clock gate of one response-select output-queue group sits behind the
+#   copy of its leaf buffer, and its 40 port registers arrive 65 ps after the
+#   earliest port registers at SS, against the 50 ps port-skew limit;
+# - seven pins stand up to 3.5 ps over the 320 ps slew limit at SS, on long
+#   write-tracker wires and on one 132 um wire behind a BUFx3;
+# - the VSS drop peaks at 0.404% on the SRAM clock buffer in the row stub at
+#   the slice's top edge, whose current alone sets it.
+# This stage moves clock gates and cells one threshold flavour, which keeps
+# every size and pin shape and so every wire. Only a buffer that must grow
+# is legalized again, and only its nets are routed again.
+source flow/slice/setup.tcl
+source flow/slice/settings.tcl
+source flow/slice/vt_swap.tcl
+read_slice_lefs
+read_slice_corners
+read_db $slice_build/patch.odb
+set ::clock_tree_built 1
+read_slice_sdc constraints/dcc_slice_func.sdc
+free_test_controls
+set_slice_dont_use
+set_slice_rc
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
+# Limits of this stage, in ps
+# A clock gate whose registers arrive this much after the mean register at
+# SS moves one flavour faster; the slew limit is met with this margin; hold
+# is mended to this margin.
+set trim_late_gate 40
+set trim_slew_limit 320
+set trim_slew_margin 6
+set trim_hold_margin 3
+
+# Time the patched slice on the patch stage's extraction
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $slice_build/patch.spef
+}
+report_corner_slacks "trim before"
+report_check_types -max_slew -violators -scene SS
+
+# Record every net's pins and every cell's place and footprint
+# A flavour swap keeps the footprint and the pin shapes, so the base name of
+# the master stands in the signature, and a swapped cell's wires stay.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+set old_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# The clock gate that a register's clock comes through, or ""
+# The walk goes up through clock buffers only.
+proc trim_register_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Move late clock gates one flavour faster
+# The latest arrival of a clock pin is the SS one, the slowest corner. The
+# registers behind each gate are averaged, and a gate whose mean is more than
+# the limit after the mean of all registers moves, up to SLVT.
+proc trim_late_gates {limit} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$clock isOutputSignal]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$clock getName]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set gate [trim_register_gate $clock]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $arrival
+    }
+  }
+  if {!$count} {
+    error "trim: no register clock arrivals"
+  }
+  set mean [expr {$sum / $count}]
+  set moved 0
+  dict for {name arrivals} $gates {
+    set gate_sum 0.0
+    foreach arrival $arrivals {
+      set gate_sum [expr {$gate_sum + $arrival}]
+    }
+    set gate_mean [expr {$gate_sum / [llength $arrivals]}]
+    if {$gate_mean - $mean <= $limit} continue
+    set inst [$block findInst $name]
+    set twin [vt_twin [[$inst getMaster] getName] 1]
+    if {$twin eq "NULL"} {
+      puts [format "trim: gate %s keeps %s, %.1f ps after the mean" $name [[$inst getMaster] getName] [expr {$gate_mean - $mean}]]
+      continue
+    }
+    puts [format "trim: gate %s (%d registers, %.1f ps after the mean of %.1f ps) %s -> %s" \
+      $name [llength $arrivals] [expr {$gate_mean - $mean}] $mean [[$inst getMaster] getName] [$twin getName]]
+    $inst swapMaster $twin
+    incr moved
+  }
+  return $moved
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {![trim_late_gates $trim_late_gate]} break
+}
+report_corner_slacks "trim after gates"
+
+# Drivers of pins near the slew limit
+# The limit is tightened by the margin for this stage. Drivers first move to
+# SLVT; buffers that still drive a pin over the tightened limit grow to a
+# BUFx12f in their own flavour, as in the patch stage.
+proc trim_slew_buffers {scene} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scene $scene
+  set text [utl::teeStringEnd]
+  set moves [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [vt_is_clock_cell $driver]} continue
+    set name [[$driver getMaster] getName]
+    if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $name match flavour]} continue
+    set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    set size [expr {$loads > 4 ? "BUFx16f" : "BUFx12f"}]
+    set master [$db findMaster ${size}_ASAP7_75t_$flavour]
+    if {$master ne "NULL" && $master ne [$driver getMaster]} {
+      dict set moves [$driver getName] [list $driver $master]
+    }
+  }
+  dict for {name move} $moves {
+    lassign $move inst master
+    puts "trim: $name [[$inst getMaster] getName] -> [$master getName]"
+    $inst swapMaster $master
+  }
+  return [dict size $moves]
+}
+set_max_transition [expr {$trim_slew_limit - $trim_slew_margin}] [current_design]
+for {set round 1} {$round <= 2} {incr round} {
+  if {![vt_swap_slew SS]} break
+}
+puts "trim: [trim_slew_buffers SS] slew buffers enlarged"
+report_check_types -max_slew -violators -scene SS
+set_max_transition $trim_slew_limit [current_design]
+report_corner_slacks "trim after slew drivers"
+
+# The SRAM clock buffer at the top edge takes the regular threshold
+# It drives an index SRAM's clock pin from the row stub beside the SRAM,
+# where the M1 rail reaches the nearest VSS strap only through a short
+# stack; on slice run 17r its 24.6 uW alone set the slice's worst VSS drop,
+# 2.83 mV. The regular flavour cuts its internal power; the later SRAM clock
+# is then met for hold below.
+set block [ord::get_db_block]
+foreach name {sram_clock_buffer_3} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "trim: no $name"
+  }
+  set master [$inst getMaster]
+  while {[set twin [vt_twin [$master getName] -1]] ne "NULL"} {
+    set master $twin
+  }
+  if {$master ne [$inst getMaster]} {
+    puts "trim: $name [[$inst getMaster] getName] -> [$master getName]"
+    $inst swapMaster $master
+  }
+}
+report_corner_slacks "trim after SRAM clock buffer"
+
+# Mend hold with slower flavours where setup leaves room
+set swaps [vt_swap_hold {FF SS} SS $trim_hold_margin $eco_setup_margin $eco_hold_guard 8]
+puts [format "trim: %d hold swaps, SLVT %.1f%% of cells" $swaps [expr {100.0 * [vt_slvt_share]}]]
+report_corner_slacks "trim after hold swaps"
+
+# Legalize only the resized cells, with every other cell locked
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $old_cells $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new && [regsub {_ASAP7_75t_(R|L|SL)$} $old ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $new ""]} {
+    lappend resized $name
+  }
+}
+puts "trim: [llength $resized] cells resized: $resized"
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[llength $resized]} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Take the wires off every net whose pins changed or moved, and route them
+  set after [net_signatures]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  puts "trim: [llength $changed] nets changed, [destroy_wires $changed] wires removed"
+  global_route -end_incremental -congestion_report_file $slice_build/congestion_trim.rpt
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {
+      detailed_route -output_drc $slice_build/trim_drc.rpt \
+        -droute_end_iter $route_iterations -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$status} break
+    set names {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin ([^ \n]+) does not have access point} "$text\n$message"] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    if {$attempt >= 3 || ![llength $names]} {
+      error "trim: detailed route failed: $message"
+    }
+    puts "trim: DRT-1231 on [llength $names] nets, [destroy_wires $names] wires removed, routing again"
+  }
+  set violations [count_route_violations $slice_build/trim_drc.rpt]
+} else {
+  set violations 0
+}
+write_db $slice_build/trim.odb
+
+# Report the trimmed timing on a new extraction
+puts "trim: $violations violations left"
+extract_slice_parasitics $slice_build/trim.spef
+report_corner_slacks trim
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scene SS
+report_check_types -max_slew -violators -scene FF
+report_tns
+report_design_area
+if {$violations} {
+  error "trim: $violations violations left, see $slice_build/trim_drc.rpt"
+}
+puts "trim: wrote $slice_build/trim.odb"
