@@ -260,6 +260,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 after the markers' route
      - 8 slew pins (worst 326.7 ps)
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 18 (run 17r's patch database, trim stage of 6db27d3)
+     - trim, views, whole sign-off
+     - +7.5 own; sign-off +4.6, met at every corner
+     - 0
+     - +3.4 (FF), met at every corner
+     - -
+     - 0 after the trim (6 nets); routing, drc and lvs pass
+     - gatesim 24 of 24; no slew pin over (worst 314.6 ps); port skew 41.5 ps; IR VSS 0.363%; SLVT 8.6%
+     - `Slice trim stage <slice_trim.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
      - placement
      - -38.8

@@ -1,0 +1,121 @@
+Slice trim stage
+================
+
+This record follows slice run 17r and top run r13 (`Second slice patch, the top patch stage and the
+drc width markers <patch_rounds.rst>`_). Slice run 17r met setup and hold in sign-off and missed
+three checks by small margins: electrical (7 pins up to 323.5 ps against the 320 ps slew limit at
+SS), clocks (port-register skew 65.0 ps against 50 at SS) and ir (0.40386% on VSS against 0.4%).
+Slice run 18 is run 17r's patch database through the trim stage of commit 6db27d3
+(``flow/slice/trim.tcl``), and top run r14 the top flow of commit b7225fa from synthesis on run
+18's views.
+
+Causes read on slice run 17r
+----------------------------
+
+The threshold-swap probe on run 17r's final database and SPEF (OpenSTA, recorded in the earlier
+record's section "Slice runs 17s and 17t (withdrawn)") and a reading of run 17r's sign-off folder
+gave these causes:
+
+- **Port-register skew.** The 40 registers behind
+  ``u_response_select.u_out_queue.g_slot[1].u_slot_gate.u_icg_leaf2`` (an RVT ``ICGx1``) arrive at
+  439.5 ps at SS on average, 69.4 ps after the mean of the slice's 10,015 registers (370.2 ps), and
+  they are port registers. The gate of the same group, ``u_icg_leaf0``, sits 42.3 ps after the
+  mean with 7 registers.
+- **Slew.** Six of the seven pins over the limit hang on long write-tracker wires whose drivers,
+  three ``staging_data`` registers among them, are not SLVT. The seventh,
+  ``_45646_/A2``, ends a 132 um wire from ``place5887``, a ``BUFx3`` SLVT buffer at the west edge;
+  the patch stage grew its neighbours ``place5888`` to ``place5912``, whose pins were over the
+  limit before routing, but not this one, which stood at 320.02 ps only after routing.
+- **VSS drop.** Sign-off's worst VSS node, 2.83 mV, is the ground pin of ``sram_clock_buffer_3``
+  (an LVT ``BUFx12f``, 24.6 uW on the workload) in the row stub beside an index SRAM at the
+  slice's top edge, above the topmost M6 feed strap; the nodes around it stand 0.03 mV lower, so
+  the buffer's own current sets the drop. With the RVT flavour the probe read 10% less power for
+  the buffer at SS and a hold miss of -1.8 ps at FF.
+
+Slice run 18: the trim stage
+----------------------------
+
+The stage reads ``patch.odb`` with the patch stage's SPEF and moves cells one threshold flavour,
+which keeps every size and pin shape and so every wire. Its limits are in the script: a clock gate
+moves when its registers' mean arrival at SS lies more than 40 ps after the mean of all registers,
+the slew limit is tightened by 6 ps while the drivers are chosen, and hold is mended by slower
+flavours to a margin of 3 ps with setup kept above the eco stage's margin. Only a buffer that must
+grow is legalized again, with every other cell locked, and only the nets whose pins moved lose
+their wires.
+
+Run on 2026-12-25 with eight threads (06:51 to 07:09 UTC, in a folder of its own with links to
+run 17r's ``patch.odb`` and ``patch.spef``; its ``trim.odb`` was taken into the build folder once
+the stage's sum was written, and ``make slice-views`` went on from it, 07:10 to 07:14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells moved
+     - Worst slack after it (OpenROAD, patch SPEF)
+   * - late clock gates
+     - ``g_slot[1]`` ``u_icg_leaf2`` RVT to LVT to SLVT, ``u_icg_leaf0`` RVT to LVT
+     - setup +7.1 ps at SS, hold +3.9 ps at FF (unchanged)
+   * - slew drivers at 314 ps
+     - 13 drivers to SLVT; ``place5887``, ``place5892`` and ``place6471`` from ``BUFx3``/``BUFx2``
+       to ``BUFx12f`` SLVT
+     - unchanged
+   * - SRAM clock buffer
+     - ``sram_clock_buffer_3`` LVT to RVT
+     - setup +7.3 ps at SS, hold -1.8 ps at FF
+   * - hold by flavour
+     - 3 cells slower in two rounds
+     - hold +3.0 ps at FF, setup +7.3 ps at SS
+   * - reroute
+     - 6 nets changed and rerouted; the router's markers went 164, 26, 17, 2, 2, 0 (15.5 minutes)
+     - on the stage's own extraction: setup +7.5 ps at SS, hold +3.4 ps at FF, no slew pin over
+       the limit at SS or FF
+
+SLVT cells are 8.1% of the slice's cells after the stage. The final stage read the same slacks on
+its extraction (+7.5 ps setup at SS, +3.4 ps hold at FF), and the views' registers' mean clock
+arrival is 315.6 ps at SS, 235.8 ps at TT and 191.4 ps at FF.
+
+Sign-off of slice run 18
+------------------------
+
+``signoff run signoff/dcc_slice.toml -j 4 --record`` (every check, folder s18, 07:15 to 07:49 UTC)
+wrote 15 figures to ``runs/signoff.csv`` and passed every check that it judged; electrical, clocks
+and ir were marked failed only because their pending rows (from run 17r) stood under checks that
+now pass. With the three rows removed, the whole run was made again without ``--record`` (``signoff run
+signoff/dcc_slice.toml -j 4``, folder s18b, 07:58 to 08:31 UTC, beside the top's make and sign-off):
+it ended ``SIGNOFF PASS dcc_slice: 28 passed``, with frozen, antenna, rebuilt, levels, goals and
+faults not applicable and the record check passing on all 17 figures. ``runs/signoff.csv`` is the
+file that ``signoff run --record`` writes; it is committed as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 18 (s18)
+     - Slice run 17r
+   * - slack
+     - setup +4.6 ps at SS (``cfg_init_start`` to ``init_first[23]``), hold +3.4 ps at FF
+       (``u_intake.u_skid.g_slot[0].data[50]`` to the low data SRAM's ``wd_in[50]``), in func and
+       shift at SS, TT and FF
+     - setup +7.3 ps at SS, hold +3.9 ps at FF
+   * - electrical
+     - pass: no pin over 320 ps; worst 314.6 ps at SS (``_40508_/A``) and 313.6 ps at FF
+     - 7 pins over at SS, worst 323.5 ps
+   * - clocks
+     - pass: port-register skew 41.5 ps at SS, 45.5 ps at TT and 47.9 ps at FF against 50 (worst
+       ``u_memory_issue.g_data_select[14].high``); clock slew 55.4 ps at TT against 60
+     - 65.0 ps at SS
+   * - ir
+     - pass: 0.363% on VSS (2.54 mV, the same node) and 0.353% on VDD, at 37.27 mW on the
+       workload
+     - 0.40386% on VSS
+   * - routing, drc, lvs
+     - pass: 0 violations, 0 opens and shorts; the drc deck on 45 of the die's 221 windows
+     - pass
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+   * - every other check
+     - pass (size, placement, structure, grid, crossings, design, equiv, parasitics, corners,
+       power, bench, macros, coverage, rtl, exceptions, constrained, sdc, mutants)
+     - pass
