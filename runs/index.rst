@@ -422,6 +422,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 after the patch stage (630 nets); routing, lvs and drc (244 of 1,216 windows) pass
      - clock report passes at SS and FF (ledger SRAMs 16.0 / 16.8 ps); IR 0.799%; hold buffers 4.79%, SLVT 7.4%; gatesim 24 of 24
      - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - top run r14 (flow b7225fa on slice run 18's views, from synthesis)
+     - final stage, GDS, views, clock report, whole sign-off
+     - +3.2 (sign-off), met at every corner
+     - 0
+     - +5.8 (FF), met in both modes at every corner
+     - -
+     - 0 after the patch stage (633 nets); routing, lvs and drc (244 of 1,216 windows) pass
+     - clock report passes at SS and FF; sign-off ir 3.84% (VDD) with the slices at 37.27 mW each; levels read the failing slice folder; gatesim 24 of 24
+     - `Slice trim stage <slice_trim.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5

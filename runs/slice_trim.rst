@@ -119,3 +119,66 @@ file that ``signoff run --record`` writes; it is committed as written.
      - pass (size, placement, structure, grid, crossings, design, equiv, parasitics, corners,
        power, bench, macros, coverage, rtl, exceptions, constrained, sdc, mutants)
      - pass
+
+Top run r14
+-----------
+
+``make`` of the top's final database, GDS and views (flow b7225fa, six threads, 07:15 to 07:56
+UTC) on slice run 18's views, from synthesis. The hold stage and the patch stage ran as on r13; the
+patch stage put 320 delay cells in and rerouted 633 nets with no router marker left. ``make
+top-clock-report`` passes at SS (tap spread 0.4 ps, core insertion 567.5 ps, core skew 60.8 ps, top
+registers 11.7 ps and the ledger SRAMs 16.3 ps from the slices' registers, divided insertion
+538.1 ps and skew 45.5 ps) and at FF (core skew 48.5 ps, top registers 16.8 ps, ledger SRAMs
+16.6 ps).
+
+``signoff run signoff/dcc.toml -j 4 --record`` (every check, folder t20, 08:15 to 09:18 UTC, beside the slice's second run) ended
+``SIGNOFF FAIL dcc: 27 passed; failed: ir, levels``:
+
+- slack passes in func and shift at SS, TT and FF: setup +3.2 ps at SS in func
+  (``u_drain_engine.walk_index[0]`` to ``writeback_busy[0]``), hold +5.8 ps at FF in func (the
+  top's ``mem0_rd_data[518]`` into slice 0) and +6.7 ps at FF in shift;
+- electrical, clocks, routing, lvs, drc (244 of the die's 1,216 windows, 62 minutes), gatesim (24
+  of 24), power (165.3 mW on the workload at TT), mutants, goals and every other check pass;
+- **levels** read the slice's first whole run (folder s18, which said FAIL on its three stale
+  pending rows) rather than the passing one (s18b). The s18 folder was then taken out of the build
+  folder.
+- **ir** reads 3.84% on VDD (26.9 mV) and 3.68% on VSS (25.7 mV) against 1.6%, at ``u_slice0``.
+  Earlier top runs passed at 0.8% because the slices counted with the power their views state; a
+  slice that has passed its own whole run counts with that run's 37.27 mW, so the top's grid now
+  carries 149 mW more.
+
+Cause of the top's drop
+-----------------------
+
+The ir script of folder t20 was run again by hand with one layer's resistance divided (OpenROAD,
+one thread, a minute a run, VDD):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the layer resistances
+     - Worst drop
+   * - none
+     - 26.9 mV
+   * - M5 and M6 divided by 4
+     - 14.5 mV
+   * - M6 taken as ideal (divided by 100)
+     - 7.4 mV
+   * - M8 and M9 divided by 4
+     - 16.9 mV
+   * - M7 divided by 4
+     - 24.4 mV
+   * - V6, V7 and V8 divided by 4
+     - 26.2 mV
+   * - M7, M8, M9, V6, V7 and V8 divided by 4
+     - 14.1 mV
+
+The solver draws each slice's current at one node on each of the slice's M6 supply pins, the one
+nearest the slice's centre, which lies on the tap line. The top's M7 pairs stand midway to either
+side of that line, so about 2.2 mA a pin ran 5 um along the 0.288 um pins (19.5 mV of the 26.9 mV
+lie in M6), and the single M7 strap beside the line and the M8 straps (1.6 um every 21.6 um) took
+most of the rest. Commit 64ec284 changes the top's grid: M8 straps every 4.2 um, and over each slice
+the core's M7 pairs plus one VDD strap 1.0 um and one VSS strap 2.2 um from the tap line on each
+side, clear of the clock rule's 0.32 um spacing. The same ir scripts on the new floorplan (the top's
+standard cells unplaced there, the macros and slices at their power) read 1.15% on VDD and 1.30% on
+VSS, against 3.82% on r14's floorplan.
