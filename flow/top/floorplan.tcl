@@ -205,9 +205,6 @@ set tap_line_x [expr {$column + [ord::dbu_to_microns [expr {([$clock_box xMin] +
 set m7_pitch 10.8
 set m7_offset [format %.3f [expr {fmod($tap_line_x - $margin - 0.512 - $m7_pitch / 2 + 10 * $m7_pitch, $m7_pitch)}]]
 puts [format "floorplan: slice clock pins at x %.3f um, M7 strap offset %.3f um" $tap_line_x $m7_offset]
-# Centres of the extra supply straps over each slice, from the tap line, in um
-set slice_vdd_gap 1.0
-set slice_vss_gap 2.2
 
 # Build the power grid
 source flow/top/pdn.tcl

@@ -14,10 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
-# M8 carries no signal, so its straps stand 4.2 um apart: at 21.6 um, sign-off's
-# static drop on top run r14 read 3.84% on VDD once each slice counted with
-# its own run's 37.27 mW, and M8 and M9 held about 10 mV of its 26.9 mV.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 4.2 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,24 +29,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
 # The slices' supply pins are M6 straps, joined from the M7 landing straps.
-# A macro grid that has M7 straps of its own takes the layer over from the
-# core grid, so it repeats the core's pairs. Sign-off's solver draws a
-# slice's whole current at the node of each supply pin nearest the slice's
-# centre, which is the tap line, midway between two pairs: on top run r14
-# 2.2 mA a pin ran 5 um along the 0.288 um pins to the next strap. One more
-# strap of each rail on each side of the tap line (VDD 1.0 um and VSS 2.2 um
-# from it, outside the clock rule's 0.32 um spacing) takes that current up
-# close to where it is drawn.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells dcc_slice
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch \
-  -offset [expr {fmod($margin + $m7_offset - $column + 10 * $m7_pitch, $m7_pitch)}]
-foreach {net side} {VDD -1 VDD 1 VSS -1 VSS 1} {
-  set gap [expr {$net eq "VDD" ? $slice_vdd_gap : $slice_vss_gap}]
-  add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch 200 -nets $net \
-    -offset [expr {$tap_line_x - $column + $side * $gap}]
-}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid slice -layers {M7 M8}
 
 # Ledger SRAM grid
 # The SRAMs' supply pins are M4 bars. Their own M5 straps cross every bar and
