@@ -74,7 +74,7 @@ from ``make model``. Rows marked "further" were found while the plan was written
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
-     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. On slice run 14n sign-off reads 0.584% (VDD) and 0.515% (VSS) at 35.78 mW, against 0.4%. Top run r7's sign-off ir passes at the bumps of the 187.758 by 638.280 um die, with the slices' power as their views give it. Slice run 15 (M5 core straps every 2.7 um) passed sign-off's ir. Slice run 16p, with the same grid, buffered ports and 37.20 mW on the workload, reads 0.4026% on VSS against 0.4% and passes on VDD, and top run r10's sign-off ir passes at 0.773% against 1.6%. Slice run 17r (the second patch stage) reads 0.4039% on VSS at 37.27 mW, and top run r12's sign-off ir passes at 0.773%; top run r13's at 0.799%. The slice's worst VSS node is an SRAM clock buffer 1.9 um along its rail from the nearest ground strap that crosses its row; slice run 17t moved it onto that strap, but that run was withdrawn for its timing (record "Second slice patch, the top patch stage and the drc width markers", section "Slice runs 17s and 17t (withdrawn)"). Slice run 18's trim stage gave that buffer the regular threshold (record "Slice trim stage", section "Slice run 18: the trim stage"), and its whole sign-off run reads 0.363% on VSS and 0.353% on VDD at 37.27 mW, so the slice meets its 0.4%. With the slice signed off, the top's ir counts each slice at that run's 37.27 mW rather than at its views' power, and top run r14 reads 3.84% on VDD and 3.68% on VSS against 1.6% (record "Slice trim stage", sections "Top run r14" and "Cause of the top's drop"), so this row stays open until a top run on the grid of commit 64ec284 (denser M8, extra M7 straps beside each slice's tap line; 1.15% and 1.30% on its floorplan) is signed off
+     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. On slice run 14n sign-off reads 0.584% (VDD) and 0.515% (VSS) at 35.78 mW, against 0.4%. Top run r7's sign-off ir passes at the bumps of the 187.758 by 638.280 um die, with the slices' power as their views give it. Slice run 15 (M5 core straps every 2.7 um) passed sign-off's ir. Slice run 16p, with the same grid, buffered ports and 37.20 mW on the workload, reads 0.4026% on VSS against 0.4% and passes on VDD, and top run r10's sign-off ir passes at 0.773% against 1.6%. Slice run 17r (the second patch stage) reads 0.4039% on VSS at 37.27 mW, and top run r12's sign-off ir passes at 0.773%; top run r13's at 0.799%. The slice's worst VSS node is an SRAM clock buffer 1.9 um along its rail from the nearest ground strap that crosses its row; slice run 17t moved it onto that strap, but that run was withdrawn for its timing (record "Second slice patch, the top patch stage and the drc width markers", section "Slice runs 17s and 17t (withdrawn)"). Slice run 18's trim stage gave that buffer the regular threshold (record "Slice trim stage", section "Slice run 18: the trim stage"), and its whole sign-off run reads 0.363% on VSS and 0.353% on VDD at 37.27 mW, so the slice meets its 0.4%. With the slice signed off, the top's ir counts each slice at that run's 37.27 mW rather than at its views' power, and top run r14 reads 3.84% on VDD and 3.68% on VSS against 1.6% (record "Slice trim stage", sections "Top run r14" and "Cause of the top's drop"), so this row stays open. A denser grid (commit 64ec284: M8 every 4.2 um, extra M7 straps beside each slice's tap line) reads 1.15% and 1.30% on its floorplan, but its detailed route stalled (top run r15) and it was taken back
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after its request.
      - serious

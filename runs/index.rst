@@ -431,6 +431,15 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0 after the patch stage (633 nets); routing, lvs and drc (244 of 1,216 windows) pass
      - clock report passes at SS and FF; sign-off ir 3.84% (VDD) with the slices at 37.27 mW each; levels read the failing slice folder; gatesim 24 of 24
      - `Slice trim stage <slice_trim.rst>`_
+   * - top run r15 (flow 64ec284, the denser M8 and extra M7 straps over the slices, on slice run 18's views; withdrawn)
+     - detailed route (stopped in its sixth pass)
+     - -
+     - -
+     - +20.0 (FF, hold stage)
+     - -
+     - 17 after five passes; the fifth took 18 minutes on one thread
+     - ir 1.15% (VDD) and 1.30% (VSS) on its floorplan, sign-off's ir script by hand
+     - `Slice trim stage <slice_trim.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5

@@ -177,8 +177,25 @@ The solver draws each slice's current at one node on each of the slice's M6 supp
 nearest the slice's centre, which lies on the tap line. The top's M7 pairs stand midway to either
 side of that line, so about 2.2 mA a pin ran 5 um along the 0.288 um pins (19.5 mV of the 26.9 mV
 lie in M6), and the single M7 strap beside the line and the M8 straps (1.6 um every 21.6 um) took
-most of the rest. Commit 64ec284 changes the top's grid: M8 straps every 4.2 um, and over each slice
+most of the rest. Commit 64ec284 changed the top's grid: M8 straps every 4.2 um, and over each slice
 the core's M7 pairs plus one VDD strap 1.0 um and one VSS strap 2.2 um from the tap line on each
 side, clear of the clock rule's 0.32 um spacing. The same ir scripts on the new floorplan (the top's
 standard cells unplaced there, the macros and slices at their power) read 1.15% on VDD and 1.30% on
-VSS, against 3.82% on r14's floorplan.
+VSS, against 3.82% on r14's floorplan. That grid did not route in time (next section) and was
+taken back.
+
+Top run r15 (withdrawn)
+-----------------------
+
+The top flow of commit 64ec284 on slice run 18's views, in a build folder of its own: the
+floorplan stage at 09:08 UTC on r14's synthesized netlist, then ``make`` of the final database,
+GDS and views from placement with six threads from 09:10. Placement, the H-tree (taps at 219.4 to
+219.6 ps, top registers 2.9 ps before the slices' registers), repair and the three hold sessions
+(20.0 ps of hold left in func at FF) went as on r14. The detailed route read 5,015, 625, 380 and 29
+markers after its first four passes (6.1, 8.1, 1.9 and 1.4 minutes; r14: 4,950, 599, 383 and 11 in
+5.1, 5.3, 0.9 and 0.3 minutes). Its fifth pass, on the guides' tiles, ran 18.0 minutes on one thread, up to 14.9 GB, and left 17
+markers; the sixth stood at 20% for 10 minutes with 16.3 GB on one thread, and the run was stopped
+at 10:05 UTC. On r14 the fifth pass took under a second. With no time left for a routed run and
+its sign-off, the grid was taken back (commit 97f7e49), so the flow is again the one that made
+r14. Which shapes held the router was not read: the stopped run wrote no marker report. The grid's
+floorplan-stage figures above stand as the next step's estimate, not as a result.

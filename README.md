@@ -2,7 +2,7 @@
 
 Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four identical slices, each a hardened partition, serve one HBM channel apiece. A shared top holds the dirty-region ledger (256 sets by four ways in two SRAMs), the drain engine, per-slice ordering fences and the AXI4-Lite registers. The block has 18 SRAM macros and a scripted top-level H-tree.
 
-The design is **not signed off** as a whole; the slice is. Both levels have their full RTL, frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and **passes a whole sign-off run** (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r14, the flow of commit b7225fa) meets setup and hold in both modes at every corner (+3.2 ps setup at SS, +5.8 ps hold at FF) and passes 27 checks of a whole sign-off run, gatesim, drc (on 244 of the die's 1,216 windows) and lvs among them, and the project's clock report and flat timing pass at SS and FF. It fails ir: with the slice signed off, each slice counts with its own run's 37.27 mW, and the top's grid drops 3.84% on VDD against 1.6%. Commit 64ec284 reworks the top's grid (1.15% and 1.30% on its floorplan); no top run on it has been signed off. Every open item stands in `signoff/pending`.
+The design is **not signed off** as a whole; the slice is. Both levels have their full RTL, frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and **passes a whole sign-off run** (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r14, the flow of commit b7225fa) meets setup and hold in both modes at every corner (+3.2 ps setup at SS, +5.8 ps hold at FF) and passes 27 checks of a whole sign-off run, gatesim, drc (on 244 of the die's 1,216 windows) and lvs among them, and the project's clock report and flat timing pass at SS and FF. It fails ir: with the slice signed off, each slice counts with its own run's 37.27 mW, and the top's grid drops 3.84% on VDD against 1.6%. A denser top grid (commit 64ec284, 1.15% and 1.30% by the same script on its floorplan) stalled in detailed routing on top run r15 and was taken back. Every open item stands in `signoff/pending`.
 
 ![Top run r13, routed, drawn from its GDS with slice run 17r's layout](doc/images/top_routed.png)
 
@@ -10,7 +10,7 @@ The design is **not signed off** as a whole; the slice is. Both levels have thei
 
 ## Targets
 
-Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit 6348693. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates. Slice run 16 is the slice flow of commit 93082ed from synthesis on an empty build folder, and run 16p the same with the patch stage of commit 37b5dbb; top runs r9 and r10 are the top flow on the views of runs 16 and 16p, r10 with the hold stage of commit b236392 ([slice record](runs/slice_eco_swaps.rst), [top record](runs/top_hold_sessions.rst)). Slice run 17r is run 16's eco database through the patch stage of commit 6ff184a, and top run r12 the top flow of commit 21245cb from synthesis on its views, with the Liberty read without the clock gate's arc condition, the top patch stage and the H-tree rule at three times the minimum width. Top run r13 is the top flow of commit b7225fa on the same views, from the H-tree stage on r12's placement, with SLVT buffers in the ledger SRAMs' clock chains and the patch stage judging setup at SS; slice runs 17s and 17t, two further patch stages, were withdrawn ([record](runs/patch_rounds.rst)). Slice run 18 is run 17r's patch database through the trim stage of commit 6db27d3, and top run r14 the top flow of commit b7225fa from synthesis on its views ([record](runs/slice_trim.rst)).
+Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit 6348693. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates. Slice run 16 is the slice flow of commit 93082ed from synthesis on an empty build folder, and run 16p the same with the patch stage of commit 37b5dbb; top runs r9 and r10 are the top flow on the views of runs 16 and 16p, r10 with the hold stage of commit b236392 ([slice record](runs/slice_eco_swaps.rst), [top record](runs/top_hold_sessions.rst)). Slice run 17r is run 16's eco database through the patch stage of commit 6ff184a, and top run r12 the top flow of commit 21245cb from synthesis on its views, with the Liberty read without the clock gate's arc condition, the top patch stage and the H-tree rule at three times the minimum width. Top run r13 is the top flow of commit b7225fa on the same views, from the H-tree stage on r12's placement, with SLVT buffers in the ledger SRAMs' clock chains and the patch stage judging setup at SS; slice runs 17s and 17t, two further patch stages, were withdrawn ([record](runs/patch_rounds.rst)). Slice run 18 is run 17r's patch database through the trim stage of commit 6db27d3, and top run r14 the top flow of commit b7225fa from synthesis on its views; top run r15, on the grid of commit 64ec284, was stopped in detailed routing ([record](runs/slice_trim.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
