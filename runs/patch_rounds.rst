@@ -288,7 +288,7 @@ paths from the top's ports into the slices). ``make own-slvt`` reads 7.4%, ``mak
 that the macros leave), and ``make own-scan-shift-top`` passes: 36 chains, 42,705 registers, a
 1,316-bit pattern with no bit error and the 10 output valids low in every test-mode cycle.
 
-``doc/images/top_routed.png`` is top run r13's GDS, with slice run 17r's layout in each slice, drawn by
+``doc/images/top_routed.png`` was top run r13's GDS (it now shows top run r14), with slice run 17r's layout in each slice, drawn by
 ``make top-picture`` (``flow/top/gds_picture.py``).
 
 ``make ci`` on a clean clone of commit 4fcb769 with an empty HOME gave ``ci: 8 passed, 0 failed``, with the

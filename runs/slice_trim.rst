@@ -120,6 +120,9 @@ file that ``signoff run --record`` writes; it is committed as written.
        power, bench, macros, coverage, rtl, exceptions, constrained, sdc, mutants)
      - pass
 
+``doc/images/slice_routed.png`` is slice run 18's GDS drawn by ``flow/top/gds_picture.py`` with KLayout
+(``-rd width=900 -rd height=675``), run by hand on the build folder's ``final.gds``.
+
 Top run r14
 -----------
 
@@ -129,7 +132,12 @@ patch stage put 320 delay cells in and rerouted 633 nets with no router marker l
 top-clock-report`` passes at SS (tap spread 0.4 ps, core insertion 567.5 ps, core skew 60.8 ps, top
 registers 11.7 ps and the ledger SRAMs 16.3 ps from the slices' registers, divided insertion
 538.1 ps and skew 45.5 ps) and at FF (core skew 48.5 ps, top registers 16.8 ps, ledger SRAMs
-16.6 ps).
+16.6 ps). ``doc/images/top_routed.png`` is its GDS, drawn by ``flow/top/gds_picture.py`` at the
+script's own size, by hand. ``make own-scan-shift-top`` passes on r14 with slice run 18: 36
+chains, 42,705 registers, a 1,316-bit pattern with no bit error and the 10 output valids low in
+every test-mode cycle. ``make own-slvt`` reads 7.4% (slice 8.6%, top 0.6%), ``make
+own-hold-buffers`` 4.79% (slice 4.43%, top 7.77%), and ``make own-utilization`` passes (slice
+53.1%, top 13.5% of the area that the macros leave).
 
 ``signoff run signoff/dcc.toml -j 4 --record`` (every check, folder t20, 08:15 to 09:18 UTC, beside the slice's second run) ended
 ``SIGNOFF FAIL dcc: 27 passed; failed: ir, levels``:
@@ -146,6 +154,11 @@ registers 11.7 ps and the ledger SRAMs 16.3 ps from the slices' registers, divid
   Earlier top runs passed at 0.8% because the slices counted with the power their views state; a
   slice that has passed its own whole run counts with that run's 37.27 mW, so the top's grid now
   carries 149 mW more.
+
+``make own-flat-timing OWN_SLICE_SIGNOFF=build/signoff/s18b OWN_TOP_SIGNOFF=build/signoff/t20`` (two
+threads) meets setup and hold in both modes at SS and FF with 5% OCV: setup +3.2 ps at SS in func,
+hold +13.7 ps at SS and +2.1 ps at FF in func and in shift (the low data SRAM's write data pins of
+slices 0 and 3).
 
 Cause of the top's drop
 -----------------------

@@ -167,4 +167,4 @@ hold buffers 4.71% of the standard-cell area (slice 4.40%, top 7.30%), utilizati
 slice's core with its SRAMs and 13.4% of the area that the top's macros leave free. The scan shift
 simulation passes on the routed slice (``make own-scan-shift-slice`` on run 16p's final database).
 
-``doc/images/top_routed.png`` was r10's GDS drawn by ``flow/top/gds_picture.py`` when this record was written; it now shows top run r13.
+``doc/images/top_routed.png`` was r10's GDS drawn by ``flow/top/gds_picture.py`` when this record was written; it now shows top run r14.

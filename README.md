@@ -4,7 +4,7 @@ Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four id
 
 The design is **not signed off** as a whole; the slice is. Both levels have their full RTL, frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and **passes a whole sign-off run** (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r14, the flow of commit b7225fa) meets setup and hold in both modes at every corner (+3.2 ps setup at SS, +5.8 ps hold at FF) and passes 27 checks of a whole sign-off run, gatesim, drc (on 244 of the die's 1,216 windows) and lvs among them, and the project's clock report and flat timing pass at SS and FF. It fails ir: with the slice signed off, each slice counts with its own run's 37.27 mW, and the top's grid drops 3.84% on VDD against 1.6%. A denser top grid (commit 64ec284, 1.15% and 1.30% by the same script on its floorplan) stalled in detailed routing on top run r15 and was taken back. Every open item stands in `signoff/pending`.
 
-![Top run r13, routed, drawn from its GDS with slice run 17r's layout](doc/images/top_routed.png)
+![Top run r14, routed, drawn from its GDS with slice run 18's layout](doc/images/top_routed.png)
 
 ![Slice run 18, routed with no violation, drawn from its GDS](doc/images/slice_routed.png)
 
