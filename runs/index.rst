@@ -429,7 +429,7 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - +5.8 (FF), met in both modes at every corner
      - -
      - 0 after the patch stage (633 nets); routing, lvs and drc (244 of 1,216 windows) pass
-     - clock report passes at SS and FF; sign-off ir 3.84% (VDD) with the slices at 37.27 mW each; levels read the failing slice folder; gatesim 24 of 24
+     - clock report passes at SS and FF; sign-off ir 3.84% (VDD) with the slices at 37.27 mW each; levels read the failing slice folder on t20 and passed on t21l; gatesim 24 of 24
      - `Slice trim stage <slice_trim.rst>`_
    * - top run r15 (flow 64ec284, the denser M8 and extra M7 straps over the slices, on slice run 18's views; withdrawn)
      - detailed route (stopped in its sixth pass)

@@ -160,6 +160,15 @@ threads) meets setup and hold in both modes at SS and FF with 5% OCV: setup +3.2
 hold +13.7 ps at SS and +2.1 ps at FF in func and in shift (the low data SRAM's write data pins of
 slices 0 and 3).
 
+The whole run was made again once the s18 folder was gone (``signoff run signoff/dcc.toml -j 4``,
+folder t21, 10:05 to 11:24 UTC, on the same r14 build). It ended ``SIGNOFF FAIL dcc: 28 passed;
+failed: levels; open: ir``: levels now read folder s18b and passed on the slice, but the pending
+row for levels, read when the run began, still stood, and the check failed on it; the row was
+removed while the run went on. ``signoff run signoff/dcc.toml --only levels`` (folder t21l) then
+passed (``SIGNOFF PARTIAL``, levels 1 of 1). The record check passed on all 16 figures that t20
+wrote. With the row gone and ir on the pending list, the whole run's verdict would be OPEN; that
+run has not been made.
+
 Cause of the top's drop
 -----------------------
 

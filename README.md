@@ -2,7 +2,7 @@
 
 Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four identical slices, each a hardened partition, serve one HBM channel apiece. A shared top holds the dirty-region ledger (256 sets by four ways in two SRAMs), the drain engine, per-slice ordering fences and the AXI4-Lite registers. The block has 18 SRAM macros and a scripted top-level H-tree.
 
-The design is **not signed off** as a whole; the slice is. Both levels have their full RTL, frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and **passes a whole sign-off run** (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r14, the flow of commit b7225fa) meets setup and hold in both modes at every corner (+3.2 ps setup at SS, +5.8 ps hold at FF) and passes 27 checks of a whole sign-off run, gatesim, drc (on 244 of the die's 1,216 windows) and lvs among them, and the project's clock report and flat timing pass at SS and FF. It fails ir: with the slice signed off, each slice counts with its own run's 37.27 mW, and the top's grid drops 3.84% on VDD against 1.6%. A denser top grid (commit 64ec284, 1.15% and 1.30% by the same script on its floorplan) stalled in detailed routing on top run r15 and was taken back. Every open item stands in `signoff/pending`.
+The design is **not signed off** as a whole; the slice is. Both levels have their full RTL, frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and **passes a whole sign-off run** (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r14, the flow of commit b7225fa) meets setup and hold in both modes at every corner (+3.2 ps setup at SS, +5.8 ps hold at FF) and passes 28 checks of a whole sign-off run, gatesim, drc (on 244 of the die's 1,216 windows), lvs and levels (which takes the slice's passing run) among them, and the project's clock report and flat timing pass at SS and FF. It fails ir: with the slice signed off, each slice counts with its own run's 37.27 mW, and the top's grid drops 3.84% on VDD against 1.6%. A denser top grid (commit 64ec284, 1.15% and 1.30% by the same script on its floorplan) stalled in detailed routing on top run r15 and was taken back. Every open item stands in `signoff/pending`.
 
 ![Top run r14, routed, drawn from its GDS with slice run 18's layout](doc/images/top_routed.png)
 
@@ -52,7 +52,7 @@ make ci
 
 This runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/dcc_slice.toml` and `signoff/dcc.toml`, the slice flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), the floorplan and scan check, `signoff run --early` on the placed slice, the top's synthesis against the slice's views, `signoff run --early` on the top's netlist, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. A step that does not pass must stand in `signoff/pending`, or the command fails. The function checks of both levels and the flow steps run side by side. It took 16 minutes on commit 6348693 with an empty HOME (18 on 4fcb769 beside sign-off runs on the same machine, 14 on 39af76e), where it gave `ci: 8 passed, 0 failed` and listed the floorplan check as open (the slice's 46% starting utilization against the specification's 53%); on cb87b3d, before that change, it gave 9 passed in 15 minutes.
 
-`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. Slice run 18 passed a whole run of `signoff run signoff/dcc_slice.toml` (folder s18b), and top run r14 a whole run of `signoff run signoff/dcc.toml` but for ir and levels (folder t20); earlier runs were judged group by group, and the function group runs in CI. `runs/signoff.csv` is the file that `signoff run --record` wrote on slice run 18 and top run r14. The top's make reads the slice's clock insertion from the files that the slice's views write beside them. `make signoff` has not been run end to end. Slice run 16 was `make slice-views` on an empty build folder up to the eco stage; the patch stage of run 17r ran on its own on run 16's eco database with eight threads, and the trim stage of run 18 on run 17r's patch database, each database taken into the build folder once the stage's sum was written, and `make slice-views` went on from it. Top run r14 was `make` of the top's final database, GDS and views from synthesis on run 18's views. Top run r12 was `make` of the top's final database, GDS and views on those views, from synthesis, and top run r13 the same make after the H-tree and patch stages changed, which went on from the H-tree stage on r12's placement.
+`make model` runs the two Murphi models outside CI. `make slice-views` takes the slice to its hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF), and `make top-final top-views` takes the top to its GDS and views. `make signoff` runs the whole sign-off of both levels, slice first, and `make own-checks` runs the project's own checks. Slice run 18 passed a whole run of `signoff run signoff/dcc_slice.toml` (folder s18b), and top run r14 whole runs of `signoff run signoff/dcc.toml` that pass every check but ir (folders t20 and t21; levels passed on the slice in t21 and then, with its stale pending row removed, alone in t21l); earlier runs were judged group by group, and the function group runs in CI. `runs/signoff.csv` is the file that `signoff run --record` wrote on slice run 18 and top run r14. The top's make reads the slice's clock insertion from the files that the slice's views write beside them. `make signoff` has not been run end to end. Slice run 16 was `make slice-views` on an empty build folder up to the eco stage; the patch stage of run 17r ran on its own on run 16's eco database with eight threads, and the trim stage of run 18 on run 17r's patch database, each database taken into the build folder once the stage's sum was written, and `make slice-views` went on from it. Top run r14 was `make` of the top's final database, GDS and views from synthesis on run 18's views. Top run r12 was `make` of the top's final database, GDS and views on those views, from synthesis, and top run r13 the same make after the H-tree and patch stages changed, which went on from the H-tree stage on r12's placement.
 
 ## Layout of the repository
 
