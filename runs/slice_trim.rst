@@ -221,3 +221,10 @@ at 10:05 UTC. On r14 the fifth pass took under a second. With no time left for a
 its sign-off, the grid was taken back (commit 97f7e49), so the flow is again the one that made
 r14. Which shapes held the router was not read: the stopped run wrote no marker report. The grid's
 floorplan-stage figures above stand as the next step's estimate, not as a result.
+
+CI
+--
+
+``make ci`` on a clean clone with an empty HOME gave ``ci: 8 passed, 0 failed``, with the floorplan
+check listed as open, on commit fa863a3 in 20 minutes (beside top run r15's route) and on commit
+64f689b in 18 minutes (beside no other run).
