@@ -205,6 +205,10 @@ set tap_line_x [expr {$column + [ord::dbu_to_microns [expr {([$clock_box xMin] +
 set m7_pitch 10.8
 set m7_offset [format %.3f [expr {fmod($tap_line_x - $margin - 0.512 - $m7_pitch / 2 + 10 * $m7_pitch, $m7_pitch)}]]
 puts [format "floorplan: slice clock pins at x %.3f um, M7 strap offset %.3f um" $tap_line_x $m7_offset]
+# One VDD strap 1.3 um west of the tap line and one VSS strap 1.6 um east of
+# it (centre to centre) leave the H-tree 2.356 um between them.
+set tap_strap_gap(VDD) 1.3
+set tap_strap_gap(VSS) 1.6
 
 # Build the power grid
 source flow/top/pdn.tcl

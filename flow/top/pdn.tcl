@@ -14,8 +14,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 carries no signal, so its straps stand 4.2 um apart (0.5 um between
+# them).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.5 -pitch 4.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+
+# Tap-line straps
+# Sign-off's solver joins each slice's supply pins at their centres, which lie
+# on the tap line, midway between two M7 pairs 10.8 um apart, so a slice's
+# whole current first runs along its 0.288 um M6 pins to the nearest M7 strap.
+# One more strap of each rail close to the tap line shortens that run. The
+# pitch is larger than the die, so each adds one strap from edge to edge.
+foreach {net side} {VDD -1 VSS 1} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 400 -nets $net \
+    -offset [expr {$tap_line_x - $margin + $side * $tap_strap_gap($net)}]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
