@@ -77,7 +77,15 @@ $(TOP_BUILD)/patch_setup_SS.txt: $(TOP_BUILD)/routed.odb $(TOP_FLOW)/patch_setup
 $(TOP_BUILD)/patched.odb: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/patch_setup_SS.txt $(TOP_FLOW)/patch.tcl $(TOP_FLOW)/patch_common.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/patch.tcl 2>&1 | tee $(TOP_BUILD)/patch.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/patched.odb $(TOP_FLOW)/finish.tcl
+# Setup ECO: threshold swaps chosen at SS, hold judged at FF, each corner in
+# a session of its own
+$(TOP_BUILD)/eco_swaps.txt: $(TOP_BUILD)/patched.odb $(TOP_FLOW)/eco_setup.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/eco_setup.tcl 2>&1 | tee $(TOP_BUILD)/eco_setup.log
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/patched.odb $(TOP_BUILD)/eco_swaps.txt $(TOP_FLOW)/eco.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl
 	$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(TOP_BUILD)/finish.log
 
 # Stream out the layout
