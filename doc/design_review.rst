@@ -69,12 +69,12 @@ from ``make model``. Rows marked "further" were found while the plan was written
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat skew is far above 100 ps.
      - serious
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
-     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. With the slice's tree on LVT buffers (284.7 ps at SS on slice run 14n's routed views), top run r7's routed clock report passes at SS and FF: top registers 12.3 and 5.2 ps, ledger SRAM clocks 6.0 and 19.5 ps from the slices' registers, core skew 68.2 and 76.8 ps, core insertion 547.8 ps. Flat timing on the routed levels (slice run 14n with top run r7, 5% OCV) misses hold by 26.0 ps at SS and 43.4 ps at FF, and sign-off's hold by up to 38.7 ps, at channel 3's registers, whose branch the trim left 54 ps late. With the core net to the channel chains on the double rule and an M7 spine, and the trim steered by each group's worst corner, top run r10 (slice run 16p's views, slice tree 315.5 ps at SS) passes the routed clock report's top-register item at SS and FF (9.4 and 16.9 ps) and its skew and insertion items (core skew 63.0 and 48.1 ps, core insertion 563.6 ps), and sign-off's worst hold misses are no longer at the channel registers; but the ledger tag SRAM's clock stands 25.2 ps from the slices' registers at FF (17.1 ps at SS), since a threshold swap moves both corners the same way. Flat timing on the routed levels (slice run 16p with top run r10, 5% OCV) meets setup in every mode and corner and hold at SS, and misses hold by 9.5 ps at FF in func (85 endpoints) and shift (6); sign-off's top hold misses by 53.0 ps in shift at the AXI4-Lite command register, whose test clock comes through the clock mux. Top run r12 (views of slice run 17r) passes the clock report at SS (tap spread 0.5 ps, core skew 59.5 ps, top registers 11.6 ps and the ledger SRAMs 20.0 ps from the slices') and misses at FF only on the ledger SRAMs (23.5 ps); sign-off's clocks pass on the top, and its hold in shift passes at every corner once the flow times the registers behind the configuration clock gate. Flat timing on slice run 17r with top run r12 meets setup everywhere and hold at SS, and misses hold at FF by 8.7 ps in func (64 endpoints inside the slices, on paths from the top's ports) and 1.6 ps in shift (12). Top run r13 (SLVT buffers in front of the ledger SRAMs' clock pins, and the patch stage mending hold with setup read at SS) passes the clock report at SS and FF: tap spread 0.4 ps, core skew 59.8 and 47.1 ps, top registers 11.6 and 16.9 ps and the ledger SRAM clocks 16.0 and 16.8 ps from the slices' registers, core insertion 566.9 ps. Flat timing on slice run 17r with top run r13 (5% OCV) meets setup and hold in every mode and corner (setup +1.9 ps at SS, hold +3.9 ps at FF), and sign-off's slack and clocks pass on the top. So this row is met
+     - ``make top-clock-report`` on the routed top (placed-slice views): top registers 23.1 ps from the slices' at SS and 24.5 ps at FF, against 20, and core skew 128.0 ps at SS. After the reworked H-tree (top run r2, views of slice run 6's tree): top registers 2.2 ps and ledger SRAM clocks 16.1 ps from the slices' registers, core skew 48.8 ps, but core insertion 635.1 ps against 595, not yet read on a routed top. On the routed top run r3 (views of slice run 8, late clock gates raised up the tree): top registers 0.8 ps from the slices' at SS and 18.8 ps at FF, core skew 74.1 ps, but ledger SRAM clocks 22.5 ps (SS) and 43.9 ps (FF) and core insertion 630.2 ps against 595. ``make own-flat-timing-placed`` on both placed levels with their trees: hold -360.3 ps at SS, because the top's branches then assumed a 400 ps slice tree; flat timing has not been run on the routed levels. Top run r5 (H-tree guided on M7 and trimmed on its extraction, views of slice run 9's placement with run 8's tree): routed clock report passes at SS and FF, top registers 0.2 ps (SS) and 8.8 ps (FF) and ledger SRAM clocks 1.4 and 2.3 ps from the slices' registers, core skew 42.7 ps, core insertion 574.5 ps; with slice run 12's longer tree (404.2 ps) the top registers read 42.7 ps early and the core insertion 596.6 ps. With the slice's tree on LVT buffers (284.7 ps at SS on slice run 14n's routed views), top run r7's routed clock report passes at SS and FF: top registers 12.3 and 5.2 ps, ledger SRAM clocks 6.0 and 19.5 ps from the slices' registers, core skew 68.2 and 76.8 ps, core insertion 547.8 ps. Flat timing on the routed levels (slice run 14n with top run r7, 5% OCV) misses hold by 26.0 ps at SS and 43.4 ps at FF, and sign-off's hold by up to 38.7 ps, at channel 3's registers, whose branch the trim left 54 ps late. With the core net to the channel chains on the double rule and an M7 spine, and the trim steered by each group's worst corner, top run r10 (slice run 16p's views, slice tree 315.5 ps at SS) passes the routed clock report's top-register item at SS and FF (9.4 and 16.9 ps) and its skew and insertion items (core skew 63.0 and 48.1 ps, core insertion 563.6 ps), and sign-off's worst hold misses are no longer at the channel registers; but the ledger tag SRAM's clock stands 25.2 ps from the slices' registers at FF (17.1 ps at SS), since a threshold swap moves both corners the same way. Flat timing on the routed levels (slice run 16p with top run r10, 5% OCV) meets setup in every mode and corner and hold at SS, and misses hold by 9.5 ps at FF in func (85 endpoints) and shift (6); sign-off's top hold misses by 53.0 ps in shift at the AXI4-Lite command register, whose test clock comes through the clock mux. Top run r12 (views of slice run 17r) passes the clock report at SS (tap spread 0.5 ps, core skew 59.5 ps, top registers 11.6 ps and the ledger SRAMs 20.0 ps from the slices') and misses at FF only on the ledger SRAMs (23.5 ps); sign-off's clocks pass on the top, and its hold in shift passes at every corner once the flow times the registers behind the configuration clock gate. Flat timing on slice run 17r with top run r12 meets setup everywhere and hold at SS, and misses hold at FF by 8.7 ps in func (64 endpoints inside the slices, on paths from the top's ports) and 1.6 ps in shift (12). Top run r13 (SLVT buffers in front of the ledger SRAMs' clock pins, and the patch stage mending hold with setup read at SS) passes the clock report at SS and FF: tap spread 0.4 ps, core skew 59.8 and 47.1 ps, top registers 11.6 and 16.9 ps and the ledger SRAM clocks 16.0 and 16.8 ps from the slices' registers, core insertion 566.9 ps. Flat timing on slice run 17r with top run r13 (5% OCV) meets setup and hold in every mode and corner (setup +1.9 ps at SS, hold +3.9 ps at FF), and sign-off's slack and clocks pass on the top. So this row is met. Top run r17, on the grid of commit 5c32973 with its straps beside the H-tree, passes the clock report at SS and FF with less margin: top registers 14.0 and 19.1 ps and the ledger SRAM clocks 19.9 and 19.6 ps from the slices' registers, core insertion 585.1 ps; flat timing on slice run 18 with top run r17 meets setup and hold in every mode and corner (setup +7.4 ps at SS, hold +2.0 ps at FF). Top run r16, whose VSS strap 1.3 um east of the tap line pushed the clock trunk onto M5 in the strip, missed the clock report at FF (20.4 and 21.2 ps) and was not taken
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
-     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. On slice run 14n sign-off reads 0.584% (VDD) and 0.515% (VSS) at 35.78 mW, against 0.4%. Top run r7's sign-off ir passes at the bumps of the 187.758 by 638.280 um die, with the slices' power as their views give it. Slice run 15 (M5 core straps every 2.7 um) passed sign-off's ir. Slice run 16p, with the same grid, buffered ports and 37.20 mW on the workload, reads 0.4026% on VSS against 0.4% and passes on VDD, and top run r10's sign-off ir passes at 0.773% against 1.6%. Slice run 17r (the second patch stage) reads 0.4039% on VSS at 37.27 mW, and top run r12's sign-off ir passes at 0.773%; top run r13's at 0.799%. The slice's worst VSS node is an SRAM clock buffer 1.9 um along its rail from the nearest ground strap that crosses its row; slice run 17t moved it onto that strap, but that run was withdrawn for its timing (record "Second slice patch, the top patch stage and the drc width markers", section "Slice runs 17s and 17t (withdrawn)"). Slice run 18's trim stage gave that buffer the regular threshold (record "Slice trim stage", section "Slice run 18: the trim stage"), and its whole sign-off run reads 0.363% on VSS and 0.353% on VDD at 37.27 mW, so the slice meets its 0.4%. With the slice signed off, the top's ir counts each slice at that run's 37.27 mW rather than at its views' power, and top run r14 reads 3.84% on VDD and 3.68% on VSS against 1.6% (record "Slice trim stage", sections "Top run r14" and "Cause of the top's drop"), so this row stays open. A denser grid (commit 64ec284: M8 every 4.2 um, extra M7 straps beside each slice's tap line) reads 1.15% and 1.30% on its floorplan, but its detailed route stalled (top run r15) and it was taken back
+     - ``signoff run`` ir at both levels. The slice's run on the first routed layout of slice run 8 (two detailed-route passes, with its route shorts) reads 2.83% on VDD, beside the eastern data SRAM, and 0.92% on VSS, fed at each rail's 21 M6 pin shapes, so the slice fails its 0.4% and its grid needs rework. The top's run has not measured it, because it reads the slice GDS from the build folder, and the bump array in ``signoff/dcc.toml`` (50 um a rail, feed points on the M9 strap under each bump, checked by ``make own-ir-bumps``) was for the earlier die; it is now for the 185.274 by 579.960 um die. The slice's 2.83% came from 18 via stacks that pdngen dropped under the data SRAMs' halo (``PDN-0195``); with the reworked grid OpenROAD's own analysis of slice run 10's placement reads 1.09% (VDD) and 1.00% (VSS) against 1.39% and 1.08% before, and sign-off's ir did not run on slice run 12 because its final netlist fails the workload. On slice run 14n sign-off reads 0.584% (VDD) and 0.515% (VSS) at 35.78 mW, against 0.4%. Top run r7's sign-off ir passes at the bumps of the 187.758 by 638.280 um die, with the slices' power as their views give it. Slice run 15 (M5 core straps every 2.7 um) passed sign-off's ir. Slice run 16p, with the same grid, buffered ports and 37.20 mW on the workload, reads 0.4026% on VSS against 0.4% and passes on VDD, and top run r10's sign-off ir passes at 0.773% against 1.6%. Slice run 17r (the second patch stage) reads 0.4039% on VSS at 37.27 mW, and top run r12's sign-off ir passes at 0.773%; top run r13's at 0.799%. The slice's worst VSS node is an SRAM clock buffer 1.9 um along its rail from the nearest ground strap that crosses its row; slice run 17t moved it onto that strap, but that run was withdrawn for its timing (record "Second slice patch, the top patch stage and the drc width markers", section "Slice runs 17s and 17t (withdrawn)"). Slice run 18's trim stage gave that buffer the regular threshold (record "Slice trim stage", section "Slice run 18: the trim stage"), and its whole sign-off run reads 0.363% on VSS and 0.353% on VDD at 37.27 mW, so the slice meets its 0.4%. With the slice signed off, the top's ir counts each slice at that run's 37.27 mW rather than at its views' power, and top run r14 reads 3.84% on VDD and 3.68% on VSS against 1.6% (record "Slice trim stage", sections "Top run r14" and "Cause of the top's drop"), and the row stayed open. A denser grid (commit 64ec284: M8 every 4.2 um, extra M7 straps beside each slice's tap line) reads 1.15% and 1.30% on its floorplan, but its detailed route stalled (top run r15) and it was taken back. The grid of commit 5c32973 keeps M8 every 4.2 um and adds, in the core grid, one VDD strap 1.3 um west and one VSS strap 1.6 um east of the tap line across the die (record "Top grid for the signed-off slices"); top run r17 on it routes, passes the clock report, and its whole sign-off run (folder t24) reads 1.37% on VDD and 1.35% on VSS against 1.6%, so this row is met at both levels
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after its request.
      - serious

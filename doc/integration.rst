@@ -75,6 +75,17 @@ Every register is on a scan chain. Chains are stitched by the flow.
 For shift, hold ``scan_en`` and ``test_mode`` high. In test mode the AXI4-Lite domain runs on ``clk``
 and every output valid is held low, so shifting sends no transfer to the fabric or the memory side.
 
+Power grid
+----------
+
+The top's supply pins are its M9 straps (1.6 um wide, VDD and VSS 3.2 um apart, a pair every 25 um),
+which cross M8 straps every 4.2 um. Sign-off judges the static drop with each rail's bumps 50 um
+apart on those straps, VSS offset by half a pitch, each bump feeding its strap at three points under
+its 16 um pad; the feed points are listed in ``signoff/dcc.toml`` and written by ``make
+own-ir-bumps``. A package whose bumps stand further apart, or reach fewer straps, gives a larger
+drop than the 1.37% (VDD) of top run r17's sign-off. The slices' supply pins are M6 straps, which
+the top joins from M7; beside each slice's tap line stand one extra VDD and one extra VSS strap.
+
 Hand-off views
 --------------
 
@@ -106,6 +117,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c4e2c64 (``rtl/`` has not changed since). The misses that remain are
-physical: the slice's detailed route, its static drop and the top's hold, and none of the runs that
-show them has called for a change of logic. A change to ``rtl/`` after the freeze is made only for a
+physical: the slice's starting utilization and aspect, its size and its placed timing, and none of
+the runs that show them has called for a change of logic. A change to ``rtl/`` after the freeze is made only for a
 fault that a test or a sign-off run finds, and the README names it with its commit.

@@ -440,6 +440,24 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 17 after five passes; the fifth took 18 minutes on one thread
      - ir 1.15% (VDD) and 1.30% (VSS) on its floorplan, sign-off's ir script by hand
      - `Slice trim stage <slice_trim.rst>`_
+   * - top run r16 (top grid M8 every 4.2 um, VDD and VSS straps 1.3 um either side of the tap line, on slice run 18's views)
+     - final stage, GDS, views, clock report; whole sign-off stopped
+     - -
+     - -
+     - +5.7 (FF, patch stage before routing)
+     - 35 wires
+     - 0 after the patch stage (2,713 nets, 1,366 delay cells)
+     - clock report fails at FF (top registers 20.4 ps, ledger SRAMs 21.2 ps against 20; southern taps 7.3 ps late); sign-off ir 1.37% (VDD) and 1.29% (VSS)
+     - `Top grid for the signed-off slices <top_grid.rst>`_
+   * - top run r17 (grid of commit 5c32973: M8 every 4.2 um, VDD strap 1.3 um west and VSS strap 1.6 um east of the tap line; eco stage of commit 63eeead; slice run 18's views)
+     - final stage, GDS, views, clock report, whole sign-off
+     - +7.4 (sign-off, after two eco swaps; -2.4 before them), met at every corner
+     - 0
+     - +6.6 (FF), met in both modes at every corner; flat: +2.0 (FF)
+     - 36 wires
+     - 0 after the patch stage (1,659 nets, 833 delay cells); routing, lvs and drc (244 of 1,216 windows) pass
+     - ``SIGNOFF PASS dcc: 29 passed``; ir 1.37% (VDD) and 1.35% (VSS); clock report passes at SS and FF (tap spread 0.5 ps, ledger SRAMs 19.9 / 19.6 ps); hold buffers 4.87%, SLVT 7.4%
+     - `Top grid for the signed-off slices <top_grid.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5
