@@ -255,3 +255,18 @@ SS and FF with 5% OCV: setup +7.4 ps at SS in func, hold +13.5 ps at SS and +2.0
 and in shift (the low data SRAM's write data pins of slices 1 and 3, as on r14). ``make
 own-scan-shift-top`` passes on the final database with slice run 18: 36 chains, 42,705 registers, a
 1,316-bit pattern with no bit error and the 10 output valids low in every test-mode cycle.
+
+Further drc draws
+-----------------
+
+sign-off's drc checks a sample of windows, and ``--seed`` draws another. ``signoff run
+signoff/dcc_slice.toml --only drc --seed 2 -j 2`` on slice run 18 (15:50 to 16:05 UTC) passed on
+another 45 of the slice's 221 windows (``SIGNOFF PARTIAL``, drc 3 of 3); its folder was then moved
+out of the build folder, so that the top's levels check reads only the slice's whole run.
+TOP_DRC_PLACEHOLDER
+
+CI
+--
+
+``make ci`` on a clean clone of commit 512e0ea with an empty HOME gave ``ci: 8 passed, 0 failed``,
+with the floorplan check listed as open, in 15 minutes (beside the two drc runs above).
