@@ -261,9 +261,12 @@ Further drc draws
 
 sign-off's drc checks a sample of windows, and ``--seed`` draws another. ``signoff run
 signoff/dcc_slice.toml --only drc --seed 2 -j 2`` on slice run 18 (15:50 to 16:05 UTC) passed on
-another 45 of the slice's 221 windows (``SIGNOFF PARTIAL``, drc 3 of 3); its folder was then moved
-out of the build folder, so that the top's levels check reads only the slice's whole run.
-TOP_DRC_PLACEHOLDER
+a second draw of 45 of the slice's 221 windows (``SIGNOFF PARTIAL``, drc 3 of 3); its folder was
+then moved out of the build folder, so that the top's levels check reads only the slice's whole
+run. ``signoff run signoff/dcc.toml --only drc --seed 2 -j 4`` on top run r17 (folder t24d2, 15:50
+to 16:38 UTC) passed on a second draw of 244 of the die's 1,216 windows (``SIGNOFF PARTIAL``, drc 3
+of 3). Which windows the two draws share was not read, so together they cover at most 90 of the
+slice's windows and 488 of the top's.
 
 CI
 --

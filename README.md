@@ -2,7 +2,7 @@
 
 Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four identical slices, each a hardened partition, serve one HBM channel apiece. A shared top holds the dirty-region ledger (256 sets by four ways in two SRAMs), the drain engine, per-slice ordering fences and the AXI4-Lite registers. The block has 18 SRAM macros and a scripted top-level H-tree.
 
-Both levels **pass a whole sign-off run**. Their full RTL is frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and passes its whole run (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r17: the grid of commit 5c32973, with M8 straps every 4.2 um and one M7 strap of each rail beside the slices' tap line, and the eco stage of commit 63eeead) passes its whole run (`SIGNOFF PASS dcc: 29 passed`, folder t24): setup +7.4 ps at SS and hold +6.6 ps at FF in both modes, a static drop of 1.37% on VDD and 1.35% on VSS against 1.6% with each slice at its signed-off 37.27 mW, 165.3 mW on the workload, and drc on the 244 of the die's 1,216 windows that the command draws (the rest were not checked). The project's clock report and flat timing pass at SS and FF. The specification's misses that remain are the slice's starting utilization and aspect, its size (34,658 cells against about 28,000) and its placed timing (-82.8 ps against -50); each stands in `signoff/pending`.
+Both levels **pass a whole sign-off run**. Their full RTL is frozen at commit c4e2c64, and every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full line and branch coverage. Slice run 18, slice run 16's eco database (the slice flow from synthesis on an empty build folder) through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3, routes with no violation at 46% starting utilization and 1.35:1 instead of the specification's 53% at 3:2 (which did not route in five attempts), and passes its whole run (`SIGNOFF PASS dcc_slice: 28 passed`): setup +4.6 ps at SS and hold +3.4 ps at FF, no pin over the slew limit, port-register skew 41.5 ps at SS against 50, and a static drop of 0.363% on VSS against 0.4%. The top on run 18's views (top run r17: the grid of commit 5c32973, with M8 straps every 4.2 um and one M7 strap of each rail beside the slices' tap line, and the eco stage of commit 63eeead) passes its whole run (`SIGNOFF PASS dcc: 29 passed`, folder t24): setup +7.4 ps at SS and hold +6.6 ps at FF in both modes, a static drop of 1.37% on VDD and 1.35% on VSS against 1.6% with each slice at its signed-off 37.27 mW, 165.3 mW on the workload, and drc on the 244 of the die's 1,216 windows that the command draws, and on a second draw of 244 (`--seed 2`); the rest were not checked. The project's clock report and flat timing pass at SS and FF. The specification's misses that remain are the slice's starting utilization and aspect, its size (34,658 cells against about 28,000) and its placed timing (-82.8 ps against -50); each stands in `signoff/pending`.
 
 ![Top run r17, routed, drawn from its GDS with slice run 18's layout](doc/images/top_routed.png)
 
