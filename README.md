@@ -10,7 +10,7 @@ Both levels **pass a whole sign-off run**. Their full RTL is frozen at commit c4
 
 ## Targets
 
-Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit 512e0ea. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates. Slice run 16 is the slice flow of commit 93082ed from synthesis on an empty build folder, and run 16p the same with the patch stage of commit 37b5dbb; top runs r9 and r10 are the top flow on the views of runs 16 and 16p, r10 with the hold stage of commit b236392 ([slice record](runs/slice_eco_swaps.rst), [top record](runs/top_hold_sessions.rst)). Slice run 17r is run 16's eco database through the patch stage of commit 6ff184a, and top run r12 the top flow of commit 21245cb from synthesis on its views, with the Liberty read without the clock gate's arc condition, the top patch stage and the H-tree rule at three times the minimum width. Top run r13 is the top flow of commit b7225fa on the same views, from the H-tree stage on r12's placement, with SLVT buffers in the ledger SRAMs' clock chains and the patch stage judging setup at SS; slice runs 17s and 17t, two further patch stages, were withdrawn ([record](runs/patch_rounds.rst)). Slice run 18 is run 17r's patch database through the trim stage of commit 6db27d3, and top run r14 the top flow of commit b7225fa from synthesis on its views; top run r15, on the grid of commit 64ec284, was stopped in detailed routing ([record](runs/slice_trim.rst)). Top runs r16 and r17 are the top flow from the floorplan stage on r14's netlist with two forms of the grid of commit 5c32973, and r17 went on through the eco stage of commit 63eeead ([record](runs/top_grid.rst)).
+Figures come from the runs named beside them. CI is `make ci` on a clean checkout of commit 512e0ea. Slice run 5 is the slice flow on the RTL of commit 1fb0ee1 ([record](runs/slice_route.rst)), and slice runs 6 and 7 are on the RTL of commits 876ffc6 and ffacb7e ([record](runs/slice_tree.rst)). Slice run 8 is on the RTL of commit a49a3c1, which differs from the current RTL only in a comment. Top run r2 is the top flow of commit 081017e on views written from the tree of slice run 6, and top run r3 the top flow of commit 46c9d41 on views written from the global route of slice run 8 ([record](runs/top_htree.rst)). Slice runs 9 to 12 are on the current RTL with the flow changes of commits cdbd167 to b4a726d ([record](runs/slice_closure.rst)), and top runs r4 and r5 are the top flow of commit dbccde2 on views of slice run 9's placement with run 8's tree in their clock arcs. Slice runs 13 and 14 are on the same netlist with the flow of commits a16d0a6 and 3d4afc0, and run 14n is run 14's route taken through the final stage, GDS and views of commit 579ef48 without the eco stage ([record](runs/slice_clean_route.rst)). Top runs r6 to r8 are the top flow on run 14n's views ([record](runs/top_routed_slice.rst)). The top's runs used views of a slice that was not signed off, and typical-only SRAM models ([record](runs/top_route.rst)), so their figures are estimates. Slice run 16 is the slice flow of commit 93082ed from synthesis on an empty build folder, and run 16p the same with the patch stage of commit 37b5dbb; top runs r9 and r10 are the top flow on the views of runs 16 and 16p, r10 with the hold stage of commit b236392 ([slice record](runs/slice_eco_swaps.rst), [top record](runs/top_hold_sessions.rst)). Slice run 17r is run 16's eco database through the patch stage of commit 6ff184a, and top run r12 the top flow of commit 21245cb from synthesis on its views, with the Liberty read without the clock gate's arc condition, the top patch stage and the H-tree rule at three times the minimum width. Top run r13 is the top flow of commit b7225fa on the same views, from the H-tree stage on r12's placement, with SLVT buffers in the ledger SRAMs' clock chains and the patch stage judging setup at SS; slice runs 17s and 17t, two further patch stages, were withdrawn ([record](runs/patch_rounds.rst)). Slice run 18 is run 17r's patch database through the trim stage of commit 6db27d3, and top run r14 the top flow of commit b7225fa from synthesis on its views; top run r15, on the grid of commit 64ec284, was stopped in detailed routing ([record](runs/slice_trim.rst)). Top runs r16 and r17 are the top flow from the floorplan stage on r14's netlist with two forms of the denser grid, r17's being that of commit 5c32973, and r17 went on through the eco stage of commit 63eeead ([record](runs/top_grid.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
