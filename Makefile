@@ -29,13 +29,27 @@ model:
 	bash scripts/run_models.sh
 
 # Build both levels to GDS and views, then run the whole sign-off and the own checks
-# The top's flow reads the routed slice's views, so the slice goes first.
+# Thread counts are pinned, since a stage repeats exactly only at a fixed count.
+# The top's flow reads the routed slice's views, so the slice goes first; the
+# slice's sign-off then runs beside the top's flow. Every step runs, and the
+# target fails if any did.
+SIGNOFF_SLICE_THREADS := 10
+SIGNOFF_TOP_THREADS := 6
+SIGNOFF_JOBS := 4
 signoff:
-	$(MAKE) slice-views
-	$(MAKE) top-final top-views
-	signoff run signoff/dcc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/dcc_slice
-	signoff run signoff/dcc.toml -j $(THREADS) --out $(BUILD)/signoff/dcc
-	$(MAKE) own-checks
+	$(MAKE) SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) slice-views
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/dcc_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/dcc_slice \
+	  > $(BUILD)/signoff/dcc_slice.log 2>&1 & slice_run=$$!; \
+	$(MAKE) TOP_THREADS=$(SIGNOFF_TOP_THREADS) top-final top-views || status=1; \
+	wait $$slice_run || status=1; \
+	cat $(BUILD)/signoff/dcc_slice.log; \
+	if [ $$status = 0 ]; then \
+	  signoff run signoff/dcc.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/dcc || status=1; \
+	  $(MAKE) TOP_THREADS=2 top-clock-report || status=1; \
+	  $(MAKE) OWN_THREADS=2 own-checks || status=1; \
+	fi; \
+	exit $$status
 
 -include flow/slice/slice.mk
 -include flow/top/top.mk
