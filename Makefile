@@ -54,3 +54,4 @@ signoff:
 -include flow/slice/slice.mk
 -include flow/top/top.mk
 -include flow/own.mk
+-include flow/views.mk
