@@ -119,16 +119,16 @@ OWN_EXPECT_FAIL = $(OWN_ROOT)/scripts/own/expect_fail.sh
 .PHONY: own-faults
 own-faults:
 	mkdir -p $(OWN_FAULTS)
-	cd $(OWN_ROOT) && python3 verify/faults/drop_reset.py $(OWN_SLICE_SYNTH) fab_out_valid $(OWN_FAULTS)/slice_no_reset.v
+	cd $(OWN_ROOT) && python3 tests/cases/faults/drop_reset.py $(OWN_SLICE_SYNTH) fab_out_valid $(OWN_FAULTS)/slice_no_reset.v
 	bash $(OWN_EXPECT_FAIL) reset-sim bash $(OWN_SCRIPTS)/reset_sim.sh slice $(OWN_FAULTS)/slice_no_reset.v $(OWN_FAULTS)/reset_sim
 	cd $(OWN_ROOT) && OWN_DB=$(OWN_SLICE_DB) OWN_NETLIST=$(OWN_FAULTS)/slice_stitched.v openroad -threads 1 -no_init -exit scripts/own/write_netlist.tcl
-	cd $(OWN_ROOT) && python3 verify/faults/break_chain.py $(OWN_FAULTS)/slice_stitched.v 100 $(OWN_FAULTS)/slice_cut_chain.v
+	cd $(OWN_ROOT) && python3 tests/cases/faults/break_chain.py $(OWN_FAULTS)/slice_stitched.v 100 $(OWN_FAULTS)/slice_cut_chain.v
 	bash $(OWN_EXPECT_FAIL) scan-shift bash $(OWN_SCRIPTS)/scan_shift.sh slice $(OWN_FAULTS)/slice_cut_chain.v $(OWN_FAULTS)/scan_shift
-	$(OWN_PYTHON) $(OWN_ROOT)/verify/faults/slvt_swap.py $(OWN_SLICE_DB) $(OWN_FAULTS)/slice_slvt.odb
+	$(OWN_PYTHON) $(OWN_ROOT)/tests/cases/faults/slvt_swap.py $(OWN_SLICE_DB) $(OWN_FAULTS)/slice_slvt.odb
 	bash $(OWN_EXPECT_FAIL) slvt $(OWN_PYTHON) $(OWN_SCRIPTS)/slvt_share.py $(OWN_FAULTS)/slice_slvt.odb
-	cd $(OWN_ROOT) && OWN_DB=$(OWN_FAULTS)/hold_design.odb openroad -threads 1 -no_init -exit verify/faults/hold_design.tcl
+	cd $(OWN_ROOT) && OWN_DB=$(OWN_FAULTS)/hold_design.odb openroad -threads 1 -no_init -exit tests/cases/faults/hold_design.tcl
 	bash $(OWN_EXPECT_FAIL) hold-buffers $(OWN_PYTHON) $(OWN_SCRIPTS)/hold_buffers.py $(OWN_FAULTS)/hold_design.odb
-	$(OWN_PYTHON) $(OWN_ROOT)/verify/faults/shrink_core.py $(OWN_SLICE_DB) $(OWN_FAULTS)/slice_small_core.odb
+	$(OWN_PYTHON) $(OWN_ROOT)/tests/cases/faults/shrink_core.py $(OWN_SLICE_DB) $(OWN_FAULTS)/slice_small_core.odb
 	bash $(OWN_EXPECT_FAIL) utilization $(OWN_PYTHON) $(OWN_SCRIPTS)/utilization.py $(OWN_FAULTS)/slice_small_core.odb
 	bash $(OWN_EXPECT_FAIL) ir-bumps $(OWN_PYTHON) $(OWN_SCRIPTS)/ir_bumps.py $(OWN_SLICE_DB) $(OWN_FAULTS)/ir_bumps.toml
 	bash $(OWN_EXPECT_FAIL) flat-timing env OWN_TOP_NETLIST=$(OWN_TOP_SYNTH) OWN_SLICE_NETLIST=$(OWN_SLICE_SYNTH) \

@@ -2,8 +2,66 @@ Runs
 ====
 
 Every figure is at SS (0.63 V, 100 C) unless a column says otherwise. Runs before the clock tree use ideal
-clocks. The top's runs use slice views written from a placed slice with an ideal clock, and every SRAM
-has a typical-only model, so the top's figures are estimates. A dash means the stage did not measure it.
+clocks, and so does every placed figure. The top's runs before top run r6 use slice views written from a
+placed slice or a slice before its detailed route. Every SRAM has a fakeram abstract and a typical-only
+Liberty model, so every figure that involves SRAM timing or power is an estimate. A dash means the stage
+did not measure it.
+
+Current layouts
+---------------
+
+Slice run 18 and top run r17 are the layouts in the build folder, and both passed a whole sign-off run.
+Slice run 18 is slice run 16's eco database (the slice flow from synthesis on an empty build folder)
+taken through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3. It routes with no
+violation at 46% starting utilization and 1.35:1, because the specification's 53% at 3:2 did not route in
+five attempts. Top run r17 is the top on slice run 18's views, with the grid of commit 5c32973 (M8 straps
+every 4.2 um and one M7 strap of each rail beside the slices' tap line) and the eco stage of commit
+63eeead. Their whole sign-off runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 18 (folder s18b)
+     - Top run r17 (folder t24)
+   * - verdict
+     - ``SIGNOFF PASS dcc_slice: 28 passed``
+     - ``SIGNOFF PASS dcc: 29 passed``
+   * - setup
+     - +4.6 ps at SS, met in func and shift at SS, TT and FF
+     - +7.4 ps at SS in func, met in func and shift at SS, TT and FF
+   * - hold
+     - +3.4 ps at FF, met at every corner
+     - +6.6 ps at FF, met in both modes at every corner
+   * - slew
+     - no pin over the limit
+     - pass
+   * - port-register skew at SS
+     - 41.5 ps against 50 ps
+     - -
+   * - static IR drop
+     - 0.363% on VSS and 0.353% on VDD against 0.4%
+     - 1.37% on VDD and 1.35% on VSS against 1.6%, each slice at its signed-off 37.27 mW
+   * - power on the workload
+     - 37.27 mW
+     - 165.3 mW
+   * - drc
+     - 45 of the die's 221 windows, and 45 more in a second draw (``--seed 2``)
+     - 244 of the die's 1,216 windows, and 244 more in a second draw (``--seed 2``, folder t24d2)
+
+The windows that drc did not draw were not checked. The project's clock report and flat timing pass at SS
+and FF. Every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and
+full line and branch coverage. RTL freeze is declared at commit c4e2c64, whose ``rtl/`` is unchanged
+since (see the integration notes).
+
+The specification's misses that remain are the slice's starting utilization and aspect, its size (34,658
+cells against about 28,000) and its placed timing (-82.8 ps against -50 ps), and each stands in
+``signoff/pending``. No run has called for a change of logic to reach them. The die-area goals, locked
+after these sign-off runs, stand there too: 21,123 um2 against 18,470 um2 for the slice and 119,842 um2
+against 107,500 um2 for the block, since the die holds four slices of the 46% outline.
+
+Run table
+---------
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +257,7 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - `Slice eco by threshold swaps, buffered ports and the full rebuild <slice_eco_swaps.rst>`_
    * - slice run 16 (flow 93082ed from synthesis, empty build folder, twelve threads)
      - views, sign-off (``--only logic,layout,timing``)
-     - -82.8 placed, -24.2 at global route, -119.2 routed, -8.9 after the eco (942 swaps); sign-off output setup -6.3
+     - -82.8 placed (ideal clock), -24.2 at global route, -119.2 routed, -8.9 after the eco (942 swaps); sign-off output setup -6.3
      - -6,022 routed
      - -3.1 (FF)
      - 0 after 9 extra iterations
@@ -266,7 +324,7 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0
      - +3.4 (FF), met at every corner
      - -
-     - 0 after the trim (6 nets); routing, drc and lvs pass
+     - 0 after the trim (6 nets); routing, drc (45 of 221 windows, and 45 more in a second draw) and lvs pass
      - gatesim 24 of 24; no slew pin over (worst 314.6 ps); port skew 41.5 ps; IR VSS 0.363%; SLVT 8.6%
      - `Slice trim stage <slice_trim.rst>`_
    * - slice in CI (33,903 cells, frozen RTL, ``WT_DEPTH`` 27, eight chains of 1,174 or 1,175)
@@ -455,7 +513,7 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - 0
      - +6.6 (FF), met in both modes at every corner; flat: +2.0 (FF)
      - 36 wires
-     - 0 after the patch stage (1,659 nets, 833 delay cells); routing, lvs and drc (244 of 1,216 windows) pass
+     - 0 after the patch stage (1,659 nets, 833 delay cells); routing, lvs and drc (244 of 1,216 windows, and 244 more in a second draw, folder t24d2) pass
      - ``SIGNOFF PASS dcc: 29 passed``; ir 1.37% (VDD) and 1.35% (VSS); clock report passes at SS and FF (tap spread 0.5 ps, ledger SRAMs 19.9 / 19.6 ps); hold buffers 4.87%, SLVT 7.4%
      - `Top grid for the signed-off slices <top_grid.rst>`_
    * - own checks (slice run 5, top snap4)
@@ -476,3 +534,208 @@ has a typical-only model, so the top's figures are estimates. A dash means the s
      - not run
      - 16.0% of the strip
      - this table; the worst paths end at the slices' ``mem_rd_valid`` and ``mem_cmd_ready``, whose view arcs carry the hold buffers of the slice's input ports
+
+Commits and flows
+-----------------
+
+Each run below is the flow of the commit named, on the input named. The top's runs before top run r14
+used views of a slice that was not signed off, and typical-only SRAM models (`Top route
+<top_route.rst>`_), so their figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Flow
+     - Record
+   * - slice run 5
+     - RTL of commit 1fb0ee1
+     - slice flow
+     - `Slice route <slice_route.rst>`_
+   * - slice runs 6 and 7
+     - RTL of commits 876ffc6 and ffacb7e
+     - slice flow
+     - `Slice tree and gate enables <slice_tree.rst>`_
+   * - slice run 8
+     - RTL of commit a49a3c1, which differs from the current RTL only in a comment
+     - slice flow
+     - `Slice tree and gate enables <slice_tree.rst>`_
+   * - top run r2
+     - views written from the tree of slice run 6
+     - top flow of commit 081017e
+     - `Top H-tree <top_htree.rst>`_
+   * - top run r3
+     - views written from the global route of slice run 8
+     - top flow of commit 46c9d41
+     - `Top H-tree <top_htree.rst>`_
+   * - slice runs 9 to 12
+     - current RTL
+     - slice flow with the changes of commits cdbd167 to b4a726d
+     - `Slice hold cells, grid and detailed route <slice_closure.rst>`_
+   * - top runs r4 and r5
+     - views of slice run 9's placement, with run 8's tree in their clock arcs
+     - top flow of commit dbccde2
+     - `Top H-tree <top_htree.rst>`_
+   * - slice runs 13 and 14
+     - the netlist of slice runs 9 to 12
+     - slice flow of commits a16d0a6 and 3d4afc0
+     - `Slice gated branches, core size and the first clean route <slice_clean_route.rst>`_
+   * - slice run 14n
+     - slice run 14's route
+     - final stage, GDS and views of commit 579ef48, without the eco stage
+     - `Slice gated branches, core size and the first clean route <slice_clean_route.rst>`_
+   * - top runs r6 to r8
+     - slice run 14n's views
+     - top flow, r7 of commit c94ae9e and r8 of commit c2ac8c4
+     - `Top on the routed slice's views <top_routed_slice.rst>`_
+   * - slice run 16
+     - synthesis on an empty build folder
+     - slice flow of commit 93082ed
+     - `Slice eco by threshold swaps, buffered ports and the full rebuild <slice_eco_swaps.rst>`_
+   * - slice run 16p
+     - as slice run 16
+     - slice flow with the patch stage of commit 37b5dbb
+     - `Slice eco by threshold swaps, buffered ports and the full rebuild <slice_eco_swaps.rst>`_
+   * - top runs r9 and r10
+     - views of slice runs 16 and 16p
+     - top flow of commit 93082ed for r9, and of commit b236392 with the hold stage for r10
+     - `Top on slice run 16, and hold in sessions of one mode and one corner <top_hold_sessions.rst>`_
+   * - slice run 17r
+     - slice run 16's eco database
+     - patch stage of commit 6ff184a
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice runs 17s and 17t (withdrawn)
+     - slice run 16's eco database
+     - two further patch stages
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - top run r12
+     - slice run 17r's views, from synthesis
+     - top flow of commit 21245cb, with the Liberty read without the clock gate's arc condition, the top
+       patch stage and the H-tree rule at three times the minimum width
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - top run r13
+     - slice run 17r's views, from the H-tree stage on r12's placement
+     - top flow of commit b7225fa, with SLVT buffers in the ledger SRAMs' clock chains and the patch stage
+       judging setup at SS
+     - `Second slice patch, the top patch stage and the drc width markers <patch_rounds.rst>`_
+   * - slice run 18
+     - slice run 17r's patch database
+     - trim stage of commit 6db27d3
+     - `Slice trim stage <slice_trim.rst>`_
+   * - top run r14
+     - slice run 18's views, from synthesis
+     - top flow of commit b7225fa
+     - `Slice trim stage <slice_trim.rst>`_
+   * - top run r15 (stopped in detailed routing)
+     - r14's synthesized netlist and slice run 18's views
+     - top flow with the grid of commit 64ec284
+     - `Slice trim stage <slice_trim.rst>`_
+   * - top runs r16 and r17
+     - r14's synthesized netlist and slice run 18's views, from the floorplan stage
+     - top flow with two forms of the denser grid, r17's that of commit 5c32973; r17 went on through the
+       eco stage of commit 63eeead
+     - `Top grid for the signed-off slices <top_grid.rst>`_
+
+How the runs were made
+----------------------
+
+Slice run 16 was ``make slice-views`` on an empty build folder up to the eco stage. The patch stage of
+slice run 17r ran on its own on run 16's eco database with eight threads, and the trim stage of slice run
+18 on run 17r's patch database. Each stage's database was taken into the build folder once the stage's
+sum was written, and ``make slice-views`` went on from it.
+
+Top run r12 was ``make`` of the top's final database, GDS and views on slice run 17r's views, from
+synthesis, and top run r13 the same make after the H-tree and patch stages changed, which went on from
+the H-tree stage on r12's placement. Top run r14 was ``make`` of the same from synthesis on slice run
+18's views. Top run r17 was ``make`` of the final database, GDS and views from the floorplan stage on
+r14's synthesized netlist, in a build folder of its own. Its eco stage and the steps after it ran on a
+copy of that folder with the patch database held. The top's make reads the slice's clock insertion from
+the files that the slice's views write beside them.
+
+Slice run 18 passed a whole run of ``signoff run signoff/dcc_slice.toml`` (folder s18b), and top run r17
+a whole run of ``signoff run signoff/dcc.toml`` (folder t24). Top run r14's whole runs passed every
+check but ir and levels (folders t20 and t21), and levels failed there only on a stale slice folder and
+then on a stale pending row (`Slice trim stage <slice_trim.rst>`_). Earlier runs were judged group by group, and the function group runs
+in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote on slice run 18 and top run
+r17. ``make signoff``, which builds both levels and signs them off in one go, has not been run end to
+end.
+
+CI runs
+-------
+
+``make ci`` on a clean checkout with an empty HOME gave these results. Every run that gave 8 passed
+listed the floorplan check as open (the slice's 46% starting utilization against the specification's
+53%), and the run on cb87b3d came before that change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Beside it on the machine
+   * - 512e0ea
+     - ``ci: 8 passed, 0 failed``
+     - 15 minutes
+     - two drc runs
+   * - 64f689b
+     - ``ci: 8 passed, 0 failed``
+     - 18 minutes
+     - no other run
+   * - fa863a3
+     - ``ci: 8 passed, 0 failed``
+     - 20 minutes
+     - top run r15's route
+   * - 6348693
+     - ``ci: 8 passed, 0 failed``
+     - 16 minutes
+     - -
+   * - 4fcb769
+     - ``ci: 8 passed, 0 failed``
+     - 18 minutes
+     - sign-off runs
+   * - 39af76e
+     - ``ci: 8 passed, 0 failed``
+     - 14 minutes
+     - -
+   * - cb87b3d
+     - 9 passed
+     - 15 minutes
+     - -
+
+Surviving mutants
+-----------------
+
+Three mutants survive the bench, and none of them changes a valid transfer at the ports (CI on commits
+b4a726d and cb87b3d). One control mutant survives at the top for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port transfer changes
+   * - slice 13
+     - keeps the odd bank of the read tracker's index SRAM enabled
+     - It only refreshes that bank's output between misses, and the return path captures the output only
+       in the cycle after a real read.
+   * - slice 23
+     - removes ``entry_valid`` from the fence mark of entry 6
+     - A free entry never has its held or HBM-write flags set, and the mutants check now proves it
+       equivalent.
+   * - top 8
+     - raises the register block's command request while the previous reply is still high
+     - The drain engine drops its reply one core cycle after the request falls, before a new command can be
+       held.
+   * - top control 100
+     - removes the ``HOST_THROUGH`` default that slice 3 gives entry 26 at allocation
+     - Only a write before initialization reads that default, and a core reset has already set it by then,
+       so the change shows only in the ``fab_out`` payload while ``fab_out_valid`` is low.
+
+Slice control mutant 106 is caught by the write-hit rate check of ``+test=workload`` (398 writes per 1000
+cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in
+``+test=secded``. Mutant 7 is caught only while an error decision lands in the same cycle as a
+write-back transfer, so a change to the bench's timing can let it survive again. The runs on commit
+d474900 gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant
+proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top.

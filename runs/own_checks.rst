@@ -285,10 +285,10 @@ top's real netlist above.
      - Faulty input
      - What the check printed
    * - reset
-     - the register behind ``fab_out_valid`` loads its own output (``verify/faults/drop_reset.py``)
+     - the register behind ``fab_out_valid`` loads its own output (``tests/cases/faults/drop_reset.py``)
      - ``MISS fab_out_valid unknown in 600 of 664 cycles``
    * - scan shift
-     - register 100 of chain 0 shifts from ``scan_in[0]`` (``verify/faults/break_chain.py``)
+     - register 100 of chain 0 shifts from ``scan_in[0]`` (``tests/cases/faults/break_chain.py``)
      - ``MISS 100 scan registers are not on a chain``
    * - scan shift
      - ``scan_chains.txt`` beside the placed slice of the frozen RTL, chain 3 listed as 1,180 registers
@@ -297,13 +297,13 @@ top's real netlist above.
      - the SRAMs' Liberty left out, so that they link as black boxes
      - ``FAIL 2 instances have no Liberty or netlist and would be black boxes``
    * - SLVT share
-     - RVT cells swapped to SLVT (``verify/faults/slvt_swap.py``)
+     - RVT cells swapped to SLVT (``tests/cases/faults/slvt_swap.py``)
      - ``FAIL 51.1% is over 35%``
    * - hold buffers
-     - four cells after hold repair with a 100 ps hold uncertainty (``verify/faults/hold_design.tcl``)
+     - four cells after hold repair with a 100 ps hold uncertainty (``tests/cases/faults/hold_design.tcl``)
      - ``FAIL 53.85% is not under 10%``
    * - utilization
-     - the slice's core cut to 60% of its height (``verify/faults/shrink_core.py``)
+     - the slice's core cut to 60% of its height (``tests/cases/faults/shrink_core.py``)
      - ``dcc_slice: 91.5% is over 60%``
    * - IR bumps
      - the slice's database, which has no M9 straps

@@ -1,7 +1,7 @@
 # Slice floorplan and scan check
-# Run from the repository root:
-#   openroad -exit -no_init scripts/check_floorplan.tcl
-# It reads $SLICE_BUILD/placed.odb (build/dcc_slice by default).
+
+# Read the placed slice
+# CHECK_DATABASE names another database.
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 set database $slice_build/placed.odb
@@ -14,6 +14,7 @@ read_db $database
 set block [ord::get_db_block]
 set failures 0
 
+# Report one item and count its failure
 proc judge {item passed detail} {
   global failures
   if {$passed} {
@@ -24,7 +25,7 @@ proc judge {item passed detail} {
   }
 }
 
-# Targets of the specification
+# Set the floorplan targets
 set target_utilization 0.53
 set target_aspect 1.5
 set placed_utilization_limit 0.60
@@ -286,6 +287,7 @@ foreach inst [$block getInsts] {
     incr scan_registers
   }
 }
+
 # Find the scan registers whose SI a net reaches through buffers alone
 proc scan_successors {net} {
   set found {}
@@ -312,6 +314,7 @@ proc scan_successors {net} {
   return $found
 }
 
+# Walk each chain from its scan_in port
 set lengths {}
 set broken {}
 set on_chains 0

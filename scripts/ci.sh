@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Clear the results
 results=build/ci_results
 rm -rf "$results"
 mkdir -p "$results"

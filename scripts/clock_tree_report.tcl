@@ -2,6 +2,7 @@
 source flow/top/setup.tcl
 source /opt/signoff/sdc.tcl
 
+# Read the settings
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "repaired"}]
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
@@ -25,7 +26,7 @@ proc judge {name value limit {sense max}} {
   }
 }
 
-# Limits
+# Set the limits
 # CLOCK_LIMITS overrides any of them, as a Tcl dictionary, to see the report fail.
 set limits [dict create spread 15.0 core_insertion 595.0 divided_insertion 714.0 \
   core_skew 100.0 divided_skew 100.0 register_match 20.0]
@@ -93,7 +94,7 @@ if {[catch {
     return [tcl::mathop::+ 0.0 {*}$values]
   }
 
-  # Taps
+  # Measure the taps
   set taps {}
   foreach index {0 1 2 3} {
     set pin u_slice$index/clk
@@ -112,7 +113,7 @@ if {[catch {
     puts [format "clock report: tap arrival spread %.1f ps (judged at SS only)" $spread]
   }
 
-  # Core registers
+  # Measure the core registers
   # The slices' registers stand in at their tap plus the slice's own tree,
   # which SLICE_INSERTION gives for this corner. The view's clock tree arcs
   # are printed beside it, though a view of a slice with an ideal clock holds
@@ -154,7 +155,7 @@ if {[catch {
       [expr {$top_mean - $slice_mean}]]
   }
 
-  # Ledger SRAM clock pins
+  # Measure the ledger SRAM clock pins
   set sram_offsets {}
   foreach master $ledger_srams {
     foreach inst [instances_of $master] {
@@ -170,7 +171,7 @@ if {[catch {
     judge "ledger SRAMs against slices'" [tcl::mathfunc::max {*}$sram_offsets] [dict get $limits register_match]
   }
 
-  # Divided clock registers
+  # Measure the divided clock registers
   set divided [register_arrivals axil_clk]
   set divided_times [lmap entry $divided {lindex $entry 1}]
   puts [format "clock report: %d registers on axil_clk from %.1f to %.1f ps, mean %.1f ps" \
@@ -180,7 +181,7 @@ if {[catch {
   judge "divided skew" [expr {[tcl::mathfunc::max {*}$divided_times] - [tcl::mathfunc::min {*}$divided_times]}] \
     [dict get $limits divided_skew]
 
-  # Earliest and latest registers of each domain
+  # List the earliest and latest registers
   foreach {name entries} [list clk $core axil_clk $divided] {
     set ordered [lsort -real -index 1 $entries]
     foreach entry [concat [lrange $ordered 0 2] [lrange $ordered end-2 end]] {
@@ -207,6 +208,7 @@ foreach name $expected {
   }
 }
 
+# Give the verdict
 if {[llength $failures]} {
   puts "clock report: FAIL ([join $failures {, }])"
   exit 1

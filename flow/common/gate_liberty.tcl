@@ -1,13 +1,12 @@
-# Sequential Liberty without the clock gate's arc condition
+# Sequential Liberty for shift timing
+
+# Copy a sequential library without the clock gate's arc condition
 # The kit gives the clock gate's CLK to GCLK arcs the condition
-# "(ENA) + (!ENA * SE)". With SE held at 1 by case analysis, as in the scan
-# shift mode where test_mode drives every gate's SE, OpenSTA passes no clock
-# edge through the gate, so every register behind it goes untimed. Sign-off
-# times them. On top run r10 the flow's hold stage and the project's flat
-# timing found no path into the AXI4-Lite configuration registers in shift,
-# where sign-off read -53.0 ps at SS. This copy drops the condition and
-# changes nothing else: the condition stays on the pulse width checks and the power groups. It is written under the build folder, never into the
-# repository.
+# "(ENA) + (!ENA * SE)". With SE held at 1 by case analysis, as in the shift
+# mode, OpenSTA passes no clock edge through the gate, so every register
+# behind it goes untimed while sign-off times it. The copy drops the
+# condition from those arcs alone, so the pulse width checks and the power
+# groups keep it. It is written under the build folder.
 proc gate_free_seq_lib {lib out_dir} {
   set name [file tail $lib]
   set copy [file join $out_dir $name]
@@ -21,8 +20,8 @@ proc gate_free_seq_lib {lib out_dir} {
     error "gate liberty: no clock gate condition in $lib"
   }
 
-  # Write a temporary file and rename it, so that runs side by side never
-  # read a half-written copy
+  # Write through a temporary file
+  # Runs side by side must never read a half-written copy.
   set temporary "$copy.[pid].tmp"
   set stream [open $temporary w]
   puts -nonewline $stream $text

@@ -1,9 +1,11 @@
 # Scan chain stitch
-# Chains are stitched by location after global placement: the registers are
-# cut into equal bands from west to east, one chain a band, and each band is
-# walked in a serpentine from south to north. A chain never ends on the first
-# stage of a synchronizer, whose output could settle late in capture. Chain i
-# runs between the port bits of index first_chain + i.
+
+# Stitch the chains by location
+# After global placement the registers are cut into equal bands from west to
+# east, one chain a band, and each band is walked in a serpentine from south
+# to north. A chain never ends on the first stage of a synchronizer, whose
+# output could settle late in capture. Chain i runs between the port bits of
+# index first_chain + i.
 proc stitch_scan_chains {chain_count scan_in_prefix scan_out_prefix {first_chain 0}} {
   set block [ord::get_db_block]
 
@@ -195,13 +197,10 @@ proc reorder_scan_chains {chains scan_out_prefix {first_chain 0}} {
     }
 
     # Move scan_out to the new last register
-    # The port may sit behind a buffer that the placer put on the old last
-    # register's output, and that buffer can drive functional loads too, so
-    # the port alone moves and the buffer stays where it was. A buffer of its
-    # own keeps the port's net apart from the register's functional loads.
-    # The old net keeps its functional loads but takes a name of its own,
-    # since under the port's name the netlist writer joins it to the port
-    # bit again, and the old and new last registers then drive one net.
+    # A buffer that the placer put on the old last register's output can also
+    # drive functional loads, so the port alone moves, behind a buffer of its
+    # own. The old net is renamed, because under the port's name the netlist
+    # writer would join it to the port bit and give it two drivers.
     set port [$block findBTerm "${scan_out_prefix}\[$chain\]"]
     set net [$port getNet]
     set port_buffer ""

@@ -1,7 +1,9 @@
 # Scan register swap
-# scan_replace fails on ASAP7, so each DFFHQN register is rebuilt here as the
-# SDFH register of the same drive and threshold flavour, under its own name.
-# Both have D, CLK and QN. SE goes to the scan enable port, and SI stays open
+
+# Rebuild the plain registers as scan registers
+# scan_replace fails on ASAP7, so each DFFHQN register is rebuilt as the SDFH
+# register of the same drive and threshold flavour, under its own name. Both
+# have D, CLK and QN. SE goes to the scan enable port, and SI stays open
 # until the chains are stitched after placement.
 proc swap_scan_registers {scan_enable_port} {
   set db [ord::get_db]

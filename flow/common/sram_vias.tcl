@@ -1,14 +1,13 @@
 # SRAM supply via pads on M4
+
+# Grow the SRAM vias' M4 pads to five minimum widths
 # The SRAMs' supply pins are M4 bars 0.096 um high, four times M4's minimum
-# width, and pdngen's M4 to M5 vias on them take the bar's height for their
-# M4 pad. The SRAMs are black boxes in the GDS, so each pad stands alone
-# there, and the deck's M4.W.3 rule allows no even multiple of the minimum
-# width: top run r10's drc flagged 262 such pads on the slices' read-tracker
-# SRAMs. This grows the M4 pad of every rule-generated via whose M4 height is
-# an even multiple of the minimum by half a minimum width on each side (0.096
-# to 0.120 um, five times the minimum). The cuts and the M5 pad keep their
-# size and place, and the larger pad stays inside the SRAM's M4 obstruction,
-# so no routed wire comes near it.
+# width, and pdngen's M4 to M5 vias take the bar's height for their M4 pad.
+# The SRAMs are black boxes in the GDS, so each pad stands alone there, and
+# the M4.W.3 rule allows no even multiple of the minimum width. Every such
+# pad grows by half a minimum width on each side (0.096 to 0.120 um). The
+# cuts and the M5 pad stay, and the larger pad stays inside the SRAM's M4
+# obstruction, so no routed wire comes near it.
 proc legalize_sram_via_pads {} {
   set block [ord::get_db_block]
   set m4 [[ord::get_db_tech] findLayer M4]

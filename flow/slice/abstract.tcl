@@ -1,4 +1,6 @@
 # Slice abstract views
+
+# Choose the source stage
 source flow/slice/setup.tcl
 read_slice_lefs
 set source placed

@@ -1,4 +1,6 @@
 # Slice clock tree
+
+# Load the placed slice
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs
@@ -10,7 +12,7 @@ set_slice_dont_use
 set_slice_rc
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
-# Balancing settings
+# Set the balancing limits
 set balance_buffer BUFx4f_ASAP7_75t_R
 set balance_tolerance 15.0
 set balance_rounds 6
@@ -64,6 +66,8 @@ proc on_ungated_tree {net clock_net} {
   }
   return 0
 }
+
+# Collect the leaves
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![on_ungated_tree $net $clock_net]} continue
@@ -123,6 +127,8 @@ foreach pin $sram_clocks {
 # gate now drives each leaf buffer of that tree, and the original gate is
 # bypassed, so each copy is clocked one buffer ahead of its registers.
 # Sign-off proves clock gates as enables, so the copies need no exception.
+
+# List the nets of a buffered tree
 proc tree_nets {net} {
   set nets [list $net]
   set found {}
@@ -143,6 +149,8 @@ proc tree_nets {net} {
   }
   return $found
 }
+
+# Count the registers and buffers that a net drives
 proc sink_counts {net} {
   set registers 0
   set buffers 0
@@ -161,6 +169,8 @@ proc sink_counts {net} {
   }
   return [list $registers $buffers]
 }
+
+# Copy each gate down to its leaves
 set moved 0
 set copies 0
 set kept {}
@@ -232,12 +242,10 @@ foreach name $kept {
 
 # Size the gated branches to their loads
 # The tree builder gives the root of every branch behind a clock gate the
-# root buffer and a double-spacing rule, like the slice's own root, so a
-# BUFx24 drove two clock gates or eight registers, and 124 such nets took
-# double spacing. In slice run 12's detailed route the read tracker's slot
-# branches alone left over 2,000 markers in its densest corner. A gated
-# branch is named after its module, so the slice's own trunk, whose nets
-# carry no module name, keeps its buffers and its rule.
+# root buffer and a double-spacing rule, like the slice's own root, which
+# left over 2,000 router markers in the read tracker's densest corner. A
+# gated branch is named after its module, so the slice's own trunk, whose
+# nets carry no module name, keeps its buffers and its rule.
 set branch_master [[ord::get_db] findMaster $branch_buffer]
 set wide_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 # A larger branch takes the root buffer. Behind a BUFx12f, 40 registers of a
@@ -290,6 +298,8 @@ estimate_parasitics -placement
 # scan shift paths between leaves then needed 7,800 hold buffers. A buffer
 # goes in front of every leaf more than 15 ps early against the 90th
 # percentile, one a round, until none is.
+
+# Read a clock pin's rising latency at SS, in ps
 proc leaf_latency {pin_name} {
   set pin [get_pins $pin_name]
   set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
@@ -301,6 +311,8 @@ proc leaf_latency {pin_name} {
   }
   return $latency
 }
+
+# List the leaves with their latencies
 proc tree_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -324,6 +336,8 @@ proc tree_leaves {} {
   }
   return $leaves
 }
+
+# Delay the early leaves
 sta::worst_slack_cmd max
 set leaves [tree_leaves]
 set latencies [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]

@@ -1,8 +1,8 @@
 # Slice clock tree repair
-# A session of its own: with the ports buffered, repair_design in the tree's
-# session stopped on a pin that the netlist no longer held (ORD-2018, and a
-# crash before the scan reorder kept the port buffers), so the repair starts
-# from the written tree.
+
+# Load the written tree
+# The repair runs apart from the tree stage, because there repair_design
+# stopped on a pin that the netlist no longer held (ORD-2018).
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs

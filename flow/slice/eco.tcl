@@ -1,9 +1,6 @@
-# Slice timing repair on the routed database
-# Threshold-voltage swaps first: they keep every cell's size and pins, so the
-# routed wires and the router's patches stay as they are. Only with
-# SLICE_ECO_REROUTE set does a repair that adds and resizes cells follow,
-# with a new detailed route; on slice run 14 that route had not converged
-# after 41 passes.
+# Slice routed timing repair
+
+# Load the routed slice
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 source flow/slice/vt_swap.tcl
@@ -25,9 +22,11 @@ foreach scene [sta::scenes] {
 }
 report_corner_slacks "eco before repair"
 
-# Swap flavours: setup at SS, then the drivers of slew misses, then hold at
-# FF and SS where setup leaves room
-# The SLVT share stays under the specification's 35% with room to spare.
+# Swap threshold flavours
+# Setup at SS goes first, then the drivers of slew misses, then hold at FF
+# and SS where setup leaves room. A swap keeps the cell's size and pins, so
+# the routed wires and the router's patches stay as they are. The SLVT
+# share stays well under its 35% limit.
 set swaps [vt_swap_setup SS $eco_setup_margin 8 0.30]
 for {set round 1} {$round <= 2} {incr round} {
   incr swaps [vt_swap_slew SS]
@@ -37,6 +36,10 @@ puts [format "eco: %d flavour swaps, SLVT %.1f%% of cells" $swaps [expr {100.0 *
 report_corner_slacks "eco after swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scene SS
 
+# Stop after the swaps unless a reroute is allowed
+# Only with SLICE_ECO_REROUTE set does a repair that adds and resizes cells
+# follow, with a new detailed route, which on slice run 14 had not converged
+# after 41 passes.
 set setup_slack [slice_worst_slack SS max]
 set hold_slack [expr {min([slice_worst_slack SS min], [slice_worst_slack FF min])}]
 if {($setup_slack >= 0 && $hold_slack >= 0) || ![info exists ::env(SLICE_ECO_REROUTE)]} {
@@ -127,6 +130,7 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
+
 # Route every signal net again on its guides
 # With only the changed nets' wires removed, slice run 14's eco route stood
 # at 2,469 markers after eight passes, most of them shorts on M2 to M4 beside
@@ -183,6 +187,8 @@ extract_slice_parasitics $slice_build/eco.spef
 report_corner_slacks eco
 report_tns
 report_design_area
+
+# Stop on violations unless they are allowed
 # A layout with violations goes on to fill and GDS only with
 # SLICE_ALLOW_ROUTE_VIOLATIONS set, so that sign-off can read a first pass.
 if {$violations && ![info exists ::env(SLICE_ALLOW_ROUTE_VIOLATIONS)]} {

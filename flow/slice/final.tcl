@@ -1,4 +1,6 @@
 # Slice fill and final database
+
+# Load the trimmed slice
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs

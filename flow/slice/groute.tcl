@@ -1,4 +1,6 @@
 # Slice global route
+
+# Load the repaired tree
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 source flow/slice/tracks.tcl
@@ -25,6 +27,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M4 $m4_adjustment
 set_global_routing_layer_adjustment M6 $m6_adjustment
 
+# Route globally
 # An overflow left after the router's iterations is reported and stops the
 # stage unless SLICE_ALLOW_OVERFLOW is set, so that detailed routing can
 # still be tried on a late run.

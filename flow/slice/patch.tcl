@@ -1,14 +1,9 @@
 # Slice patch on the routed database
-# The eco stage's threshold swaps leave the misses that no swap can reach:
-# long wires over the slew limit, a select net of 62 loads in front of the
-# fabric outputs, and hold paths with no cell between two registers. This
-# stage enlarges the buffers that drive pins over the slew limit, puts a
-# repeater on each long wire that is still over it, splits the clock leaves
-# whose registers see too much clock slew, and puts a delay cell in front of
-# each hold miss. Every other cell stays locked in
-# place, the changed cells are legalized around them, only the nets whose
-# pins changed lose their wires, and the detailed router routes those nets
-# again among the rest.
+
+# Load the slice after its swaps
+# The swaps leave the misses that no swap can reach: long wires over the
+# slew limit, a select net of 62 loads in front of the fabric outputs, and
+# hold paths with no cell between two registers.
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs
@@ -21,8 +16,8 @@ set_slice_dont_use
 set_slice_rc
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
-# Register clock slew at SS above which a clock leaf is split, in ps, and the
-# extra hold margin of the delay cells, in ps
+# Set the leaf slew limit and the extra hold margin, in ps
+# A clock leaf is split when a register's clock slew at SS is above the limit.
 set leaf_slew_limit 62
 set patch_hold_margin 6
 
@@ -57,13 +52,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Drivers of slew misses take a larger buffer, and hold misses a delay cell
-# A first patch repaired with repair_design and repair_timing: its wire
-# buffers, legalized away from the routes they split, took the worst slew to
-# 904 ps and setup to -338.7 ps at SS (slice run 16). Here only buffers that
-# drive a pin over the limit grow, in their own flavour, which also speeds
-# the fabric outputs behind the 62-load select net, and every hold miss gets
-# a delay cell at its pin.
+# Enlarge the drivers of slew misses
+# Wire buffers from repair_design, legalized away from the routes they
+# split, took the worst slew to 904 ps and setup to -338.7 ps at SS (slice
+# run 16). Only buffers that drive a pin over the limit grow here, in their
+# own flavour, which also speeds the fabric outputs behind the 62-load
+# select net.
 proc patch_slew_drivers {scene} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -111,15 +105,13 @@ puts "patch: [patch_slew_drivers SS] slew drivers enlarged"
 report_corner_slacks "patch after enlarging"
 
 # Put a repeater on each long wire still over the slew limit
-# On slice run 16p, 17 pins stayed over the limit behind enlarged buffers:
-# single wires of 100 to 135 um from placement buffers across the slice, where
-# the wire itself sets the slew (515.7 ps at SS behind a BUFx12f). One
-# repeater drives the pins over the limit of each such net: halfway along the
-# wire behind a large buffer, and a third of the way behind a weaker cell.
-# The pins are those over the limit now, and those over it before the
-# drivers grew that lie 60 um or more from their driver: on slice run 17p the
-# timer read the grown drivers' wires on the route stage's parasitics under
-# the limit, and after routing they stood at up to 500.3 ps.
+# On wires of 100 to 135 um across the slice the wire itself sets the slew,
+# whatever drives it. One repeater drives the pins over the limit of each
+# such net, halfway along behind a large buffer and a third of the way
+# behind a weaker cell. The pins are those over the limit now and those over
+# it before the drivers grew that lie 60 um or more from their driver,
+# because the route stage's parasitics put the grown drivers' wires under
+# the limit where the routed wires stood at up to 500.3 ps.
 proc patch_long_wires {scene initial} {
   set block [ord::get_db_block]
   utl::teeStringBegin
@@ -196,12 +188,10 @@ proc patch_long_wires {scene initial} {
 puts "patch: [patch_long_wires SS $initial_slew] repeaters on long wires"
 
 # Split the clock leaves whose register clock pins are over the slew limit
-# On slice run 16p a BUFx24 leaf drove 40 registers of the response select's
-# output queue, spread so far that 22 clock pins saw 69.4 ps of slew at TT
-# against 60. The registers are cut in two halves along the longer side of
-# their spread, and the half farther from the leaf moves to a copy of the
-# leaf buffer at its centre, driven from the leaf's own input net, so that
-# both halves keep the leaf's insertion delay.
+# The registers are cut in two halves along the longer side of their
+# spread, and the half farther from the leaf moves to a copy of the leaf
+# buffer at its centre, driven from the leaf's own input net, so that both
+# halves keep the leaf's insertion delay.
 proc split_clock_leaves {scene limit} {
   set block [ord::get_db_block]
   set count 0
@@ -299,16 +289,12 @@ proc legalize_new_cells {old_cells} {
 legalize_new_cells $old_cells
 
 # Mend hold with a margin
-# On slice run 16p, the one delay cell put before routing left a miss of
-# 2.3 ps at FF once the changed nets were routed again, so the mend runs
-# with extra hold uncertainty here and the SDC's own uncertainty after. The
-# data SRAMs' write data pins face the data channel, which has no rows, so a
-# cell in front of one lands at the channel's mouth, 30 um away: a HB4xp67
-# there took 306 ps on that wire and setup fell to -17.8 ps at SS (slice run
-# 17p), and a BUFx4 there 163 ps and -108.3 ps (slice run 17q). The delay
-# cell for an SRAM pin goes in front of the buffer that drives the pin, so
-# that it drives only that buffer's input and the buffer still drives the
-# wire.
+# A delay cell put before routing left a 2.3 ps miss once the nets were
+# routed again, so the mend runs with extra hold uncertainty. The data
+# SRAMs' write data pins face the data channel, which has no rows, and a
+# cell in front of one landed 30 um away and lost setup on that wire. The
+# delay cell for an SRAM pin goes in front of the buffer that drives the
+# pin, which still drives the wire.
 proc patch_mend_hold_misses {} {
   set mended 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -357,6 +343,8 @@ patch_mend_hold_misses
 set_clock_uncertainty -hold 10 [get_clocks clk]
 legalize_new_cells $old_cells
 report_corner_slacks "patch before routing"
+
+# Count the added and resized cells
 set added 0
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,4 +1,6 @@
 # Slice layout and congestion pictures
+
+# Read the physical views
 source flow/slice/setup.tcl
 read_slice_lefs
 
@@ -22,6 +24,7 @@ if {[info exists ::env(SLICE_PICTURE)] && $::env(SLICE_PICTURE) eq "routed"} {
   exit
 }
 
+# Draw the global route and its congestion
 read_db $slice_build/groute.odb
 read_global_route_segments $slice_build/route.segments
 gui::show {

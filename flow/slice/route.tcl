@@ -1,4 +1,6 @@
 # Slice detailed route
+
+# Load the globally routed slice
 source flow/slice/setup.tcl
 source flow/slice/settings.tcl
 read_slice_lefs
@@ -26,6 +28,8 @@ extract_slice_parasitics $slice_build/route.spef
 report_corner_slacks route
 report_tns
 report_design_area
+
+# Stop on violations unless they are allowed
 # A layout with violations goes on to fill and GDS only with
 # SLICE_ALLOW_ROUTE_VIOLATIONS set, so that sign-off can read a first pass.
 if {$violations && ![info exists ::env(SLICE_ALLOW_ROUTE_VIOLATIONS)]} {

@@ -1,4 +1,6 @@
 # Slice libraries
+
+# Set the platform and the build folder
 set platform $::env(FLOW_HOME)/platforms/asap7
 set slice_build build/dcc_slice
 if {[info exists ::env(SLICE_BUILD)]} {
@@ -94,7 +96,7 @@ proc read_slice_sdc {file} {
   puts "sdc: read $file"
 }
 
-# The worst slack of one scene, in ps
+# Find the worst slack of one scene, in ps
 # After cells are swapped on a timed design, the running worst slack can keep
 # a stale figure (-614.8 ps where the worst path had +1.2), so each call
 # searches for the worst path.
@@ -139,12 +141,7 @@ proc count_route_violations {report} {
   return $count
 }
 
-# Mend the hold misses that repair leaves
-# Hold repair can stop short on a few endpoints (RSZ-0064), such as a port
-# that feeds registers on a late leaf directly, so a delay cell goes in front
-# of each such pin, one a round, as long as its setup stays met. The placer
-# must have run in the session before. The cells are named hold_STAGE_N, so
-# the hold-buffer count takes them in.
+# List the endpoints that miss hold at one scene
 proc hold_violations {scene} {
   utl::teeStringBegin
   report_checks -path_delay min -scene $scene -format end -group_path_count 1000
@@ -157,6 +154,13 @@ proc hold_violations {scene} {
   }
   return $pins
 }
+
+# Mend the hold misses that repair leaves
+# Hold repair can stop short on a few endpoints (RSZ-0064), such as a port
+# that feeds registers on a late leaf directly, so a delay cell goes in front
+# of each such pin, one a round, as long as its setup stays met. The placer
+# must have run in the session before. The cells are named hold_STAGE_N, so
+# the hold-buffer count takes them in.
 proc mend_hold_misses {stage} {
   set mended 0
   for {set round 1} {$round <= 4} {incr round} {

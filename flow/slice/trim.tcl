@@ -1,13 +1,7 @@
 # Slice trim on the patched database
-# The patch stage leaves three small misses in sign-off (slice run 17r):
-# - the clock gate of one response-select output-queue group sits behind the
-#   copy of its leaf buffer, and its 40 port registers arrive 65 ps after the
-#   earliest port registers at SS, against the 50 ps port-skew limit;
-# - seven pins stand up to 3.5 ps over the 320 ps slew limit at SS, on long
-#   write-tracker wires and on one 132 um wire behind a BUFx3;
-# - the VSS drop peaks at 0.404% on the SRAM clock buffer in the row stub at
-#   the slice's top edge, whose current alone sets it.
-# This stage moves clock gates and cells one threshold flavour, which keeps
+
+# Load the patched slice
+# The trim moves clock gates and cells one threshold flavour, which keeps
 # every size and pin shape and so every wire. Only a buffer that must grow
 # is legalized again, and only its nets are routed again.
 source flow/slice/setup.tcl
@@ -23,7 +17,7 @@ set_slice_dont_use
 set_slice_rc
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
-# Limits of this stage, in ps
+# Set the stage's limits, in ps
 # A clock gate whose registers arrive this much after the mean register at
 # SS moves one flavour faster; the slew limit is met with this margin; hold
 # is mended to this margin.
@@ -65,7 +59,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# The clock gate that a register's clock comes through, or ""
+# Find the clock gate that a register's clock comes through, or ""
 # The walk goes up through clock buffers only.
 proc trim_register_gate {iterm} {
   set net [$iterm getNet]
@@ -88,7 +82,8 @@ proc trim_register_gate {iterm} {
 }
 
 # Move late clock gates one flavour faster
-# The latest arrival of a clock pin is the SS one, the slowest corner. The
+# A late gate's port registers can break the 50 ps port-skew limit. The
+# latest arrival of a clock pin is the SS one, the slowest corner. The
 # registers behind each gate are averaged, and a gate whose mean is more than
 # the limit after the mean of all registers moves, up to SLVT.
 proc trim_late_gates {limit} {
@@ -140,7 +135,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_corner_slacks "trim after gates"
 
-# Drivers of pins near the slew limit
+# Enlarge the drivers of pins near the slew limit
 # The limit is tightened by the margin for this stage. Drivers first move to
 # SLVT; buffers that still drive a pin over the tightened limit grow to a
 # BUFx12f in their own flavour, as in the patch stage.
@@ -190,12 +185,12 @@ report_check_types -max_slew -violators -scene SS
 set_max_transition $trim_slew_limit [current_design]
 report_corner_slacks "trim after slew drivers"
 
-# The SRAM clock buffer at the top edge takes the regular threshold
+# Move the top-edge SRAM clock buffer to the regular threshold
 # It drives an index SRAM's clock pin from the row stub beside the SRAM,
 # where the M1 rail reaches the nearest VSS strap only through a short
-# stack; on slice run 17r its 24.6 uW alone set the slice's worst VSS drop,
-# 2.83 mV. The regular flavour cuts its internal power; the later SRAM clock
-# is then met for hold below.
+# stack, and its power alone set the slice's worst VSS drop. The regular
+# flavour cuts its internal power, and the later SRAM clock is met for hold
+# below.
 set block [ord::get_db_block]
 foreach name {sram_clock_buffer_3} {
   set inst [$block findInst $name]
@@ -230,6 +225,7 @@ foreach inst [$block getInsts] {
 }
 puts "trim: [llength $resized] cells resized: $resized"
 
+# Take the wires off the named nets
 proc destroy_wires {names} {
   set block [ord::get_db_block]
   set count 0
@@ -245,6 +241,7 @@ proc destroy_wires {names} {
   return $count
 }
 
+# Legalize and route again around the resized cells
 if {[llength $resized]} {
   global_route -start_incremental
   set locked {}

@@ -1,10 +1,8 @@
-# Threshold-voltage swaps on a routed database
-# The kit's RVT, LVT and SLVT cells of one function and drive share their
-# size and pin shapes, so a swap needs no new placement and no new routing,
-# only a new GDS. These procedures move cells on failing paths one flavour
-# at a time: faster for setup and slew, slower for hold where setup allows.
+# Threshold-voltage swaps
 
-# The flavours from slowest to fastest, by the suffix of the master's name
+# List the flavours from slowest to fastest, by the suffix of the master's name
+# The kit's RVT, LVT and SLVT cells of one function and drive share their
+# size and pin shapes, so a swap needs no new placement and no new routing.
 set vt_flavours {R L SL}
 
 # A master's flavour, or "" for a master without one (SRAMs)

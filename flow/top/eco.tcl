@@ -1,9 +1,8 @@
-# Top setup ECO, second session: the swaps taken and hold judged at FF
-# Loads FF alone, takes the threshold swaps that the first session
-# (eco_setup.tcl) chose at SS onto the patched top, and times hold in func
-# on that session's extraction. The stage stops if the worst hold slack
-# falls below TOP_ECO_HOLD_FLOOR (ps) or below its value before the swaps,
-# whichever is lower. It writes eco.odb, which the final stage fills.
+# Top ECO hold check at FF
+
+# Load the patched top at FF
+# FF is loaded alone, as sign-off times one corner at a time, and timed on
+# the extraction of the SS run (eco_setup.tcl).
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs FF
@@ -15,6 +14,7 @@ set block [ord::get_db_block]
 set floor [expr {[info exists ::env(TOP_ECO_HOLD_FLOOR)] ? $::env(TOP_ECO_HOLD_FLOOR) : 3.0}]
 read_spef $top_build/eco.spef
 
+# Find the worst hold slack
 proc worst_hold {} {
   set worst {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1] {
@@ -26,6 +26,7 @@ proc worst_hold {} {
   return $worst
 }
 
+# Take the swaps chosen at SS
 set before [worst_hold]
 set stream [open $top_build/eco_swaps.txt r]
 set swapped 0
@@ -40,10 +41,16 @@ while {[gets $stream line] >= 0} {
   incr swapped
 }
 close $stream
+
+# Judge hold after the swaps
+# The stage stops if the worst hold slack falls below TOP_ECO_HOLD_FLOOR (ps)
+# or below its value before the swaps, whichever is lower.
 set after [worst_hold]
 puts [format "eco: %d swaps taken; FF hold worst slack %.1f ps before, %.1f ps after" $swapped $before $after]
 if {$after < min($before, $floor)} {
   error [format "eco: hold at FF falls to %.1f ps" $after]
 }
+
+# Write the database for the final stage
 write_db $top_build/eco.odb
 puts "eco: wrote $top_build/eco.odb"

@@ -1,13 +1,7 @@
-# Top setup ECO, first session: threshold swaps chosen at SS
-# On top run r17, sign-off's setup at SS in func missed by 2.4 ps on the
-# strip path from u_drain_engine.walk_index[0] to writeback_busy[0] and [2].
-# This session loads SS alone, as sign-off times one corner at a time, times
-# the patched top on its own extraction, and moves the slowest cell of the
-# worst path one threshold flavour faster (RVT to LVT, LVT to SLVT) until
-# every path meets TOP_ECO_SETUP_MARGIN (ps) or no cell on it can move. A
-# flavour swap keeps the cell's footprint and pins, so no wire changes. The
-# swaps go to eco_swaps.txt, one instance and its new master to a line; the
-# second session (eco.tcl) takes them and judges hold at FF.
+# Top ECO swaps at SS
+
+# Load the patched top at SS
+# SS is loaded alone, as sign-off times one corner at a time.
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs SS
@@ -26,6 +20,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/eco.spef
 read_spef $top_build/eco.spef
 
+# Find the worst setup path
 proc worst_setup_path {} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
   set worst {}
@@ -37,7 +32,7 @@ proc worst_setup_path {} {
   return $worst
 }
 
-# The faster flavour of a master, or "" where there is none
+# Find the faster flavour of a master, or "" where there is none
 proc faster_master {name} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name - stem flavour]} {
     set next [expr {$flavour eq "R" ? "L" : "SL"}]
@@ -49,6 +44,11 @@ proc faster_master {name} {
   return ""
 }
 
+# Move cells on the worst path one flavour faster
+# Each pass moves the cell with the largest stage delay on the worst path
+# (RVT to LVT, LVT to SLVT) until every path meets TOP_ECO_SETUP_MARGIN (ps)
+# or no cell on it can move. A flavour swap keeps the cell's footprint and
+# pins, so no wire changes.
 set swaps {}
 set stuck {}
 set start [worst_setup_path]
@@ -58,6 +58,8 @@ while {[llength $swaps] < $limit} {
   set path [worst_setup_path]
   set slack [get_property $path slack]
   if {$slack >= $margin} break
+
+  # Pick the cell with the largest stage delay
   # The path's points run from the launching register's output to the
   # capture pin, so clock buffers stay as the tree left them.
   set chosen {}
@@ -85,7 +87,8 @@ while {[llength $swaps] < $limit} {
       [get_full_name [get_property $path endpoint]] $slack]
     break
   }
-  # The cell with the largest stage delay moves
+
+  # Move the chosen cell
   lassign $chosen inst faster
   set before [[$inst getMaster] getName]
   $inst swapMaster $faster
@@ -94,12 +97,15 @@ while {[llength $swaps] < $limit} {
   puts [format "eco setup: %s %s to %s, worst slack was %.1f ps" [$inst getName] $before [$faster getName] $slack]
 }
 
+# Check setup after the swaps
 set path [worst_setup_path]
 set after [get_property $path slack]
 puts [format "eco setup: SS setup worst slack %.1f ps after %d swaps" $after [llength $swaps]]
 if {$after < 0} {
   error "eco setup: setup at SS still misses by [format %.1f [expr {-$after}]] ps"
 }
+
+# Write the swaps, one instance and its new master a line
 set stream [open $top_build/eco_swaps.txt.tmp w]
 foreach swap $swaps {
   puts $stream $swap

@@ -1,13 +1,11 @@
 # Top fill and final database
+
+# Load the top after the ECO
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs
 read_db $top_build/eco.odb
 set block [ord::get_db_block]
-
-# The patch stage took the clock trim's threshold swaps and the hold delay
-# cells on the routed copy that keeps the router's patches, and the eco
-# stage its own threshold swaps for setup at SS.
 
 # Fill the rows
 # Decap cells are left out, because cells added after routing can break

@@ -1,4 +1,6 @@
 # Top floorplan
+
+# Read the synthesized top
 source flow/top/setup.tcl
 source flow/common/scan_swap.tcl
 puts "floorplan: reading the synthesized netlist from $top_build"
@@ -43,15 +45,13 @@ proc snap {value grid direction} {
 }
 
 # Place the slices
-# Slices 0 and 1 are R0 and slices 2 and 3 MX, so every slice's south LEF edge
-# faces the strip. Origins lie on a 0.192 um grid, which puts the slices' M4
-# and M6 edge pins on the top's tracks, and each is snapped towards the strip
-# so that no channel grows past 10 um. Mirrored, the slice's M4 and M6 pins
-# sit 0.008 um apart modulo 0.016 um from where the kit's tracks want them,
-# so no origin puts both on track. The mirrored origins are shifted to put
-# their M4 pins on track, and the M6 tracks south of the strip are moved to
-# their M6 pins below. The origins are kept exactly, because place_macro
-# would otherwise move a mirrored slice.
+# Slices 0 and 1 are R0 and slices 2 and 3 MX, so every slice's south LEF
+# edge faces the strip. Origins lie on a 0.192 um grid, which puts the edge
+# pins on the top's tracks, and snap towards the strip so that no channel
+# grows past 10 um. No origin puts a mirrored slice's M4 and M6 pins both on
+# track, so the mirrored origins are shifted to put the M4 pins on track and
+# the M6 tracks south of the strip are moved below. The origins are kept
+# exactly, because place_macro would otherwise move a mirrored slice.
 set pin_grid 0.192
 set m4_pin_centre {}
 foreach mterm [$slice_master getMTerms] {
@@ -205,6 +205,8 @@ set tap_line_x [expr {$column + [ord::dbu_to_microns [expr {([$clock_box xMin] +
 set m7_pitch 10.8
 set m7_offset [format %.3f [expr {fmod($tap_line_x - $margin - 0.512 - $m7_pitch / 2 + 10 * $m7_pitch, $m7_pitch)}]]
 puts [format "floorplan: slice clock pins at x %.3f um, M7 strap offset %.3f um" $tap_line_x $m7_offset]
+
+# Set the tap-line strap gaps
 # One VDD strap 1.3 um west of the tap line and one VSS strap 1.6 um east of
 # it (centre to centre) leave the H-tree 2.356 um between them.
 set tap_strap_gap(VDD) 1.3
@@ -242,5 +244,6 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: rows %.1f um2, standard cells %.1f um2, utilization %.1f%%" \
   $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
 
+# Write the floorplan
 write_db $top_build/floorplan.odb
 puts "floorplan: wrote $top_build/floorplan.odb"

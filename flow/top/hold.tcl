@@ -1,13 +1,11 @@
-# Top hold repair for one mode at one corner
-# The repair stage times both corners in one session, where the divided clock
-# takes the slow corner's latency up to its divider at the fast corner too, and
-# it times only the functional mode. Top run r9's sign-off then missed hold on
-# scan paths between the core and AXI4-Lite registers: by 14.6 ps in func at
-# FF (39 endpoints, launched by AXI4-Lite registers) and by up to 53.9 ps in
-# shift (10 to 16 endpoints, where the test clock reaches the AXI4-Lite
-# registers through the clock mux). This stage repairs hold in a session of
-# one mode and one corner; the make target runs it for shift at SS and FF and
-# for func at FF, each on the previous one's database.
+# Top hold repair in one mode
+
+# Load one mode at one corner
+# The repair stage times func alone with both corners loaded, where the
+# divided clock takes the slow latency at the fast corner too, and sign-off
+# then missed hold between the core and the AXI4-Lite registers. The make
+# target runs this stage for shift at SS and FF and for func at FF, each on
+# the previous database.
 source flow/top/setup.tcl
 read_top_lefs
 foreach name {TOP_HOLD_IN TOP_HOLD_OUT TOP_HOLD_MODE TOP_HOLD_CORNER} {
@@ -37,17 +35,13 @@ if {$::env(SLICE_INSERTION) == 0 || !$slice_pin_hold} {
 }
 
 # Allow for what placement's estimate misses between clock groups
-# In shift the test clock reaches the AXI4-Lite registers through the clock
-# mux. On top run r9's repaired database the estimate read at least +14.8 ps
-# of hold in func at FF, where sign-off read -14.6 ps on the routed top. The
-# crossings, and only those, get extra hold uncertainty, so that in-group
-# paths take no delay cells: a 70 ps margin on every path put 918 delay cells
-# on 759 endpoints. Top runs r9 and r10 missed hold in shift by 53 ps at the
-# AXI4-Lite configuration registers, behind a clock gate whose test enable is
-# held at 1 there: with the kit's Liberty this session timed no path into
-# them at all. The libraries are now read without the gate's arc condition
-# (flow/common/gate_liberty.tcl), so the crossing into the mux's clock needs
-# only the estimate's error, taken as 30 ps.
+# Only the crossings get extra hold uncertainty, so that in-group paths take
+# no delay cells (a 70 ps margin on every path put 918 delay cells on 759
+# endpoints). In func the estimate read about 30 ps more hold slack from
+# axil_clk than sign-off did on the routed top, hence 50 ps. In shift the
+# test clock reaches the AXI4-Lite registers through the clock mux, and with
+# the libraries read without the gate condition that crossing needs only the
+# estimate's error, taken as 30 ps.
 if {$mode eq "shift"} {
   create_generated_clock -name shift_mux -source [get_ports clk] -divide_by 1 [get_pins u_clock_mux.u_mux/Y]
   set_propagated_clock [get_clocks shift_mux]
@@ -56,7 +50,7 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -hold 50 -from [get_clocks axil_clk] -to [get_clocks clk]
 }
 
-# Repair hold with the repair stage's margin
+# Find the worst slack of one delay type
 proc hold_worst_slack {delay} {
   set worst {}
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
@@ -70,6 +64,8 @@ proc hold_worst_slack {delay} {
   }
   return $worst
 }
+
+# Repair hold with the repair stage's margin
 estimate_parasitics -placement
 puts [format "hold: %s %s before repair: hold worst slack %.1f ps" $mode $corner [hold_worst_slack min]]
 report_checks -path_delay min -group_path_count 5 -format end
@@ -82,6 +78,8 @@ join_fences
 keep_port_nets
 detailed_placement
 check_placement -verbose
+
+# Report hold after repair
 estimate_parasitics -placement
 puts [format "hold: %s %s after repair: hold worst slack %.1f ps, setup worst slack %.1f ps" $mode $corner \
   [hold_worst_slack min] [hold_worst_slack max]]

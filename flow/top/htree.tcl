@@ -1,4 +1,6 @@
 # Top clock H-tree
+
+# Load the placed top
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs
@@ -139,18 +141,13 @@ foreach net [list $clock_net $port_net $trunk $core_net $tap_net(north) $tap_net
 
 # Widen the H-tree's wires on M6 and M7
 # Three times the minimum width cuts the trunks' resistance, so that the taps
-# arrive early enough for the slices' own trees. The width is an odd multiple
-# of the layer's minimum: at twice the minimum (0.064 um, top run r10) the
-# deck flagged M6.W.3, since its width table allows no even multiple. Below M6 the nets keep the default rule,
-# because double-width M4 beside the branch buffers' pins broke the router's
-# rectangle-only rule. The spacing of five tracks on M7 keeps signal wires
-# off the trunks: at double spacing, coupling was 19.6 of the trunk's 41.8 fF
-# on top run t1, and the north taps came out 17 ps after the south ones.
-# The core net to the strip and channel chains takes the same rule. Left on
-# the default rule in top run r8, it ran 50 um of M3 each way through the
-# strip and its south M7 on the track beside a buffered signal wire (20 fF of
-# coupling), so the channel2 and channel3 chains were clocked 29 and 42 ps
-# later at SS than estimated and the channel3 registers missed hold.
+# arrive early enough for the slices' own trees, and M6.W.3 allows no even
+# multiple of the minimum. Below M6 the nets keep the default rule, because
+# double-width M4 beside the branch buffers' pins broke the router's
+# rectangle-only rule. Five tracks of spacing on M7 keep signal wires off the
+# trunks, whose coupling at double spacing skewed the taps by 17 ps. The core
+# net takes the same rule, since on the default rule it ran on M3 beside
+# signal wires and clocked the channel registers up to 42 ps late.
 create_ndr -name clock_double -width {M6:M7 0.096} -spacing {M6 0.064 M7 0.32}
 set double [[ord::get_db_block] findNonDefaultRule clock_double]
 foreach net [list $trunk $tap_net(north) $tap_net(south) $core_net] {
@@ -505,12 +502,10 @@ foreach inst [$block getInsts] {
 # Bring the ledger SRAMs' clocks to the slices' registers
 # The tree builder clocks the SRAMs from its macro tree, 50 to 60 ps before
 # the registers, so buffers go ahead of each SRAM's clock pin until it is
-# less than half a buffer early. The buffers are SLVT: an SRAM must meet
-# the slices' registers at SS and at FF, and a chain's delay grows less from
-# FF to SS in SLVT (1.55 times for a BUFx4 on top run r12) than in LVT (1.76)
-# or RVT (2.17 in front of the SRAM's clock pin), where the slices' trees
-# grow 1.65 times. With LVT buffers, which the clock trim could only move to
-# RVT, the tag SRAM stood 20.0 ps late at SS and 23.5 ps early at FF on r12.
+# less than half a buffer early. The buffers are SLVT, whose delay grows from
+# FF to SS about as the slices' trees do (1.55 times against 1.65, where LVT
+# grows 1.76 times), so that the SRAMs meet the slices' registers at both
+# corners.
 set target [expr {[tap_mean] + $slice_insertion}]
 foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
   set pin_name [$sram getName]/clk
@@ -522,6 +517,8 @@ foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x1
   puts [format "htree: ledger SRAM %s, %.1f ps before the target after %d delay buffers" \
     [$sram getName] [expr {$target - [clock_arrival $pin_name]}] $added]
 }
+
+# Legalize the SRAM delay buffers
 move_off_macros
 join_fences
 detailed_placement
@@ -550,6 +547,8 @@ while {$net ne $core_net} {
 }
 lappend nodes {*}$chain
 set tap_input [$divider_tap findITerm A]
+
+# Clock the divider's buffer from one node
 proc clock_divider_from {node} {
   global divider_tap tap_input
   $tap_input disconnect
@@ -557,6 +556,8 @@ proc clock_divider_from {node} {
   $divider_tap setLocation {*}[[$node getInst] getLocation]
   estimate_parasitics -placement
 }
+
+# Take the latest node that keeps the AXI4-Lite registers early
 set chosen [lindex $nodes 0]
 foreach node $nodes {
   clock_divider_from $node
@@ -564,6 +565,8 @@ foreach node $nodes {
   set chosen $node
 }
 clock_divider_from $chosen
+
+# Delay the AXI4-Lite registers to the core registers
 set axil_names {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] axil_clk] {
   lappend axil_names [get_full_name [$pin instance]]

@@ -1,23 +1,11 @@
 # Top patch on the routed database
-# The hold stage repairs on placement's estimate. On top run r10 the routed
-# top then missed hold by 9.5 ps at FF in func (44 endpoints, scan hops such
-# as u_status_counters.counters[522] to counters[524], whose capture leaf ran
-# 61 ps where the launch leaf ran 24), and the detailed router left one short
-# on M6 at slice 2's west edge. This stage starts from the routed copy that
-# keeps the router's patches, takes the clock trim's threshold swaps, times
-# the routed top on its extracted parasitics, puts a delay cell in front of
-# each hold miss, takes the wires off the changed nets and the nets of any
-# router marker, and routes those nets again among the rest, whose cells are
-# locked.
 source flow/top/setup.tcl
 read_top_lefs
 
 # Load the fast corner alone
-# The misses lie at FF. With both corners in one session the divided
-# AXI4-Lite clock takes the slow corner's latency up to its divider at the
-# fast corner too: a first try of this stage on top run r10 with both read
-# -154.9 ps of hold at FF, where sign-off read -9.5 ps, and put 403 delay
-# cells in. Sign-off times one corner at a time, and so does this stage.
+# The hold misses lie at FF. With both corners loaded, the divided AXI4-Lite
+# clock takes the slow corner's latency at FF too and shows misses that
+# sign-off does not, so FF is loaded alone, as sign-off does.
 read_top_libs FF
 read_db $top_build/routed_wires.odb
 set ::clock_tree_built 1
@@ -86,8 +74,8 @@ proc hold_misses {} {
   return [lsort -unique $pins]
 }
 
-# Setup slack at SS of every pin that can take a delay cell
-# A separate session with SS alone wrote them (patch_setup.tcl).
+# Read the setup slack at SS of every pin that can take a delay cell
+# patch_setup.tcl writes them from a run with SS alone.
 set setup_ss [dict create]
 set stream [open $top_build/patch_setup_SS.txt r]
 while {[gets $stream line] >= 0} {
@@ -102,17 +90,11 @@ if {![dict size $setup_ss]} {
 }
 
 # Put a delay cell in front of each hold miss
-# The extra hold margin allows for the wires that the new cells bring. A pin
-# takes a delay cell only with at least 100 ps of setup slack at SS, where a
-# HB1xp67 and its wire add about 50 ps. On top run r12 a rule of 600 ps at
-# FF, with FF alone to judge by, left 59 pins with their misses: the slices'
-# mem_cmd_ready pins had 296 ps at FF and 122 ps at SS, mem_rd_data about
-# 450 and 194 ps, and sign-off read -3.8 ps of hold at FF there.
+# A pin takes a delay cell only with at least 100 ps of setup slack at SS,
+# where a HB1xp67 and its wire add about 50 ps. The extra hold margin allows
+# for the new cells' wires and for flat timing's 5% OCV, which read one slice
+# input 4.9 ps worse than sign-off did.
 global_route -start_incremental
-# The margin also covers flat timing's 5% OCV, which read the path from
-# mem1_cmd_ready into slice 1 4.9 ps worse than sign-off did (r12: -8.7
-# against -3.8 ps at FF). On r12's routed copy a margin of 6 ps took 72
-# delay cells and 12 ps took 358.
 set hold_margin [expr {[info exists ::env(TOP_PATCH_HOLD_MARGIN)] ? $::env(TOP_PATCH_HOLD_MARGIN) : 12}]
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 set mended 0

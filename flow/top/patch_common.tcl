@@ -1,8 +1,6 @@
-# Shared by the top patch stage's two sessions
+# Top patch procedures
 
 # Take the clock trim's threshold swaps onto the routed copy
-# Returns the number of swaps. A name or master that is not found stops the
-# stage.
 proc take_trim_swaps {} {
   global top_build
   set block [ord::get_db_block]

@@ -1,9 +1,8 @@
-# Setup slack at SS for the top patch stage
-# The patch stage loads FF alone, as sign-off times one corner at a time, and
-# so cannot read setup at SS. This session loads SS alone, takes the clock
-# trim's threshold swaps onto the routed copy, times it on the route stage's
-# extraction, and writes the setup slack of every input pin of the registers,
-# the slices and the SRAMs, in ps, one pin and its slack to a line.
+# Top setup slack at SS
+
+# Load the routed copy at SS
+# The patch stage loads FF alone, as sign-off times one corner at a time, so
+# this run reads setup at SS for it.
 source flow/top/setup.tcl
 read_top_lefs
 read_top_libs SS
@@ -15,6 +14,8 @@ source flow/top/patch_common.tcl
 puts "patch setup: [take_trim_swaps] threshold swaps of the clock trim taken"
 read_spef $top_build/routed.spef
 
+# Write the setup slack of every register, slice and SRAM input pin
+# Each line holds one pin and its slack in ps.
 set cells [concat [all_registers -cells] [get_cells -quiet -filter "ref_name == dcc_slice"] \
   [get_cells -quiet -filter "ref_name =~ fakeram*"]]
 set stream [open $top_build/patch_setup_SS.txt.tmp w]

@@ -1,4 +1,6 @@
 # Top layout picture
+
+# Load one stage
 source flow/top/setup.tcl
 set stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : "placed"}]
 read_db $top_build/$stage.odb

@@ -1,8 +1,6 @@
 # Top pin placement
-# Each slice's fabric pins sit on the west edge in that slice's span, and its
-# memory-side pins on the east edge, in the same order as the slice's own edge
-# pins, so every port runs straight through its buffer to the slice. Pins use
-# every third M4 track and every second M6 track, clear of the M6 straps.
+
+# Set the pin sizes
 set pin_depth 0.6
 set pin_widths {M4 0.024 M6 0.032}
 set pin_inset 1.58
@@ -41,6 +39,7 @@ proc free_tracks {layer_name step low high} {
     }
   }
 
+  # Keep the tracks clear of the straps
   set clearance [ord::microns_to_dbu 0.1]
   set free {}
   set index 0
@@ -64,8 +63,9 @@ proc free_tracks {layer_name step low high} {
 }
 
 # Spread pins evenly over the free tracks of one edge span
-# Names are given from north to south, or from south to north for a mirrored
-# slice, whose edge pins run the other way.
+# Pins use every third M4 track and every second M6 track. Names are given
+# from north to south, or from south to north for a mirrored slice, whose
+# edge pins run the other way.
 proc place_span_pins {side names low high direction} {
   global pin_depth pin_widths die_width
   set slots [concat [free_tracks M4 3 $low $high] [free_tracks M6 2 $low $high]]
@@ -90,7 +90,10 @@ proc place_span_pins {side names low high direction} {
     $count $side $low $high $available]
 }
 
-# Fabric and memory-side ports in each slice's span
+# Place the fabric and memory-side pins in each slice's span
+# Each slice's fabric pins sit on the west edge and its memory-side pins on
+# the east edge, in the same order as the slice's own edge pins, so every
+# port runs straight through its buffer to the slice.
 foreach index {0 1 2 3} {
   set direction [expr {$index < 2 ? "north_to_south" : "south_to_north"}]
   set low [expr {$slice_y($index) + $pin_inset}]
@@ -102,7 +105,7 @@ foreach index {0 1 2 3} {
   place_span_pins east $east_pins $low $high $direction
 }
 
-# Clock pin at the strip's centre
+# Place the clock pin at the strip's centre
 # The clock runs from here to the root on M6, so the pin takes the free M6
 # track nearest the centre line.
 set centre_y [expr {$die_height / 2}]
@@ -118,7 +121,7 @@ place_pin -pin_name clk -layer M6 -location [list [expr {$pin_depth / 2}] $clock
   -pin_size [list $pin_depth 0.032]
 puts "pins: clk at 0 $clock_track on M6"
 
-# AXI4-Lite ports north of the clock and test ports south of it
+# Place the AXI4-Lite pins north of the clock and the test pins south
 set axil_pins [ports_matching {axil_* s_axil_*}]
 place_span_pins west $axil_pins [expr {$centre_y + 2.0}] [expr {$strip_top - $pin_inset}] north_to_south
 set test_pins [ports_matching {rst_n test_mode scan_en scan_in* scan_out*}]

@@ -1,4 +1,6 @@
 # Top global placement
+
+# Load the floorplan
 source flow/top/setup.tcl
 source flow/common/scan_stitch.tcl
 read_top_lefs
@@ -164,13 +166,14 @@ foreach inst [$block getInsts] {
 }
 
 # Stitch the top's own chains through the strip and channel registers
-# The scan ports had no loads or only a tie when the ports were buffered, and
-# the stitch connects them straight to the chains' ends, so each gets its own
-# buffer at its pin. An input keeps its port's net, whose loads move behind
-# the buffer, because a net named after an input port that a buffer drove
-# would fight the port in the netlist.
 set top_chains [stitch_scan_chains 4 scan_in scan_out 32]
 write_scan_chains $top_chains scan_in scan_out $top_build/scan_chains.txt 32
+
+# Buffer each of the top's scan ports at its pin
+# The scan ports had no loads or only a tie when the ports were buffered, and
+# the stitch connects them straight to the chains' ends. An input keeps its
+# port's net, whose loads move behind the buffer, because a net named after
+# an input port that a buffer drove would fight the port in the netlist.
 proc buffer_port {name index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "$name\[$index\]"]

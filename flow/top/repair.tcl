@@ -1,4 +1,4 @@
-# Top timing repair after the clock tree
+# Top timing repair after the tree
 source flow/top/setup.tcl
 read_top_lefs
 
@@ -25,18 +25,11 @@ set block [ord::get_db_block]
 # clk to the AXI4-Lite registers as a second clock.
 unset_case_analysis [get_ports scan_en]
 
-# Leave hold at the slices' data pins to views of a routed slice
-# Views of a placed slice with an ideal clock (SLICE_INSERTION of 0) carry
-# hold arcs that the slice's own repair has not met yet, about 27 ps at FF
-# on every fabric and memory-side data pin. Views of the slice's tree before
-# its hold repair (TOP_SLICE_PIN_HOLD=0) carry up to 305 ps, which stopped
-# the repair at 7,214 buffers. Hold buffers for them here would stand in for
-# the slice's repair, so those pins are not timed for hold in this session.
-# With views of the routed slice (slice run 14n) the top's registers still
-# arrive 70 ps before the slices' at FF here, before the route stage trims the
-# clock groups at both corners: 5,667 endpoints missed hold, and the repair
-# stopped at 7,454 buffers (RSZ-0060, top run r6). So the pins stay untimed
-# for hold here unless TOP_SLICE_PIN_HOLD=1, and sign-off's slack judges them.
+# Leave hold at the slices' data pins to sign-off
+# Until the slice's own repair and the route stage's clock trim, those pins
+# show hold misses that are not real, and repairing them here stopped at over
+# 7,000 buffers. TOP_SLICE_PIN_HOLD=1 times them when the views hold the
+# slice's tree (SLICE_INSERTION above 0).
 set slice_pin_hold [expr {[info exists ::env(TOP_SLICE_PIN_HOLD)] ? $::env(TOP_SLICE_PIN_HOLD) : 0}]
 if {$::env(SLICE_INSERTION) == 0 || !$slice_pin_hold} {
   set_false_path -hold -to [get_pins {u_slice*/fab_in_* u_slice*/fab_out_ready u_slice*/mem_*}]

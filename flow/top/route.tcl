@@ -21,11 +21,10 @@ set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.2
 
-# Route globally
-# FastRoute's layer assignment kept every wire that crosses a slice on M3 to
-# M5, where the slice blocks every track, and never used M7 (1,588 global
-# cells over capacity, the H-tree among them). The CUGR router assigns
-# layers by capacity and uses M7 there.
+# Route globally with CUGR
+# FastRoute's layer assignment kept the wires that cross a slice on M3 to M5,
+# where the slice blocks every track, and never used M7. CUGR assigns layers
+# by capacity and uses M7 there.
 puts "route: global route"
 global_route -congestion_report_file $top_build/congestion.rpt -use_cugr -verbose
 
@@ -47,15 +46,12 @@ report_taps "route: global route"
 report_corner_slack "route: global route" {slow fast}
 
 # Keep the H-tree and the core net on M6 and M7
-# The detailed router took 60.6 um of the south trunk down to M3 in the
-# strip, where no slice blocks the lower layers, and the south taps came out
-# 21 ps after the north ones. The core net to the strip and channel chains
-# went the same way (102 um of M3 and 45 um of M2 on top run r8). These nets
-# get new guides: an M7 spine in the global-cell column of the slices' clock
-# pins, or of the net's driver, M4 and M6 links from any other pin outside
-# that column, and all layers from the pin's up to M7 only in each pin's own
-# global cell. The slices' pins need the spine over them, because the slices
-# block their M6.
+# The detailed router took long stretches of these nets down to M3 in the
+# strip, where no slice blocks the lower layers, and skewed the taps by
+# 21 ps. Each net gets new guides: an M7 spine in the global-cell column of
+# the slices' clock pins or of its driver, M4 and M6 links from any other
+# pin, and every layer up to M7 only in each pin's own global cell. The
+# slices' pins need the spine over them, because the slices block their M6.
 proc spine_guides {net} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -147,10 +143,10 @@ detailed_route -output_drc $top_build/route_drc.rpt -output_maze $top_build/rout
 write_db $top_build/routed.odb
 
 # Keep the router's wires with their patches
-# Extraction drops the router's patches from the database, and sign-off's
-# routing check of top run r7 found 12,963 M2 minimum-area markers and lvs
-# seven wires missing from its GDS. The final stage starts from this copy and
-# takes the trim's threshold swaps from trim_swaps.txt.
+# Extraction drops the router's patches from the database, which left
+# sign-off with thousands of M2 minimum-area markers and missing wires. The
+# patch stage starts from this copy and takes the trim's threshold swaps from
+# trim_swaps.txt.
 file copy -force $top_build/routed.odb $top_build/routed_wires.odb
 set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -169,6 +165,8 @@ source flow/top/trim.tcl
 report_corner_slack "route: after the clock trim" {slow fast}
 report_tns
 write_db $top_build/routed.odb
+
+# Record the trim's threshold swaps
 set stream [open $top_build/trim_swaps.txt w]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {

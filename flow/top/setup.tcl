@@ -101,8 +101,9 @@ proc move_off_macros {} {
 
 # Let every cell inside a fence join it
 # Global placement, repair and the clock tree put a few other cells inside
-# the fences, beside the registers they serve. In the channels between slices no row outside lies
-# within reach, so they stay where they are as members.
+# the fences, beside the registers they serve. In the channels between
+# slices no row outside lies within reach, so they stay where they are as
+# members.
 proc join_fences {} {
   set block [ord::get_db_block]
   set joined 0

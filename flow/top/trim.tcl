@@ -1,4 +1,6 @@
 # Top clock trim
+
+# Set the corners, targets and flavours
 set trim_corners {slow fast}
 set trim_insertion [dict create slow $::env(SLICE_INSERTION_SS) fast $::env(SLICE_INSERTION_FF)]
 set trim_flavours {R L SL}
@@ -158,11 +160,11 @@ proc trim_shift {cells direction} {
 
 # Move one group towards its targets
 # A group that is late at its worst corner moves its sets of cells to faster
-# flavours, and one that is early there to slower flavours. Steered by the
-# slow corner alone, the tag SRAM stayed at +7.3 ps at SS and -21.8 ps at FF.
-# Each swap is kept only if it brings the worst corner's offset down, and a
-# set that gains nothing is left for the next. Sets are the delay buffers one
-# at a time, then the clock gate, then each level of its tree.
+# flavours, and one that is early there to slower flavours, since steering
+# by the slow corner alone left the tag SRAM 21.8 ps early at FF. Each swap
+# is kept only if it brings the worst corner's offset down, and a set that
+# gains nothing is left for the next. Sets are the delay buffers one at a
+# time, then the clock gate, then each level of its tree.
 proc trim_group {label names steps} {
   set offsets [trim_offsets $names]
   set before $offsets
@@ -204,8 +206,8 @@ proc trim_group {label names steps} {
 # gates, which are groups of their own. Each group is a label, its clock
 # pins, the pin its delay buffers feed and the cells its swaps may change.
 # A branch's steps go on past its delay buffers to its driver and the levels
-# of its tree, because six delay buffers moved to SLVT took only 34 ps off
-# channel3 at SS on top run r8, which left it 54 ps late.
+# of its tree, because six delay buffers at SLVT took only 34 ps off a
+# channel that was 88 ps late.
 proc trim_groups {kind} {
   set block [ord::get_db_block]
   set groups {}
@@ -238,14 +240,11 @@ proc trim_groups {kind} {
 }
 
 # Trim every group, branches first
-# The H-tree stage balances the strip, the channels, the clock gates and the
-# ledger SRAMs on placement estimates, which take every clock wire as M7. On
-# top run t1 the groups' extracted arrivals differed from those estimates by
-# tens of ps in either direction, and the global routes' estimate was further
-# off (60 to 130 ps late at SS, where extraction later read them early), so
-# the routed top is trimmed on its extracted parasitics. Threshold swaps keep
-# every footprint and pin, so no wire moves. The gates and SRAMs hang below
-# the branches, so they are trimmed after them.
+# The H-tree stage balances the groups on placement estimates, which take
+# every clock wire as M7 and came out tens of ps off the extracted arrivals,
+# so the routed top is trimmed on its extraction. Threshold swaps keep every
+# footprint and pin, so no wire moves. The gates and SRAMs hang below the
+# branches and are trimmed after them.
 foreach kind {branches leaves} {
   foreach group [trim_groups $kind] {
     lassign $group label names pin steps

@@ -1,4 +1,6 @@
 # Top hand-off views
+
+# Prepare the views folder
 source flow/top/setup.tcl
 read_top_lefs
 set views $top_build/views

@@ -1,10 +1,12 @@
 # ASAP7 libraries of one corner
+source [file join [file dirname [info script]] .. .. flow common gate_liberty.tcl]
+
+# Read the cells and SRAMs of one corner
 # Each group is read by its release date, since the platform also holds a
 # later SIMPLE view at FF. The SRAMs have a single view for every corner.
 # The sequential files are read without the clock gate's arc condition (see
 # flow/common/gate_liberty.tcl), so that registers behind a clock gate whose
 # test enable is held at 1 are timed.
-source [file join [file dirname [info script]] .. .. flow common gate_liberty.tcl]
 proc own_read_libs {corner} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set out_dir [expr {[info exists ::env(OWN_LIBERTY)] ? $::env(OWN_LIBERTY) : "build/own/liberty"}]

@@ -11,10 +11,12 @@ import sys
 LOW = "1'b0"
 
 
+# Print progress
 def log(message):
     print(f"cell models: {message}", flush=True)
 
 
+# Stop with a message
 def fail(message):
     print(f"cell models: FAIL {message}", flush=True)
     sys.exit(1)
@@ -228,6 +230,7 @@ def port_clashes(paths, cells):
     return clashes
 
 
+# Write the models of one or more netlists
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True)
@@ -235,6 +238,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    # Find the cell masters
     wanted = netlist_masters(args.netlist)
     log(f"{len(wanted)} cell masters in {len(args.netlist)} netlist(s)")
     if not wanted:

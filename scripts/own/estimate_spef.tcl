@@ -1,7 +1,8 @@
-# Netlist and estimated parasitics of a placed database
-# Stands in for the routed netlist and extracted SPEF until a level is routed.
+# Placed netlist and parasitics
 source [file join [file dirname [info script]] asap7_libs.tcl]
 set check "estimate spef"
+
+# Check the settings and the database
 foreach name {OWN_DB OWN_NETLIST OWN_SPEF} {
   if {![info exists ::env($name)]} {
     own_fail $check "$name is not set"

@@ -1,6 +1,8 @@
-# Flat timing across the top and its slices
+# Flat timing across both levels
 source [file join [file dirname [info script]] asap7_libs.tcl]
 set check "flat timing"
+
+# Check the settings and inputs
 foreach name {OWN_TOP_NETLIST OWN_SLICE_NETLIST OWN_TOP_SPEF OWN_SLICE_SPEF OWN_CORNER OWN_REPORTS} {
   if {![info exists ::env($name)]} {
     own_fail $check "$name is not set"

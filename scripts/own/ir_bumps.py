@@ -15,6 +15,7 @@ PITCH_LIMIT = 50.0
 # Feed points along the strap, at the pad's centre and 3/8 of its width either side
 OFFSET = 0.375 * PAD
 
+# Read the top's database
 if len(sys.argv) != 3:
     odb_cells.fail(CHECK, "usage: ir_bumps.py TOP_DB OUT_TOML")
 if PITCH > PITCH_LIMIT:

@@ -5,6 +5,7 @@ import sys
 import odb
 
 
+# Stop with a message
 def fail(check, message):
     print(f"{check}: FAIL {message}", flush=True)
     sys.exit(1)
@@ -29,6 +30,7 @@ def databases(check, arguments):
     return result
 
 
+# Give a master's area in um2
 def area_um2(block, master):
     scale = block.getDbUnitsPerMicron()
     return (master.getWidth() / scale) * (master.getHeight() / scale)

@@ -64,6 +64,7 @@ for index, (path, block, count) in enumerate(odb_cells.databases(CHECK, argument
         print(f"{CHECK}: {block.getName()}: {share:.1f}% is over {limit:.0f}%")
         failures += 1
 
+# Judge the levels
 if failures:
     odb_cells.fail(CHECK, f"{failures} item(s) over the limit")
 print(f"{CHECK}: PASS")

@@ -1,6 +1,6 @@
 # Netlist from a database
-# Physical-only cells (taps, fill, decap) have no signal pin and no model, so
-# they are left out of the netlist.
+
+# Check the settings and the database
 foreach name {OWN_DB OWN_NETLIST} {
   if {![info exists env($name)]} {
     puts "write netlist: FAIL $name is not set"
@@ -18,6 +18,8 @@ read_db $env(OWN_DB)
 set block [ord::get_db_block]
 
 # Find the masters without signal pins
+# Physical-only cells (taps, fill, decap) have no signal pin and no model, so
+# they are left out of the netlist.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

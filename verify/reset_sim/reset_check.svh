@@ -1,5 +1,6 @@
 // Reset check sequence
 
+  // Keep the counts of each output
   int unknown_cycles [CONTROL_COUNT];
   int first_unknown [CONTROL_COUNT];
   int test_valid_high = 0;
@@ -30,6 +31,7 @@
     return unknown;
   endfunction
 
+  // Run the reset sequence
   task automatic run_reset_check();
     int unknown_now;
     int misses;

@@ -3,6 +3,7 @@
 
 module slice_reset_tb;
 
+  // Set the cycle counts
   localparam int RESET_CYCLES = 24;
   localparam int RUN_CYCLES = 600;
   localparam int TEST_CYCLES = 64;
@@ -67,6 +68,7 @@ module slice_reset_tb;
   wire  stat_write;
   wire  stat_writeback;
 
+  // Connect the slice
   dcc_slice dut (
     .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .scan_en (scan_en),
     .scan_in (scan_in), .scan_out (scan_out), .slice_id (2'd1),
@@ -93,6 +95,7 @@ module slice_reset_tb;
     .stat_read_miss (stat_read_miss), .stat_write (stat_write), .stat_writeback (stat_writeback)
   );
 
+  // Run the clock at 1 GHz
   always #0.5 clk = ~clk;
 
   // Gather the control outputs
@@ -131,6 +134,7 @@ module slice_reset_tb;
     cfg_init_start = 1'b0;
   endtask
 
+  // Drive the reset
   task automatic set_reset(logic level);
     rst_n = level;
   endtask
@@ -142,6 +146,7 @@ module slice_reset_tb;
     scan_in = 8'd0;
   endtask
 
+  // Start the check
   initial begin
     run_reset_check();
   end

@@ -3,6 +3,7 @@
 
 module top_reset_tb;
 
+  // Set the cycle counts
   localparam int RESET_CYCLES = 24;
   localparam int RUN_CYCLES = 700;
   localparam int TEST_CYCLES = 64;
@@ -76,6 +77,7 @@ module top_reset_tb;
     .mem``n``_ack_valid (mem_ack_valid[n]), .mem``n``_ack_ready (mem_ack_ready[n]), \
     .mem``n``_ack_id (mem_ack_id[n])
 
+  // Connect the top
   dcc dut (
     .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .scan_en (scan_en),
     .scan_in (scan_in), .scan_out (scan_out),
@@ -89,6 +91,7 @@ module top_reset_tb;
     `SLICE_PORTS(0), `SLICE_PORTS(1), `SLICE_PORTS(2), `SLICE_PORTS(3)
   );
 
+  // Run the clock at 1 GHz
   always #0.5 clk = ~clk;
 
   // Gather the control outputs
@@ -140,6 +143,7 @@ module top_reset_tb;
     scan_in = 36'd0;
   endtask
 
+  // Start the check
   initial begin
     run_reset_check();
   end

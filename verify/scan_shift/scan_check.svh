@@ -1,5 +1,6 @@
 // Scan shift sequence
 
+  // Keep the chain lengths and counts
   int scan_flops = 0;
   int limit = 0;
   int chain_length [CHAINS];
@@ -10,6 +11,7 @@
   int valid_unknown = 0;
   int misses = 0;
 
+  // Run the shift clock
   always #(PERIOD / 2.0) clk = ~clk;
 
   // Watch the output valids on every cycle of test mode
@@ -53,6 +55,7 @@
     #(PERIOD / 4.0);
   endtask
 
+  // Run the scan sequence
   task automatic run_scan_check();
     logic [CHAINS-1:0] seen;
     logic [CHAINS-1:0] first;

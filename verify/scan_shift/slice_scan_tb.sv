@@ -3,6 +3,7 @@
 
 module slice_scan_tb;
 
+  // Set the chain count and the shift period
   localparam int CHAINS = 8;
   localparam real PERIOD = 10.0;
   localparam int VALID_COUNT = 5;
@@ -66,6 +67,7 @@ module slice_scan_tb;
   wire  stat_write;
   wire  stat_writeback;
 
+  // Connect the slice
   dcc_slice dut (
     .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .scan_en (scan_en),
     .scan_in (scan_in), .scan_out (scan_out), .slice_id (2'd1),
@@ -127,6 +129,7 @@ module slice_scan_tb;
     cfg_init_start = 1'b0;
   endtask
 
+  // Start the check
   initial begin
     run_scan_check();
   end

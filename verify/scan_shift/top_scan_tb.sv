@@ -3,6 +3,7 @@
 
 module top_scan_tb;
 
+  // Set the chain count and the shift period
   localparam int CHAINS = 36;
   localparam real PERIOD = 10.0;
   localparam int VALID_COUNT = 10;
@@ -75,6 +76,7 @@ module top_scan_tb;
     .mem``n``_ack_valid (mem_ack_valid[n]), .mem``n``_ack_ready (mem_ack_ready[n]), \
     .mem``n``_ack_id (mem_ack_id[n])
 
+  // Connect the top
   dcc dut (
     .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .scan_en (scan_en),
     .scan_in (scan_in), .scan_out (scan_out),
@@ -128,6 +130,7 @@ module top_scan_tb;
     mem_ack_valid = 4'd0;
   endtask
 
+  // Start the check
   initial begin
     run_scan_check();
   end

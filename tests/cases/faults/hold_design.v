@@ -1,4 +1,5 @@
-// Hold repair fault design
+// Hold buffer fault design
+
 module hold_fault (clk, d, q);
   input clk;
   input d;

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-# Faulty netlist for the reset check
-# Writes a copy of a netlist in which the register behind one output port
-# loads its own output, as a register without reset would, so that the
-# reset check can be seen to fail.
+# Missing reset fault
+
 import re
 import sys
 
 
+# Make the register behind a port hold its state
+# Loading its own output, the register keeps an unknown through reset.
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: drop_reset.py NETLIST PORT OUT")

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-# Faulty netlist for the scan shift check
-# Writes a copy of a stitched netlist in which the register at a given place
-# of chain 0 takes its scan input straight from scan_in[0], so that the
-# registers ahead of it fall off the chain.
+# Cut scan chain fault
+
 import re
 import sys
 
 
+# Cut chain 0 at one register
+# The register takes its scan input straight from scan_in[0], so the
+# registers ahead of it fall off the chain.
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: break_chain.py NETLIST POSITION OUT")
