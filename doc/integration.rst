@@ -2,21 +2,510 @@ Quelimane-DCC integration notes
 ===============================
 
 The block ``dcc`` connects four HBM channels to the fabric through four slices, with one AXI4-Lite
-register port. These notes give what you must arrange around it. Ports and registers are in the
-interface description.
+register port. Your chip carries 24 instances of it, one for each group of four channels. Every
+instance is the same hard macro with the same views, and no instance depends on another. These notes
+give what you must arrange around one instance. Ports and registers are in the interface description,
+and the derivations behind the budgets are in the specification.
 
-Resets and clocks
+Figures name the run that made them. Slice run 18 and top run r17 are the routed levels in
+``build/dcc_slice`` and ``build/dcc``, and s18b and t24 are their whole sign-off runs (both ``SIGNOFF
+PASS``), in ``build/signoff``.
+
+Placing the block
 -----------------
+
+The block is one macro of class BLOCK. The slice is hardened inside it and is listed here for the
+block's owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``dcc`` (top run r17)
+     - ``dcc_slice`` (slice run 18)
+   * - outline (LEF ``SIZE``)
+     - 187.758 by 638.28 um
+     - 167.886 by 125.82 um
+   * - area
+     - 119,842 um2
+     - 21,123 um2
+   * - signal routing
+     - M1 to M7
+     - M1 to M6
+   * - supply pins
+     - M9
+     - M6
+   * - LEF obstructions
+     - M1 to M9 over the whole outline
+     - M1 to M6 over the whole outline
+
+The 24 instances take 2.876 mm2. The LEF obstructs every metal layer over the outline, so none of
+your wires may cross the block. Bring them to the pins on its west and east edges.
+
+Place the block as it is (R0) or mirrored (MX, MY or R180). Never rotate it by 90 degrees, because its
+pins are on M4 and M6, which run east-west, and its supply straps are on M9, which runs north-south.
+MY and R180 put the fabric pins on the east edge. If you mirror the block, check that its M4 and M6
+pins still land on your routing tracks. Inside the block the
+mirrored slices needed a 0.012 um shift for this (see the specification, section Top).
+
+Inside, slices 0 and 1 are placed R0 at x 9.936 um and y 510.72 and 374.976 um, and slices 2 and 3 MX
+at y 137.484 and 1.74 um. The strip between slices 1 and 2 holds the two ledger SRAMs, the top logic
+and the clock root (top run r17).
+
+The GDS of both levels contains empty cells for the 18 SRAMs, because the kit models them
+(``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram7_256x256`` and ``fakeram_256x128``) by LEF and
+Liberty only. The slices' layout is in the block's GDS.
+
+Pins
+----
+
+Every signal pin is 0.6 um deep at the die edge. M4 pins are 0.024 um wide on every third track, and
+M6 pins 0.032 um wide on every second track, clear of the M6 supply straps. The west edge carries 4,652
+pins (2,402 on M4, 2,250 on M6) and the east edge 4,832 (2,465 and 2,367). The north and south edges
+carry none. Positions are from ``build/views/dcc/dcc.lef`` (top run r17), with y from the block's
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Pins
+     - Edge
+     - Layers
+     - y span (um)
+   * - ``fab0_*``
+     - west
+     - M4, M6
+     - 512.36 to 634.91
+   * - ``fab1_*``
+     - west
+     - M4, M6
+     - 376.66 to 499.15
+   * - ``s_axil_*``, ``axil_aclk``, ``axil_aresetn``
+     - west
+     - M4, M6
+     - 321.56 to 363.47
+   * - ``clk``
+     - west
+     - M6
+     - 319.12
+   * - ``rst_n``
+     - west
+     - M6
+     - 317.14
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - west
+     - M4, M6
+     - 275.20 to 316.67
+   * - ``fab2_*``
+     - west
+     - M4, M6
+     - 139.12 to 261.66
+   * - ``fab3_*``
+     - west
+     - M4, M6
+     - 3.32 to 125.72
+   * - ``mem0_*``
+     - east
+     - M4, M6
+     - 512.36 to 634.91
+   * - ``mem1_*``
+     - east
+     - M4, M6
+     - 376.66 to 499.15
+   * - ``mem2_*``
+     - east
+     - M4, M6
+     - 139.12 to 261.66
+   * - ``mem3_*``
+     - east
+     - M4, M6
+     - 3.32 to 125.72
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - full height, eight straps of each rail
+
+Each port group faces the slice that serves it. The bits of slices 2 and 3 run from south to north,
+the other way from those of slices 0 and 1, because those slices are mirrored.
+
+The slice's pins (slice run 18, ``build/views/dcc_slice/dcc_slice.lef``) face the top's channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 10 34
+
+   * - Pins
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``fab_*`` (1,117 pins)
+     - west
+     - M4, M6
+     - y 1.74 to 124.18
+   * - ``mem_*`` (1,208 pins)
+     - east
+     - M4, M6
+     - y 1.74 to 124.18
+   * - ``ldg_*``, ``drn_*``, ``ord_*``, ``cfg_init_*``, ``stat_*``, ``slice_id``, ``rst_n``,
+       ``test_mode``, ``scan_*`` (206 pins)
+     - south
+     - M5
+     - x 1.74 to 165.42
+   * - ``clk``
+     - inside
+     - M6
+     - centre at x 83.943, y 62.928
+   * - ``VDD``, ``VSS``
+     - top face
+     - M6
+     - 24 straps of each rail, 0.288 um wide, 5.4 um pitch
+
+Clocks
+------
+
+``clk`` enters the west edge on M6 and reaches the H-tree's root at the centre of the strip. M7 trunks
+run north and south to a branch buffer in each of the channels between slices 0 and 1 and between
+slices 2 and 3, and each branch drives the taps of its two slices. Every tap is a slice's ``clk``
+pin, on the tap line at x 93.879 um, and each slice builds its own tree below it. The table gives the
+arrival from the block's ``clk`` pin at each tap, after extraction, from ``make top-clock-report`` on
+top run r17:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - Tap
+     - Position (um)
+     - SS
+     - FF
+   * - ``u_slice0/clk``
+     - 93.879, 573.648
+     - 216.5 ps
+     - 143.9 ps
+   * - ``u_slice1/clk``
+     - 93.879, 437.904
+     - 216.5 ps
+     - 143.9 ps
+   * - ``u_slice2/clk``
+     - 93.879, 200.376
+     - 216.0 ps
+     - 143.5 ps
+   * - ``u_slice3/clk``
+     - 93.879, 64.632
+     - 216.0 ps
+     - 143.5 ps
+
+The registers' arrival, from the same report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - SS
+     - FF
+     - Limit
+   * - tap arrival spread
+     - 0.5 ps
+     - 0.4 ps
+     - 15 ps at SS
+   * - slice's own tree, tap to its registers (slice run 18's views)
+     - 315.6 ps
+     - 191.4 ps
+     -
+   * - slices' registers from ``clk``, mean (taps and slice tree)
+     - 531.9 ps
+     - 335.1 ps
+     -
+   * - top registers from ``clk``, mean
+     - 545.9 ps
+     - 316.0 ps
+     -
+   * - core insertion delay, latest register
+     - 585.1 ps
+     - 345.1 ps
+     - 595 ps
+   * - core skew
+     - 67.1 ps
+     - 47.5 ps
+     - 100 ps
+   * - top registers against the slices'
+     - 14.0 ps
+     - 19.1 ps
+     - 20 ps
+   * - ledger SRAMs against the slices'
+     - 19.9 ps
+     - 19.6 ps
+     - 20 ps
+   * - divided insertion delay
+     - 539.0 ps
+     - 273.0 ps
+     - 714 ps
+   * - divided skew
+     - 46.1 ps
+     - 27.5 ps
+     - 100 ps
+
+The report ran before the eco stage of top run r17, whose two threshold swaps changed no clock cell.
+
+Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 518.1
+to 585.1 ps after that pin at SS (297.7 to 345.1 ps at FF), and the slices' registers 531.9 ps after it
+on average (335.1 ps at FF). The top registers' mean, 545.7 ps at SS and 315.9 ps at FF in ``func`` as
+``make views`` read it on top run r17, is the reference of the block's port budgets below. Balance your
+tree so that your registers on the block's ports are clocked together with the block's registers, or
+take the difference into your budgets. Note that the clock tree path attributes of the block's Liberty
+views (144.4 to 228.5 ps at SS, 79.0 to 154.2 ps at FF) end at the divider's register and at the
+slices' clock pins, well before the other registers. Take the insertion from the tables above.
+
+Resets and test mode
+--------------------
 
 The core reset ``rst_n`` must be shared with the channel's memory controller and the fabric interface.
 Both must drop their in-flight transfers with it, so no read return, acknowledgment or FILL from before
 the reset reaches a slice after it. ``axil_aresetn`` resets the AXI4-Lite registers alone and may be
-asserted at any time.
+asserted at any time. Both resets are asynchronous at their pins and enter a two-register synchronizer
+inside the block, so only the wire to the synchronizer is timed (at most 1000 ps for ``rst_n`` and
+2000 ps for ``axil_aresetn`` in ``func``).
 
 ``test_mode`` may change only while ``rst_n`` is asserted, because the AXI4-Lite clock mux could
 otherwise glitch. While the core reset is asserted, the clock divider is held and ``axil_aclk`` stops.
 Your AXI4-Lite master must run from ``axil_aclk`` and start no transfer while it is stopped. The
 AXI4-Lite port delays count from the ``axil_aclk`` pin.
+
+The block is timed in two modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.0 GHz, ``axil_clk`` at 500 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 100 MHz on every register
+
+A capture cycle, with ``scan_en`` low and ``test_mode`` high, is not one of these modes, so its timing
+was not checked.
+
+Timing budgets
+--------------
+
+The block was closed against these port budgets. Every delay counts from the mean clock arrival at the
+top's own registers, except on the AXI4-Lite ports, which count from the ``axil_aclk`` pin. The
+constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Max delay
+     - Min delay
+     - Clock
+   * - ``fab*``
+     - 400 ps
+     - 0
+     - ``clk``
+   * - ``mem*``
+     - 500 ps
+     - 0
+     - ``clk``
+   * - ``s_axil_*``
+     - 900 ps
+     - 0
+     - ``axil_aclk``
+   * - ``scan_in``, ``scan_out``
+     - 50 ps in ``func``, 400 ps in ``shift``
+     - 0
+     - ``clk``
+   * - ``rst_n``, ``axil_aresetn``
+     - path delay 1000 and 2000 ps in ``func``, 5000 ps in ``shift``
+     - not checked
+     - none
+   * - ``test_mode``, ``scan_en``
+     - held by case analysis
+     -
+     -
+
+An input delay of 400 ps means that your data must reach the pin within 400 ps of the edge at the
+top's registers, and the block keeps the other 570 ps of the cycle, after 30 ps of uncertainty. An
+output delay of 400 ps leaves your logic 400 ps from the pin to your register. The minimum delays are
+0, so hold across the boundary is yours to check at FF. Time your chip with the block's Liberty views,
+whose arcs hold the block's own clock tree. Use the netlist, SPEF and SDC views to time the block
+alone.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Inside the block, each slice was closed against the top's port delay plus what the top puts in the
+path (see the specification, section Slice port budgets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - Slice ports
+     - Top delay
+     - Top's part
+     - Slice delay
+     - Slice keeps
+   * - ``fab_in_*``, ``fab_out_*``
+     - 400 ps
+     - 150 ps
+     - 550 ps
+     - 420 ps
+   * - ``mem_*``
+     - 500 ps
+     - 150 ps
+     - 650 ps
+     - 320 ps
+   * - ``ldg_*``, ``drn_*``, ``ord_*``, ``cfg_init_*``, ``stat_*``, ``slice_id``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_*``
+     - register to register
+     - 600 ps
+     - 600 ps
+     - 370 ps
+
+"Slice keeps" is the time between the pin and the slice's register, after 30 ps of uncertainty. On a
+fabric or memory port the top's 150 ps hold its port buffer and column wire (the specification's
+estimate is 45 to 60 ps at SS), 5% OCV on the clock path to the tap (10.8 ps on top run r17's
+216.5 ps), and up to 35 ps between the slices' mean register arrival and the top's (14.0 ps at SS and
+19.1 ps at FF on top run r17). The rest is margin. On a slice-to-top port the top's part is its
+channel register's clock-to-output, a channel wire under 10 um and the arrival difference between the
+strip branch and the slices' registers, about 150 ps of its 600 ps. Tap arrival cancels out there,
+because the strip branch is matched to the slices' registers rather than to the taps. Every slice
+input has a minimum delay of 15 ps, which the top's port buffer and wire, or its channel register,
+exceed at FF. A top with a shorter path must pad it on its own side.
+
+Timing results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 22 22 20
+
+   * - Level
+     - Mode
+     - Worst setup
+     - Worst hold
+     - Run
+   * - ``dcc_slice``
+     - ``func``
+     - +4.6 ps at SS
+     - +3.4 ps at FF
+     - s18b
+   * - ``dcc_slice``
+     - ``shift``
+     - +9,004.6 ps at SS
+     - +3.4 ps at FF
+     - s18b
+   * - ``dcc``
+     - ``func``
+     - +7.4 ps at SS
+     - +6.6 ps at FF
+     - t24
+   * - ``dcc``
+     - ``shift``
+     - +4,972.8 ps at SS
+     - +6.6 ps at FF
+     - t24
+   * - both levels flat, 5% OCV
+     - both
+     - +7.4 ps at SS
+     - +2.0 ps at FF
+     - ``make own-flat-timing`` on s18b and t24
+
+Sign-off timed SS, TT and FF in each mode with extracted parasitics and 5% OCV (10% on the SRAMs).
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on M9. Sign-off judged the
+static drop at 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Layer
+     - ``dcc``
+     - ``dcc_slice``
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - straps 0.12 um wide, 5.4 um pitch, in the columns, channels and strip
+     - straps 0.12 um wide, 2.7 um pitch
+   * - M6
+     - straps 0.288 um wide, 5.4 um pitch
+     - straps 0.288 um wide, 5.4 um pitch, which are the slice's supply pins
+   * - M7
+     - landing straps 0.544 um wide in pairs every 10.8 um, and one more VDD strap 1.3 um west and
+       one VSS strap 1.6 um east of the tap line
+     -
+   * - M8
+     - straps 1.6 um wide, 4.2 um pitch
+     -
+   * - M9
+     - straps 1.6 um wide, VDD and VSS 3.2 um apart, a pair every 25 um, which are the block's
+       supply pins
+     -
+
+Sign-off fed the block from a bump array in which each rail's bumps stand 50 um apart in both
+directions on its own M9 straps, VSS offset by half a pitch, and each bump feeds its strap at three
+points 6 um apart under its 16 um pad. That is 48 VDD and 39 VSS bumps, 144 and 117 feed points, listed
+in ``signoff/dcc.toml`` and written by ``make own-ir-bumps``. A package whose bumps stand further
+apart, or reach fewer straps, gives a larger drop than these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Figure
+     - Run
+   * - one slice, on the workload at TT
+     - 37.27 mW
+     - s18b
+   * - the block, each slice at 37.27 mW
+     - 165.33 mW
+     - t24
+   * - 24 blocks
+     - about 3.97 W
+     - from t24
+
+The IR-drop limit of 2% per rail is shared out between the levels, because their drops add. The top
+takes 1.6% and each slice 0.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Top (limit 1.6%), t24
+     - Slice (limit 0.4%), s18b
+     - Sum (limit 2%)
+   * - VDD
+     - 1.37% (9.58 mV)
+     - 0.353% (2.47 mV)
+     - 1.72%
+   * - VSS
+     - 1.35% (9.48 mV)
+     - 0.363% (2.54 mV)
+     - 1.72%
+
+The sum adds each level's worst point, which need not lie at the same place, so it bounds the drop
+from above. Each slice's current enters the top's grid where its M6 pins meet the top's M7 straps,
+which is why the two extra M7 straps stand beside the tap line.
 
 Before a core reset
 -------------------
@@ -56,67 +545,138 @@ they leave.
 Scan
 ----
 
-Every register is on a scan chain. Chains are stitched by the flow.
+Every register of the block is on one of 36 scan chains, stitched by the flow, except the four
+registers of the two reset synchronizers and the clock divider's register. For shift, hold ``scan_en``
+and ``test_mode`` high. In test mode the AXI4-Lite domain runs on ``clk`` and every output valid is
+held low, so shifting sends no transfer to the fabric or the memory side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 28 30 24 18
 
    * - Chains
      - Ports
+     - Registers a chain
      - Clock
    * - slice ``s``, 8 chains
      - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]``
+     - 1,251 on ``[8s]``, 1,252 on the others
      - ``clk`` at 100 MHz
    * - top, 4 chains
      - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 661, 661, 661 and 662
      - ``clk`` at 100 MHz
 
-For shift, hold ``scan_en`` and ``test_mode`` high. In test mode the AXI4-Lite domain runs on ``clk``
-and every output valid is held low, so shifting sends no transfer to the fabric or the memory side.
-
-Power grid
-----------
-
-The top's supply pins are its M9 straps (1.6 um wide, VDD and VSS 3.2 um apart, a pair every 25 um),
-which cross M8 straps every 4.2 um. Sign-off judges the static drop with each rail's bumps 50 um
-apart on those straps, VSS offset by half a pitch, each bump feeding its strap at three points under
-its 16 um pad; the feed points are listed in ``signoff/dcc.toml`` and written by ``make
-own-ir-bumps``. A package whose bumps stand further apart, or reach fewer straps, gives a larger
-drop than the 1.37% (VDD) of top run r17's sign-off. The slices' supply pins are M6 straps, which
-the top joins from M7; beside each slice's tap line stand one extra VDD and one extra VSS strap.
+The chains hold 42,705 registers (10,015 in each slice and 2,645 in the top), and the longest takes
+1,252 shift cycles, 12.5 us at 100 MHz. The lengths are those stitched in slice run 18 and top run
+r17, and ``make own-scan-shift-top`` shifted a pattern through every chain of top run r17 with slice
+run 18 and found each at its listed length with no bit error.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels, ``dcc_slice`` and ``dcc``:
+``make views`` writes the views of both levels from their final databases into ``build/views``. It
+copies what the flow wrote and writes what the flow does not, and it runs none of the flow's stages.
+The inputs are ``VIEWS_SLICE_FINAL`` and ``VIEWS_TOP_FINAL`` (``build/dcc_slice`` and ``build/dcc``
+unless you name others). The target stops with the names of any input that is missing or older than
+its level's ``final.odb``, and a level's folder is replaced only once all eleven of its views are
+written and checked. On slice run 18 and top run r17 it took 4.5 to 5.5 minutes on two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 36 32
 
-   * - View
-     - Contents
-   * - GDS
-     - final layout
-   * - LEF
-     - abstract with pins and obstructions
-   * - Liberty
-     - timing model at SS, TT and FF, each written in a session of its own
-   * - netlist
-     - final Verilog netlist
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of each mode (``func`` and ``shift``)
+   * - File in ``build/views``
+     - Written by
+     - Taken from
+   * - ``dcc_slice/dcc_slice.gds``
+     - KLayout's ``def2stream.py`` (``make slice-gds``)
+     - ``build/dcc_slice/final.gds``, copied
+   * - ``dcc_slice/dcc_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/slice/abstract.tcl``
+       (``make slice-abstract``)
+     - ``build/dcc_slice/dcc_slice.lef``, copied
+   * - ``dcc_slice/dcc_slice_SS.lib``, ``dcc_slice_TT.lib``, ``dcc_slice_FF.lib``
+     - ``write_timing_model`` in ``flow/slice/abstract.tcl``, one session a corner
+       (``make slice-abstract``)
+     - ``build/dcc_slice``, copied
+   * - ``dcc_slice/dcc_slice.v``
+     - ``write_verilog -remove_cells`` in ``flow/slice/final.tcl`` (``make slice-final``)
+     - ``build/dcc_slice/dcc_slice.v``, copied
+   * - ``dcc_slice/dcc_slice_SS.spef``, ``dcc_slice_TT.spef``, ``dcc_slice_FF.spef``
+     - ``extract_parasitics`` and ``write_spef`` in ``flow/slice/final.tcl`` (``make slice-final``)
+     - ``build/dcc_slice/dcc_slice.spef``, copied three times
+   * - ``dcc_slice/dcc_slice_func.sdc``, ``dcc_slice_shift.sdc``
+     - ``write_sdc`` in ``flow/views/constraints.tcl`` (``make views``)
+     - ``constraints/dcc_slice_func.sdc`` and ``dcc_slice_shift.sdc`` on ``final.odb``
+   * - ``dcc/dcc.gds``
+     - KLayout's ``def2stream.py`` with the slice's GDS (``make top-final``)
+     - ``build/dcc/final.gds``, copied
+   * - ``dcc/dcc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/top/views.tcl`` (``make top-views``)
+     - ``build/dcc/views/dcc.lef``, copied
+   * - ``dcc/dcc_SS.lib``, ``dcc_TT.lib``, ``dcc_FF.lib``
+     - ``write_timing_model`` in ``flow/top/views.tcl``, one session a corner (``make top-views``)
+     - ``build/dcc/views``, copied
+   * - ``dcc/dcc.v``
+     - ``write_verilog -remove_cells`` in ``scripts/own/write_netlist.tcl`` (``make views``)
+     - ``build/dcc/final.odb``
+   * - ``dcc/dcc_SS.spef``, ``dcc_TT.spef``, ``dcc_FF.spef``
+     - ``extract_parasitics`` and ``write_spef`` in ``flow/top/finish.tcl`` (``make top-final``)
+     - ``build/dcc/final.spef``, copied three times
+   * - ``dcc/dcc_func.sdc``, ``dcc_shift.sdc``
+     - ``write_sdc`` in ``flow/views/constraints.tcl`` (``make views``)
+     - ``constraints/dcc_func.sdc`` and ``dcc_shift.sdc`` on ``final.odb``
 
-The SRAMs are the kit's abstract views, so figures that rest on them (area, power, IR drop and SRAM
-timing) are estimates.
+The top's netlist is written again because the flow's ``final.v`` also holds the 758,825 fillers and
+taps, which no Liberty file models. The block's netlist instantiates ``dcc_slice``, so read
+``dcc_slice.v`` with it for a flat netlist, or ``dcc_slice_*.lib`` to time it by level.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``), and no corner-specific deck. The
+three SPEF files of a level are therefore the same extraction, and only the Liberty views differ by
+corner. Sign-off reads the one set too (t24 gives 45.58 pF of wire capacitance at SS, TT and FF).
+
+The project's constraints take the registers' mean clock arrival from a procedure of the sign-off
+installation (``at_mean_arrival``, which they read with ``source /opt/signoff/sdc.tcl``). The hand-off
+SDC needs none of it. ``flow/views/constraints.tcl`` reads the project's SDC on the final database with
+the extracted parasitics at SS and FF, then writes what the timer holds with ``write_sdc``. Each port
+delay then names its reference as a register's clock pin (``-reference_pin``), the register nearest the
+mean at both corners, so that one file serves every corner. The means were 545.7 ps at SS and 315.9 ps
+at FF for the top in ``func`` (562.9 and 323.2 ps in ``shift``) and 342.0 and 202.5 ps for the slice,
+the figures that t24 and s18b read. Times are in ps and capacitances in fF, the units of the kit's
+Liberty. The written files carry no comments, so the reasons for their exceptions are in the project's
+constraints.
+
+``flow/views/check_sdc.tcl`` reads each SDC back in a fresh OpenSTA session with the level's netlist,
+Liberty and SS parasitics. It fails on anything but an SDC command, on a name of the sign-off
+installation, on any warning while linking or reading (an object that matches nothing is only a
+warning), and on any command that the timer does not hold as written. On slice run 18 and top run r17
+every file read back with no warning, and the timer held 7,607 of 7,607 distinct commands of each
+slice file, 28,470 of the top's ``func`` file and 28,461 of its ``shift`` file. ``make views-fault``
+runs the check on ``tests/cases/views/dcc_slice_func_faulty.sdc``, which sources that file and names
+a port that the slice does not have, and passes only if the check fails on both.
+
+Estimates
+---------
+
+The SRAMs are the kit's abstract views, with one typical Liberty view for every corner. These figures
+rest on them and are estimates:
+
+- the SRAMs' area, and every size and track count derived from it
+- the timing of every path into or out of an SRAM at SS and FF, which the constraints derate by 10%
+  where the cells take 5% (the flat hold of +2.0 ps at FF ends on the write data pins of an SRAM in
+  slices 1 and 3)
+- the power of both levels, and the IR drops that rest on it
+- the Liberty views of both levels at SS and FF, whose arcs through the SRAMs use the typical view
+- DRC and LVS of the SRAMs themselves, whose GDS cells are empty
+
+The top's own figures also rest on the slice's LEF and Liberty views, except flat timing, which reads
+both netlists with their parasitics.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit c4e2c64 (``rtl/`` has not changed since). The misses that remain are
 physical: the slice's starting utilization and aspect, its size and its placed timing, and none of
-the runs that show them has called for a change of logic. A change to ``rtl/`` after the freeze is made only for a
-fault that a test or a sign-off run finds, and the README names it with its commit.
+the runs that show them has called for a change of logic. A change to ``rtl/`` after the freeze is
+made only for a fault that a test or a sign-off run finds, and the README names it with its commit.
