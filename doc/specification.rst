@@ -16,27 +16,36 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 45 20
+   :widths: 10 12 40 13 13
 
    * - Level
      - Module
      - Contents
-     - Cells planned
+     - Cells at synthesis
+     - Cells placed
    * - partition
      - ``dcc_slice``
      - intake, write tracker, read tracker, miss table, tag decode and response select, memory-side
        issue and miss path, two ``fakeram7_64x256`` and two ``fakeram7_64x28``
-     - 28,000
+     - 34,654 and 4 SRAMs
+     - 45,133
    * - top
      - ``dcc``
      - slice instances ``u_slice0`` to ``u_slice3``, ledger with ``fakeram7_256x256`` and
        ``fakeram_256x128``, drain engine, ordering, AXI4-Lite registers, clock divider and mux,
        reset synchronizers, port buffers
-     - 15,000 of logic, plus about 9,500 port buffers
+     - 15,292 and 2 SRAMs
+     - 30,747, of which 9,474 port buffers
+
+Cells are standard cells without fill, decap and taps. The counts at synthesis are those of the
+frozen netlists, and the placed counts those of slice run 18 and top run r17. `Slice size`_ and
+`Block size`_ derive them.
 
 Each level has its own sign-off configuration (``signoff/dcc_slice.toml`` and ``signoff/dcc.toml``)
-and design file under ``designs/``. Slices are numbered 0 to 3 from north to south. The strip that
-holds the ledger sits between slice 1 and slice 2.
+and design file under ``designs/``. Slices are numbered 0 to 3 from north to south, so ``u_slice0``
+is the northernmost and ``u_slice3`` the southernmost. The strip that holds the ledger sits between
+``u_slice1`` and ``u_slice2``, the second and third slices from the north. A count from 1 at the
+north calls the same pair slices 2 and 3.
 
 The sizing parameter is the write-tracker depth ``WT_DEPTH``, a parameter of ``dcc_write_tracker``
 and ``dcc_slice``, set by ``WT_DEPTH_DEFAULT`` in ``dcc_pkg``. The range is 16 to 48, the planned value was 32, and the value
@@ -303,7 +312,7 @@ A read hit crosses the slice from the east port to the west port in this pipelin
      - east skid register of ``mem_rd``, then syndrome, correction and the compare against the slot's
        tag in registers (or the tracker entry's tag)
    * - E1
-     - traverse register holding the decision and the line for the east-west wire (about 150 um); a
+     - traverse register holding the decision and the line for the east-west wire (about 166 um); a
        miss reads its index from the read tracker's SRAM here and decides on a miss-table entry a
        cycle later
    * - E2
@@ -483,11 +492,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is about 150 um east-west by 100 um north-south, at 53% starting utilization counting
-standard cells and macros over the core. The macros take 3,288 um2 of its 15,000 um2, which leaves
-about 4,660 um2 for 28,000 standard cells (an average of 0.17 um2). Fabric ports enter the west edge,
-memory-side links leave the east edge, and the slice-to-top pins are on the south edge of the slice's
-LEF, which faces the strip in every placement.
+Fabric ports enter the west edge, memory-side links leave the east edge, and the slice-to-top pins
+are on the south edge of the slice's LEF, which faces the strip in every placement.
 
 The two 64x256 SRAMs (33.25 by 46.8 um each) sit along the north edge, away from the strip. Their pin
 edges face each other across a channel in the middle of the slice that holds the write-tracker data
@@ -497,16 +503,58 @@ clock pin is on M6 at the slice's centre, with rows left free just south of it f
 sizes come from the abstract views, so every macro area and track count derived from them is an
 estimate.
 
-The flow derives the die from the synthesized cell area. At 53% and 3:2 the slice of 34,658 cells was
-165.2 by 111.2 um, and no detailed route of it converged (slice runs 6 to 13). The flow now sizes the
-core at 46% and 1.35:1, which gives a 167.9 by 125.8 um slice (slice run 14) and routes clean; this
-misses the 53% at 3:2 above, which stays the target. The channel between the data SRAMs' pin edges is 40 um wide and holds no
-rows, so it carries wires only. With cells in a narrower channel, the write-data multiplexer pulled
-both 512-bit inputs into it and global routing overflowed at the pin edges. The 64x28 SRAMs sit 30 um
-in from the east edge, which leaves the memory-side ports a column for their registers.
+The channel between the data SRAMs' pin edges is 40 um wide and holds no rows, so it carries wires
+only. With cells in a narrower channel, the write-data multiplexer pulled both 512-bit inputs into it
+and global routing overflowed at the pin edges. The 64x28 SRAMs sit 30 um in from the east edge of
+the core, which leaves the memory-side ports a column for their registers.
+
+The flow derives the outline from the synthesized netlist after the scan swap. In the frozen netlist
+the 34,654 standard cells take 6,139 um2 (0.177 um2 on average) and the four SRAMs 3,288 um2, which
+makes 9,427 um2. The core area is that sum over the starting utilization. Its height is rounded up
+to a whole row pair (0.54 um) and its width to a whole site (0.054 um), and a margin of four rows
+(1.08 um) on every side keeps the supply straps clear of the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Target
+     - Built (slice runs 14 to 18)
+   * - starting utilization, aspect
+     - 53%, 3:2
+     - 46%, 1.35:1
+   * - core area needed
+     - 17,787 um2
+     - 20,493 um2
+   * - core
+     - 163.080 by 109.080 um
+     - 165.726 by 123.660 um
+   * - die
+     - 165.240 by 111.240 um
+     - 167.886 by 125.820 um
+   * - die area
+     - 18,381 um2
+     - 21,123 um2
+   * - SRAM band (46.8 um SRAMs and 2 um halo)
+     - 48.8 um
+     - 48.8 um
+   * - logic band south of it
+     - 60.3 um
+     - 74.8 um
+
+The die-area goal is at most 18,470 um2, which leaves one row pair (165.24 by 0.54 um, 89 um2) for
+rounding. At 53% and 3:2 no detailed route of the slice converged (slice runs 6 to 13). The flow
+therefore sizes the core at 46% and 1.35:1, which adds 14.5 um of rows to the logic band for the
+east-west buses and routes clean. The built slice is 2,653 um2 over the goal, and the 53% outline
+stays a listed miss in ``signoff/pending`` until a run meets it. With the cells that the flow adds
+(45,133 cells in all, see `Slice size`_), cells, taps and SRAMs fill 53.1% of the built core after
+routing (slice run 18's sign-off).
 
 Top
 ~~~
+
+North to south, as placed in top run r17:
 
 .. list-table::
    :header-rows: 1
@@ -515,51 +563,82 @@ Top
    * - Object
      - North-south extent
      - Placement
-   * - core margin
-     - 4 um
-     - north edge
-   * - slice 0
-     - 100 um
+   * - margin
+     - 1.740 um
+     - north edge to ``u_slice0``
+   * - ``u_slice0``
+     - 125.820 um
      - R0
    * - channel
-     - 10 um
-     - between slices 0 and 1, branch buffer
-   * - slice 1
-     - 100 um
+     - 9.924 um
+     - branch buffer of the northern slices
+   * - ``u_slice1``
+     - 125.820 um
      - R0
    * - channel
-     - 10 um
+     - 9.836 um
      - plain
    * - strip
-     - 92 um
+     - 92.000 um
      - ledger SRAMs (84 um tall), ledger pipeline, drain, ordering, AXI4-Lite logic at the west end,
        divider, clock root
    * - channel
-     - 10 um
+     - 9.836 um
      - plain
-   * - slice 2
-     - 100 um
+   * - ``u_slice2``
+     - 125.820 um
      - MX
    * - channel
-     - 10 um
-     - between slices 2 and 3, branch buffer
-   * - slice 3
-     - 100 um
+     - 9.924 um
+     - branch buffer of the southern slices
+   * - ``u_slice3``
+     - 125.820 um
      - MX
-   * - core margin
-     - 4 um
-     - south edge
+   * - margin
+     - 1.740 um
+     - ``u_slice3`` to the south edge
 
-The die is about 170 by 540 um. Slices 0 and 1 are placed R0 and slices 2 and 3 MX, so every slice's
-south LEF edge faces the strip. Port buffers stand in a column of at most 10 um on the west and east
-edges, which gives the die width of 150 um plus two columns. Channels stay within 10 um. Signals
-between slice 0 or 3 and the strip cross the inner slice on M7. The strip's height is set by the 84 um
-ledger SRAMs, with their halos and rows.
+Slices 0 and 1 are placed R0 and slices 2 and 3 MX, so every slice's south LEF edge faces the strip.
+The flow sizes the die height from four slices, the 92 um strip, four channels of 10 um and a core
+margin of 1.08 um (four rows) at each edge, 637.44 um, rounded up to four rows, 638.280 um. Each
+slice origin is then snapped to a 0.192 um grid towards the strip, which puts its edge pins on the
+top's tracks and keeps every channel under 10 um. Port buffers stand in a column of 9.936 um on the
+west and east edges, so the die is 167.886 + 2 x 9.936 = 187.758 um wide. Signals between slice 0 or 3
+and the strip cross the inner slice on M7.
 
-Because the slice came out larger, the top's die follows the slice's LEF: 180.846 by 569.16 um for
-the views of an earlier placed slice (160.974 by 108.54 um), and it grows with the frozen slice. The mirrored slices are shifted by 0.012 um so that their M4 pins land on
-the top's tracks. Their M6 pins then sit 0.024 um off track, and no shift puts both layers on track, so
-the slice's pin grid must change for the mirrored placement.
+The strip's height is set by the 84 um ledger SRAMs with one row of halo north and south. The SRAMs
+stand in the east half of the strip, 3.96 um above its south edge, with their pin edges facing each
+other across a 20 um channel that holds the ledger pipeline. The mask SRAM is flush with the slices'
+east edge. The west half holds the drain engine, the AXI4-Lite registers at the west end, and the
+clock root at the strip's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Die
+     - Target
+     - Built (top runs r14 to r17)
+   * - slice outline
+     - 165.240 by 111.240 um
+     - 167.886 by 125.820 um
+   * - die
+     - 185.112 by 579.960 um
+     - 187.758 by 638.280 um
+   * - die area
+     - 107,358 um2
+     - 119,842 um2
+
+The die-area goal is at most 107,500 um2. It was set on the 185.274 by 579.960 um die of top run r3
+(107,451 um2), whose slice of slice run 8 was 0.162 um wider than the target outline, so four
+slices of the target outline fit under it with the present strip, channels and port columns. The
+built die, which holds four slices of the 46% outline, is 12,342 um2 over the goal and is also a
+listed miss until a run meets it.
+
+The mirrored slices are shifted by 0.012 um so that their M4 pins land on the top's tracks. No shift
+puts their M4 and M6 pins on track together, so the M6 tracks south of the strip are moved by
+0.040 um onto the mirrored slices' M6 pins, and the floorplan stage stops if any slice pin is off
+track.
 
 Layers: the slices route M1 to M6 and carry supply straps up to M6. The top routes up to M7 and carries
 power on M7 (landing straps), M8 and M9. Sign-off feeds the top at a bump array of at most 50 um pitch
@@ -569,10 +648,11 @@ Clocking
 --------
 
 The core clock is a scripted H-tree from a root at the strip's centre. The ``clk`` port enters the west
-edge in the strip's span and reaches the root on M6 (about 85 um). From the root, M7 trunks run north
-and south 161 um to a branch buffer in the channel between slices 0 and 1 and in the channel between
-slices 2 and 3. Each branch drives two M7 segments of 55 um to the slice-centre taps, so every tap is
-216 um from the root along equal paths. The slices build their own trees below their tap.
+edge in the strip's span and reaches the root on M6 (about 94 um). From the root, M7 trunks run north
+and south 186.6 um to a branch buffer in the channel between slices 0 and 1 and in the channel between
+slices 2 and 3. Each branch drives two M7 segments of 67.9 um to the slice-centre taps, so every tap is
+254.5 um from the root along equal paths (top run r17). The slices build their own trees below their
+tap.
 
 The root also drives a strip branch. It is delayed so that every top-level register in the strip and
 the channels, and the ledger SRAM clock pins, arrive within 20 ps of the slices' port registers. The
@@ -596,6 +676,8 @@ Budgets
      - 100 MHz
    * - uncertainty
      - 30 ps setup, 10 ps hold, 5% OCV
+   * - setup and hold at each level
+     - no violation in the routed, extracted sign-off, in ``func`` and ``shift`` at SS, TT and FF
    * - port delays (fabric, memory side, AXI4-Lite)
      - 400, 500, 900 ps (AXI4-Lite counted from ``axil_aclk``)
    * - return path, east port to west port
@@ -622,6 +704,11 @@ Budgets
      - 3 mW per 64x256, 1 mW per 64x28, 6 mW for the 256x256, 4 mW for the 256x128
 
 Measured figures for every row are in the README's table.
+
+Timing is judged on each routed level with its extracted parasitics. The slice meets it in slice run
+18's whole sign-off (folder s18b: setup +4.6 ps at SS, hold +3.4 ps at FF), and the top in top run
+r17's (folder t24). Setup after placement with an ideal clock guided the trial netlists before RTL
+freeze and is no requirement. It is kept as a run figure in the runs' table (slice run 16: -82.8 ps).
 
 Throughput
 ----------
@@ -721,10 +808,117 @@ registered, so the floor moved from 26 to 27:
      - 33,934
 
 The rates at 24 and 40 come from a slice-level harness that is not in the repository, and the others
-from ``+test=workload``. The cell counts vary by about 500 from one ORFS synthesis to the next. Every
-depth stays above 28,000 cells, so 27, the lowest depth at the rate, is used. The rest of the gap to
-28,000 lies in the 512-bit data registers of the fabric and memory ports, the second slots that let
-``fab_out_ready`` and ``mem_cmd_ready`` reach only pointers and selects, and the response select.
+from ``+test=workload``. The cell counts vary by about 500 from one ORFS synthesis to the next, so
+an entry costs about 340 to 510 cells, read from pairs of rows. Depth 27 is the lowest at the
+workload's rate, and it is used.
+
+Slice size
+~~~~~~~~~~
+
+The slice was planned at about 28,000 cells, an estimate made before the RTL, which left out the
+registers at the ports. The frozen netlist has 34,658 cells at synthesis with ``WT_DEPTH`` at 27
+(ORFS's count, which includes the four SRAMs, so 34,654 standard cells). The count grew with the
+changes that followed the depth table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 18
+
+   * - RTL
+     - ``WT_DEPTH``
+     - Cells at synthesis
+   * - before port registers
+     - 26
+     - 30,249
+   * - every port registered beside its pin
+     - 26
+     - 33,386
+   * - the same (slice run 5)
+     - 27
+     - 33,903
+   * - ``fab_in``, ``fab_out`` and ``mem_rd`` as two-slot queues, gate enables from registers
+       (slice run 7)
+     - 27
+     - 34,425
+   * - selects copied for every 64 bits, command data in two slots (slice run 8)
+     - 27
+     - 34,934
+   * - the same RTL with two register arrays mapped before synthesis (slice runs 12 to 18)
+     - 27
+     - 34,658
+
+The registers of slice run 18, counted by instance name in its final database, show what the port
+queues, the spare register and the select copies add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 20
+
+   * - Registers
+     - Count
+   * - ``fab_in`` queue: two slots of 556 bits, 9 select copies, 4 control
+     - 1,125
+   * - ``mem_rd`` queue: two slots of 583 bits, 10 select copies, 4 control
+     - 1,180
+   * - ``fab_out`` queue: two slots of 572 bits, 9 select copies, 4 control
+     - 1,157
+   * - command data: two slots of 527 bits, 36 select copies, pointer
+     - 1,091
+   * - spare command register of the memory-side issue
+     - 36
+   * - select copies of the return path
+     - 32
+   * - port queues, spare register and copies
+     - 4,621
+   * - every other register
+     - 5,394
+   * - slice
+     - 10,015
+
+Each of the 2,238 output bits of the four queues also takes a select cell. The queues, the spare
+register and the copies therefore come to about 6,900 cells, and the rest of the slice to about
+27,800, close to the estimate. The flow keeps 32,818 of the synthesized cells and adds 12,259 (repair
+and port buffers, the clock tree, 3,205 hold buffers, eco and patch cells), so slice run 18 holds
+45,133 cells with its 56 ties. Sign-off's size check counts 32,399 cells with buffers and ties
+aside, within its bar of 84,000 (1.5 times the locked 56,000).
+
+Block size
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 14 10
+
+   * - Level
+     - Cells at synthesis
+     - Logic cells
+     - Cells placed
+     - Taps
+     - SRAMs
+   * - slice, each
+     - 34,654
+     - 32,399
+     - 45,133
+     - 2,433
+     - 4
+   * - top
+     - 15,292
+     - 13,576
+     - 30,747
+     - 10,950
+     - 2
+   * - block
+     - 153,908
+     - 143,172
+     - 211,279
+     - 20,682
+     - 18
+
+Logic cells leave out buffers and ties, as sign-off's size check counts them (folders s18b and
+t24). The plan's 127,000 cells were four slices of 28,000 and the top's 15,000, without the top's
+port buffers. The block's 143,172 logic cells are 16,172 above that, while the four slices' port
+queues, spare registers and copies alone take about 27,600. The placed cells are those of slice run
+18 and top run r17 and include the top's 9,474 port buffers.
 
 Read-tracker slots
 ~~~~~~~~~~~~~~~~~~
@@ -757,12 +951,13 @@ Pin density and edge length
 
 Pins are placed on M4 on every third track (0.144 um, 6.9 a micron) and on M6 on every second track
 (0.128 um, 7.8 a micron). With the M6 supply straps taking about 14% of M6, the edge holds about 13.6
-pins a micron, so the 1,208 east pins need about 89 um of the 100 um edge and the 1,117 west pins about
-82 um. The clock pin is inside the slice on M6 at its centre.
+pins a micron, so the 1,208 east pins need about 89 um and the 1,117 west pins about 82 um. The edge
+is 125.8 um long in the built slice and 111.2 um at the target outline. The clock pin is inside the
+slice on M6 at its centre.
 
 At the die, the west edge carries 4,652 pins (four fabric ports, AXI4-Lite, clock, reset, test and scan)
-and the east edge 4,832, each with one buffer, about 9,480 in all. A BUFx4 is 0.10 um2, so each 10 um
-by 540 um column is about 9% filled.
+and the east edge 4,832. Top run r17 has 9,474 port buffers, 4,642 in the west column and 4,832 in
+the east one. A BUFx4 is 0.102 um2, so each column of 9.936 by 638.28 um is about 8% filled.
 
 Slice track budget
 ~~~~~~~~~~~~~~~~~~
@@ -785,12 +980,14 @@ about 1,440 east-west wires:
    * - total
      - 1,440
 
-The logic band south of the SRAMs is about 51 um high and the SRAM band, with its 2 um halo, about 49
-um. Track supply per band and layer (M2 is left to cell pins and local wires):
+The SRAM band, with its 2 um halo, is 48.8 um high. The logic band south of it is 60.3 um high at
+the target outline and 74.8 um in the built slice (see `Slice`_). Track supply per band and layer,
+at 0.048 um on M4 and 0.064 um on M6 (M2 is left to cell pins and local wires), for the target and
+then the built outline:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 14 18 16 12 14
+   :widths: 12 10 16 18 16 12 16
 
    * - Band
      - Layer
@@ -801,23 +998,23 @@ um. Track supply per band and layer (M2 is left to cell pins and local wires):
      - Use
    * - logic
      - M4
-     - 1,062
+     - 1,256, 1,559
      - 65% (local wiring)
-     - 690
+     - 816, 1,013
      - 464
-     - 67%
+     - 57%, 46%
    * - logic
      - M6
-     - 797
+     - 942, 1,169
      - 86% (straps)
-     - 685
+     - 810, 1,005
      - 464
-     - 68%
+     - 57%, 46%
    * - SRAM
      - M6
-     - 765
+     - 763
      - 86% (straps)
-     - 658
+     - 656
      - 512
      - 78%
    * - SRAM
@@ -829,8 +1026,71 @@ um. Track supply per band and layer (M2 is left to cell pins and local wires):
      -
 
 The 512 data wires of the return path cross the SRAM band on M6. Every cut stays below 80% of its
-usable tracks, and the whole cut uses 71%. The logic band alone (1,375 usable tracks) could not carry
-the 1,440 wires. The measured congestion of the slice's global route is in the README's table.
+usable tracks, and the whole cut uses 63% at the target outline and 54% in the built slice. At the
+target outline the logic band alone (1,626 usable tracks) would be 89% full with the 1,440 wires,
+which is why the return data crosses the SRAM band. The built logic band (2,018 usable tracks)
+could carry them at 71%.
+
+Slice run 16's global route, read by ``flow/slice/tracks.tcl`` at the worst cut of each band and
+layer, counts every east-west segment, local wires included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 14 14 14 12
+
+   * - Band
+     - Layer
+     - Cut (um)
+     - Tracks
+     - Free
+     - Wires
+     - Use
+   * - logic
+     - M2
+     - 93.48
+     - 1,940
+     - 1,662
+     - 775
+     - 47%
+   * - logic
+     - M4
+     - 162.45
+     - 1,559
+     - 1,559
+     - 1,204
+     - 77%
+   * - logic
+     - M6
+     - 79.80
+     - 1,169
+     - 1,025
+     - 533
+     - 52%
+   * - SRAM
+     - M2
+     - 106.59
+     - 1,266
+     - 52
+     - 47
+     - 90%
+   * - SRAM
+     - M4
+     - 31.35
+     - 1,017
+     - 41
+     - 46
+     - 112%
+   * - SRAM
+     - M6
+     - 104.31
+     - 763
+     - 671
+     - 403
+     - 60%
+
+Every cut of the logic band stays under 80%. Over the western data SRAM, 46 wires run on the 41 M4
+tracks that its halo leaves free, one cut over its budget, and the route still completes with no
+violation (slice runs 16 and 18). The congestion map is in the README's table.
 
 Ledger round trip
 ~~~~~~~~~~~~~~~~~
@@ -862,37 +1122,49 @@ port:
    * - 6 to 8
      - spare
 
-The longest wire is the crossing of slice 1 (or 2) by slice 0 (or 3): about 120 um of M7, with 1.5 kOhm
-and 18 fF, which costs about 40 ps with its driver and fits in one register stage. The slice asserts
-on every answer that it arrives within 8 cycles of the request's acceptance.
+The longest wire is the crossing of slice 1 (or 2) by slice 0 (or 3): about 136 um of M7 over the
+125.8 um slice and its channel, with about 1.7 kOhm and 20 fF, which fits in one register stage.
+The slice asserts on every answer that it arrives within 8 cycles of the request's acceptance.
 
 Insertion delay split
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20
+   :widths: 45 20 35
 
    * - Segment
      - Budget
-   * - ``clk`` port buffer and 85 um of M6 to the root
+     - Routed, SS (top run r17)
+   * - ``clk`` port buffer and M6 to the root
      - 40 ps
-   * - root buffer and 161 um M7 trunk to the branch buffer
+     - -
+   * - root buffer and M7 trunk to the branch buffer
      - 60 ps
-   * - branch buffer and 55 um M7 segment to the tap
+     - -
+   * - branch buffer and M7 segment to the tap
      - 40 ps
+     - -
    * - port to tap
      - 140 ps
+     - 216.0 to 216.5 ps
    * - slice tree, tap to register
      - at most 400 ps
+     - 315.6 ps
    * - total
      - at most 540 ps, against 595 ps
+     - 531.9 ps at the slices' registers, 585.1 ps at the latest top register
+
+The budgets were set for wires of 85, 161 and 55 um. At the built lengths of 94, 186.6 and 67.9 um
+the taps arrive 76 ps later than budgeted, and the slice tree on LVT buffers takes back more than
+that.
 
 The divided clock reaches the AXI4-Lite registers through the strip branch (about 330 ps to the
 divider's clock pin), the divider and mux (about 90 ps) and a small tree (about 120 ps), so they
 arrive at about 540 ps with the core registers, against the 714 ps limit. The forwarded
 ``axil_aclk`` pin arrives about 40 ps before these registers, so the AXI4-Lite inputs, whose minimum
 delay is 0, may need a delay cell for hold. These figures are estimates before clock tree synthesis.
+The routed top run r17 has its AXI4-Lite registers at 492.9 to 539.0 ps at SS.
 
 IR-drop split
 ~~~~~~~~~~~~~
@@ -900,8 +1172,8 @@ IR-drop split
 The drops of the two levels add, so the 2% limit per rail is shared out. A slice fed over its own M6
 straps at 5.4 um pitch drops about 0.2%, while the top's drop from the bumps through M9, M8 and the M7
 landing straps is most of the total. The split is 1.6% for the top and 0.4% for each slice, which
-leaves a slice twice its expected drop. The estimated power density of 1.1 to 1.5 W/mm2 gives a
-block of 0.092 mm2 about 100 to 140 mW, with 8 mW of SRAMs per slice and 10 mW in the strip. The
+leaves a slice twice its expected drop. The estimated power density of 1.1 to 1.5 W/mm2 gives the
+built block of 0.120 mm2 about 130 to 180 mW, with 8 mW of SRAMs per slice and 10 mW in the strip. The
 measured drops are in the README's table.
 
 Slice port budgets

@@ -739,3 +739,9 @@ cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorr
 write-back transfer, so a change to the bench's timing can let it survive again. The runs on commit
 d474900 gave slice 28 of 30 and control 20 of 20, top 29 of 30 and control 19 of 20 with one mutant
 proved equivalent, and the twelve bench runs took 16.0 s at the slice and 16.3 s at the top.
+
+Design review findings by run
+-----------------------------
+
+The course of design review findings DR-9 to DR-12 over these runs is in `Design review findings
+DR-9 to DR-12 by run <design_review_history.rst>`_.
