@@ -71,13 +71,17 @@ puts [format "htree: root at %.2f um, branches at %.2f and %.2f um, taps %.2f %.
 # so that the far channels are not left at the end of the strip's tree. One
 # core driver on the other side of the root feeds the strip and channel
 # branches, so that the root drives the two trunks and nothing else.
-set core_root [place_clock_buffer clock_core_root BUFx16f_ASAP7_75t_R \
+# These drivers and the strip's tree are LVT, as the slices' trees are, so
+# that both sides of the root slow down alike from FF to SS. With RVT the top
+# registers came 14.0 ps after the slices' registers at SS and 19.1 ps before
+# them at FF (top run r17).
+set core_root [place_clock_buffer clock_core_root BUFx16f_ASAP7_75t_L \
   [expr {$x - [ord::microns_to_dbu 2.0]}] $root_y]
-set strip [place_clock_buffer clock_strip_branch BUFx12f_ASAP7_75t_R \
+set strip [place_clock_buffer clock_strip_branch BUFx12f_ASAP7_75t_L \
   [expr {$x + [ord::microns_to_dbu 2.0]}] $root_y]
 foreach index {0 1 2 3} {
   set box [lindex [[$block findRegion channel$index] getBoundaries] 0]
-  set channel_branch($index) [place_clock_buffer clock_channel_branch$index BUFx12f_ASAP7_75t_R \
+  set channel_branch($index) [place_clock_buffer clock_channel_branch$index BUFx12f_ASAP7_75t_L \
     [expr {([$box xMin] + [$box xMax]) / 2 + [ord::microns_to_dbu 6.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   [$block findGroup channel$index] addInst $channel_branch($index)
 }
@@ -223,8 +227,8 @@ $forward_input disconnect
 
 puts "htree: building the strip's tree on $tree_nets"
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -apply_ndr none
 $forward_input connect $mux_output
 
 # Remove the tree builder's delay chain
@@ -334,9 +338,13 @@ proc group_means {clock groups} {
 }
 
 # Put delay buffers in series ahead of a clock pin
-# They stand at the pin and are legalized later. They are LVT, so that the
-# route stage's trim can move each one to RVT or SLVT, slower or faster.
-proc delay_ahead {inst pin_name count {master_name BUFx4_ASAP7_75t_L}} {
+# They stand at the pin and are legalized later. They are SLVT, whose delay
+# grows from FF to SS less than LVT's, so that a branch with its delay
+# buffers slows down as the slices' trees do. With LVT buffers the branches
+# balanced at SS came 21.8 ps early at FF on placement estimates, and 14.2 ps
+# with SLVT (top run r17's placement). The route stage's trim can still move
+# each one to a slower flavour.
+proc delay_ahead {inst pin_name count {master_name BUFx4_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set base [regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} [$inst getName]] _]
