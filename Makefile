@@ -14,7 +14,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 # Name the main targets
 # The default does no work, so that a tool's own make started in this folder runs nothing.
 all:
-	@echo "targets: ci bench model slice-place top-place signoff"
+	@echo "targets: ci bench model slice-views top-final top-views views signoff own-checks"
 
 # Run the landing checks
 ci:
