@@ -19,9 +19,12 @@ SLICE_VIEWS ?= $(TOP_ROOT)/build/dcc_slice
 export SLICE_LEF ?= $(SLICE_VIEWS)/dcc_slice.lef
 export SLICE_LIB ?= $(SLICE_VIEWS)/dcc_slice_SS.lib
 export SLICE_GDS ?= $(SLICE_VIEWS)/final.gds
-export SLICE_INSERTION_SS ?= $(shell cat $(SLICE_VIEWS)/insertion_SS.txt 2>/dev/null)
-export SLICE_INSERTION_FF ?= $(shell cat $(SLICE_VIEWS)/insertion_FF.txt 2>/dev/null)
-export SLICE_INSERTION ?= $(SLICE_INSERTION_SS)
+# The files are read as each recipe runs, not when make starts, because make
+# signoff writes them after it has started. An empty value from the
+# environment would otherwise hide them from every make below it.
+export SLICE_INSERTION_SS = $(shell cat $(SLICE_VIEWS)/insertion_SS.txt 2>/dev/null)
+export SLICE_INSERTION_FF = $(shell cat $(SLICE_VIEWS)/insertion_FF.txt 2>/dev/null)
+export SLICE_INSERTION = $(SLICE_INSERTION_SS)
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK)/orfs TOP_SOURCE=$(TOP_SOURCE) \
