@@ -91,10 +91,10 @@ set tracker_master [[lindex $tracker_srams 0] getMaster]
 set tracker_width [ord::dbu_to_microns [$tracker_master getWidth]]
 set tracker_height [ord::dbu_to_microns [$tracker_master getHeight]]
 set tracker_x [expr {$core_right - $port_column - $tracker_width}]
-set tracker_y [expr {$data_y - 3 * $macro_halo - 2 * $tracker_height - 2 * $macro_halo}]
+set tracker_y [expr {$data_y - $tracker_gap - 2 * $tracker_height - $tracker_spacing}]
 foreach inst $tracker_srams {
   place_macro -macro_name [$inst getName] -location [list $tracker_x $tracker_y] -orientation R0
-  set tracker_y [expr {$tracker_y + $tracker_height + 2 * $macro_halo}]
+  set tracker_y [expr {$tracker_y + $tracker_height + $tracker_spacing}]
 }
 
 # Cut rows around the SRAMs

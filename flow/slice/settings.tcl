@@ -3,22 +3,45 @@
 # Floorplan
 # The core is sized from the synthesized netlist's cell area after the scan
 # swap, with the SRAMs, so that both fill this share of it at the start.
-# The specification's 53% at 3:2 did not route: three detailed routes missed
-# (slice runs 6, 8 and 10), and with the tree fixed, slice run 13's global
-# route overflowed at 15 gcells and its repair stopped on congestion
-# (GRT-0116). At 46% and 1.35:1, which adds rows for the east-west buses,
-# slice run 14's global route had no overflow and the worst logic-band cut
-# fell from 84% to 73% on M4. This misses the specification's floorplan
-# target, and the floorplan check says so.
-set utilization 0.46
-set aspect_ratio 1.35
+# Two outlines are kept, chosen by SLICE_OUTLINE. Give each its own build
+# folder, because the stage sums do not see the choice.
+#
+# 46 (the default) is the outline that routes and is signed off: 46% at
+# 1.35:1. The specification's 53% at 3:2 did not route in slice runs 6 to
+# 13, and slice run 14's global route at 46% had no overflow, with the worst
+# logic-band cut on M4 down from 84% to 73%.
+#
+# 53 is the specification's utilization at 1.2:1 (slice run 19). Its aspect
+# keeps the logic band about as tall as at 46% for the east-west buses and
+# leaves the west and east edges room for their 1,117 and 1,208 pins. Its
+# 30 um data channel is sized from the channel mouth's wire count: slice run
+# 18's global route took 463 wires through it on M3 and 300 on M5, which use
+# 74% and 64% of the tracks that the router's adjustment leaves at 30 um.
+# Its read-tracker SRAMs stand further from the data SRAMs and from each
+# other, because the westward wires of the port column squeezed between
+# them where slice run 13 overflowed, at the east data SRAM's lower edge.
+set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : 46}]
 set core_margin 1.08
 set macro_halo 2.0
-
-# Routing channel between the two 64x256 SRAM pin edges
-# It carries about 1,040 wires (read and write data of both SRAMs, address and
-# controls) out of its southern mouth on M3 and M5, and holds no cells.
-set data_channel 40.0
+switch -- $outline {
+  46 {
+    set utilization 0.46
+    set aspect_ratio 1.35
+    set data_channel 40.0
+    set tracker_gap 6.0
+    set tracker_spacing 4.0
+  }
+  53 {
+    set utilization 0.53
+    set aspect_ratio 1.2
+    set data_channel 30.0
+    set tracker_gap 10.0
+    set tracker_spacing 8.0
+  }
+  default {
+    error "settings: SLICE_OUTLINE must be 46 or 53, not $outline"
+  }
+}
 
 # Zone under the channel's mouth
 # The channel's wires turn east and west into the logic below its mouth, and

@@ -4,6 +4,9 @@ SLICE_BUILD ?= $(PROJECT_ROOT)/build/dcc_slice
 SLICE_WORK ?= $(PROJECT_ROOT)/build/flow_slice_work
 SLICE_THREADS ?= 4
 
+# Outline of the slice, 46 or 53 (see settings.tcl)
+export SLICE_OUTLINE ?= 46
+
 # Tree that the RTL is read from
 # Point it at a copy of rtl/ to synthesize a fixed snapshot of the sources.
 SLICE_SOURCE ?= $(PROJECT_ROOT)
