@@ -54,11 +54,13 @@ and FF. Every testbench run passes at both levels, with 29 of 30 drawn mutants c
 full line and branch coverage. RTL freeze is declared at commit c4e2c64, whose ``rtl/`` is unchanged
 since (see the integration notes).
 
-The specification's misses that remain are the slice's starting utilization and aspect, its size (34,658
-cells against about 28,000) and its placed timing (-82.8 ps against -50 ps), and each stands in
-``signoff/pending``. No run has called for a change of logic to reach them. The die-area goals, locked
-after these sign-off runs, stand there too: 21,123 um2 against 18,470 um2 for the slice and 119,842 um2
-against 107,500 um2 for the block, since the die holds four slices of the 46% outline.
+The specification's miss that remains is the slice's outline: its starting utilization and aspect
+(46% at 1.35:1 against 53% at 3:2), and the die-area goals locked after these sign-off runs, 21,123 um2
+against 18,470 um2 for the slice and 119,842 um2 against 107,500 um2 for the block. Each stands in
+``signoff/pending``, and with the goals listed both levels give ``SIGNOFF OPEN``. Signoff run m1,
+``make signoff`` from a clean checkout, rebuilt both layouts exactly (`make signoff from a clean
+checkout <make_signoff.rst>`_). Slice run 19 is the first attempt at the 53% outline (`Slice at the
+specification's outline <slice_outline.rst>`_).
 
 Run table
 ---------
@@ -516,6 +518,24 @@ Run table
      - 0 after the patch stage (1,659 nets, 833 delay cells); routing, lvs and drc (244 of 1,216 windows, and 244 more in a second draw, folder t24d2) pass
      - ``SIGNOFF PASS dcc: 29 passed``; ir 1.37% (VDD) and 1.35% (VSS); clock report passes at SS and FF (tap spread 0.5 ps, ledger SRAMs 19.9 / 19.6 ps); hold buffers 4.87%, SLVT 7.4%
      - `Top grid for the signed-off slices <top_grid.rst>`_
+   * - slice run 19 (``SLICE_OUTLINE=53``: 53% at 1.2:1, 147.906 by 124.200 um; slice run 18's netlist)
+     - detailed route, stopped in pass 43
+     - -27.5 placed (ideal clock); -12.5 at global route after repair
+     - -436.5 placed
+     - -18.8 (FF) at global route
+     - 0 after 6 extra iterations; worst logic-band cut 81% (M4)
+     - 4 markers from pass 35 to 42
+     - 18,370 um2 die against the 18,470 um2 goal
+     - `Slice at the specification's outline <slice_outline.rst>`_
+   * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
+     - both levels, whole sign-off, clock report, own checks
+     - as slice run 18 and top run r17, figure for figure
+     - 0
+     - as slice run 18 and top run r17
+     - 0
+     - 0
+     - ``SIGNOFF OPEN`` at both levels, open: goals (die area) and, at the top, levels
+     - `make signoff from a clean checkout <make_signoff.rst>`_
    * - own checks (slice run 5, top snap4)
      - placement, tree and repair
      - flat SS -391.5

@@ -8,7 +8,7 @@ The picture is top run r17's GDS, drawn by `flow/top/layout_picture.py`. The GDS
 
 ## Results
 
-The figures are those of slice run 18 and top run r17 as recorded at commit f99424d, and each row names the run it comes from. CI is `make ci` on a clean checkout of commit 512e0ea. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock (-82.8 ps on slice run 16) is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
+The figures are those of slice run 18 and top run r17, which signoff run m1 (`make signoff` on a clean checkout of commit dc6a549) repeated exactly, and each row names the run it comes from. CI is `make ci` on a clean checkout of commit 512e0ea. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock (-82.8 ps on slice run 16) is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The figures are those of slice run 18 and top run r17 as recorded at commit f994
 
 ## Sign-off
 
-Slice run 18 passed a whole run of `signoff run signoff/dcc_slice.toml` (`SIGNOFF PASS dcc_slice: 28 passed`, folder s18b), and top run r17, on slice run 18's views, a whole run of `signoff run signoff/dcc.toml` (`SIGNOFF PASS dcc: 29 passed`, folder t24). The project's clock report and flat timing pass at SS and FF, as do its hold-buffer, SLVT, utilization and top scan shift checks. The RTL is frozen at commit c4e2c64. Both whole runs were made before the die-area goals were locked, so neither judged die area.
+`make signoff` on a clean checkout (signoff run m1, commit dc6a549 with the make fix b3dbcf2) rebuilt slice run 18 and top run r17 through every stage at pinned thread counts, figure for figure, and ran both whole sign-off runs, the clock report and the own checks ([record](runs/make_signoff.rst)). Every check passes at both levels but the die-area goals, which are listed in `signoff/pending`, so both verdicts are `SIGNOFF OPEN` (slice: 26 passed, open: goals; top: 26 passed, open: levels, goals), and the design is not signed off. Before the goals were locked, the same layouts passed whole runs (`SIGNOFF PASS dcc_slice: 28 passed`, folder s18b; `SIGNOFF PASS dcc: 29 passed`, folder t24). The project's clock report, flat timing, hold-buffer, SLVT, utilization, reset and scan shift checks pass on signoff run m1. The RTL is frozen at commit c4e2c64.
 
 The items below are open. The first three stand in `signoff/pending`.
 
@@ -46,7 +46,8 @@ The items below are open. The first three stand in `signoff/pending`.
 | block outline | 119,842 um2 (top runs r14 to r17) against the locked 107,500 um2 | The die holds four slices of the 46% outline. |
 | floorplan check | 46% starting utilization at 1.35:1 (slice runs 14n to 18) against the specification's 53% at 3:2 | The check fails on the same outline (its utilization and aspect settings and the die shape), and `make ci` lists it as open. |
 | drc coverage | slice run 18: 45 of 221 windows, and 45 in a second draw; top run r17: 244 of 1,216 windows, and 244 in a second draw | The command checks only the windows that it draws, and which windows two draws share was not read. At most 90 of the slice's windows and 488 of the top's have been checked. |
-| `make signoff` | not yet run end to end | Slice run 18 and top run r17 were made stage by stage, and their sign-off runs were separate `signoff run` commands (see the runs index). |
+| 53% outline | slice run 19 (147.906 by 124.200 um, 18,370 um2): global route with no overflow and -12.5 ps after repair; detailed route stalled at 4 markers from pass 35 and was stopped in pass 43 | The markers were not read, since the router writes them only at its end. The next run bounds the router's passes, keeps the database and reroutes the markers' nets ([record](runs/slice_outline.rst)). `make SLICE_OUTLINE=53` builds this outline. |
+| clock margins | core insertion 585.1 ps (limit 595), top registers 19.1 ps at FF and ledger SRAMs 19.9 and 19.6 ps (limit 20) on top run r17 | The strip's tree was RVT and scaled from FF to SS more than the slices' LVT trees. The flow now builds it in LVT with SLVT delay buffers, which has not yet been through a whole sign-off run. |
 
 ## Tools
 
@@ -60,7 +61,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 512e0ea with an empty HOME it gave `ci: 8 passed, 0 failed` in 15 minutes and listed the floorplan check as open.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 4bdfb3f with an empty HOME it gave `ci: 8 passed, 0 failed` in 15 minutes and listed the floorplan check as open.
 
 ## Make targets
 
