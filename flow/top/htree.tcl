@@ -510,15 +510,17 @@ foreach inst [$block getInsts] {
 # Bring the ledger SRAMs' clocks to the slices' registers
 # The tree builder clocks the SRAMs from its macro tree, 50 to 60 ps before
 # the registers, so buffers go ahead of each SRAM's clock pin until it is
-# less than half a buffer early. The buffers are SLVT, whose delay grows from
-# FF to SS about as the slices' trees do (1.55 times against 1.65, where LVT
-# grows 1.76 times), so that the SRAMs meet the slices' registers at both
-# corners.
+# less than 25 ps early. The buffers are SLVT, whose delay grows from FF to SS
+# about as the slices' trees do (1.55 times against 1.65, where LVT grows
+# 1.76 times), so that the SRAMs meet the slices' registers at both corners.
+# Routed, the SRAM clocks came 5 to 12 ps later than these placement
+# estimates, and the trim cannot speed an SLVT buffer up, so the chain stops
+# early: at 15 ps the mask SRAM came 24.1 ps late at SS (top run r18).
 set target [expr {[tap_mean] + $slice_insertion}]
 foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
   set pin_name [$sram getName]/clk
   set added 0
-  while {$added < 6 && $target - [clock_arrival $pin_name] > 15.0} {
+  while {$added < 6 && $target - [clock_arrival $pin_name] > 25.0} {
     delay_ahead $sram clk 1 BUFx4_ASAP7_75t_SL
     incr added
   }
