@@ -1159,6 +1159,13 @@ The budgets were set for wires of 85, 161 and 55 um. At the built lengths of 94,
 the taps arrive 76 ps later than budgeted, and the slice tree on LVT buffers takes back more than
 that.
 
+The latest top register sets the core insertion. The strip's tree is LVT and its delay buffers SLVT,
+so its branches slow from FF to SS as the slices' trees do and can be balanced to the slices'
+registers at both corners. Top run r19 has its latest top register at 558.1 ps at SS, 36.9 ps inside
+the limit, its top registers within 0.2 ps (SS) and 2.1 ps (FF) of the slices' and its ledger SRAM
+clocks within 2.3 ps, against 20 ps. Top run r17, on an RVT strip tree, kept less than 10 ps on three
+of these figures (585.1 ps; 19.1 ps at FF; 19.9 and 19.6 ps).
+
 The divided clock reaches the AXI4-Lite registers through the strip branch (about 330 ps to the
 divider's clock pin), the divider and mux (about 90 ps) and a small tree (about 120 ps), so they
 arrive at about 540 ps with the core registers, against the 714 ps limit. The forwarded

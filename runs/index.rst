@@ -518,6 +518,24 @@ Run table
      - 0 after the patch stage (1,659 nets, 833 delay cells); routing, lvs and drc (244 of 1,216 windows, and 244 more in a second draw, folder t24d2) pass
      - ``SIGNOFF PASS dcc: 29 passed``; ir 1.37% (VDD) and 1.35% (VSS); clock report passes at SS and FF (tap spread 0.5 ps, ledger SRAMs 19.9 / 19.6 ps); hold buffers 4.87%, SLVT 7.4%
      - `Top grid for the signed-off slices <top_grid.rst>`_
+   * - top run r18 (top run r17's placement, H-tree stage of 52e01ed: LVT strip tree, SLVT delay buffers)
+     - final stage, clock report
+     - -
+     - -
+     - -
+     - -
+     - 1 router marker, 0 after the patch stage
+     - clock report fails: ledger SRAMs 24.1 ps at SS; core insertion 557.1 ps, top registers 0.3 / 2.1 ps
+     - `Top clock margins <top_clock_margins.rst>`_
+   * - top run r19 (as r18, with the SRAM chains of aebacf7)
+     - final stage, GDS, clock report, whole sign-off (folder t25)
+     - see t25
+     - -
+     - see t25
+     - -
+     - 1 router marker, 0 after the patch stage
+     - clock report passes: core insertion 558.1 ps, top registers 0.2 / 2.1 ps, ledger SRAMs 2.3 / 2.0 ps; top hold buffers 7.23%
+     - `Top clock margins <top_clock_margins.rst>`_
    * - slice run 19 (``SLICE_OUTLINE=53``: 53% at 1.2:1, 147.906 by 124.200 um; slice run 18's netlist)
      - detailed route, stopped in pass 43
      - -27.5 placed (ideal clock); -12.5 at global route after repair
