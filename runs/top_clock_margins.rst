@@ -104,5 +104,41 @@ Results
 
 Every clock figure of top run r19 keeps at least 10 ps: the closest are the divided skew (49.0 ps left)
 and core insertion (36.9 ps left). The eco stage of r19 swapped one cell (``_23369_``, OR2x2, to LVT).
-The better balanced clocks took 854 hold buffers off the top. Top run r19's whole sign-off run is in
-folder t25.
+The better balanced clocks took 854 hold buffers off the top.
+
+Top run r19's whole sign-off run (``signoff run signoff/dcc.toml -j 12 -D top_build=...``, folder t25,
+22:29 to 22:59 UTC) gave ``SIGNOFF OPEN dcc (not signed off): 29 passed; open: goals``. The one open item
+is the listed die-area goal (119,842 um2 against 107,500 um2). Against top run r17 (folder t24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run r17 (t24)
+     - Top run r19 (t25)
+   * - setup at SS, func
+     - +7.4 ps
+     - +14.6 ps
+   * - hold at FF, func and shift
+     - +6.6 ps
+     - +12.0 ps
+   * - port skew
+     - 97.3 ps
+     - 88.7 ps
+   * - static drop, worst rail
+     - 1.368%
+     - 1.368%
+   * - power on the workload
+     - 165.3 mW
+     - 165.6 mW (clock 3.36 mW against 3.06)
+   * - cell area of the top
+     - 3,676.4 um2
+     - 3,625.0 um2
+   * - drc
+     - 244 of 1,216 windows
+     - 244 of 1,216 windows, pass
+
+``make own-flat-timing`` on folders s18b and t25 (both netlists, each level's sign-off parasitics, 5%
+OCV) passes in both modes at SS and FF: setup +8.3 ps (func, SS), hold +6.7 ps at SS and +1.5 ps at FF
+in func, and +6.3 and +1.4 ps in shift. On top run r17 the same check gave +7.4, +13.5 and +2.0 ps. The
+closest hold paths lie inside the slices, and top run r19 takes 0.5 ps of that margin.

@@ -47,7 +47,7 @@ The items below are open. The first three stand in `signoff/pending`.
 | floorplan check | 46% starting utilization at 1.35:1 (slice runs 14n to 18) against the specification's 53% at 3:2 | The check fails on the same outline (its utilization and aspect settings and the die shape), and `make ci` lists it as open. |
 | drc coverage | slice run 18: 45 of 221 windows, and 45 in a second draw; top run r17: 244 of 1,216 windows, and 244 in a second draw | The command checks only the windows that it draws, and which windows two draws share was not read. At most 90 of the slice's windows and 488 of the top's have been checked. |
 | 53% outline | slice run 19 (147.906 by 124.200 um, 18,370 um2): global route with no overflow and -12.5 ps after repair; detailed route stalled at 4 markers from pass 35 and was stopped in pass 43 | The markers were not read, since the router writes them only at its end. The next run bounds the router's passes, keeps the database and reroutes the markers' nets ([record](runs/slice_outline.rst)). `make SLICE_OUTLINE=53` builds this outline. |
-| clock margins | core insertion 585.1 ps (limit 595), top registers 19.1 ps at FF and ledger SRAMs 19.9 and 19.6 ps (limit 20) on top run r17 | The strip's tree was RVT and scaled from FF to SS more than the slices' LVT trees. The flow now builds it in LVT with SLVT delay buffers, which has not yet been through a whole sign-off run. |
+| clock margins on the standing layout | core insertion 585.1 ps (limit 595), top registers 19.1 ps at FF and ledger SRAMs 19.9 and 19.6 ps (limit 20) on top run r17 and signoff run m1 | The strip's tree was RVT and slowed from FF to SS more than the slices' LVT trees. The flow now builds it in LVT with SLVT delay buffers: top run r19 keeps at least 10 ps on every clock figure (558.1 ps; 0.2 and 2.1 ps; 2.3 and 2.0 ps) and passes its whole run but the die-area goal (folder t25, setup +14.6 ps, hold +12.0 ps), but `make signoff` has not yet been run with it ([record](runs/top_clock_margins.rst)). |
 
 ## Tools
 
@@ -61,7 +61,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 4bdfb3f with an empty HOME it gave `ci: 8 passed, 0 failed` in 15 minutes and listed the floorplan check as open.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 143ad89 with an empty HOME it gave `ci: 8 passed, 0 failed` in 14 minutes and listed the floorplan check as open (the same on 4bdfb3f in 15 minutes).
 
 ## Make targets
 
