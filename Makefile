@@ -9,12 +9,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all ci bench model signoff views clean-signoff
+.PHONY: all ci bench model signoff release views clean-signoff
 
 # Name the main targets
 # The default does no work, so that a tool's own make started in this folder runs nothing.
 all:
-	@echo "targets: ci bench model slice-views top-final top-views views signoff own-checks"
+	@echo "targets: ci bench model slice-views top-final top-views views signoff release own-checks"
 
 # Run the landing checks
 ci:
@@ -49,6 +49,20 @@ signoff:
 	  $(MAKE) TOP_THREADS=2 top-clock-report || status=1; \
 	  $(MAKE) OWN_THREADS=2 own-checks || status=1; \
 	fi; \
+	exit $$status
+
+# Apply the release bars at both levels, on what make signoff built
+# An open item fails a release run, so the target fails while one stands.
+# Both levels run side by side, each in a folder of its own.
+RELEASE_JOBS := 6
+release:
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/dcc_slice.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff/release_dcc_slice \
+	  > $(BUILD)/signoff/release_dcc_slice.log 2>&1 & slice_run=$$!; \
+	signoff run signoff/dcc.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff/release_dcc \
+	  > $(BUILD)/signoff/release_dcc.log 2>&1 || status=1; \
+	wait $$slice_run || status=1; \
+	tail -n 3 $(BUILD)/signoff/release_dcc_slice.log $(BUILD)/signoff/release_dcc.log; \
 	exit $$status
 
 -include flow/slice/slice.mk

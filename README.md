@@ -74,6 +74,7 @@ This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels
 | `make top-final top-views` | the top flow up to its GDS and views, on the slice's views |
 | `make views` | copies both levels' hand-off views from their final databases into `build/views`, writes the constraints of each mode and reads them back, with no flow stage run again |
 | `make signoff` | builds both levels, slice first, runs the whole sign-off of each with `--record`, then the top's clock report and the own checks, and fails if any step failed |
+| `make release` | runs `signoff run --release` at both levels side by side on what `make signoff` built, and fails while any item is open |
 | `make own-checks` | the project's own checks: reset and scan shift simulation, SLVT share, hold buffers, utilization, IR bumps and flat timing |
 | `make top-clock-report` | judges the routed top's clock tree at SS and FF |
 
