@@ -127,12 +127,108 @@ then stalled: 13 markers from pass 22 to 31, 5 from pass 32 and 4 from pass 35 t
 search, and 21 passes remained. The router writes its marker report and the database only at its end,
 so the four markers' places and layers were not read, and no routed database of this run was kept.
 
-What follows
-------------
+Slice run 20: the second attempt
+--------------------------------
 
-The floorplan reached every figure it was judged on at global route but the logic band's M4 cut (81%
-against 80%), and the route came within four markers of clean. The next run of this outline bounds the
-router to 36 passes (``SLICE_ROUTE_ITERATIONS``), keeps the database with
-``SLICE_ALLOW_ROUTE_VIOLATIONS``, reads the markers, and reroutes the nets under them in a scripted step
-before the eco stage. Until the outline has routed and passed sign-off, ``SLICE_OUTLINE`` stays at 46
-and the die-area goals stay in ``signoff/pending``.
+Slice run 20 takes slice run 19's global-route database as it stands and changes the two things that run
+19's route showed: the router is bounded, so that its markers and database are kept, and the patch stage
+routes the markers' nets afresh. It ran at commit d75db13 with the patch stage of the commit that records
+it, on five threads, with ``SLICE_OUTLINE=53``, ``SLICE_ROUTE_ITERATIONS=31`` and
+``SLICE_ALLOW_ROUTE_VIOLATIONS=1``.
+
+- **Detailed route, passes 0 to 31**, 2 h 30 min: the markers fell pass for pass as in slice run 19
+  (35,510; 12,975; 12,155; 2,009; 859; ... 13 from pass 22), and 13 were left.
+- **The 13 markers**: twelve on M3 at x 30.7 to 39.5 um, y 8.6 to 16.2 um (seven spacing, three shorts,
+  three rechecks of one net) and one short on M3 at x 141.9 um, y 40.8 um. Each spacing and short lies
+  at the end of an M3 pad of the power grid's M2-to-M5 via stacks, which stand under every M5 strap
+  (x 31.2, 33.9, 36.6 and 39.3 um there) at every M2 rail, 0.54 um apart. The nets are the read
+  tracker's slot clocks and signals beside them. A probe of the database counted 365 cells with their
+  origin in the 10 by 9 um box at x 30 to 40 um, y 8 to 17 um, among them 41 clock gates (ICGx1), 90
+  clock buffers (BUFx6f, BUFx12f) and 82 scan flops: the read tracker's gated slot branches stand
+  together there, and each clock pin reaches the M4 clock wires through M3 between the pads.
+- **Timing after the route** (extracted): setup -66.0 ps at SS (TNS -2,540 ps), hold +10.3 ps at SS
+  and -5.9 ps at FF. Slice run 18's route at 46% read -119.2 ps and -3.1 ps.
+- **Eco stage**: 637 threshold swaps, SLVT 7.6% of cells, setup -24.2 ps at SS, hold -5.9 ps at FF
+  (46%: -8.9 ps and -3.1 ps).
+- **Patch stage**: 87 cells added and 22 resized; 194 nets changed and the 10 signal nets that the
+  markers name lost their wires (117 wires removed in all). Its detailed route went 2,871; 264; 219;
+  46; 40; 40; 14; 5 and ended after 27 passes (1 h 19 min) with 2 markers, which it had reached in
+  pass 18.
+- **Timing after the patch** (extracted): setup -28.3 ps at SS (TNS -728 ps), hold +11.5 ps at SS and
+  -26.8 ps at FF. At 46% the same stage gave +7.1 ps and +3.9 ps.
+- **Trim stage**: its route went 273; 37; 34; 6; 6 markers, and it was stopped in its sixth pass, since
+  the outline was by then decided.
+
+The tool's lines for the route's end and the first markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13.
+   route: 13 violations left
+   route: SS setup WNS -66.0 ps, hold WNS 10.3 ps
+   route: FF setup WNS 76.3 ps, hold WNS -5.9 ps
+   violation type: Metal Spacing
+   	srcs: net:VDD net:net10010
+   	bbox = (31.3170, 10.5130) - (31.3200, 10.5470) on Layer M3
+   violation type: Short
+   	srcs: net:VDD net:clknet_1_0__leaf_u_read_tracker.g_slot\[17\].slot_clk
+   	bbox = (33.9270, 13.7530) - (33.9300, 13.7870) on Layer M3
+
+The two markers that the patch stage left are the two shorts of the route's list at x 33.93 um, both
+against the VDD pad of the via stack under the M5 strap at x 33.9 um:
+
+.. code-block:: text
+
+   patch: 2 violations left
+   patch: SS setup WNS -28.3 ps, hold WNS 11.5 ps
+   patch: FF setup WNS 64.9 ps, hold WNS -26.8 ps
+   violation type: Short
+   	srcs: net:VDD net:clknet_0_u_read_tracker.g_slot\[18\].slot_clk
+   	bbox = (33.9270, 10.5130) - (33.9300, 10.5470) on Layer M3
+   violation type: Short
+   	srcs: net:VDD net:clknet_1_0__leaf_u_read_tracker.g_slot\[17\].slot_clk
+   	bbox = (33.9270, 13.7530) - (33.9300, 13.7870) on Layer M3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 18 (46%)
+     - Slice run 19 (53%)
+     - Slice run 20 (53%)
+   * - detailed route markers at the end
+     - 0 after pass 27
+     - 4 after pass 42 (stopped)
+     - 13 after pass 31 (bounded)
+   * - setup and hold after the route, SS and FF
+     - -119.2 ps, -3.1 ps
+     - -
+     - -66.0 ps, -5.9 ps
+   * - after the eco stage's swaps
+     - -8.9 ps, -3.1 ps
+     - -
+     - -24.2 ps, -5.9 ps
+   * - markers after the patch stage
+     - 0
+     - -
+     - 2
+   * - setup and hold after the patch stage
+     - +7.1 ps, +3.9 ps
+     - -
+     - -28.3 ps, -26.8 ps
+
+Cause and what stays
+--------------------
+
+Slice run 20's markers lie in one place: M3 wires of the read tracker's packed slot clock gates against
+the pads of the grid's via stacks. Slice run 19's markers were not read, but its route stalled at the same
+counts in the same passes. Routing the marked nets afresh cleared 11 of the 13, and the last two are
+short circuits at one pad column, since the pads and the gates' clock pins stay where they are. A cure
+would move the cause: spread the slot clock gates with placement padding or a partial blockage over that
+box, or drop the via stacks there to every second rail. Timing would need more as well: after the patch
+stage, setup is 28.3 ps short at SS and hold 26.8 ps short at FF, where the 46% slice passed both.
+
+Such a change is a third floorplan attempt, and none is made: slice run 20 is the last 53% run.
+``SLICE_OUTLINE`` stays at 46, which is what make builds. The die-area goals stay in ``signoff/pending``
+with slice run 20 as the best figure at 53%: an 18,370 um2 slice that routes globally with no overflow
+and in detail to 2 markers, with setup 28.3 ps and hold 26.8 ps short after the patch stage.

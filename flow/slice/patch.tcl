@@ -379,7 +379,31 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-puts "patch: [llength $changed] nets changed, [destroy_wires $changed] wires removed"
+
+# Add the nets that the route stage's markers name
+# A route that ended with markers (allowed only with
+# SLICE_ALLOW_ROUTE_VIOLATIONS) gets those nets routed afresh here. At 53%,
+# slice run 19's router stalled on its last four markers, since a stalled
+# pass reroutes only the boxes around them and keeps the nets' other wires.
+set marked {}
+set stream [open $slice_build/route_drc.rpt r]
+foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+  foreach {match net} [regexp -all -inline {net:(\S+)} $names] {
+    set db_net [[ord::get_db_block] findNet $net]
+    if {$db_net ne "NULL" && ![$db_net isSpecial]} {
+      lappend marked $net
+    }
+  }
+}
+close $stream
+set marked [lsort -unique $marked]
+set extra {}
+foreach name $marked {
+  if {$name ni $changed} {
+    lappend extra $name
+  }
+}
+puts "patch: [llength $changed] nets changed, [llength $marked] nets with route markers, [destroy_wires [concat $changed $extra]] wires removed"
 global_route -end_incremental -congestion_report_file $slice_build/congestion_patch.rpt
 
 # Route the changed nets
