@@ -2,9 +2,9 @@ Quelimane-DCC design review
 ===========================
 
 Each finding of the plan's design review has a row, with its result on the design as it stands.
-Bench results come from the whole sign-off runs of slice run 18 (folder s18b, ``SIGNOFF PASS
-dcc_slice: 28 passed``) and top run r17 (folder t24, ``SIGNOFF PASS dcc: 29 passed``), and all
-twelve bench runs pass in each. Model results come from ``make model``, in which both models pass.
+Bench results come from the whole sign-off runs of release run 1.0 (slice run 18 and top run r19,
+``make signoff`` on a clean checkout of commit d75db13), in which every check passes but the
+die-area goals, and all twelve bench runs pass at each level. Model results come from ``make model``, in which both models pass.
 Rows marked "further" were found while the plan was written out as the specification. The run
 record "Design review findings DR-9 to DR-12 by run" keeps the course of the four findings that
 took many runs to close.
@@ -89,7 +89,7 @@ took many runs to close.
      - The divided clock is forwarded on ``axil_aclk`` and the AXI4-Lite delays count from that
        pin.
      - sign-off's slack on the routed top in ``func``
-     - met at every corner, top run r17 (t24)
+     - met at every corner, top run r19 (release run 1.0)
    * - DR-10
      - The east-west buses need about 1,440 tracks at the cut between the SRAM pin edges, but the
        logic band below the SRAMs has about 1,370.
@@ -97,21 +97,22 @@ took many runs to close.
      - The return data crosses the SRAM band on M6, with a track budget per band and layer below
        80%.
      - ``make slice-groute`` and its track report, the slice's detailed route
-     - routes clean at 46% (slice run 18, s18b), not yet at the 53% outline, one M4 cut at 112%
+     - routes clean at 46% (slice run 18, release run 1.0); at the 53% outline slice run 20 stops at 2
+       M3 markers
    * - DR-11
      - Strip registers on a local tree arrive 250 to 450 ps before the slices' registers, so flat
        skew is far above 100 ps.
      - serious
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
      - ``make top-clock-report``, ``make own-flat-timing``
-     - pass on top run r17: top registers 19.1 ps and ledger SRAMs 19.9 ps at worst, flat hold
-       +2.0 ps
+     - pass in release run 1.0 (top run r19): top registers 2.1 ps and ledger SRAMs 2.3 ps at worst,
+       flat hold +1.5 ps
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
      - sign-off's ir at both levels
-     - pass: slice 0.363% (s18b), top 1.37% (t24)
+     - pass in release run 1.0: slice 0.363%, top 1.368%
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after
        its request.
@@ -144,8 +145,8 @@ took many runs to close.
      - Scan shift sends random transfers to neighbours.
      - minor
      - Every output valid is held low in test mode.
-     - ``make own-scan-shift-slice`` in CI, ``make own-scan-shift-top``
-     - valids low at both levels (top run r17 with slice run 18)
+     - ``make own-scan-shift-slice`` in CI, ``make own-scan-shift``
+     - valids low at both levels (release run 1.0)
    * - minor
      - ``test_mode`` changing in function glitches the clock mux.
      - minor

@@ -10,3 +10,4 @@ Quelimane-DCC is a four-slice HBM cache controller with a dirty-region ledger, i
    interface
    integration
    design_review
+   release_notes

@@ -7,9 +7,10 @@ instance is the same hard macro with the same views, and no instance depends on 
 give what you must arrange around one instance. Ports and registers are in the interface description,
 and the derivations behind the budgets are in the specification.
 
-Figures name the run that made them. Slice run 18 and top run r17 are the routed levels in
-``build/dcc_slice`` and ``build/dcc``, and s18b and t24 are their whole sign-off runs (both ``SIGNOFF
-PASS``), in ``build/signoff``.
+Figures name the run that made them. Release run 1.0 (``make signoff`` on a clean checkout of commit
+d75db13) builds slice run 18 and top run r19 into ``build/dcc_slice`` and ``build/dcc``; r19 keeps r17's
+placement, pins and outline and rebuilds the clock from the H-tree stage on. Both levels pass every check
+of their sign-off runs but the die-area goals, so their verdicts are ``SIGNOFF OPEN`` (see the README).
 
 Placing the block
 -----------------
@@ -22,7 +23,7 @@ block's owner.
    :widths: 30 35 35
 
    * - Item
-     - ``dcc`` (top run r17)
+     - ``dcc`` (top runs r17 and r19)
      - ``dcc_slice`` (slice run 18)
    * - outline (LEF ``SIZE``)
      - 187.758 by 638.28 um
@@ -170,7 +171,7 @@ run north and south to a branch buffer in each of the channels between slices 0 
 slices 2 and 3, and each branch drives the taps of its two slices. Every tap is a slice's ``clk``
 pin, on the tap line at x 93.879 um, and each slice builds its own tree below it. The table gives the
 arrival from the block's ``clk`` pin at each tap, after extraction, from ``make top-clock-report`` on
-top run r17:
+top run r19 in release run 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +183,20 @@ top run r17:
      - FF
    * - ``u_slice0/clk``
      - 93.879, 573.648
-     - 216.5 ps
-     - 143.9 ps
+     - 218.7 ps
+     - 145.6 ps
    * - ``u_slice1/clk``
      - 93.879, 437.904
-     - 216.5 ps
-     - 143.9 ps
+     - 218.6 ps
+     - 145.6 ps
    * - ``u_slice2/clk``
      - 93.879, 200.376
-     - 216.0 ps
-     - 143.5 ps
+     - 218.4 ps
+     - 145.4 ps
    * - ``u_slice3/clk``
      - 93.879, 64.632
-     - 216.0 ps
-     - 143.5 ps
+     - 218.4 ps
+     - 145.4 ps
 
 The registers' arrival, from the same report:
 
@@ -208,55 +209,56 @@ The registers' arrival, from the same report:
      - FF
      - Limit
    * - tap arrival spread
-     - 0.5 ps
-     - 0.4 ps
+     - 0.3 ps
+     - 0.2 ps
      - 15 ps at SS
    * - slice's own tree, tap to its registers (slice run 18's views)
      - 315.6 ps
      - 191.4 ps
      -
    * - slices' registers from ``clk``, mean (taps and slice tree)
-     - 531.9 ps
-     - 335.1 ps
+     - 534.1 ps
+     - 336.9 ps
      -
    * - top registers from ``clk``, mean
-     - 545.9 ps
-     - 316.0 ps
+     - 534.4 ps
+     - 339.1 ps
      -
    * - core insertion delay, latest register
-     - 585.1 ps
-     - 345.1 ps
+     - 558.1 ps
+     - 358.9 ps
      - 595 ps
    * - core skew
-     - 67.1 ps
-     - 47.5 ps
+     - 40.5 ps
+     - 36.1 ps
      - 100 ps
    * - top registers against the slices'
-     - 14.0 ps
-     - 19.1 ps
+     - 0.2 ps
+     - 2.1 ps
      - 20 ps
    * - ledger SRAMs against the slices'
-     - 19.9 ps
-     - 19.6 ps
+     - 2.3 ps
+     - 2.0 ps
      - 20 ps
    * - divided insertion delay
-     - 539.0 ps
-     - 273.0 ps
+     - 520.8 ps
+     - 273.9 ps
      - 714 ps
    * - divided skew
-     - 46.1 ps
-     - 27.5 ps
+     - 51.0 ps
+     - 28.5 ps
      - 100 ps
 
-The report ran before the eco stage of top run r17, whose two threshold swaps changed no clock cell.
+The report reads the final database, after the eco stage.
 
-Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 518.1
-to 585.1 ps after that pin at SS (297.7 to 345.1 ps at FF), and the slices' registers 531.9 ps after it
-on average (335.1 ps at FF). The top registers' mean, 545.7 ps at SS and 315.9 ps at FF in ``func`` as
-``make views`` read it on top run r17, is the reference of the block's port budgets below. Balance your
-tree so that your registers on the block's ports are clocked together with the block's registers, or
-take the difference into your budgets. Note that the clock tree path attributes of the block's Liberty
-views (144.4 to 228.5 ps at SS, 79.0 to 154.2 ps at FF) end at the divider's register and at the
+Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 517.6
+to 558.1 ps after that pin at SS (322.8 to 358.9 ps at FF), and the slices' registers 534.1 ps after it
+on average (336.9 ps at FF). The top registers' mean, 534.2 ps at SS and 339.0 ps at FF in ``func`` as
+``make views`` read it in release run 1.0 (550.9 and 346.8 ps in ``shift``), is the reference of the
+block's port budgets below. Balance your tree so that your registers on the block's ports are clocked
+together with the block's registers, or take the difference into your budgets. Note that the clock tree
+path attributes of the block's Liberty views (152.6 to 230.8 ps at SS, 89.2 to 156.1 ps at FF, release
+run 1.0) end at the divider's register and at the
 slices' clock pins, well before the other registers. Take the insertion from the tables above.
 
 Resets and test mode
@@ -377,9 +379,9 @@ path (see the specification, section Slice port budgets):
 
 "Slice keeps" is the time between the pin and the slice's register, after 30 ps of uncertainty. On a
 fabric or memory port the top's 150 ps hold its port buffer and column wire (the specification's
-estimate is 45 to 60 ps at SS), 5% OCV on the clock path to the tap (10.8 ps on top run r17's
-216.5 ps), and up to 35 ps between the slices' mean register arrival and the top's (14.0 ps at SS and
-19.1 ps at FF on top run r17). The rest is margin. On a slice-to-top port the top's part is its
+estimate is 45 to 60 ps at SS), 5% OCV on the clock path to the tap (10.9 ps on top run r19's
+218.7 ps), and up to 35 ps between the slices' mean register arrival and the top's (0.2 ps at SS and
+2.1 ps at FF on top run r19). The rest is margin. On a slice-to-top port the top's part is its
 channel register's clock-to-output, a channel wire under 10 um and the arrival difference between the
 strip branch and the slices' registers, about 150 ps of its 600 ps. Tap arrival cancels out there,
 because the strip branch is matched to the slices' registers rather than to the taps. Every slice
@@ -569,8 +571,9 @@ held low, so shifting sends no transfer to the fabric or the memory side.
 
 The chains hold 42,705 registers (10,015 in each slice and 2,645 in the top), and the longest takes
 1,252 shift cycles, 12.5 us at 100 MHz. The lengths are those stitched in slice run 18 and top run
-r17, and ``make own-scan-shift-top`` shifted a pattern through every chain of top run r17 with slice
-run 18 and found each at its listed length with no bit error.
+r17 (r19 keeps r17's placement and chains), and ``make own-scan-shift`` in release run 1.0 shifted a
+1,316-bit pattern through every chain of the block and found each at its listed length with no bit
+error.
 
 Hand-off views
 --------------

@@ -10,57 +10,51 @@ did not measure it.
 Current layouts
 ---------------
 
-Slice run 18 and top run r17 are the layouts in the build folder, and both passed a whole sign-off run.
-Slice run 18 is slice run 16's eco database (the slice flow from synthesis on an empty build folder)
-taken through the patch stage of commit 6ff184a and the trim stage of commit 6db27d3. It routes with no
-violation at 46% starting utilization and 1.35:1, because the specification's 53% at 3:2 did not route in
-five attempts. Top run r17 is the top on slice run 18's views, with the grid of commit 5c32973 (M8 straps
-every 4.2 um and one M7 strap of each rail beside the slices' tap line) and the eco stage of commit
-63eeead. Their whole sign-off runs gave:
+Release run 1.0 (`Release run 1.0 <release_1_0.rst>`_) is ``make signoff`` and ``make release`` on a
+clean checkout of commit d75db13. It rebuilt slice run 18 and top run r19 figure for figure, and those
+are the layouts that make builds. Slice run 18 routes with no violation at 46% starting utilization and
+1.35:1. Top run r19 is the top on slice run 18's views with the grid of commit 5c32973, the LVT strip
+tree and SLVT delay buffers of commit 52e01ed and the ledger SRAM chains of commit aebacf7.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Slice run 18 (folder s18b)
-     - Top run r17 (folder t24)
+     - Slice (release run 1.0)
+     - Top (release run 1.0)
    * - verdict
-     - ``SIGNOFF PASS dcc_slice: 28 passed``
-     - ``SIGNOFF PASS dcc: 29 passed``
+     - ``SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals``
+     - ``SIGNOFF OPEN dcc (not signed off): 27 passed; open: levels, goals``
+   * - ``--release``
+     - ``SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals``
+     - ``SIGNOFF FAIL dcc (not signed off): 28 passed; failed: levels, goals``
    * - setup
      - +4.6 ps at SS, met in func and shift at SS, TT and FF
-     - +7.4 ps at SS in func, met in func and shift at SS, TT and FF
+     - +14.6 ps at SS in func, met in func and shift at SS, TT and FF
    * - hold
      - +3.4 ps at FF, met at every corner
-     - +6.6 ps at FF, met in both modes at every corner
-   * - slew
-     - no pin over the limit
-     - pass
-   * - port-register skew at SS
-     - 41.5 ps against 50 ps
-     - -
+     - +12.0 ps at FF, met in both modes at every corner
    * - static IR drop
      - 0.363% on VSS and 0.353% on VDD against 0.4%
-     - 1.37% on VDD and 1.35% on VSS against 1.6%, each slice at its signed-off 37.27 mW
+     - 1.368% on VDD and 1.355% on VSS against 1.6%, each slice at its signed-off 37.27 mW
    * - power on the workload
      - 37.27 mW
-     - 165.3 mW
+     - 165.6 mW
    * - drc
-     - 45 of the die's 221 windows, and 45 more in a second draw (``--seed 2``)
-     - 244 of the die's 1,216 windows, and 244 more in a second draw (``--seed 2``, folder t24d2)
+     - 45 of the die's 221 windows
+     - 244 of the die's 1,216 windows
 
-The windows that drc did not draw were not checked. The project's clock report and flat timing pass at SS
-and FF. Every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and
-full line and branch coverage. RTL freeze is declared at commit c4e2c64, whose ``rtl/`` is unchanged
-since (see the integration notes).
+The windows that drc did not draw were not checked (a second draw on slice run 18 and top run r17 checked
+45 and 244 more). The project's clock report and own checks pass, flat timing at SS and FF included.
+Every testbench run passes at both levels, with 29 of 30 drawn mutants caught at each level and full
+line and branch coverage. RTL freeze is declared at commit c4e2c64, whose ``rtl/`` is unchanged since
+(see the integration notes).
 
-The specification's miss that remains is the slice's outline: its starting utilization and aspect
-(46% at 1.35:1 against 53% at 3:2), and the die-area goals locked after these sign-off runs, 21,123 um2
-against 18,470 um2 for the slice and 119,842 um2 against 107,500 um2 for the block. Each stands in
-``signoff/pending``, and with the goals listed both levels give ``SIGNOFF OPEN``. Signoff run m1,
-``make signoff`` from a clean checkout, rebuilt both layouts exactly (`make signoff from a clean
-checkout <make_signoff.rst>`_). Slice run 19 is the first attempt at the 53% outline (`Slice at the
-specification's outline <slice_outline.rst>`_).
+The specification's miss that remains is the outline: the slice's starting utilization and aspect (46%
+at 1.35:1 against 53% at 3:2) and the die-area goals, 21,123 um2 against 18,470 um2 for the slice and
+119,842 um2 against 107,500 um2 for the block. Each stands in ``signoff/pending``, so both levels give
+``SIGNOFF OPEN`` and the release runs fail. Slice runs 19 and 20 are the two attempts at the 53%
+outline (`Slice at the specification's outline <slice_outline.rst>`_).
 
 Run table
 ---------
@@ -545,6 +539,24 @@ Run table
      - 4 markers from pass 35 to 42
      - 18,370 um2 die against the 18,470 um2 goal
      - `Slice at the specification's outline <slice_outline.rst>`_
+   * - slice run 20 (``SLICE_OUTLINE=53``: slice run 19's global route, 31 route passes, patch stage rerouting the markers' nets)
+     - detailed route, eco and patch stages; trim stopped in its route
+     - -66.0 after the route, -24.2 after the eco swaps, -28.3 after the patch stage
+     - -728 after the patch stage
+     - -26.8 (FF) after the patch stage
+     - as slice run 19
+     - 13 after the route, 2 after the patch stage (M3 shorts at a via-stack pad column)
+     - the last 53% run; the die-area goals stay listed
+     - `Slice at the specification's outline <slice_outline.rst>`_
+   * - release run 1.0 (``make signoff`` and ``make release`` on a clean clone of d75db13)
+     - both levels, whole sign-off, clock report, own checks, ``--release`` at each level
+     - as slice run 18 and top run r19, figure for figure
+     - 0
+     - as slice run 18 and top run r19
+     - 0
+     - 0
+     - ``SIGNOFF OPEN`` at both levels (open: goals, and levels at the top); ``--release`` fails on the same
+     - `Release run 1.0 <release_1_0.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure
@@ -695,9 +707,9 @@ Slice run 18 passed a whole run of ``signoff run signoff/dcc_slice.toml`` (folde
 a whole run of ``signoff run signoff/dcc.toml`` (folder t24). Top run r14's whole runs passed every
 check but ir and levels (folders t20 and t21), and levels failed there only on a stale slice folder and
 then on a stale pending row (`Slice trim stage <slice_trim.rst>`_). Earlier runs were judged group by group, and the function group runs
-in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote on slice run 18 and top run
-r17. ``make signoff``, which builds both levels and signs them off in one go, has not been run end to
-end.
+in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote in release run 1.0 (slice run 18 and
+top run r19). ``make signoff``, which builds both levels and signs them off in one go, ran end to end in
+signoff run m1 and in release run 1.0.
 
 CI runs
 -------

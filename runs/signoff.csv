@@ -2,19 +2,19 @@ name,figure,value
 dcc,bench_ledger_updates_per_kcycle,500
 dcc,bench_return_latency_max_cycles,3
 dcc,bench_slice_requests_per_kcycle,667
-dcc,cell_area_um2,3676.41
+dcc,cell_area_um2,3625.01
 dcc,core_area_um2,118063
 dcc,die_area_um2,119842
 dcc,excepted_endpoints,16
 dcc,exceptions,10
-dcc,hold_slack_ns,0.006581
+dcc,hold_slack_ns,0.011997
 dcc,max_delays_ns,8
 dcc,period_ns,1
-dcc,power_mw,165.329
-dcc,setup_slack_ns,0.007444
+dcc,power_mw,165.609
+dcc,setup_slack_ns,0.014608
 dcc,synth_cells,15292
 dcc,timed_endpoints,30540
-dcc,wire_length_um,315894
+dcc,wire_length_um,315376
 dcc_slice,bench_ledger_updates_per_kcycle,500
 dcc_slice,bench_return_latency_max_cycles,3
 dcc_slice,bench_slice_requests_per_kcycle,667

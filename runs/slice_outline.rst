@@ -154,6 +154,9 @@ it, on five threads, with ``SLICE_OUTLINE=53``, ``SLICE_ROUTE_ITERATIONS=31`` an
   markers name lost their wires (117 wires removed in all). Its detailed route went 2,871; 264; 219;
   46; 40; 40; 14; 5 and ended after 27 passes (1 h 19 min) with 2 markers, which it had reached in
   pass 18.
+- **The patch stage at 46%**: a route with no markers gives the stage no extra nets, so it is
+  unchanged there. Run again on release run 1.0's eco database (nine threads), it wrote the same
+  parasitics, but for their date line, and the same empty marker report.
 - **Timing after the patch** (extracted): setup -28.3 ps at SS (TNS -728 ps), hold +11.5 ps at SS and
   -26.8 ps at FF. At 46% the same stage gave +7.1 ps and +3.9 ps.
 - **Trim stage**: its route went 273; 37; 34; 6; 6 markers, and it was stopped in its sixth pass, since
