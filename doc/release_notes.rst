@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit d75db13, as built by ``make signoff`` on a clean checkout with an empty build
+Release 1.0 is commit d75db13 (tag ``v1.0``), as built by ``make signoff`` on a clean checkout with an empty build
 folder and judged by ``make release`` (release run 1.0, recorded in the runs folder as ``release_1_0``).
 The RTL is frozen at commit c4e2c64. The commits after d75db13 change documents and records, and the
 patch stage's reroute of the route stage's marker nets, which acts only on a route that ends with

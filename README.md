@@ -8,7 +8,7 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of relea
 
 ## Results
 
-The figures are those of release run 1.0, which is `make signoff` and `make release` on a clean checkout of commit d75db13 ([record](runs/release_1_0.rst)). It rebuilt slice run 18 and top run r19 figure for figure, and each row names the run that a figure was first measured on. CI is `make ci` on a clean checkout of commit 512e0ea. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock (-82.8 ps on slice run 16) is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
+The figures are those of release run 1.0, which is `make signoff` and `make release` on a clean checkout of commit d75db13 ([record](runs/release_1_0.rst)). It rebuilt slice run 18 and top run r19 figure for figure, and each row names the run that a figure was first measured on. CI is `make ci` on a clean checkout of commit 535f572. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock (-82.8 ps on slice run 16) is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,7 +68,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 143ad89 with an empty HOME it gave `ci: 8 passed, 0 failed` in 14 minutes and listed the floorplan check as open (the same on 4bdfb3f in 15 minutes).
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 535f572 with an empty HOME it gave `ci: 8 passed, 0 failed` in 15 minutes and listed the floorplan check as open; the commits after it change documents only.
 
 ## Make targets
 
