@@ -3,7 +3,7 @@
   "files": ["rtl/common/dcc_pkg.sv", "rtl/common/dcc_[crs]*.sv", "rtl/slice/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "dcc_tb",
     "files": ["rtl/top/*.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv",

@@ -285,6 +285,11 @@ sources.VSS = [
   ["M9", 132.08, 625.14]
 ]
 
+# SRAM powers of the specification's Budgets table, which the static drop takes in place of the
+# fakeram Liberty figures
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram_256x128 = 4.0
+
 # Hardened slice
 [[macro]]
 name = "dcc_slice"

@@ -17,6 +17,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# SRAM powers of the specification's Budgets table, which the static drop takes in place of the
+# fakeram Liberty figures
+[power]
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_64x28 = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dcc_slice_func.sdc"]
@@ -48,6 +54,15 @@ input_ns = [0.015, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Reset synchronizer
+# The reset asserts asynchronously at the slice's synchronizer and is released on the second edge.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.reset_out_n"]
+modes = ["func"]
+reason = "Slice reset synchronizer, two registers on clk"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,5 +50,26 @@ if {![info exists ::env(SLICE_CORNER)]} {
   puts $stream [format %.1f $insertion]
   close $stream
   puts [format "abstract: registers' mean clock arrival %.1f ps at %s" $insertion $corner]
+
+  # Write the earliest and latest register arrival beside the mean, in ps
+  # The top's clock report judges insertion and skew over every register of the slice.
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict for {scene time} $corners {
+      lappend arrivals [sta::time_sta_ui $time]
+    }
+  }
+  if {$source eq "placed"} {
+    set arrivals {0.0}
+  } elseif {![llength $arrivals]} {
+    error "abstract: no register arrival of clk at $corner"
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set stream [open $slice_build/insertion_range_$corner.txt w]
+  puts $stream [format "%.1f %.1f" $earliest $latest]
+  close $stream
+  puts [format "abstract: registers' clock arrival from %.1f to %.1f ps at %s" $earliest $latest $corner]
   puts "abstract: wrote $slice_build/dcc_slice_$corner.lib from $source.odb"
 }

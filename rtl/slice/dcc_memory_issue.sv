@@ -37,6 +37,7 @@ module dcc_memory_issue
   input  logic [24:0]  init_last,
   output logic         init_done,
   output logic         init_done_next,
+  output logic         init_running,
 
   // ordering fence
   input  logic         fence_valid,
@@ -72,7 +73,7 @@ module dcc_memory_issue
   logic        prefer_tag_read;
   logic        epoch;
   logic [7:0]  outstanding [2];
-  logic        init_running;
+  logic        write_room;
   logic [24:0] init_index;
   logic        init_request;
   logic        count_write;
@@ -153,10 +154,14 @@ module dcc_memory_issue
   assign out_open = !out_valid || cmd_ready;
   assign open = !spare_valid;
 
+  // Hold every write while 128 of the current epoch are unacknowledged
+  // The count is eight bits and up to three more writes can be staged ahead of it, so it never wraps.
+  assign write_room = !outstanding[epoch][7];
+
   // Arbitrate: tracker writes first, then reads and tag reads in turn, then initialization
   // A tracker write is not offered again in the cycle after its data reached the output register.
-  assign init_request = init_running && !outstanding[epoch][7];
-  assign select_write = write_valid && !write_captured;
+  assign init_request = init_running && write_room;
+  assign select_write = write_valid && !write_captured && write_room;
   assign select_read = !select_write && queue_valid && (!tag_read_valid || !prefer_tag_read);
   assign select_tag_read = !select_write && tag_read_valid && (!queue_valid || prefer_tag_read);
   assign select_init = !select_write && !queue_valid && !tag_read_valid && init_request;

@@ -86,16 +86,20 @@ module dcc_slice #(
 
   import dcc_pkg::*;
 
-  logic [1:0]   reset_pipe;
+  logic         reset_released;
   logic         reset;
   logic [1:0]   slice_id_register;
 
-  // Pipeline the reset
-  always_ff @(posedge clk) begin
-    reset_pipe <= {reset_pipe[0], rst_n};
-  end
+  // Synchronize the reset
+  // Its registers clear as soon as rst_n falls, and every port ready and valid is held low from them,
+  // so no port transfers while the logic behind it is in reset or still holds its state from before.
+  dcc_reset_sync u_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (reset_released)
+  );
 
-  assign reset = !reset_pipe[1];
+  assign reset = !reset_released;
   assign scan_out = 8'd0;
 
   // Register the strap
@@ -131,9 +135,12 @@ module dcc_slice #(
     answer_held <= ldg_rsp_held;
   end
 
-  // Hold the initialization range from its start pulse
+  // Hold the initialization range of the start that the sequencer takes
+  // The sequencer ignores a start while one is pending, while it runs and once it has finished.
+  logic init_running;
+
   always_ff @(posedge clk) begin
-    if (cfg_init_start) begin
+    if (cfg_init_start && !init_start && !init_running && !init_done) begin
       init_first <= cfg_init_first;
       init_last <= cfg_init_last;
     end
@@ -238,6 +245,10 @@ module dcc_slice #(
   logic [575:0] write_data;
   logic         write_taken;
   logic         ledger_valid;
+  logic         intake_ready;
+  logic         drain_ready;
+  logic         return_ready;
+  logic         response_valid;
   logic         staging_valid;
   logic         staging_first_class;
   logic [2:0]   staging_op;
@@ -281,13 +292,13 @@ module dcc_slice #(
     .miss_check_next      (miss_valid_next),
     .miss_index           (miss_index),
     .fab_in_valid         (fab_in_valid),
-    .fab_in_ready         (fab_in_ready),
+    .fab_in_ready         (intake_ready),
     .fab_in_op            (fab_in_op),
     .fab_in_addr          (fab_in_addr),
     .fab_in_id            (fab_in_id),
     .fab_in_data          (fab_in_data),
     .drain_valid          (drn_req_valid),
-    .drain_ready          (drn_req_ready),
+    .drain_ready          (drain_ready),
     .drain_address        (drn_req_addr),
     .drain_immediate      (drain_immediate),
     .slot_found           (slot_found),
@@ -393,7 +404,7 @@ module dcc_slice #(
     .test_mode            (test_mode),
     .slice_id             (slice_id_register),
     .mem_rd_valid         (mem_rd_valid),
-    .mem_rd_ready         (mem_rd_ready),
+    .mem_rd_ready         (return_ready),
     .mem_rd_id            (mem_rd_id),
     .mem_rd_data          (mem_rd_data),
     .lookup_slot          (lookup_slot),
@@ -512,7 +523,7 @@ module dcc_slice #(
     .drain_written_back   (drain_written_back)
   );
 
-  assign ldg_req_valid = ledger_valid && !test_mode;
+  assign ldg_req_valid = ledger_valid && reset_released && !test_mode;
 
   // Response select
   dcc_response_select u_response_select (
@@ -551,7 +562,7 @@ module dcc_slice #(
     .staging_entry       (staging_entry),
     .staging_data        (staging_data),
     .staging_taken       (staging_taken),
-    .out_valid           (fab_out_valid),
+    .out_valid           (response_valid),
     .out_ready           (fab_out_ready),
     .out_op              (fab_out_op),
     .out_id              (fab_out_id),
@@ -594,6 +605,7 @@ module dcc_slice #(
     .init_last           (init_last),
     .init_done           (init_done),
     .init_done_next      (init_done_next),
+    .init_running        (init_running),
     .fence_valid         (fence_request),
     .fence_mark          (fence_mark),
     .fence_pending       (fence_pending),
@@ -608,10 +620,15 @@ module dcc_slice #(
     .ack_id              (mem_ack_id)
   );
 
-  assign mem_cmd_valid = cmd_register_valid && !test_mode;
-  assign mem_ack_ready = reset_pipe[1];
+  // Hold the port readies and valids low in reset
+  assign fab_in_ready = intake_ready && reset_released;
+  assign drn_req_ready = drain_ready && reset_released;
+  assign mem_rd_ready = return_ready && reset_released;
+  assign fab_out_valid = response_valid && reset_released;
+  assign mem_cmd_valid = cmd_register_valid && reset_released && !test_mode;
+  assign mem_ack_ready = reset_released;
   assign stat_init_done = init_done;
-  assign ord_fence_done = fence_done && !test_mode;
+  assign ord_fence_done = fence_done && reset_released && !test_mode;
 
   // Check ledger answer latency
   dcc_ledger_check u_ledger_check (
@@ -653,27 +670,26 @@ module dcc_slice #(
 
   // Hold the completion low in test mode
   // The register behind it is on a scan chain, so the gate must come after it.
-  assign drn_done_valid = drain_done_q && !test_mode;
+  assign drn_done_valid = drain_done_q && reset_released && !test_mode;
 
   // Register the status pulses
+  logic [6:0] status;
+
   always_ff @(posedge clk) begin
     if (reset || test_mode) begin
-      stat_corrected <= 1'b0;
-      stat_uncorrectable <= 1'b0;
-      stat_misrouted <= 1'b0;
-      stat_read_hit <= 1'b0;
-      stat_read_miss <= 1'b0;
-      stat_write <= 1'b0;
-      stat_writeback <= 1'b0;
+      status <= 7'd0;
     end else begin
-      stat_corrected <= corrected_pulse;
-      stat_uncorrectable <= uncorrectable_pulse;
-      stat_misrouted <= misrouted_pulse;
-      stat_read_hit <= hit_pulse;
-      stat_read_miss <= miss_pulse;
-      stat_write <= write_pulse;
-      stat_writeback <= writeback_pulse;
+      status <= {writeback_pulse, write_pulse, miss_pulse, hit_pulse, misrouted_pulse, uncorrectable_pulse,
+                 corrected_pulse};
     end
   end
+
+  assign stat_corrected = status[0] && reset_released;
+  assign stat_uncorrectable = status[1] && reset_released;
+  assign stat_misrouted = status[2] && reset_released;
+  assign stat_read_hit = status[3] && reset_released;
+  assign stat_read_miss = status[4] && reset_released;
+  assign stat_write = status[5] && reset_released;
+  assign stat_writeback = status[6] && reset_released;
 
 endmodule

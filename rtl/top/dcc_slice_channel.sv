@@ -75,9 +75,14 @@ module dcc_slice_channel (
 
   // Retime the core reset beside the slice
   // Each channel and its slice take the reset from this register, so the synchronizer's net stays in
-  // the strip and does not cross the inner slice to every register of an outer slice.
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  // the strip and does not cross the inner slice to every register of an outer slice. It clears as
+  // soon as the synchronizer does, so the slice's ports close even while the clock is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
   end
 
   assign slice_rst_n = reset_n;
@@ -159,14 +164,42 @@ module dcc_slice_channel (
     ord_fence_region <= fence_region;
   end
 
-  // Hold the initialization range from its start
+  // Follow the slice's reset synchronizer
+  // A start registered here from the second cycle after reset_n rises reaches the slice after its
+  // synchronizer has released.
+  logic slice_awake;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slice_awake <= 1'b0;
+    end else begin
+      slice_awake <= 1'b1;
+    end
+  end
+
+  // Note the start that the sequencer takes
+  // Only the first start that the slice sees after its reset is taken, and every later one is ignored.
+  logic init_taken;
+  logic range_load;
+
+  assign range_load = init_start && slice_awake && !init_taken;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_taken <= 1'b0;
+    end else if (range_load) begin
+      init_taken <= 1'b1;
+    end
+  end
+
+  // Hold the initialization range of that start
   // The registers behind it clear in an AXI4-Lite reset, and a running sequencer must keep the range
   // it was started with.
   logic range_clk;
 
   dcc_clock_gate u_range_gate (
     .clk         (clk),
-    .enable      (init_start),
+    .enable      (range_load),
     .test_enable (test_mode),
     .gated_clk   (range_clk)
   );
