@@ -16,9 +16,8 @@ Every valid/ready port follows the same rules:
   are both high.
 - Valid never waits for ready. Once high, valid holds with its payload unchanged until the transfer.
 - Ready may rise and fall freely while valid is low.
-- Output valids are held low while ``test_mode`` is high and while the logic behind the port is in
-  reset.
-- Every ready is low while the logic behind its port is in reset, so no port accepts a transfer then.
+- Every ready and every output valid is low while the logic behind its port is in reset, so no port
+  transfers then. Output valids are also low while ``test_mode`` is high.
 
 Ports of dcc
 ------------
@@ -217,7 +216,7 @@ face the top:
    * - ``rst_n``
      - in
      - 1
-     - core reset, already synchronized, pipelined through two registers inside
+     - core reset, active low, asynchronous at the slice
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
@@ -245,7 +244,7 @@ face the top:
    * - ``ldg_req_tag``
      - out
      - 6
-     - tracker entry, returned with the answer
+     - tracker entry of a QUERY or SET, 63 on a CLEAR, returned with the answer
    * - ``ldg_rsp_valid``
      - in
      - 1
@@ -293,7 +292,7 @@ face the top:
    * - ``cfg_init_first``, ``cfg_init_last``
      - in
      - 25, 25
-     - index range, stable while the sequencer runs
+     - index range, sampled with ``cfg_init_start``
    * - ``stat_init_done``
      - out
      - 1
@@ -307,8 +306,20 @@ face the top:
      - 1 each
      - one-cycle pulses, one per event
 
-``stat_read_hit`` and ``stat_read_miss`` count HBM read returns that hit or miss. ``stat_write`` counts
-accepted WRITE requests and ``stat_writeback`` counts WRITE_BACK transfers taken.
+``stat_read_hit`` and ``stat_read_miss`` count the HBM read returns of READs (command ID kind 0) that
+hit or miss. Tag reads and uncorrectable returns are not counted. ``stat_write`` counts accepted WRITE
+requests and ``stat_writeback`` counts WRITE_BACK transfers taken. A pulse comes when the slice acts on
+its event, which may be many cycles after the port transfer. The counts are exact, and the timing is
+free.
+
+The slice's ``rst_n`` enters a two-register reset synchronizer, which clears as soon as ``rst_n`` falls
+and releases on the second ``clk`` edge after ``rst_n`` rises. Every ready and valid that the slice
+drives (``fab_in_ready``, ``fab_out_valid``, ``mem_cmd_valid``, ``mem_rd_ready``, ``mem_ack_ready``,
+``ldg_req_valid``, ``drn_req_ready``, ``drn_done_valid``, ``ord_fence_done`` and the seven status
+pulses) is low from the moment ``rst_n`` falls until that release. The slice therefore shows no
+activity after ``rst_n`` falls, and nothing from before a reset leaves it after the reset. It takes
+``cfg_init_start`` and ``ord_fence_valid`` from the third cycle after ``rst_n`` rises (at the third
+``clk`` edge and later), and a pulse in either of the first two cycles is lost.
 
 Fabric encodings
 ----------------
@@ -393,6 +404,9 @@ The block relies on these rules from the fabric and the host:
   which they leave ``fab_out`` for one line.
 - Requests reach the slice that ``addr[1:0]`` names. Any other request is answered with ERROR.
 
+With every tracker entry busy, the intake takes up to two more WRITEs, then holds ``fab_in_ready`` low
+until an entry frees. Requests behind them wait.
+
 Memory-side link
 ----------------
 
@@ -400,10 +414,17 @@ The memory side performs commands to one index in issue order. Reads to differen
 acknowledgments may return in any order. Every read returns its ID once on ``mem_rd`` with data
 ``[511:0]`` and tag word ``[575:512]``, and every write returns its ID once on ``mem_ack``. The round
 trip is about 64 cycles. ``mem_rd_ready`` falls only when the slice's response buffers cannot take what
-is in flight, and ``mem_ack_ready`` is high whenever the slice is out of reset.
+is in flight. This can happen with ``fab_out_ready`` held high, while misses return back to back.
+``mem_ack_ready`` is high whenever the slice is out of reset.
 
 A read costs one command. A write first reads the tag of its line (a read command with kind 1) and then
 writes data and tag word. The initialization sequencer writes zero data and the all-zero tag word.
+
+Every write the slice issues (tracker writes for WRITEs, fills and drain write-backs, and
+initialization writes) waits while the slice counts 128 or more unacknowledged writes of its current
+acknowledgment epoch. The count takes in a write one cycle after its ``mem_cmd`` transfer, and the
+output stage holds up to two more writes, so at most 130 writes of one epoch, and 260 over both
+epochs, are unacknowledged at any time.
 
 Command ID
 ~~~~~~~~~~
@@ -513,10 +534,15 @@ Initialization
 A ``cfg_init_start`` pulse starts the slice's sequencer over ``cfg_init_first`` to ``cfg_init_last``
 inclusive. It issues a write for every index of the range once and then raises ``stat_init_done``,
 which stays high until the next core reset. The last writes can still wait at ``mem_cmd`` when it rises,
-and commands leave in order, so every later command follows them. When ``cfg_init_first`` is above ``cfg_init_last`` nothing is written and
-``stat_init_done`` rises at once. A start while the sequencer runs or after ``stat_init_done`` is high is
-ignored. Until ``stat_init_done`` is high, the slice caches nothing (see the specification's section
-"Before initialization").
+and commands leave in order, so every later command follows them. When ``cfg_init_first`` is above
+``cfg_init_last`` nothing is written and ``stat_init_done`` rises at once. Until ``stat_init_done`` is
+high, the slice caches nothing (see the specification's section "Before initialization").
+
+A start while the sequencer runs, or after ``stat_init_done`` is high, is ignored and its range is not
+taken, so the sequencer runs over the range sampled with the start that it took. At the top, each
+slice's channel holds the range of the first start that reaches the slice after its reset. A running
+initialization therefore runs to its end over the range it was started with, whatever you write to
+INIT_FIRST, INIT_LAST and INIT_CONTROL meanwhile.
 
 Registers
 ---------
@@ -605,8 +631,8 @@ together.
 
 Unlisted bits read 0 and ignore writes. Counters are 32 bits and wrap. A pulse in the same cycle as a
 W1C write to its sticky bit leaves the bit set. Any other address, a write to a read-only register
-(other than the W1C bits of STATUS) and a read of REGION_CMD return SLVERR, read data 0, and change
-nothing.
+other than STATUS, and a read of REGION_CMD return SLVERR, read data 0, and change nothing. A write to
+STATUS returns OKAY whatever its data, and only its 1 bits in ``[15:8]`` act.
 
 REGION_CMD
 ~~~~~~~~~~
@@ -620,13 +646,15 @@ REGION_CMD
      - Response
    * - ENABLE
      - installs REGION_ADDR in the ledger, so the region becomes write-back. When its set's four ways
-       are taken, the oldest way that is not draining is drained and freed first.
+       are taken, the way installed longest ago that is not draining is drained and freed first.
+       Writes, and further ENABLEs of a held region, leave that order unchanged.
      - OKAY. OKAY and nothing done when the region is already held.
    * - FLUSH
      - drains the region's lines and frees its way, so the region returns to write-through.
      - OKAY. OKAY and nothing done when the region is not held.
    * - FLUSH_ALL
-     - drains and frees every way in turn.
+     - drains and frees every way in turn. It always looks through all 256 sets with STATUS ``[4]``
+       high, even when no way is held, so a region command in that time returns SLVERR.
      - OKAY
    * - 0
      - nothing
@@ -671,7 +699,8 @@ Reset of one domain alone
      - Core reset alone (``rst_n``)
      - AXI4-Lite reset alone (``axil_aresetn``)
    * - slices, ledger, drain, ordering
-     - cleared, every ready low and every valid low during the reset, in-flight operations dropped
+     - cleared, in-flight operations dropped. Every ready and valid of the fabric and memory ports is
+       low from the assertion at the pin, also when the reset is taken while ``clk`` is stopped.
      - run on unchanged
    * - write-back state
      - discarded, the ledger sweeps its 256 sets and accepts nothing until STATUS ``[5]`` rises
@@ -686,7 +715,7 @@ Reset of one domain alone
      - kept
      - cleared to 0
    * - ``axil_aclk``
-     - stopped while asserted, restarts with the first edge after release
+     - stopped while asserted, restarts on the third ``clk`` edge after the pin is released
      - runs
    * - a running initialization
      - stopped, ``stat_init_done`` low
@@ -734,8 +763,9 @@ Within one slice, the rules below hold. Requests at different slices never meet,
        host transfer taken, so each sees the result of the one before.
    * - fill racing a write on its index
      - A WRITE accepted while the miss-table entry is pending marks it stale, so the fill answers the
-       requester and is not written to HBM. A write accepted after the fill's tracker entry waits for
-       that entry like any other.
+       requester and is not written to HBM. When a tracker entry is on the index at the miss decision,
+       or was when the read's HBM read issued, the miss takes no miss-table entry, with the same
+       result. A write accepted after the fill's tracker entry waits for that entry like any other.
    * - fill finding its line already cached
      - nothing is written, the requester gets the fill's data
    * - drain write-back racing a write

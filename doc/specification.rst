@@ -179,9 +179,9 @@ read issues an HBM read with command ID kind 0 and its slot. On the return:
 - a valid tag word with an equal tag is a hit, answered with READ_DATA of the HBM data,
 - anything else is a miss, which sends a FETCH with the slot as ID.
 
-A miss also takes a miss-table entry if one is free and no tracker entry was on its index when its HBM
-read issued. Otherwise an older write could finish between that read and the FILL, and the FILL would
-carry the host's older copy into HBM.
+A miss also takes a miss-table entry if one is free and no tracker entry is on its index at the miss
+decision or was when its HBM read issued. Otherwise an older write could finish between that read and
+the FILL, and the FILL would carry the host's older copy into HBM.
 
 Fill
 ~~~~
@@ -263,10 +263,10 @@ Regions and the ledger
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Software enables a region over AXI4-Lite. The ledger installs it in a free way of its set. When all
-four ways are taken, the oldest way that is not draining is drained and freed first. From then on, fills
-and write misses in the region are allocated with state 1, and writes to state-1 lines stay in HBM
-(WRITE_DONE). Each such write sets its mask bit through SET, and each dirty victim clears its bit through
-CLEAR.
+four ways are taken, the way installed longest ago that is not draining is drained and freed first.
+From then on, fills and write misses in the region are allocated with state 1, and writes to state-1
+lines stay in HBM (WRITE_DONE). Each such write sets its mask bit through SET, and each dirty victim
+clears its bit through CLEAR.
 
 The ledger accepts at most one request a cycle over the whole block, from the four slices and the drain
 engine. SET and CLEAR read and then write the mask SRAM, so at most one of them is accepted every other
@@ -319,13 +319,13 @@ A read hit crosses the slice from the east port to the west port in this pipelin
      - west output register driving ``fab_out``, with a spare register behind it, so that
        ``fab_out_ready`` reaches only the two load enables
 
-The READ_DATA transfer comes at most 6 cycles after the ``mem_rd`` transfer while ``fab_out_ready`` is
-high, and 3 in the design. ``fab_out`` takes, in priority order, the return path's FETCH and then its
-READ_DATA or ERROR, then the read data and errors of the intake and the write tracker (forwarded reads
-and fills), then their other transfers (FETCH before initialization, WRITE_BACK, WRITE_THROUGH and
-WRITE_DONE). The trackers learn of a transfer one cycle after it. The return path never waits on
-tracker space or on a ledger answer, and ``mem_rd_ready`` falls only when the response buffers cannot
-take what is in flight.
+The READ_DATA or ERROR transfer of a read return comes at most 6 cycles after the ``mem_rd`` transfer
+while ``fab_out_ready`` is high, and 3 in the design. A miss's FETCH is not held to this bound.
+``fab_out`` takes, in priority order, the return path's FETCH and then its READ_DATA or ERROR, then
+the read data and errors of the intake and the write tracker (forwarded reads and fills), then their
+other transfers (FETCH before initialization, WRITE_BACK, WRITE_THROUGH and WRITE_DONE). The trackers
+learn of a transfer one cycle after it. The return path never waits on tracker space or on a ledger
+answer, and ``mem_rd_ready`` falls only when the response buffers cannot take what is in flight.
 
 The memory side has the same structure. ``mem_cmd_*`` come from two command slots, so
 ``mem_cmd_ready`` reaches only a pointer and the slot selects. Tracker writes come first, then
@@ -350,7 +350,8 @@ covered the range that software gave it. Until then:
    * - Request
      - Result
    * - READ
-     - FETCH at once, no HBM read, no miss-table entry
+     - answered from the newest matching WRITE entry as in `Read`_, otherwise FETCH at once, no HBM
+       read, no miss-table entry
    * - WRITE
      - WRITE_THROUGH through a tracker entry that frees when the transfer is taken, no tag read, no HBM
        write
@@ -439,8 +440,9 @@ uses the synchronized resets synchronously, because no ASAP7 scan register has a
 The asynchronous clear matters for ``axil_aresetn``: at power-up both resets may be released together,
 while ``axil_aclk`` is still stopped by the core reset, and the AXI4-Lite registers must still see two
 reset edges once the clock starts.
-Each slice receives the synchronized core reset on its ``rst_n`` through a register in its channel, one
-cycle after the synchronizer, and pipelines it through two more registers. Every ready is low while the logic behind its port is in reset.
+Each slice receives the core reset on its ``rst_n`` from a register in its channel, which clears with
+the synchronizer and releases one cycle after it, and passes it through a ``dcc_reset_sync`` of its own.
+Every ready is low while the logic behind its port is in reset.
 
 .. list-table::
    :header-rows: 1
