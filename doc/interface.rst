@@ -715,7 +715,7 @@ Reset of one domain alone
      - kept
      - cleared to 0
    * - ``axil_aclk``
-     - stopped while asserted, restarts on the third ``clk`` edge after the pin is released
+     - stopped while asserted, restarts with the first edge after release
      - runs
    * - a running initialization
      - stopped, ``stat_init_done`` low
