@@ -39,9 +39,32 @@ if {[catch {
     error "SLICE_INSERTION is not set: give the slice's tree at this corner in ps (0 for ideal views)"
   }
   set slice_insertion $::env(SLICE_INSERTION)
+  if {![string is double -strict $slice_insertion]} {
+    error "SLICE_INSERTION is \"$slice_insertion\", not a time in ps"
+  }
+
+  # Read the slice's earliest and latest register arrival at this corner
+  if {![info exists ::env(SLICE_INSERTION_RANGE)]} {
+    error "SLICE_INSERTION_RANGE is not set: give the slice's insertion_range file for $corner"
+  }
+  set range_file $::env(SLICE_INSERTION_RANGE)
+  if {[catch {open $range_file r} stream]} {
+    error "can't read the slice's register range: $stream"
+  }
+  set range_text [string trim [read $stream]]
+  close $stream
+  if {![regexp {^(-?[0-9]+(?:\.[0-9]+)?)\s+(-?[0-9]+(?:\.[0-9]+)?)$} $range_text -> slice_earliest slice_latest]} {
+    error "$range_file holds \"$range_text\", not the earliest and latest arrival in ps"
+  }
+
+  # Refuse a mean outside the range, since the two files then come from different views
+  if {$slice_earliest > $slice_latest || $slice_insertion < $slice_earliest - 0.1 || $slice_insertion > $slice_latest + 0.1} {
+    error "the slice's mean arrival $slice_insertion ps lies outside its range $slice_earliest to $slice_latest ps ($range_file)"
+  }
 
   # Load the corner and the stage
   puts "clock report: $stage at $corner, parasitics $parasitics, slice tree $slice_insertion ps"
+  puts "clock report: slice registers from $slice_earliest to $slice_latest ps after the slice's clock pin ($range_file)"
   read_top_lefs
   read_top_libs $corner
   read_db $top_build/$stage.odb
@@ -114,10 +137,11 @@ if {[catch {
   }
 
   # Measure the core registers
-  # The slices' registers stand in at their tap plus the slice's own tree,
-  # which SLICE_INSERTION gives for this corner. The view's clock tree arcs
-  # are printed beside it, though a view of a slice with an ideal clock holds
-  # only its unbuffered clock net there.
+  # Each slice adds its earliest and latest register to the sinks of clk, at
+  # its tap plus the range of its own tree at this corner. Its mean arrival
+  # (SLICE_INSERTION) is kept for the match with the top's registers. The
+  # view's clock tree arcs are printed beside them, though a view of a slice
+  # with an ideal clock holds only its unbuffered clock net there.
   set view [open [string map [list _SS.lib _$corner.lib] $slice_lib] r]
   set text [read $view]
   close $view
@@ -140,14 +164,25 @@ if {[catch {
   set slice_times [lmap value $taps {expr {$value + $slice_insertion}}]
   set top_mean [expr {[total $core_times] / [llength $core_times]}]
   set slice_mean [expr {[total $slice_times] / 4}]
-  set all_core [concat $core_times $slice_times]
   puts [format "clock report: %d top registers on clk from %.1f to %.1f ps, mean %.1f ps" \
     [llength $core_times] [tcl::mathfunc::min {*}$core_times] [tcl::mathfunc::max {*}$core_times] $top_mean]
-  puts [format "clock report: slices' registers at %.1f ps (taps %.1f ps plus %.1f ps)" \
+  puts [format "clock report: slices' registers at %.1f ps on average (taps %.1f ps plus %.1f ps)" \
     $slice_mean $tap_mean $slice_insertion]
-  judge "core insertion delay" [tcl::mathfunc::max {*}$all_core] [dict get $limits core_insertion]
-  judge "core skew" [expr {[tcl::mathfunc::max {*}$all_core] - [tcl::mathfunc::min {*}$all_core]}] \
-    [dict get $limits core_skew]
+
+  # Collect every sink of clk
+  set sinks $core
+  foreach index {0 1 2 3} tap $taps {
+    set earliest [expr {$tap + $slice_earliest}]
+    set latest [expr {$tap + $slice_latest}]
+    lappend sinks [list "u_slice$index earliest register" $earliest] [list "u_slice$index latest register" $latest]
+    puts [format "clock report: u_slice%d registers from %.1f to %.1f ps" $index $earliest $latest]
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  set first [lindex $sinks 0]
+  set last [lindex $sinks end]
+  puts [format "clock report: earliest sink %s at %.1f ps, latest %s at %.1f ps" {*}$first {*}$last]
+  judge "core insertion delay" [lindex $last 1] [dict get $limits core_insertion]
+  judge "core skew" [expr {[lindex $last 1] - [lindex $first 1]}] [dict get $limits core_skew]
   if {$corner in {SS FF}} {
     judge "top registers against slices'" [expr {abs($top_mean - $slice_mean)}] [dict get $limits register_match]
   } else {

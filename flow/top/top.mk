@@ -119,13 +119,16 @@ $(TOP_VIEWS)/dcc_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_ROOT)
 	$(TOP_OPENROAD:openroad=TOP_CORNER=$* openroad) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/views_$*.log
 
 # Judge the clock tree at SS and FF on the routed top
-# Both corners are reported before the target fails.
+# Both corners are reported before the target fails. The slice's views also
+# give the earliest and latest arrival of its registers at each corner.
+SLICE_INSERTION_RANGE_SS ?= $(SLICE_VIEWS)/insertion_range_SS.txt
+SLICE_INSERTION_RANGE_FF ?= $(SLICE_VIEWS)/insertion_range_FF.txt
 CLOCK_REPORT = cd $(TOP_ROOT) && TOP_BUILD=$(TOP_BUILD) CLOCK_STAGE=final \
   CLOCK_PARASITICS=$(TOP_BUILD)/final.spef openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_ROOT)/scripts/clock_tree_report.tcl
 top-clock-report: $(TOP_BUILD)/final.odb
 	set -o pipefail; status=0; \
-	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=SS SLICE_INSERTION=$(SLICE_INSERTION_SS) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_SS.rpt || status=1; \
-	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=FF SLICE_INSERTION=$(SLICE_INSERTION_FF) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_FF.rpt || status=1; \
+	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=SS SLICE_INSERTION=$(SLICE_INSERTION_SS) SLICE_INSERTION_RANGE=$(SLICE_INSERTION_RANGE_SS) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_SS.rpt || status=1; \
+	( $(CLOCK_REPORT:openroad=CLOCK_CORNER=FF SLICE_INSERTION=$(SLICE_INSERTION_FF) SLICE_INSERTION_RANGE=$(SLICE_INSERTION_RANGE_FF) openroad) ) 2>&1 | tee $(TOP_BUILD)/clock_FF.rpt || status=1; \
 	exit $$status
 
 # Draw the routed top from its GDS
