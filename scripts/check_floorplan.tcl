@@ -12,15 +12,38 @@ puts "check_floorplan: reading $database"
 read_slice_lefs
 read_db $database
 set block [ord::get_db_block]
-set failures 0
 
-# Report one item and count its failure
+# Read the rows of this check in signoff/pending
+# A row waives one item, named floorplan-check/ and the item in lower case
+# with hyphens between its words.
+set waivers [dict create]
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending r]
+  foreach row [split [read $pending] \n] {
+    set key [lindex [regexp -inline {^\S+} $row] 0]
+    if {$key eq "floorplan-check" || [string match floorplan-check/* $key]} {
+      dict set waivers $key 0
+    }
+  }
+  close $pending
+}
+
+# Report one item as ok, listed or FAIL
+set items 0
+set failures 0
+set listed 0
 proc judge {item passed detail} {
-  global failures
+  global items failures listed waivers
+  incr items
+  set key floorplan-check/[string trim [regsub -all {[^a-z0-9]+} [string tolower $item] -] -]
   if {$passed} {
-    puts "check_floorplan: ok   $item ($detail)"
+    puts "check_floorplan: ok     $item ($detail)"
+  } elseif {[dict exists $waivers $key]} {
+    puts "check_floorplan: listed $item ($detail) under $key"
+    dict set waivers $key 1
+    incr listed
   } else {
-    puts "check_floorplan: FAIL $item ($detail)"
+    puts "check_floorplan: FAIL   $item ($detail)"
     incr failures
   }
 }
@@ -412,9 +435,23 @@ while {[llength $nets]} {
 judge "clock pins only" [expr {[llength $misused] == 0}] \
   "[dict size $seen] clock nets, [llength $misused] data pins on them[expr {[llength $misused] ? ", first [lindex $misused 0]" : ""}]"
 
+# Check that every pending row stands over a failing item
+# A row with nothing under it would waive the item the next time it fails.
+dict for {key used} $waivers {
+  if {!$used} {
+    incr items
+    incr failures
+    puts "check_floorplan: FAIL   pending row $key (no failing item under it)"
+  }
+}
+
 # Give the verdict
 if {$failures} {
-  puts "check_floorplan: FAIL ($failures checks failed)"
+  puts "check_floorplan: FAIL ($items items, [expr {$failures + $listed}] failed, $listed of them listed)"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {$listed} {
+  puts "check_floorplan: LISTED ($items items, $listed failed, all listed)"
+  exit 1
+}
+puts "check_floorplan: PASS ($items items)"
