@@ -103,3 +103,9 @@ reason = "A drain request's address bits 1 and 0 equal the slice's own number"
 what = "unread_input"
 names = ["ord_fence_region"]
 reason = "A fence marks every write answered held that has not yet reached HBM, a superset of the region's writes, so the region is not compared"
+
+[[extra_bench]]
+top = "dcc_slice_tb"
+files = ["tb/dcc_slice_tb.sv"]
+plusargs = ["+test=init_extend", "+test=init_shorten", "+test=init_cut", "+test=reset_short", "+test=reset_long",
+            "+test=ack_count", "+test=ledger_reset", "+test=traffic"]
