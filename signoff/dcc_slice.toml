@@ -108,4 +108,4 @@ reason = "A fence marks every write answered held that has not yet reached HBM, 
 top = "dcc_slice_tb"
 files = ["tb/dcc_slice_tb.sv"]
 plusargs = ["+test=init_extend", "+test=init_shorten", "+test=init_cut", "+test=reset_short", "+test=reset_long",
-            "+test=ack_count", "+test=ledger_reset", "+test=traffic"]
+            "+test=ack_count", "+test=ledger_reset", "+test=traffic", "+test=uncorrectable"]

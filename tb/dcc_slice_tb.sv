@@ -130,6 +130,8 @@ module dcc_slice_tb;
              requests_taken, responses_taken, fetches, write_throughs, write_dones, write_backs, commands, tracker_writes,
              drains_done, fences_done, reset_count);
     $display("progress: %0d read hits, %0d read misses, %0d corrected tag words", read_hits, read_misses, corrections);
+    $display("progress: %0d uncorrectable tag words returned, %0d requests answered ERROR for them, %0d drain completions with the error flag",
+             spoiled_returns, error_answers, drain_errors);
     $display("progress: test %s ends at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -166,6 +168,22 @@ module dcc_slice_tb;
 
   function automatic bit clean_word(input logic [63:0] word);
     return word == encode(word[56:0]);
+  endfunction
+
+  // Flip two bits of a tag word, either two check bits or a payload bit and the parity
+  function automatic logic [63:0] spoil(input logic [63:0] word, input int way, input int index);
+    if (way == 0) begin
+      word[57] ^= 1'b1;
+      word[58] ^= 1'b1;
+    end else begin
+      word[index % 11] ^= 1'b1;
+      word[63] ^= 1'b1;
+    end
+    return word;
+  endfunction
+
+  function automatic bit double_error(input logic [63:0] word);
+    return (word[62:57] != encode(word[56:0])[62:57]) && (^word == 1'b0);
   endfunction
 
   // Lines and regions
@@ -267,6 +285,8 @@ module dcc_slice_tb;
   logic [35:0]  id_addr [64];
   logic [511:0] id_data [64];
   int           id_label [64];
+  bit           id_had_newest [64];
+  logic [511:0] id_old_newest [64];
   int           open_ids;
   bit           fetch_open [64];
   logic [35:0]  fetch_line [64];
@@ -301,6 +321,7 @@ module dcc_slice_tb;
     logic [7:0]   id;
     logic [575:0] data;
     bit           corrupted;
+    bit           uncorrectable;
   } return_t;
 
   typedef struct {
@@ -382,12 +403,24 @@ module dcc_slice_tb;
   bit          init_seen [int];
   bit          init_done_seen;
 
+  // Indices whose read returns (kind 0) or tag reads (kind 1) come back uncorrectable, the requests
+  // that must end in ERROR, and the data of writes answered ERROR
+  int           spoil_read [logic [24:0]];
+  int           spoil_tag [logic [24:0]];
+  bit           expect_error [int];
+  logic [511:0] refused [logic [35:0]];
+  longint       spoiled_returns;
+  longint       error_answers;
+  longint       drain_errors;
+
   // Status pulses still owed by the slice
   int write_credit;
   int misroute_credit;
   int return_credit;
   int corrected_credit;
   int writeback_credit;
+  int uncorrectable_credit;
+  int drain_error_credit;
 
   // Forget everything in flight, as the neighbours do in a core reset
   function automatic void drop_in_flight();
@@ -429,6 +462,8 @@ module dcc_slice_tb;
     return_credit = 0;
     corrected_credit = 0;
     writeback_credit = 0;
+    uncorrectable_credit = 0;
+    drain_error_credit = 0;
     update_taken = 0;
   endfunction
 
@@ -478,6 +513,9 @@ module dcc_slice_tb;
       id_state[shown_id] = ID_READ;
     end else begin
       id_state[shown_id] = ID_WRITE;
+      id_had_newest[shown_id] = newest.exists(shown.addr);
+      if (newest.exists(shown.addr))
+        id_old_newest[shown_id] = newest[shown.addr];
       add_value(shown.addr, shown.data);
       newest[shown.addr] = shown.data;
       write_credit++;
@@ -509,6 +547,8 @@ module dcc_slice_tb;
         if (id_state[id] != ID_READ) begin
           fail($sformatf("READ_DATA id %0d matches no read accepted since the last reset", id));
         end else begin
+          if (expect_error.exists(id_label[id]))
+            fail($sformatf("READ_DATA id %0d of %h, whose HBM return carried an uncorrectable tag word", id, id_addr[id]));
           if (a != '0)
             fail($sformatf("READ_DATA id %0d carries addr %h, zero expected", id, a));
           if (!known_value(id_addr[id], d))
@@ -526,6 +566,9 @@ module dcc_slice_tb;
           fail($sformatf("%s id %0d matches no write accepted since the last reset",
                          op == RSP_WRITE_DONE ? "WRITE_DONE" : "WRITE_THROUGH", id));
         end else begin
+          if (expect_error.exists(id_label[id]))
+            fail($sformatf("%s id %0d of %h, whose tag read carried an uncorrectable tag word",
+                           op == RSP_WRITE_DONE ? "WRITE_DONE" : "WRITE_THROUGH", id, a));
           if (a != id_addr[id])
             fail($sformatf("write answer id %0d carries addr %h, %h expected", id, a, id_addr[id]));
           if (op == RSP_WRITE_DONE) begin
@@ -548,18 +591,34 @@ module dcc_slice_tb;
       RSP_ERROR: begin
         if (a != '0 || d != '0)
           fail($sformatf("ERROR id %0d with nonzero addr %h or data", id, a));
-        if (id_state[id] != ID_ERROR)
-          fail($sformatf("ERROR id %0d, which no misrouted or reserved request since the last reset carries", id));
-        else
+        if (id_state[id] == ID_ERROR) begin
           close_id(id);
+        end else if (id_state[id] != ID_FREE && expect_error.exists(id_label[id])) begin
+          error_answers++;
+
+          // Undo a write answered ERROR, which must never reach HBM or the host
+          if (id_state[id] == ID_WRITE) begin
+            refused[id_addr[id]] = id_data[id];
+            if (id_had_newest[id])
+              newest[id_addr[id]] = id_old_newest[id];
+            else
+              newest.delete(id_addr[id]);
+          end
+          close_id(id);
+        end else begin
+          fail($sformatf("ERROR id %0d, which no misrouted or reserved request or uncorrectable tag word since the last reset explains", id));
+        end
       end
       RSP_FETCH: begin
         bit wanted;
         fetches++;
         wanted = 0;
         for (int i = 0; i < 64; i++)
-          if (id_state[i] == ID_READ && id_addr[i] == a)
+          if (id_state[i] == ID_READ && id_addr[i] == a) begin
             wanted = 1;
+            if (expect_error.exists(id_label[i]))
+              fail($sformatf("FETCH slot %0d of %h for read id %0d, whose HBM return carried an uncorrectable tag word", id, a, i));
+          end
         if (d != '0)
           fail($sformatf("FETCH slot %0d with nonzero data", id));
         if (!wanted)
@@ -584,6 +643,8 @@ module dcc_slice_tb;
         writeback_credit++;
         if (id != '0 || a[1:0] != SLICE)
           fail($sformatf("WRITE_BACK id %0d addr %h", id, a));
+        if (spoil_tag.exists(a[26:2]))
+          fail($sformatf("WRITE_BACK of %h, whose index returns uncorrectable tag words", a));
         if (!known_value(a, d))
           fail($sformatf("WRITE_BACK of %h carries data the line never held (%h)", a, d[63:0]));
         host[a] = d;
@@ -668,6 +729,10 @@ module dcc_slice_tb;
         written_line = {word[8:0], index, SLICE};
         if (!init_done_seen)
           fail($sformatf("tracker write id %h of index %0d before initialization since the last reset", id, index));
+        if (spoil_tag.exists(index))
+          fail($sformatf("tracker write id %h of index %0d, whose tag reads return uncorrectable tag words", id, index));
+        if (refused.exists(written_line) && refused[written_line] == d[511:0])
+          fail($sformatf("tracker write of %h with the data of a write answered ERROR", written_line));
         if (id[5:0] >= WT_DEPTH)
           fail($sformatf("tracker write with entry %0d", id[5:0]));
         if (!clean_word(word) || !word[9])
@@ -721,7 +786,12 @@ module dcc_slice_tb;
       r.id = id;
       r.data = hbm[index];
       r.corrupted = 0;
-      if ($urandom_range(99) < corrupt_percent) begin
+      r.uncorrectable = 0;
+      if (id[7] ? spoil_tag.exists(index) : spoil_read.exists(index)) begin
+        r.data[575:512] = spoil(r.data[575:512], id[7] ? spoil_tag[index] : spoil_read[index], int'(index));
+        r.uncorrectable = 1;
+        spoiled_returns++;
+      end else if ($urandom_range(99) < corrupt_percent) begin
         int flipped;
         flipped = 512 + $urandom_range(63);
         r.data[flipped] ^= 1'b1;
@@ -765,6 +835,8 @@ module dcc_slice_tb;
       fail($sformatf("ledger request for %h of another slice", ldg_req_addr));
     if (ldg_req_op != LEDGER_CLEAR && ldg_req_tag >= WT_DEPTH)
       fail($sformatf("ledger request with tracker entry %0d", ldg_req_tag));
+    if (spoil_tag.exists(ldg_req_addr[26:2]))
+      fail($sformatf("ledger request op %0d for %h, whose index returns uncorrectable tag words", ldg_req_op, ldg_req_addr));
     case (ldg_req_op)
       LEDGER_QUERY: ledger_queries++;
       LEDGER_SET: ledger_sets++;
@@ -832,8 +904,12 @@ module dcc_slice_tb;
       else
         corrected_credit--;
     end
-    if (stat_uncorrectable)
-      fail("stat_uncorrectable pulse with no uncorrectable tag word returned");
+    if (stat_uncorrectable) begin
+      if (uncorrectable_credit == 0)
+        fail("stat_uncorrectable pulse with no uncorrectable tag word returned since the last reset");
+      else
+        uncorrectable_credit--;
+    end
     if (stat_writeback) begin
       if (writeback_credit == 0)
         fail("stat_writeback pulse with no WRITE_BACK taken since the last reset");
@@ -841,8 +917,13 @@ module dcc_slice_tb;
         writeback_credit--;
     end
     if (drn_done_valid) begin
-      if (drn_done_error)
-        fail("drain completion with the error flag and no uncorrectable tag word");
+      if (drn_done_error) begin
+        drain_errors++;
+        if (drain_error_credit == 0)
+          fail("drain completion with the error flag and no uncorrectable tag word owed to a drain");
+        else
+          drain_error_credit--;
+      end
       if (drain_credit == 0)
         fail("drain completion with no drain write-back accepted since the last reset");
       else
@@ -964,7 +1045,9 @@ module dcc_slice_tb;
         r = read_returns.pop_front();
         if (trace)
           $display("trace: cycle %0d mem_rd id %h tag word %h data %h", cycle, r.id, r.data[575:512], r.data[63:0]);
-        if (!r.id[7])
+        if (r.uncorrectable)
+          uncorrectable_credit++;
+        else if (!r.id[7])
           return_credit++;
         if (r.corrupted)
           corrected_credit++;
@@ -1112,8 +1195,9 @@ module dcc_slice_tb;
     $display("  open: queued %0d presenting %0d fills %0d ids %0d returns %0d acks %0d (held %0d) drains %0d/%0d answers %0d fence %0d",
              request_queue.size(), presenting, fill_queue.size(), open_ids, read_returns.size(), acks.size(),
              held_acks(), drain_queue.size(), drain_credit, answers.size(), fence_open);
-    $display("  owed pulses: write %0d misrouted %0d returns %0d corrected %0d write-back %0d",
-             write_credit, misroute_credit, return_credit, corrected_credit, writeback_credit);
+    $display("  owed pulses: write %0d misrouted %0d returns %0d corrected %0d write-back %0d uncorrectable %0d drain errors %0d",
+             write_credit, misroute_credit, return_credit, corrected_credit, writeback_credit, uncorrectable_credit,
+             drain_error_credit);
     for (int i = 0; i < 64; i++)
       if (id_state[i] != ID_FREE)
         $display("    id %0d kind %0d addr %h", i, id_state[i], id_addr[i]);
@@ -1129,7 +1213,7 @@ module dcc_slice_tb;
       wait_cycles(1);
       waited++;
       if (open_items() == 0 && write_credit == 0 && misroute_credit == 0 && return_credit == 0
-          && corrected_credit == 0 && writeback_credit == 0)
+          && corrected_credit == 0 && writeback_credit == 0 && uncorrectable_credit == 0)
         calm++;
       else
         calm = 0;
@@ -1553,6 +1637,103 @@ module dcc_slice_tb;
     check_lines();
   endtask
 
+  // Check the number of outcomes of a phase
+  function automatic void check_count(input string what, input longint seen, input longint expected);
+    if (seen != expected)
+      fail($sformatf("%0d %s, %0d expected", seen, what, expected));
+    else
+      $display("progress: cycle %0d %0d %s", cycle, seen, what);
+  endfunction
+
+  // Uncorrectable tag words on read returns and on the tag reads of writes, fills and drains
+  task automatic run_uncorrectable();
+    longint start_errors;
+    longint start_returns;
+    longint start_write_backs;
+    held_tag[2] = 1;
+    fab_out_ready_percent = 80;
+    cmd_ready_percent = 85;
+    read_latency = 40;
+    read_spread = 8;
+    power_up();
+    phase = "initialization";
+    initialize(0, 127);
+
+    // Write clean lines with state 0 and dirty lines of a held region
+    phase = "clean and dirty lines";
+    for (int i = 64; i <= 90; i++)
+      void'(push_write(line(1, i)));
+    wait_quiet(3000);
+    for (int i = 0; i < 32; i++)
+      void'(push_write(line(2, i)));
+    wait_quiet(3000);
+    check_count("WRITE_DONE answers for the held region", write_dones, 32);
+
+    // Rewrite the clean lines over tag words that decode as hits with state 0 but fail the check,
+    // after the held writes have left state 1 in every tracker entry
+    phase = "writes of uncorrectable tag words";
+    start_errors = error_answers;
+    start_returns = spoiled_returns;
+    for (int i = 64; i <= 90; i++)
+      spoil_tag[25'(i)] = 0;
+    for (int i = 64; i <= 90; i++)
+      expect_error[push_write(line(1, i))] = 1;
+    wait_quiet(3000);
+    spoil_tag.delete();
+    check_count("writes answered ERROR", error_answers - start_errors, 27);
+    check_count("uncorrectable tag reads", spoiled_returns - start_returns, 27);
+
+    phase = "writes after the errors";
+    for (int i = 64; i <= 90; i++)
+      void'(push_write(line(1, i)));
+    wait_quiet(3000);
+
+    // Read hits and misses over both kinds of double error, beside clean hits
+    phase = "reads of uncorrectable tag words";
+    start_errors = error_answers;
+    for (int i = 64; i < 80; i++)
+      spoil_read[25'(i)] = i % 2;
+    for (int i = 64; i < 80; i++)
+      expect_error[push_read(line(i % 4 < 2 ? 1 : 3, i))] = 1;
+    for (int i = 80; i <= 90; i++)
+      void'(push_read(line(1, i)));
+    wait_quiet(3000);
+    spoil_read.delete();
+    check_count("reads answered ERROR", error_answers - start_errors, 16);
+
+    // Let read misses fetch their lines, and spoil the tag reads of the fills
+    phase = "fills of uncorrectable tag words";
+    start_returns = spoiled_returns;
+    for (int i = 96; i < 104; i++)
+      spoil_tag[25'(i)] = i % 2;
+    for (int i = 96; i < 104; i++)
+      void'(push_read(line(5, i)));
+    wait_quiet(3000);
+    spoil_tag.delete();
+    check_count("uncorrectable tag reads of fills", spoiled_returns - start_returns, 8);
+
+    // Drain dirty lines, half of them over uncorrectable tag words, then drain that half again
+    phase = "drains of uncorrectable tag words";
+    start_write_backs = write_backs;
+    for (int i = 0; i < 16; i++)
+      spoil_tag[25'(i)] = i % 2;
+    drain_error_credit = 16;
+    for (int i = 0; i < 32; i++)
+      drain_queue.push_back(line(2, i));
+    wait_quiet(3000);
+    spoil_tag.delete();
+    check_count("drain completions with the error flag", drain_errors, 16);
+    check_count("drain write-backs", write_backs - start_write_backs, 16);
+    for (int i = 0; i < 16; i++)
+      drain_queue.push_back(line(2, i));
+    wait_quiet(3000);
+    check_count("drain write-backs after the errors", write_backs - start_write_backs, 32);
+
+    phase = "read back";
+    read_back_lines();
+    check_lines();
+  endtask
+
   // Default settings and power-up
   initial begin
     rst_n = 1'b0;
@@ -1610,6 +1791,9 @@ module dcc_slice_tb;
     read_hits = 0;
     read_misses = 0;
     corrections = 0;
+    spoiled_returns = 0;
+    error_answers = 0;
+    drain_errors = 0;
     write_sequence = 0;
     most_unacked = 0;
     most_sharing = 0;
@@ -1644,7 +1828,8 @@ module dcc_slice_tb;
     drop_in_flight();
 
     // Check the code against the examples of the interface
-    if (encode(57'h200) != 64'h1C00000000000200 || encode(57'h7A5) != 64'h9E000000000007A5) begin
+    if (encode(57'h200) != 64'h1C00000000000200 || encode(57'h7A5) != 64'h9E000000000007A5
+        || !double_error(spoil(encode(57'h7A5), 0, 4)) || !double_error(spoil(encode(57'h7A5), 1, 7))) begin
       fail("bench tag word code disagrees with the interface examples");
       finish_run();
     end
@@ -1688,6 +1873,10 @@ module dcc_slice_tb;
         watchdog_cycles = 40000;
         corrupt_percent = 3;
         run_traffic();
+      end
+      "uncorrectable": begin
+        watchdog_cycles = 20000;
+        run_uncorrectable();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
