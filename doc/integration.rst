@@ -224,11 +224,11 @@ The registers' arrival, from the same report:
      - 534.4 ps
      - 339.1 ps
      -
-   * - core insertion delay, latest register
+   * - core insertion delay, latest top register or slice mean
      - 558.1 ps
      - 358.9 ps
      - 595 ps
-   * - core skew
+   * - core skew, each slice as one sink at its mean
      - 40.5 ps
      - 36.1 ps
      - 100 ps
@@ -249,7 +249,11 @@ The registers' arrival, from the same report:
      - 28.5 ps
      - 100 ps
 
-The report reads the final database, after the eco stage.
+The report reads the final database, after the eco stage. In release run 1.0 it counted each slice
+as one sink, at its tap plus the slice's mean register arrival, so neither figure holds the slices'
+earliest or latest registers. ``make top-clock-report`` now judges the core insertion at the latest
+sink and the core skew over every sink, each slice's registers from its tap plus their earliest to its
+tap plus their latest arrival, and it has not yet run on a layout of the RTL of b200bba.
 
 Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 517.6
 to 558.1 ps after that pin at SS (322.8 to 358.9 ps at FF), and the slices' registers 534.1 ps after it
@@ -679,7 +683,7 @@ both netlists with their parasitics.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c4e2c64 (``rtl/`` has not changed since). The misses that remain are
-physical: the slice's starting utilization and aspect, its size and its placed timing, and none of
-the runs that show them has called for a change of logic. A change to ``rtl/`` after the freeze is
-made only for a fault that a test or a sign-off run finds, and the README names it with its commit.
+The RTL is frozen at commit b200bba. A change to ``rtl/`` after the freeze is made only for a fault that a test
+or a sign-off run finds, and the README names it with its commit. The layouts of release 1.0 (slice
+run 18, top run r19) are of the RTL of c4e2c64, and the layout of b200bba is not complete (see the
+README's open items).

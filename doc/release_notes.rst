@@ -1,6 +1,18 @@
 Release notes
 =============
 
+After release 1.0
+-----------------
+
+The RTL is frozen at commit b200bba, which mends four faults of release 1.0's RTL at the block's and the
+slice's ports: a second initialization start changed the running range, a short core reset or one taken
+with the clock stopped left the slices' ports active, a fence could complete with writes of its epoch
+unacknowledged once 256 were outstanding, and the slice's ledger-latency assertion fired on an answer
+that a reset drops. The interface describes the mended behaviour. No release is built from it yet:
+``make signoff`` on commit 9e0fe95 stopped at the slice's patch stage with 2,168 route markers (see the
+README's open items), so release 1.0 remains the last release, with the faults above.
+
+
 Release 1.0
 -----------
 
@@ -45,10 +57,10 @@ figures, at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup and 10 ps hold uncert
      - 0.3 ps
    * - insertion delay at SS
      - 595 ps core, 714 ps divided
-     - 558.1 ps and 520.8 ps (estimate)
+     - 558.1 ps and 520.8 ps, with each slice at its mean register arrival (estimate)
    * - skew per domain
      - 100 ps
-     - 40.5 ps core, 51.0 ps divided at SS (estimate)
+     - 40.5 ps core, 51.0 ps divided at SS, with each slice as one sink at its mean (estimate)
    * - top registers and ledger SRAMs against the slices' registers
      - within 20 ps
      - 0.2 and 2.1 ps; 2.3 and 2.0 ps at SS and FF (estimate)

@@ -27,7 +27,7 @@ Levels and names
      - ``dcc_slice``
      - intake, write tracker, read tracker, miss table, tag decode and response select, memory-side
        issue and miss path, two ``fakeram7_64x256`` and two ``fakeram7_64x28``
-     - 34,654 and 4 SRAMs
+     - 34,343 and 4 SRAMs
      - 45,133
    * - top
      - ``dcc``
@@ -37,8 +37,9 @@ Levels and names
      - 15,292 and 2 SRAMs
      - 30,747, of which 9,474 port buffers
 
-Cells are standard cells without fill, decap and taps. The counts at synthesis are those of the
-frozen netlists, and the placed counts those of slice run 18 and top run r17. `Slice size`_ and
+Cells are standard cells without fill, decap and taps. The slice's count at synthesis is that of the
+frozen RTL (b200bba). The top's count at synthesis and the placed counts are those of the RTL of
+c4e2c64 (slice run 18 and top run r17), since the layout of b200bba is not complete. `Slice size`_ and
 `Block size`_ derive them.
 
 Each level has its own sign-off configuration (``signoff/dcc_slice.toml`` and ``signoff/dcc.toml``)
@@ -510,8 +511,8 @@ only. With cells in a narrower channel, the write-data multiplexer pulled both 5
 and global routing overflowed at the pin edges. The 64x28 SRAMs sit 30 um in from the east edge of
 the core, which leaves the memory-side ports a column for their registers.
 
-The flow derives the outline from the synthesized netlist after the scan swap. In the frozen netlist
-the 34,654 standard cells take 6,139 um2 (0.177 um2 on average) and the four SRAMs 3,288 um2, which
+The flow derives the outline from the synthesized netlist after the scan swap. In the netlist of
+c4e2c64 (slice runs 14 to 18) the 34,654 standard cells take 6,139 um2 (0.177 um2 on average) and the four SRAMs 3,288 um2, which
 makes 9,427 um2. The core area is that sum over the starting utilization. Its height is rounded up
 to a whole row pair (0.54 um) and its width to a whole site (0.054 um), and a margin of four rows
 (1.08 um) on every side keeps the supply straps clear of the pins:
@@ -818,9 +819,9 @@ Slice size
 ~~~~~~~~~~
 
 The slice was planned at about 28,000 cells, an estimate made before the RTL, which left out the
-registers at the ports. The frozen netlist has 34,658 cells at synthesis with ``WT_DEPTH`` at 27
-(ORFS's count, which includes the four SRAMs, so 34,654 standard cells). The count grew with the
-changes that followed the depth table:
+registers at the ports. The frozen netlist has 34,347 cells at synthesis with ``WT_DEPTH`` at 27
+(ORFS's count, which includes the four SRAMs, so 34,343 standard cells). The count changed with the
+RTL that followed the depth table:
 
 .. list-table::
    :header-rows: 1
@@ -848,6 +849,10 @@ changes that followed the depth table:
    * - the same RTL with two register arrays mapped before synthesis (slice runs 12 to 18)
      - 27
      - 34,658
+   * - the RTL of b200bba: reset synchronizer and port gating, initialization range and write limit
+       (slice run 21)
+     - 27
+     - 34,347
 
 The registers of slice run 18, counted by instance name in its final database, show what the port
 queues, the spare register and the select copies add:
@@ -1161,10 +1166,12 @@ The budgets were set for wires of 85, 161 and 55 um. At the built lengths of 94,
 the taps arrive 76 ps later than budgeted, and the slice tree on LVT buffers takes back more than
 that.
 
-The latest top register sets the core insertion. The strip's tree is LVT and its delay buffers SLVT,
-so its branches slow from FF to SS as the slices' trees do and can be balanced to the slices'
-registers at both corners. Top run r19 has its latest top register at 558.1 ps at SS, 36.9 ps inside
-the limit, its top registers within 0.2 ps (SS) and 2.1 ps (FF) of the slices' and its ledger SRAM
+The core insertion is set by the latest sink, a top register or a slice's latest register at its tap
+plus its own tree, and the core skew spans every sink, the slices' earliest and latest registers
+included. The strip's tree is LVT and its delay buffers SLVT, so its branches slow from FF to SS as the
+slices' trees do and can be balanced to the slices' registers at both corners. Top run r19 has its
+latest top register at 558.1 ps at SS, 36.9 ps inside the limit (its clock report took each slice at
+its mean register arrival, so the slices' latest registers were not judged), its top registers within 0.2 ps (SS) and 2.1 ps (FF) of the slices' and its ledger SRAM
 clocks within 2.3 ps, against 20 ps. Top run r17, on an RVT strip tree, kept less than 10 ps on three
 of these figures (585.1 ps; 19.1 ps at FF; 19.9 and 19.6 ps).
 

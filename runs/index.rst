@@ -10,6 +10,10 @@ did not measure it.
 Current layouts
 ---------------
 
+The RTL is frozen at commit b200bba, and its layout is not complete: slice run 21, the slice flow of
+``make signoff`` on it, stopped at the patch stage (`Release run 1.1 <release_1_1.rst>`_). The layouts
+below are of the RTL of c4e2c64, before the mends.
+
 Release run 1.0 (`Release run 1.0 <release_1_0.rst>`_) is ``make signoff`` and ``make release`` on a
 clean checkout of commit d75db13. It rebuilt slice run 18 and top run r19 figure for figure, and those
 are the layouts that make builds. Slice run 18 routes with no violation at 46% starting utilization and
@@ -557,6 +561,16 @@ Run table
      - 0
      - ``SIGNOFF OPEN`` at both levels (open: goals, and levels at the top); ``--release`` fails on the same
      - `Release run 1.0 <release_1_0.rst>`_
+   * - slice run 21 (``make signoff`` on 9e0fe95, RTL of b200bba, empty build folder, ten threads)
+     - synthesis to the patch stage, which stopped at 2,168 route markers
+     - -133.5 at global route, -215.8 routed, -41.2 after the eco swaps, -42.5 after the patch stage
+     - -740 at global route
+     - -21.8 (FF) at global route, -6.0 routed, -37.0 after the patch stage
+     - 0
+     - 0 after the route stage (30 passes), 2,168 after the patch stage
+     - 34,347 cells at synthesis; die 168.264 by 125.280 um (21,080 um2); the top, sign-off and
+       ``make release`` not run
+     - `Release run 1.1 <release_1_1.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure

@@ -55,8 +55,83 @@ pointed at the ``rtl/`` of e73fb31, and run with ``+verilator+seed+1`` (and, whe
 On the RTL of e73fb31 the ledger run also shows fault 2 at the same edge, so fault 4 is not shown on
 its own. Every run of both benches passes on the mended RTL from zero, all-ones and random starts.
 
+Checks made as strict as required
+---------------------------------
+
+- **Floorplan check.** Each item that ``scripts/check_floorplan.tcl`` judges is now waived only by a row
+  of its own in ``signoff/pending`` (``floorplan-check/ITEM``), and ``scripts/ci.sh`` fails the step on any
+  other FAIL line, a missing verdict or an unread line. On the placed slice of b200bba the check gives
+  ``FAIL (28 items, 4 failed, 3 of them listed)``: the row that used to waive the whole check had also
+  hidden the placed utilization (49.2% against at least 51%, and 49.1% on the RTL of e73fb31), which now
+  has a row of its own. Two doctored copies of the placed database fail the CI step: one with
+  ``fab_in_valid`` moved to the east edge (``FAIL pin sides (1 misplaced, first fab_in_valid ...)``) and
+  one with the eastern data SRAM turned to MX (``FAIL data SRAM orientations``, the north edge and the
+  SRAM halos). The same pin-moved copy was counted as listed by the CI step of b200bba.
+- **Static IR.** ``signoff/dcc_slice.toml`` and ``signoff/dcc.toml`` give ``macro_mw`` for the four SRAM
+  masters: 3 mW for each 64x256, 1 mW for each 64x28, 6 mW for the 256x256 and 4 mW for the 256x128.
+- **Clock report.** The slice's abstract stage writes ``insertion_range_SS.txt`` and
+  ``insertion_range_FF.txt`` (earliest and latest register arrival from the clock pin) beside the mean,
+  and ``scripts/clock_tree_report.tcl`` judges the core insertion at the latest sink and the core skew
+  over every sink, each slice's registers included (its tap plus earliest to its tap plus latest). The
+  mean stays for the comparison of top registers with the slices'. With stand-in arrivals (taps 381
+  to 392 ps, slice registers 100 to 160 ps after the tap, mean 130 ps) the old report gave 539.0 ps and
+  39.0 ps, the new one 552.0 ps and 71.0 ps, and a range file with the latest arrival 200 ps later made
+  both items fail (752.0 and 271.0 ps). A missing or unreadable range file, an unset mean and a mean
+  outside the range each stop the report with a failure.
+
+Slice run 21
+------------
+
+Slice run 21 is the slice flow of ``make signoff`` on commit 9e0fe95 (RTL of b200bba) in the working checkout
+with an empty build folder, on ten threads, started at 17:58 UTC on 2026-12-26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis
+     - 17:57
+     - 34,347 cells (34,343 standard cells and 4 SRAMs), against 34,658 for the RTL of e73fb31
+   * - floorplan
+     - 17:57
+     - die 168.264 by 125.280 um (21,080 um2), 46.3% starting utilization
+   * - placement, tree
+     - 18:09
+     - tree before repair SS setup -297.9 ps, hold -90.9 ps at FF
+   * - global route
+     - 18:22
+     - overflow 0; setup -133.5 ps at SS after repair, hold -21.8 ps at FF
+   * - detailed route
+     - 20:38
+     - 0 violations after 30 passes (2 hours 10 minutes, partly beside the benches' runs); setup -215.8
+       ps at SS, hold -6.0 ps at FF
+   * - eco
+     - 20:41
+     - 1,857 threshold swaps, SLVT 10.2% of cells; setup -41.2 ps at SS, hold 0.0 ps at FF; pins over
+       the 320 ps slew limit up to 658 ps
+   * - patch
+     - 21:22, failed
+     - 26 repeaters on long wires, 7 clock leaves split, 139 cells added, 23 resized, 308 nets changed;
+       ``patch: 2168 violations left``
+
+The patch stage's route stopped twice on a pin without an access point (``[ERROR DRT-1231] Pin
+u_write_tracker.g_entry\[0\].requester\[3\]$_DFF_P_/D does not have access point``, then
+``u_intake.u_skid.g_slot\[1\].data\[268\]$_DFF_P_/D``), in its third pass each time, and was run
+again on the same wires after removing the offending net's. Its third route came from 4,915 markers in
+the first pass to 2,168 in the sixth and then stood there for every pass up to the 64th, each taking
+less than a second. The markers name 1,045 signal nets, among them the stage's repeater and leaf nets, and are shorts, spacing and end-of-line markers on M2 to M5 (VDD and VSS in 180 of them). The
+stage then stopped on its own check, and ``make signoff`` with it. Timing on the patched database was
+setup -42.5 ps at SS and hold -37.0 ps at FF.
+
+A separate session on the patched database removed the wires of those 1,045 nets and routed them
+again: its first pass ended at 12,852 markers, and it was stopped to free the cores. The same stage
+had ended with no marker on release 1.0's layout (130 nets changed). Release 1.0's records show the
+pattern of a stalled route after a DRT-1231 retry once before (slice run 17s).
+
 What the benches leave out
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 - The block's ordinary power-up is judged from its second edge. A register whose asynchronous clear
   input starts low in simulation sees no falling edge and clears only at the first clock edge, although

@@ -8,35 +8,39 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of relea
 
 ## Results
 
-The figures are those of release run 1.0, which is `make signoff` and `make release` on a clean checkout of commit d75db13 ([record](runs/release_1_0.rst)). It rebuilt slice run 18 and top run r19 figure for figure, and each row names the run that a figure was first measured on. CI is `make ci` on a clean checkout of commit 535f572. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock (-82.8 ps on slice run 16) is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is not complete: `make signoff` on it stopped at the slice's patch stage (slice run 21), so every layout figure below but slice run 21's is of release run 1.0, `make signoff` and `make release` on a clean checkout of commit d75db13 with the RTL of c4e2c64 ([record](runs/release_1_0.rst)). CI is `make ci` on a clean checkout of commit 9e0fe95, which holds the RTL of b200bba. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | slice requests per 1000 cycles (1:1 hit mix, 64-cycle round trip) | at least 666 | 667 at `WT_DEPTH` 27 | CI, `+test=workload` |
 | ledger updates per 1000 cycles | at least 500 | 500 | CI, `+test=ledger_rate` |
 | east return to west response | at most 6 cycles | 3 cycles | CI, `+test=workload` |
-| ledger query to answer | at most 8 cycles | 5 cycles for every slice | `make model` and the slice's own assertion in every bench run |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 29 of 30 (one more proved equivalent), control 20 of 20; top 29 of 30, control 19 of 20 (one more proved equivalent) | CI |
+| ledger query to answer | at most 8 cycles | 5 cycles for every slice at the top; 8 cycles in the slice bench, with answers dropped by a reset | `make model`, the slice's own assertion in every bench run, CI (`dcc_slice_tb`) |
+| unacknowledged writes of one epoch | at most 130 (interface, Memory-side link) | 129 | CI (`dcc_slice_tb`, `+test=ack_count`) |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 29 of 30 (one more proved equivalent), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI |
 | coverage | 90% of lines and branches | 100% and 100% at each level (three exclusions at the top) | CI |
-| slice size | about 28,000 cells, the plan's estimate (limit 56,000); 34,658 as derived in the specification | 34,658 cells at synthesis at `WT_DEPTH` 27, the lowest depth at the workload's rate (34,654 standard cells and 4 SRAMs); 45,133 cells placed | CI (`make slice-synth`), slice run 18 |
-| slice timing at SS, 0.63 V, 100 C | no violation signed off | setup and hold met at every corner: +4.6 ps setup at SS, +3.4 ps hold at FF (estimate) | slice run 18, release run 1.0 |
-| slice global route | no overflow | 0 after 9 extra iterations at 46% ([map](doc/images/slice_congestion.png)) | slice run 16 |
-| slice detailed route | no violation | 0 violations; sign-off's routing, drc and lvs pass | slice run 18, release run 1.0 |
+| slice size | about 28,000 cells, the plan's estimate (limit 56,000) | 34,347 cells at synthesis at `WT_DEPTH` 27 (34,343 standard cells and 4 SRAMs); 45,133 cells placed on the RTL of c4e2c64 | CI (`make slice-synth`), slice run 21; slice run 18 |
+| slice timing at SS, 0.63 V, 100 C | no violation signed off | RTL of b200bba: setup -42.5 ps at SS and hold -37.0 ps at FF after the patch stage, not closed; RTL of c4e2c64: +4.6 ps setup at SS, +3.4 ps hold at FF (estimate) | slice run 21; slice run 18, release run 1.0 |
+| slice global route | no overflow | 0 at 46% | slice run 21 |
+| slice detailed route | no violation | RTL of b200bba: 0 after the route stage's 30 passes, 2,168 markers after the patch stage; RTL of c4e2c64: 0, and sign-off's routing, drc and lvs pass | slice run 21; slice run 18, release run 1.0 |
 | top timing | no violation | setup and hold met in both modes at every corner: +14.6 ps setup at SS in func, +12.0 ps hold at FF (estimate) | top run r19, release run 1.0 |
 | tap arrival spread at SS | at most 15 ps | 0.3 ps routed | `make top-clock-report`, top run r19, release run 1.0 |
-| insertion delay | 595 ps core, 714 ps divided | 558.1 ps core and 520.8 ps divided at SS, slice tree 315.6 ps (estimate) | `make top-clock-report`, top run r19, release run 1.0 |
-| skew per domain | 100 ps | 40.5 ps core and 51.0 ps divided at SS, 36.1 and 28.5 ps at FF (estimate) | `make top-clock-report`, top run r19, release run 1.0 |
+| insertion delay | 595 ps core, 714 ps divided | 558.1 ps core at SS at the latest top register, with the slices' registers at their mean; 520.8 ps divided (estimate). The slices' latest registers were not judged. | `make top-clock-report`, top run r19, release run 1.0 |
+| skew per domain | 100 ps | 40.5 ps core and 51.0 ps divided at SS, 36.1 and 28.5 ps at FF, with each slice as one sink at its mean (estimate). The spread of the slices' own trees was not judged. | `make top-clock-report`, top run r19, release run 1.0 |
 | top registers against the slices' | within 20 ps | 0.2 ps at SS and 2.1 ps at FF; ledger SRAM clocks 2.3 ps at SS and 2.0 ps at FF (estimate) | `make top-clock-report`, top run r19, release run 1.0 |
 | flat timing at SS and FF, 5% OCV | no violation | met in every mode and corner: setup +8.3 ps (func, SS), hold +6.7 ps at SS and +1.5 ps at FF in func, +6.3 and +1.4 ps in shift (estimate) | `make own-flat-timing`, release run 1.0 |
 | hold buffers | under 10% of cell area | 4.73% (slice 4.43%, top 7.23%) | `make own-hold-buffers`, release run 1.0 |
 | SLVT share | at most 35% of cells | 7.5% (slice 8.6%, top 0.8%) | `make own-slvt`, release run 1.0 |
-| static IR drop | 1.6% top, 0.4% slice | slice 0.363% on VSS and 0.353% on VDD at 37.27 mW; top 1.368% on VDD and 1.355% on VSS at 165.6 mW, each slice at its own run's 37.27 mW (estimate) | release run 1.0 |
-| scan shift at 100 MHz | every chain, valids low | slice: 8 chains of 1,251 or 1,252, no bit error, valids low; top: 36 chains (42,705 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`) and slice run 16p with its chains reordered by clock leaf; `make own-scan-shift` in release run 1.0 |
+| static IR drop | 1.6% top, 0.4% slice | at each SRAM's Liberty power: slice 0.363% on VSS and 0.353% on VDD at 37.27 mW; top 1.368% on VDD and 1.355% on VSS at 165.6 mW (estimate). Not yet run at the specification's SRAM powers, which the sign-off configurations now give. | release run 1.0 |
+| scan shift at 100 MHz | every chain, valids low | slice: 8 chains, no bit error, valids low; top: 36 chains (42,705 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.0 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
+| ports in and after a core reset | every ready and valid low during the reset, nothing from before it after it | met for resets of 1 to 5 cycles, long resets and resets taken with the clock stopped | CI (`+test=reset_core`, `dcc_slice_tb`) |
 
 ## Sign-off
 
-Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) ran `make signoff` on a clean checkout of commit d75db13 with an empty build folder, at pinned thread counts, from 23:24 to 03:57 UTC, and ended with exit status 0. It rebuilt slice run 18 and top run r19 through every stage, figure for figure, and ran both whole sign-off runs, the clock report and the own checks. `make release` then ran `signoff run --release` at each level. Every check passes at both levels but the die-area goals, which are listed in `signoff/pending`, and the top's levels check, which follows the slice's verdict:
+`make signoff` on commit 9e0fe95 (RTL of b200bba), from an empty build folder at pinned thread counts, started at 17:58 UTC and stopped at 21:22 in the slice's patch stage with `patch: 2168 violations left` ([record](runs/release_1_1.rst)). Neither level's sign-off run, the clock report, the own checks nor `make release` has run on the RTL of b200bba.
+
+The last sign-off is release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)), on the RTL of c4e2c64:
 
 | run | verdict |
 |---|---|
@@ -45,16 +49,20 @@ Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_not
 | slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` |
 | top `--release` | `SIGNOFF FAIL dcc (not signed off): 28 passed; failed: levels, goals` |
 
-**The design is not signed off:** the release runs fail on the open items below. The project's clock report and its flat timing, hold-buffer, SLVT, utilization, bump, reset and scan shift checks pass on release run 1.0. The RTL is frozen at commit c4e2c64.
+**The design is not signed off.** The RTL of b200bba has no complete layout, and release run 1.0's layout is of the RTL before the mends, whose faults the open items list.
 
-The items below are open. The first three stand in `signoff/pending`.
+The items below are open. The die-area goals and the four floorplan items stand in `signoff/pending`.
 
 | open item | figure | cause |
 |---|---|---|
-| slice outline | 21,123 um2 (167.886 by 125.820 um, slice run 18, release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
+| layout of the RTL of b200bba | slice run 21 stopped in its patch stage at 2,168 route markers on 1,045 nets; setup -42.5 ps at SS and hold -37.0 ps at FF after the patch | The route stage ended with 0 violations, and the eco stage's swaps left setup at -41.2 ps and pins up to 658 ps against the 320 ps slew limit. The patch stage's 26 repeaters and 7 leaf splits were routed three times, twice stopping on a pin without an access point (DRT-1231), and the third route stood at 2,168 markers from its sixth pass to its 64th. The top, both sign-off runs, the clock report, the own checks and `make release` wait on it. |
+| faults of the release 1.0 layout | the RTL of c4e2c64 | A second initialization start changes the running range; a core reset of up to four cycles, or one taken with the clock stopped, leaves the slices' ports active; a fence can complete with writes of its epoch unacknowledged after 256 of them; the slice's ledger-latency assertion fires on an answer that a reset drops. The RTL of b200bba mends them and its layout is open. |
+| static IR drop at the specification's SRAM powers | not measured | `macro_mw` is set for the four SRAM masters (3, 1, 6 and 4 mW), and the ir check needs the layout of b200bba. |
+| clock report over the slices' own registers | not measured on a layout | The report now judges insertion at the latest sink and skew over every sink, each slice's registers included; it needs the routed top of b200bba. The figures above are release run 1.0's, judged on the slices' mean. |
+| slice outline | 21,080 um2 (168.264 by 125.280 um, slice run 21; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
 | block outline | 119,842 um2 (top runs r14 to r19, release run 1.0) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
-| floorplan check | 46% starting utilization at 1.35:1 against the specification's 53% at 3:2 | The check fails on the same outline (its utilization and aspect settings and the die shape), and `make ci` lists it as open. |
-| drc coverage | slice: 45 of 221 windows; top: 244 of 1,216 windows (each also in a second draw on slice run 18 and top run r17) | The command checks only the windows that it draws, and which windows two draws share was not read. |
+| floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice run 21 and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
+| drc coverage | slice: 45 of 221 windows; top: 244 of 1,216 windows (release run 1.0) | The command checks only the windows that it draws, and which windows two draws share was not read. |
 
 ## Tools
 
@@ -68,7 +76,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails. On commit 535f572 with an empty HOME it gave `ci: 8 passed, 0 failed` in 15 minutes and listed the floorplan check as open; the commits after it change documents only.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 9e0fe95 with an empty HOME it gave `ci: 8 passed, 0 failed` in 23 minutes, beside flow runs at a lower priority, and listed the floorplan check as open with its four items.
 
 ## Make targets
 
