@@ -113,8 +113,12 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
 $(SLICE_BUILD)/patch.sum: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/patch.tcl $(SLICE_FLOW)/vt_swap.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
 	@$(SLICE_SUM)
 
+# Hand the patch's route markers on to the trim stage
+# After a DRT-1231 retry the patch's route can stand on markers that a route in
+# a new session clears (slice run 21: 2,168 after the patch, 227 at the start of
+# the trim's route). The trim stage fails if its route leaves any.
 $(SLICE_BUILD)/patch.odb: $(SLICE_BUILD)/patch.sum
-	$(SLICE_OPENROAD) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
+	$(SLICE_OPENROAD:openroad=SLICE_ALLOW_ROUTE_VIOLATIONS=1 openroad) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
 
 # Trim on the patched slice: threshold swaps on clock gates, slew drivers and
 # the top-edge SRAM clock buffer, hold swaps after them
