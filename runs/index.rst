@@ -561,15 +561,17 @@ Run table
      - 0
      - ``SIGNOFF OPEN`` at both levels (open: goals, and levels at the top); ``--release`` fails on the same
      - `Release run 1.0 <release_1_0.rst>`_
-   * - slice run 21 (``make signoff`` on 9e0fe95, RTL of b200bba, empty build folder, ten threads)
-     - synthesis to the patch stage, which stopped at 2,168 route markers
-     - -133.5 at global route, -215.8 routed, -41.2 after the eco swaps, -42.5 after the patch stage
-     - -740 at global route
-     - -21.8 (FF) at global route, -6.0 routed, -37.0 after the patch stage
+   * - slice run 21 (``make signoff`` on 9e0fe95, RTL of b200bba, empty build folder, ten threads; from the trim stage on with commit 07dca57)
+     - views, whole sign-off (``SIGNOFF FAIL``: slack, clocks, electrical)
+     - -133.5 at global route, -215.8 routed, -41.2 after the eco swaps, -42.5 after the patch stage,
+       -43.1 after the trim stage and at sign-off
+     - -740 at global route, -347 after the trim stage
+     - -21.8 (FF) at global route, -6.0 routed, -37.0 after the patch stage, -23.2 (FF) at sign-off
      - 0
-     - 0 after the route stage (30 passes), 2,168 after the patch stage
-     - 34,347 cells at synthesis; die 168.264 by 125.280 um (21,080 um2); the top, sign-off and
-       ``make release`` not run
+     - 0 after the route stage (30 passes), 2,168 after the patch stage, 0 after the trim stage;
+       routing, drc (45 of 221 windows) and lvs pass
+     - 34,347 cells at synthesis; die 168.264 by 125.280 um (21,080 um2); port skew 92.9 ps; clock
+       slew 274.4 ps at TT; IR VDD 0.348% at 45.92 mW
      - `Release run 1.1 <release_1_1.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks

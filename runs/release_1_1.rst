@@ -144,6 +144,33 @@ So the slice flow now hands the patch's markers on to the trim stage (commit 07d
 must end with none. The patch stage's database is unchanged by this, since the stage writes it before
 its own check. The slice then continued from the trim stage at the same thread count.
 
+Slice sign-off
+--------------
+
+``make signoff`` went on at 22:06 from the trim stage, at the same thread counts, and the slice's
+whole sign-off run (four jobs, beside the top's flow) ended at 22:58:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: slack, clocks, electrical; open: goals
+   fail setup/func/SS: -0.043069 ns (at least 0), u_intake.u_skid.g_slot[0].data[552]$_DFF_P_/QN to
+        u_read_tracker.g_bank[1].u_index_sram.u_macro/addr_in[1]; 21 of 21101 endpoints miss
+   fail hold/func/FF: -0.023217 ns (at least 0), u_write_tracker.staging_data[35]$_DFF_P_/QN to
+        u_write_tracker.staging_data[114]$_DFF_P_/SI; 1 of 21101 endpoints miss
+   fail port_skew/func/SS/clk: 0.092931 ns (at most 0.05), u_memory_issue.g_data_select[12].low at
+        0.4288, mean 0.3359; 40 of 4710 port registers over
+   fail slew/func/TT: 274.41 ps (at most 60), u_write_tracker.staging_data[114]$_DFF_P_/CLK; 47 of
+        10015 pins over
+   PASS  ir  drop/VDD 0.34829 % (at most 0.4), drop/VSS 0.32786 % (at most 0.4)
+
+Routing, drc (45 of 221 windows), lvs, equivalence, crossings (with the slice's reset synchronizer as
+a listed reset crossing), gatesim (24 of 24), coverage and mutants pass. Power on the workload is
+45.92 mW at TT, 19.40 mW of it in the four SRAMs at the specification's 3 and 1 mW (37.27 mW in
+release run 1.0 with the SRAMs at their Liberty figures). The abstract stage gives the registers' clock
+arrival from the slice's clock pin as 284.5 to 432.3 ps at SS (mean 310.0 ps) and 163.7 to 307.5 ps at
+FF (mean 187.3 ps). The latest are the write tracker's staging registers on a leaf that the patch stage
+split (432 ps), then the memory-side data selects (about 400 ps).
+
 What the benches leave out
 --------------------------
 
