@@ -8,7 +8,7 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of relea
 
 ## Results
 
-The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its slice is laid out and signed off as slice run 21, which misses setup, hold, port skew and slew; its top (top run r20) was still in its flow when this was written. So the slice's layout figures below are slice run 21's, and the top's are of release run 1.0, `make signoff` and `make release` on a clean checkout of commit d75db13 with the RTL of c4e2c64 ([record](runs/release_1_0.rst)). CI is `make ci` on a clean checkout of commit 9e0fe95, which holds the RTL of b200bba. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its slice is laid out and signed off as slice run 21, which misses setup, hold, port skew and slew; its top (top run r20) was still in its flow when this was written. So the slice's layout figures below are slice run 21's, and the top's are of release run 1.0, `make signoff` and `make release` on a clean checkout of commit d75db13 with the RTL of c4e2c64 ([record](runs/release_1_0.rst)). CI is `make ci` on a clean checkout of commit 676f502, which holds the RTL of b200bba. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -84,7 +84,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 9e0fe95 with an empty HOME it gave `ci: 8 passed, 0 failed` in 23 minutes, beside flow runs at a lower priority, and listed the floorplan check as open with its four items.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 676f502 with an empty HOME it gave `ci: 8 passed, 0 failed` in 20 minutes, beside flow runs at a lower priority, and listed the floorplan check as open with its four items.
 
 ## Make targets
 
