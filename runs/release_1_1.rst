@@ -171,6 +171,15 @@ arrival from the slice's clock pin as 284.5 to 432.3 ps at SS (mean 310.0 ps) an
 FF (mean 187.3 ps). The latest are the write tracker's staging registers on a leaf that the patch stage
 split (432 ps), then the memory-side data selects (about 400 ps).
 
+Top run r20
+-----------
+
+The top's flow on slice run 21's views (six threads) placed a die of 188.136 by 636.120 um
+(119,677 um2). Its detailed route started at 22:19, beside the slice's sign-off and release runs,
+went from 4,803 markers to 8 in six passes, and stood at 8 from the seventh pass to the tenth
+(23:24), each pass then taking about five minutes. The top's sign-off, the clock report on the slices'
+ranges, the own checks and the top's release run had not started when this record was written.
+
 What the benches leave out
 --------------------------
 

@@ -8,7 +8,7 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of relea
 
 ## Results
 
-The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its slice is laid out and signed off as slice run 21, which misses setup, hold, port skew and slew; its top (top run r20) was still in its flow when this was written. So the slice's layout figures below are slice run 21's, and the top's are of release run 1.0, `make signoff` and `make release` on a clean checkout of commit d75db13 with the RTL of c4e2c64 ([record](runs/release_1_0.rst)). CI is `make ci` on a clean checkout of commit 676f502, which holds the RTL of b200bba. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its slice is laid out and signed off as slice run 21, which misses setup, hold, port skew and slew; its top (top run r20) was still in its detailed route when this was written. So the slice's layout figures below are slice run 21's, and the top's are of release run 1.0, `make signoff` and `make release` on a clean checkout of commit d75db13 with the RTL of c4e2c64 ([record](runs/release_1_0.rst)). CI is `make ci` on a clean checkout of commit 676f502, which holds the RTL of b200bba. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The outline misses its targets and is listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: slack, clocks, electrical; open: goals
 ```
 
-The failed items are listed in `signoff/pending` with their figures. The top's flow and sign-off, the clock report, the own checks and `make release` were still running when this was written.
+The failed items are listed in `signoff/pending` with their figures. When this was written (23:30 UTC), the top's detailed route (top run r20, on slice run 21's views, die 188.136 by 636.120 um) stood at 8 markers after its tenth pass, the slice's `signoff run --release` was running, and the top's sign-off, the clock report, the own checks and the top's release run had not started.
 
 The last sign-off is release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)), on the RTL of c4e2c64:
 
