@@ -176,7 +176,7 @@ Top run r20
 
 The top's flow on slice run 21's views (six threads) placed a die of 188.136 by 636.120 um
 (119,677 um2). Its detailed route started at 22:19, beside the slice's sign-off and release runs,
-went from 4,803 markers to 8 in six passes, and stood at 8 from the seventh pass to the tenth
+went from 4,803 markers in its first pass to 8 in its seventh, and stood at 8 through the tenth
 (23:24), each pass then taking about five minutes. The top's sign-off, the clock report on the slices'
 ranges, the own checks and the top's release run had not started when this record was written.
 
