@@ -32,19 +32,20 @@ model:
 # Thread counts are pinned, since a stage repeats exactly only at a fixed count.
 # The top's flow reads the routed slice's views, so the slice goes first; the
 # slice's sign-off then runs beside the top's flow. Every step runs, and the
-# target fails if any did.
+# target fails if any did. The top's sign-off, clock report and own checks
+# run once the top is built, whatever the slice's verdict.
 SIGNOFF_SLICE_THREADS := 10
 SIGNOFF_TOP_THREADS := 6
 SIGNOFF_JOBS := 4
 signoff:
 	$(MAKE) SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) slice-views
-	@mkdir -p $(BUILD)/signoff; status=0; \
+	@mkdir -p $(BUILD)/signoff; status=0; top_built=1; \
 	signoff run signoff/dcc_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/dcc_slice \
 	  > $(BUILD)/signoff/dcc_slice.log 2>&1 & slice_run=$$!; \
-	$(MAKE) TOP_THREADS=$(SIGNOFF_TOP_THREADS) top-final top-views || status=1; \
+	$(MAKE) TOP_THREADS=$(SIGNOFF_TOP_THREADS) top-final top-views || { status=1; top_built=0; }; \
 	wait $$slice_run || status=1; \
 	cat $(BUILD)/signoff/dcc_slice.log; \
-	if [ $$status = 0 ]; then \
+	if [ $$top_built = 1 ]; then \
 	  signoff run signoff/dcc.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/dcc || status=1; \
 	  $(MAKE) TOP_THREADS=2 top-clock-report || status=1; \
 	  $(MAKE) OWN_THREADS=2 own-checks || status=1; \

@@ -131,15 +131,16 @@ if {[info exists ::env(TOP_ROUTE_STAGE)] && $::env(TOP_ROUTE_STAGE) eq "global"}
 }
 
 # Route in detail
-# TOP_ROUTE_ITERATIONS caps the router's repair iterations for a quick run.
+# The router's repair passes stop after the eighth. In top run r20 the
+# passes from the fourth on ran on one thread for about six minutes each,
+# and from the sixth to the sixteenth they stood at the same 8 markers. The
+# patch stage routes the nets of any marker left here again, in a new
+# session. TOP_ROUTE_ITERATIONS sets another cap.
 puts "route: detailed route"
 set_thread_count $threads
-set iterations {}
-if {[info exists ::env(TOP_ROUTE_ITERATIONS)]} {
-  set iterations [list -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)]
-}
+set iterations [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 8}]
 detailed_route -output_drc $top_build/route_drc.rpt -output_maze $top_build/route_maze.log \
-  {*}$iterations -verbose 1
+  -droute_end_iter $iterations -verbose 1
 write_db $top_build/routed.odb
 
 # Keep the router's wires with their patches
