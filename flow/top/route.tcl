@@ -48,11 +48,11 @@ report_corner_slack "route: global route" {slow fast}
 # Keep the H-tree and the core net on M6 and M7
 # The detailed router took long stretches of these nets down to M3 in the
 # strip, where no slice blocks the lower layers, and skewed the taps by
-# 21 ps. Each net gets new guides: an M7 spine in the global-cell column of
-# the slices' clock pins or of its driver, M4 and M6 links from any other
-# pin, and every layer up to M7 only in each pin's own global cell. The
-# slices' pins need the spine over them, because the slices block their M6.
-proc spine_guides {net} {
+# 21 ps. Each net gets new guides: an M7 spine in a global-cell column of
+# its own, M4 and M6 links from any other pin, and every layer up to M7 only
+# in each pin's own global cell. The slices' pins need the spine over them,
+# because the slices block their M6.
+proc spine_guides {net spine} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set grid [$block getGCellGrid]
@@ -65,7 +65,6 @@ proc spine_guides {net} {
 
   # Global cell of each pin, with its lowest layer
   set pins {}
-  set spine {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] - x y
     set column [expr {max(0, [lsearch -integer -sorted -bisect $columns $x])}]
@@ -80,9 +79,6 @@ proc spine_guides {net} {
       }
     }
     lappend pins [list $column $row $lowest]
-    if {$lowest >= 6 || ($spine eq "" && [$iterm isOutputSignal])} {
-      set spine $column
-    }
   }
 
   # Replace the guides
@@ -116,8 +112,53 @@ proc spine_guides {net} {
   }
   puts "route: [$net getName] guided on an M7 spine over [expr {$high_row - $low_row + 1}] global cells"
 }
+# Give each net its spine column
+# The taps' spine is the column of the slices' clock pins. In top run r20 the
+# trunk took that column too, from its root, and shorted with the southern
+# tap on M7 over 63 um, and the core net took its driver's column, which the
+# VDD strap 1.3 um west of the tap line half covers (8 markers that the
+# router's passes never cleared). The trunk and the core net now take the
+# nearest columns on either side that no M7 strap touches, with 0.1 um of
+# spacing.
+proc strap_free_column {column} {
+  set block [ord::get_db_block]
+  set columns [[$block getGCellGrid] getGridX]
+  lappend columns [[$block getDieArea] xMax]
+  set left [expr {[lindex $columns $column] - [ord::microns_to_dbu 0.1]}]
+  set right [expr {[lindex $columns [expr {$column + 1}]] + [ord::microns_to_dbu 0.1]}]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box xMax] > $left && [$box xMin] < $right} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+set grid_x [[$block getGCellGrid] getGridX]
+lassign [[[$block findInst u_slice0] findITerm clk] getAvgXY] - tap_x
+set tap_column [expr {max(0, [lsearch -integer -sorted -bisect $grid_x $tap_x])}]
+if {![strap_free_column $tap_column]} {
+  error "route: an M7 strap touches the tap line's column $tap_column"
+}
+foreach {name step} {clock_trunk -1 clock_core 1} {
+  set column [expr {$tap_column + $step}]
+  while {![strap_free_column $column]} {
+    incr column $step
+    if {abs($column - $tap_column) > 6} {
+      error "route: no column free of M7 straps within six of the tap line for $name"
+    }
+  }
+  set spine($name) $column
+}
+set spine(clock_tap_north) $tap_column
+set spine(clock_tap_south) $tap_column
+puts [format "route: spine columns: taps %d, trunk %d, core %d" $tap_column $spine(clock_trunk) $spine(clock_core)]
 foreach name {clock_trunk clock_tap_north clock_tap_south clock_core} {
-  spine_guides [$block findNet $name]
+  spine_guides [$block findNet $name] $spine($name)
 }
 write_db $top_build/groute.odb
 puts "route: wrote $top_build/groute.odb"
