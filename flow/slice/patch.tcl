@@ -269,6 +269,67 @@ proc split_clock_leaves {scene limit} {
 puts "patch: [split_clock_leaves SS $leaf_slew_limit] clock leaves split"
 report_corner_slacks "patch after repeaters and leaf splits"
 
+# Delay the clock of an SRAM whose inputs miss setup
+# The index SRAMs' own clock buffers sit high in the register tree, so their
+# clock arrives about 80 ps before the registers' mean at SS. In slice run 21
+# the paths into their address, enable and write pins missed setup by up to
+# 43.1 ps after the swaps, while the paths out of them had 480 ps or more to
+# spare. One buffer at a time goes in front of such an SRAM's clock pin until
+# its inputs meet setup with the margin, as long as the paths out of it keep
+# sram_out_margin. The hold mend below then sees the later clock.
+set sram_setup_margin 8
+set sram_out_margin 150
+proc worst_pin_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc delay_sram_clocks {setup_margin out_margin} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs {}
+    foreach pattern {addr_in* we_in ce_in wd_in* w_mask_in*} {
+      set inputs [concat $inputs [get_pins -quiet $name/$pattern]]
+    }
+    set outputs [get_pins -quiet $name/rd_out*]
+    set clock [$inst findITerm clk]
+    if {![llength $inputs] || ![llength $outputs] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set in_slack [worst_pin_slack $inputs]
+    set out_slack [worst_pin_slack $outputs]
+    set added 0
+    while {$in_slack < $setup_margin && $out_slack >= $out_margin + 40 && $added < 4} {
+      lassign [$clock getAvgXY] found x y
+      set buffer sram_clock_delay_$count
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [[$clock getNet] getName] -load_pins [list $name/clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer -net_name sram_clock_delay_net_$count
+      set delayed [$clock getNet]
+      $delayed setSigType CLOCK
+      foreach iterm [$delayed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [[$iterm getInst] getName]
+        }
+      }
+      set in_slack [worst_pin_slack $inputs]
+      set out_slack [worst_pin_slack $outputs]
+      puts [format "patch: %s in front of %s/clk, inputs %.1f ps, outputs %.1f ps" $buffer $name $in_slack $out_slack]
+      incr count
+      incr added
+    }
+  }
+  return $count
+}
+puts "patch: [delay_sram_clocks $sram_setup_margin $sram_out_margin] SRAM clock delay buffers"
+report_corner_slacks "patch after SRAM clock delays"
+
 # Legalize only the new and resized cells
 # Every other cell is locked, so its wires stay valid.
 proc legalize_new_cells {old_cells} {
@@ -406,49 +467,12 @@ foreach name $marked {
 puts "patch: [llength $changed] nets changed, [llength $marked] nets with route markers, [destroy_wires [concat $changed $extra]] wires removed"
 global_route -end_incremental -congestion_report_file $slice_build/congestion_patch.rpt
 
-# Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. That net's wires are then removed too, and the route
-# is run again.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set status [catch {
-    detailed_route -output_drc $slice_build/patch_drc.rpt \
-      -droute_end_iter $route_iterations -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$status} break
-  set names {}
-  foreach {match name} [regexp -all -inline {DRT-1231[^\n]*net ([^ \n]+)} "$text\n$message"] {
-    lappend names $name
-  }
-  set block [ord::get_db_block]
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin ([^ \n]+) does not have access point} "$text\n$message"] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend names [[$iterm getNet] getName]
-    }
-  }
-  if {$attempt >= 3 || ![llength $names]} {
-    error "patch: detailed route failed: $message"
-  }
-  puts "patch: DRT-1231 on [llength $names] nets, [destroy_wires $names] wires removed, routing again"
-}
-write_db $slice_build/patch.odb
-
-# Count the violations left and report the patched timing
-set violations [count_route_violations $slice_build/patch_drc.rpt]
-puts "patch: $violations violations left"
-extract_slice_parasitics $slice_build/patch.spef
-report_corner_slacks patch
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scene SS
-report_tns
-report_design_area
-if {$violations && ![info exists ::env(SLICE_ALLOW_ROUTE_VIOLATIONS)]} {
-  error "patch: $violations violations left, see $slice_build/patch_drc.rpt"
-}
-puts "patch: wrote $slice_build/patch.odb"
+# Hand the legalized database to the route session
+# In slice run 21 the router stopped twice in this session on a pin without
+# an access point (DRT-1231), on a net that the stage had not touched, and a
+# route run again in the same session started from the stopped route's
+# markers (2,030) and stalled at 2,168, while a route in a new session starts
+# afresh. So this stage writes the database with its global routes, and
+# patch_route.tcl routes it in sessions of its own.
+write_db $slice_build/patch_placed.odb
+puts "patch: wrote $slice_build/patch_placed.odb"

@@ -110,15 +110,21 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/eco.log
 
 # Patch on the routed slice: larger slew drivers and delay cells for hold
-$(SLICE_BUILD)/patch.sum: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/patch.tcl $(SLICE_FLOW)/vt_swap.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
+$(SLICE_BUILD)/patch.sum: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/patch.tcl $(SLICE_FLOW)/patch_route.tcl $(SLICE_FLOW)/vt_swap.tcl $(SLICE_TCL) $(SLICE_SDC) FORCE
 	@$(SLICE_SUM)
 
-# Hand the patch's route markers on to the trim stage
-# After a DRT-1231 retry the patch's route can stand on markers that a route in
-# a new session clears (slice run 21: 2,168 after the patch, 227 at the start of
-# the trim's route). The trim stage fails if its route leaves any.
+# The patch stage legalizes and routes globally, and its route runs in a
+# session of its own (patch_route.tcl). A route session that stops on a pin
+# without an access point exits with status 3 after writing patch_retry.odb,
+# which a new session routes, up to three sessions. Route markers left at the
+# end go on to the trim stage, whose route must end with none.
 $(SLICE_BUILD)/patch.odb: $(SLICE_BUILD)/patch.sum
-	$(SLICE_OPENROAD:openroad=SLICE_ALLOW_ROUTE_VIOLATIONS=1 openroad) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/patch.tcl 2>&1 | tee $(SLICE_BUILD)/patch.log
+	input=patch_placed.odb; for session in 1 2 3; do status=0; \
+	  $(SLICE_OPENROAD:openroad=SLICE_ALLOW_ROUTE_VIOLATIONS=1 PATCH_ROUTE_INPUT=$$input openroad) $(SLICE_FLOW)/patch_route.tcl 2>&1 \
+	    | tee $(SLICE_BUILD)/patch_route_$$session.log || status=$$?; \
+	  [ $$status = 3 ] || exit $$status; input=patch_retry.odb; \
+	done; echo "patch: the route stopped in three sessions"; exit 1
 
 # Trim on the patched slice: threshold swaps on clock gates, slew drivers and
 # the top-edge SRAM clock buffer, hold swaps after them
