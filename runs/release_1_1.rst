@@ -171,6 +171,66 @@ arrival from the slice's clock pin as 284.5 to 432.3 ps at SS (mean 310.0 ps) an
 FF (mean 187.3 ps). The latest are the write tracker's staging registers on a leaf that the patch stage
 split (432 ps), then the memory-side data selects (about 400 ps).
 
+Slice run 22
+------------
+
+Slice run 22 is the patch, trim, final and view stages again on slice run 21's eco database (commit
+89350e5, ten threads), with two changes to the patch stage:
+
+- Each index SRAM whose inputs missed setup gets a ``BUFx4f`` in front of its clock pin, one at a time,
+  until its inputs meet setup with 8 ps of margin, while the paths out of it keep 190 ps. Their clock
+  came from a buffer high in the register tree, about 80 ps before the registers' mean at SS, and the
+  paths out of them had 430 ps or more to spare.
+- The stage routes in sessions of its own (``flow/slice/patch_route.tcl``). A session that stops on a
+  pin without an access point takes that net's wires off, writes ``patch_retry.odb`` and exits with
+  status 3, and the make recipe routes that database in a new session, up to three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - patch, placement part (started at 00:49)
+     - not recorded
+     - as in slice run 21 (23 drivers enlarged, 26 repeaters, 7 leaves split), and one delay buffer in
+       front of each index SRAM's clock (inputs then +12.4 and +9.3 ps, outputs +430.9 and +456.9
+       ps); 141 cells added, 23 resized, 312 nets changed; SS setup -5.6 ps, FF hold +2.8 ps before
+       routing
+   * - patch, route sessions
+     - 01:42
+     - the first session stopped on ``[ERROR DRT-1231] Pin
+       u_write_tracker.g_entry\[0\].requester\[3\]$_DFF_P_/D does not have access point`` in its
+       first pass, the second on ``u_intake.u_skid.g_slot\[1\].data\[268\]$_DFF_P_/D`` after two
+       passes (2,686 and 148 markers), the same two pins as in slice run 21; the third went 2,687, 148,
+       108, 12, 8, 8, 0 and ended with no marker. SS setup -39.8 ps (one SRAM write-data pin behind
+       the stage's own delay cell), FF hold +3.3 ps
+   * - trim
+     - 02:17
+     - 8 clock-gate swaps, 3 slew drivers enlarged, the top-edge SRAM clock buffer to RVT; route of 6
+       nets 263, 33, 22, 9, 9, 2, 2, 0 markers; SS setup -5.5 ps, FF hold +3.2 ps; slew over 320 ps on
+       2 pins at SS (worst 358.7 ps at ``u_return_path.response_data[330]``) and 12 at FF (worst
+       325.7 ps), as in slice run 21
+   * - final, GDS
+     - 02:21
+     -
+   * - views (in ``make signoff``)
+     - 02:30
+     - registers' clock arrival 284.3 to 402.4 ps at SS (mean 309.5 ps), 206.9 to 316.5 ps at TT, 163.3
+       to 269.3 ps at FF (mean 187.0 ps)
+
+The patch stage was started four times on the same eco database while it was being mended; the
+times above are those of the fourth start. The first added no delay buffer (its SRAM pins were looked
+up by a list that matched none) and was stopped in its route. The second stopped on a Tcl error after
+its first delay buffer (the buffer was looked up by a name that ``insert_buffer`` had changed). The
+third stopped on the same DRT-1231 as slice run 21 and was stopped in its retry inside the stopped
+session, which started again from 1,995 markers. After the views had been written, the comments of ``patch.tcl`` and ``patch_route.tcl``
+were corrected; the files differ from those that ran in comment lines only. A restart of the view
+stage then took the comment change for a new input and started the patch stage again; it was stopped
+before its route, which overwrote ``patch.log`` (with the same placement part) and the first route
+session's log, and the stage's sum file was rewritten to the corrected files' digests, so that
+``make signoff`` took the routed database as built.
+
 Top run r20
 -----------
 
