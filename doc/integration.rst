@@ -169,9 +169,9 @@ Clocks
 ``clk`` enters the west edge on M6 and reaches the H-tree's root at the centre of the strip. M7 trunks
 run north and south to a branch buffer in each of the channels between slices 0 and 1 and between
 slices 2 and 3, and each branch drives the taps of its two slices. Every tap is a slice's ``clk``
-pin, on the tap line at x 93.879 um, and each slice builds its own tree below it. The table gives the
+pin, on the tap line at x 94.068 um, and each slice builds its own tree below it. The table gives the
 arrival from the block's ``clk`` pin at each tap, after extraction, from ``make top-clock-report`` on
-top run r19 in release run 1.0:
+top run r21 (slice run 22's views, the layout of the RTL of b200bba):
 
 .. list-table::
    :header-rows: 1
@@ -182,23 +182,26 @@ top run r19 in release run 1.0:
      - SS
      - FF
    * - ``u_slice0/clk``
-     - 93.879, 573.648
-     - 218.7 ps
-     - 145.6 ps
+     - 94.068, 571.86
+     - 220.7 ps
+     - 147.9 ps
    * - ``u_slice1/clk``
-     - 93.879, 437.904
-     - 218.6 ps
-     - 145.6 ps
+     - 94.068, 436.69
+     - 220.4 ps
+     - 147.6 ps
    * - ``u_slice2/clk``
-     - 93.879, 200.376
-     - 218.4 ps
-     - 145.4 ps
+     - 94.068, 199.53
+     - 213.4 ps
+     - 141.7 ps
    * - ``u_slice3/clk``
-     - 93.879, 64.632
-     - 218.4 ps
-     - 145.4 ps
+     - 94.068, 64.36
+     - 213.3 ps
+     - 141.7 ps
 
-The registers' arrival, from the same report:
+The registers' arrival, from the same report. Every figure counts from the block's ``clk`` pin; a
+slice's registers count from its tap plus their own arrival from the slice's ``clk`` pin, which slice
+run 22's views give as 284.3 to 402.4 ps at SS (mean 309.5 ps) and 163.3 to 269.3 ps at FF (mean
+187.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -209,61 +212,64 @@ The registers' arrival, from the same report:
      - FF
      - Limit
    * - tap arrival spread
-     - 0.3 ps
-     - 0.2 ps
+     - 7.3 ps
+     - 6.2 ps
      - 15 ps at SS
-   * - slice's own tree, tap to its registers (slice run 18's views)
-     - 315.6 ps
-     - 191.4 ps
+   * - slices' registers from ``clk``, earliest to latest
+     - 497.6 to 623.1 ps
+     - 305.0 to 417.2 ps
      -
    * - slices' registers from ``clk``, mean (taps and slice tree)
-     - 534.1 ps
-     - 336.9 ps
+     - 526.4 ps
+     - 331.7 ps
      -
-   * - top registers from ``clk``, mean
-     - 534.4 ps
-     - 339.1 ps
+   * - top registers from ``clk``, earliest to latest (mean)
+     - 511.7 to 548.0 ps (528.0 ps)
+     - 318.4 to 352.8 ps (335.4 ps)
      -
-   * - core insertion delay, latest top register or slice mean
-     - 558.1 ps
-     - 358.9 ps
+   * - core insertion delay, latest sink
+     - 623.1 ps, **missed**
+     - 417.2 ps
      - 595 ps
-   * - core skew, each slice as one sink at its mean
-     - 40.5 ps
-     - 36.1 ps
+   * - core skew, every sink
+     - 125.4 ps, **missed**
+     - 112.2 ps, **missed**
      - 100 ps
-   * - top registers against the slices'
-     - 0.2 ps
-     - 2.1 ps
+   * - top registers against the slices' (means)
+     - 1.5 ps
+     - 3.7 ps
      - 20 ps
    * - ledger SRAMs against the slices'
-     - 2.3 ps
-     - 2.0 ps
+     - 12.8 ps
+     - 8.7 ps
      - 20 ps
    * - divided insertion delay
-     - 520.8 ps
-     - 273.9 ps
+     - 526.9 ps
+     - 277.2 ps
      - 714 ps
    * - divided skew
-     - 51.0 ps
-     - 28.5 ps
+     - 54.6 ps
+     - 30.7 ps
      - 100 ps
 
-The report reads the final database, after the eco stage. In release run 1.0 it counted each slice
-as one sink, at its tap plus the slice's mean register arrival, so neither figure holds the slices'
-earliest or latest registers. ``make top-clock-report`` now judges the core insertion at the latest
-sink and the core skew over every sink, each slice's registers from its tap plus their earliest to its
-tap plus their latest arrival, and it has not yet run on a layout of the RTL of b200bba.
+The report reads the final database, after the eco stage. It judges the core insertion at the latest
+sink and the core skew over every sink of the domain, each slice's registers included. Both the earliest
+and the latest sink are slice registers: a slice's own registers spread over 118.1 ps at SS (284.3 to
+402.4 ps after its ``clk`` pin) and 106.0 ps at FF, more than the skew limit on their own, and its
+latest comes 92.9 ps after its mean. So the slices' own trees, not the H-tree, miss both limits (see
+the README's open items).
+Release run 1.0's figures (558.1 ps and 40.5 ps at SS) took each slice as one sink at its mean and
+did not judge the slices' earliest or latest registers.
 
-Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 517.6
-to 558.1 ps after that pin at SS (322.8 to 358.9 ps at FF), and the slices' registers 534.1 ps after it
-on average (336.9 ps at FF). The top registers' mean, 534.2 ps at SS and 339.0 ps at FF in ``func`` as
-``make views`` read it in release run 1.0 (550.9 and 346.8 ps in ``shift``), is the reference of the
-block's port budgets below. Balance your tree so that your registers on the block's ports are clocked
-together with the block's registers, or take the difference into your budgets. Note that the clock tree
-path attributes of the block's Liberty views (152.6 to 230.8 ps at SS, 89.2 to 156.1 ps at FF, release
-run 1.0) end at the divider's register and at the
-slices' clock pins, well before the other registers. Take the insertion from the tables above.
+Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 511.7
+to 548.0 ps after that pin at SS (318.4 to 352.8 ps at FF), and the slices' registers 526.4 ps after it
+on average (331.7 ps at FF). The top registers' mean is the reference of the block's port budgets
+below; the figures that ``make views`` read in release run 1.0 (534.2 ps at SS and 339.0 ps at FF in
+``func``, 550.9 and 346.8 ps in ``shift``) were not read again on top run r21. Balance your tree so that
+your registers on the block's ports are clocked together with the block's registers, or take the
+difference into your budgets. Note that the clock tree path attributes of the block's Liberty views
+end at the divider's register and at the slices' clock pins, well before the other registers (152.6
+to 230.8 ps at SS, 89.2 to 156.1 ps at FF, release run 1.0). Take the insertion from the tables above.
 
 Resets and test mode
 --------------------

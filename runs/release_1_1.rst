@@ -236,9 +236,82 @@ Top run r20
 
 The top's flow on slice run 21's views (six threads) placed a die of 188.136 by 636.120 um
 (119,677 um2). Its detailed route started at 22:19, beside the slice's sign-off and release runs,
-went from 4,803 markers in its first pass to 8 in its seventh, and stood at 8 through the tenth
-(23:24), each pass then taking about five minutes. The top's sign-off, the clock report on the slices'
-ranges, the own checks and the top's release run had not started when this record was written.
+went from 4,803 markers in its first pass to 8 in its seventh, and stood at 8 through the sixteenth,
+each pass from the fifth on taking about six minutes on one thread; it was stopped there. The same
+route, run again with its repair passes stopped after the eighth (commit a43b8bd), left the 8
+markers, and its patch stage, which routes the markers' nets again, stood at 11 markers for five
+passes and was stopped. The markers were on the H-tree's own nets: ``clock_trunk`` shorted with
+``clock_tap_south`` on M7 over 63 um in the taps' column (x 94.112 um), and ``clock_core`` ran on M7
+and M6 at x 92.32 to 92.42 um, beside the VDD strap 1.3 um west of the tap line, over the height of
+slices 1 and 2. The route stage gave all four nets their spine in one column: the taps' column, from
+the slices' clock pins, or the column of the net's driver. Since commit cd54e6f the taps keep the
+taps' column, and the trunk and the core net each take the nearest column on either side that no M7
+strap touches (``route: spine columns: taps 165, trunk 164, core 166`` in top run r21).
+
+Top run r21
+-----------
+
+Top run r21 is the top's flow of ``make signoff`` on commit 89350e5, on slice run 22's views, from
+synthesis, on six threads, started at 02:30 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - floorplan, placement, H-tree
+     - 02:40
+     - die 188.136 by 636.120 um (119,677 um2); tap line at x 94.068 um; tap spread 0.2 ps placed
+   * - repair, hold
+     - 02:44
+     - hold repaired to +20.0 ps at FF in func and shift
+   * - route
+     - 03:20
+     - 4,524 markers after the first pass, 0 after the eighth; taps at 213.3 to 220.7 ps at SS after
+       extraction (spread 7.3 ps)
+   * - patch
+     - 03:42
+     - 218 threshold swaps of the clock trim, 83 delay cells, 166 nets routed again, 0 markers; FF hold
+       +12.0 ps
+   * - eco, final, GDS, views
+     - 03:49
+     - no eco swap
+
+The route stage's own figures with both corners loaded (setup -131.0 ps at SS after its clock trim)
+are not sign-off's: a session with the slow corner alone read the routed database at +36.6 ps worst
+setup (the AXI4-Lite read data) and +55.1 ps on ``clk``.
+
+The clock report
+----------------
+
+``make top-clock-report`` on top run r21 (slice run 22's insertion and range files):
+
+.. code-block:: text
+
+   clock report: final at SS, parasitics build/dcc/final.spef, slice tree 309.5 ps
+   clock report: slice registers from 284.3 to 402.4 ps after the slice's clock pin
+   clock report: tap arrival spread                      7.3 ps  limit <=   15.0 ps  pass
+   clock report: 2321 top registers on clk from 511.7 to 548.0 ps, mean 528.0 ps
+   clock report: slices' registers at 526.4 ps on average (taps 216.9 ps plus 309.5 ps)
+   clock report: earliest sink u_slice3 earliest register at 497.6 ps, latest u_slice0 latest register at 623.1 ps
+   clock report: core insertion delay                  623.1 ps  limit <=  595.0 ps  FAIL
+   clock report: core skew                             125.4 ps  limit <=  100.0 ps  FAIL
+   clock report: top registers against slices'           1.5 ps  limit <=   20.0 ps  pass
+   clock report: ledger SRAMs against slices'           12.8 ps  limit <=   20.0 ps  pass
+   clock report: divided insertion delay               526.9 ps  limit <=  714.0 ps  pass
+   clock report: divided skew                           54.6 ps  limit <=  100.0 ps  pass
+   clock report: FAIL (core insertion delay, core skew)
+   clock report: final at FF, parasitics build/dcc/final.spef, slice tree 187.0 ps
+   clock report: core insertion delay                  417.2 ps  limit <=  595.0 ps  pass
+   clock report: core skew                             112.2 ps  limit <=  100.0 ps  FAIL
+   clock report: top registers against slices'           3.7 ps  limit <=   20.0 ps  pass
+   clock report: ledger SRAMs against slices'            8.7 ps  limit <=   20.0 ps  pass
+   clock report: FAIL (core skew)
+
+Both misses come from the slices' own trees: a slice's registers spread over 118.1 ps at SS and 106.0
+ps at FF, and its latest comes 402.4 ps after its clock pin at SS. Each stands in ``signoff/pending``
+(``clock-report/core-insertion`` and ``clock-report/core-skew``).
 
 What the benches leave out
 --------------------------
