@@ -8,10 +8,23 @@ The RTL is frozen at commit b200bba, which mends four faults of release 1.0's RT
 slice's ports: a second initialization start changed the running range, a short core reset or one taken
 with the clock stopped left the slices' ports active, a fence could complete with writes of its epoch
 unacknowledged once 256 were outstanding, and the slice's ledger-latency assertion fired on an answer
-that a reset drops. The interface describes the mended behaviour. No release is built from it yet:
-``make signoff`` on commit 9e0fe95 stopped at the slice's patch stage with 2,168 route markers (see the
-README's open items), so release 1.0 remains the last release, with the faults above.
+that a reset drops. The interface describes the mended behaviour.
 
+Release run 1.1 built its layout (slice run 22, top run r21) with ``make signoff`` on commit 89350e5
+and judged it with ``make release``. It is not a release: both levels miss targets besides the die-area
+goals, each listed in ``signoff/pending`` and in the README's open items:
+
+RELEASE_VERDICTS
+
+- slice: setup -0.13 ps and output setup -0.77 ps at SS on the memory-side data selects; port skew 93.5
+  ps against 50 ps; clock slew 134.0 ps at TT against 60 ps; slew over 320 ps on 2 pins at SS and 12 at
+  FF;
+- block clock: core insertion 623.1 ps at SS against 595 ps and core skew 125.4 ps at SS (112.2 ps at
+  FF) against 100 ps, judged over every sink, the slices' own registers included. Release 1.0's
+  figures (558.1 ps and 40.5 ps) took each slice as one sink at its mean register arrival;
+- the die-area goals and the floorplan items of release 1.0.
+
+So release 1.0 remains the last release, with the faults above.
 
 Release 1.0
 -----------
@@ -57,10 +70,13 @@ figures, at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup and 10 ps hold uncert
      - 0.3 ps
    * - insertion delay at SS
      - 595 ps core, 714 ps divided
-     - 558.1 ps and 520.8 ps, with each slice at its mean register arrival (estimate)
+     - 558.1 ps and 520.8 ps, with each slice at its mean register arrival, so the slices' latest
+       registers were not judged (estimate; After release 1.0 gives the layout of b200bba judged over
+       every sink)
    * - skew per domain
      - 100 ps
-     - 40.5 ps core, 51.0 ps divided at SS, with each slice as one sink at its mean (estimate)
+     - 40.5 ps core, 51.0 ps divided at SS, with each slice as one sink at its mean, so the spread of
+       the slices' own trees was not judged (estimate)
    * - top registers and ledger SRAMs against the slices' registers
      - within 20 ps
      - 0.2 and 2.1 ps; 2.3 and 2.0 ps at SS and FF (estimate)

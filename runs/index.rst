@@ -10,9 +10,10 @@ did not measure it.
 Current layouts
 ---------------
 
-The RTL is frozen at commit b200bba, and its layout is not complete: slice run 21, the slice flow of
-``make signoff`` on it, stopped at the patch stage (`Release run 1.1 <release_1_1.rst>`_). The layouts
-below are of the RTL of c4e2c64, before the mends.
+The RTL is frozen at commit b200bba. Its layout is slice run 22 and top run r21, built by ``make
+signoff`` on commit 89350e5 (`Release run 1.1 <release_1_1.rst>`_), whose figures are in the rows of
+those runs below and in the README. The table that follows is release run 1.0's, of the RTL of c4e2c64,
+before the mends.
 
 Release run 1.0 (`Release run 1.0 <release_1_0.rst>`_) is ``make signoff`` and ``make release`` on a
 clean checkout of commit d75db13. It rebuilt slice run 18 and top run r19 figure for figure, and those
@@ -741,6 +742,14 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - 89350e5
+     - ``ci: 8 passed, 0 failed``
+     - 28 minutes
+     - top run r21 and slice run 22's sign-off
+   * - 676f502
+     - ``ci: 8 passed, 0 failed``
+     - 20 minutes
+     - slice run 21's sign-off
    * - 512e0ea
      - ``ci: 8 passed, 0 failed``
      - 15 minutes
@@ -798,6 +807,11 @@ b4a726d and cb87b3d). One control mutant survives at the top for the same reason
      - removes the ``HOST_THROUGH`` default that slice 3 gives entry 26 at allocation
      - Only a write before initialization reads that default, and a core reset has already set it by then,
        so the change shows only in the ``fab_out`` payload while ``fab_out_valid`` is low.
+
+In CI on 89350e5 and in slice run 22's sign-off, the slice's draw gave 28 of 30: the fence-mark mutant
+of entry 6 (slice 24 in that draw, slice 23 above) was not proved equivalent and counts as surviving,
+beside the index SRAM enable (slice 14 in that draw). No run of the bench was added for it, since a
+free entry's flags cannot reach a port.
 
 Slice control mutant 106 is caught by the write-hit rate check of ``+test=workload`` (398 writes per 1000
 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in
