@@ -2,9 +2,9 @@
 
 Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four identical slices, each a hardened partition, serve one HBM channel apiece, and a shared top holds the dirty-region ledger (256 sets by four ways in two SRAMs), the drain engine, the per-slice ordering fences and the AXI4-Lite registers. The block has 18 SRAM macros, and a scripted H-tree on M7 and M6 carries the core clock from the strip between the second and third slices to one tap in each slice.
 
-![Release run 1.0: the whole die, and the east part of the strip with the M7 and M8 straps](doc/images/top_layout.png)
+![Release run 1.1 (top run r21): the whole die, and the east part of the strip with the M7 and M8 straps](doc/images/top_layout.png)
 
-The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of release run 1.0, and is the same picture, byte for byte, as the one drawn from top run r17's GDS. The GDS carries no net names, so the H-tree and the straps are the GDS shapes that the DEF's wires of those nets touch, and each SRAM outline is the size given in its abstract.
+The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of top run r21 (`klayout -zz -rd gds=build/dcc/final.gds -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd out=doc/images/top_layout.png -r flow/top/layout_picture.py`). The GDS carries no net names, so the H-tree and the straps are the GDS shapes that the DEF's wires of those nets touch, and each SRAM outline is the size given in its abstract.
 
 ## Results
 
@@ -39,7 +39,33 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 
 ## Sign-off
 
-SIGNOFF_SECTION
+`make signoff` on commit 89350e5 (RTL of b200bba) built slice run 22 from slice run 21's eco database (its earlier stages unchanged by content) and top run r21 from synthesis, at the pinned thread counts, from 02:26 UTC on 2026-12-27 ([record](runs/release_1_1.rst)). Its slice sign-off ran on `signoff/pending` as it stood before the run and failed on two stale rows (hold now met: `SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: slack; open: clocks, electrical, goals`). The rows were brought up to the run (commit 6f961ed), `make signoff` was stopped after the top's flow, and its remaining steps were run by hand with the same commands: the slice's whole sign-off again, the top's whole sign-off, the clock report and the own checks. `make release` followed.
+
+| run | verdict |
+|---|---|
+| slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 24 passed; open: slack, clocks, electrical, goals` |
+| top sign-off | TOP_VERDICT |
+| clock report | FAIL at SS (core insertion 623.1 ps, core skew 125.4 ps) and at FF (core skew 112.2 ps) |
+| own checks | OWN_VERDICT |
+| slice `--release` | SLICE_RELEASE |
+| top `--release` | TOP_RELEASE |
+
+**The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
+
+| open item | figure | cause |
+|---|---|---|
+| slice setup | -0.13 ps at SS from `mem_cmd_ready` to a memory-side data select, and output setup -0.77 ps on `mem_cmd_data[272]` (slice run 22) | The patch stage's SRAM clock delays took slice run 21's worst paths (-43.1 ps, into the index SRAMs) to +9.3 ps before routing; the trim stage ended at -5.5 ps on its own extraction, and no stage after it repairs setup. |
+| slice port skew | 93.5 ps at SS against 50 ps, 40 memory-side data selects at 429.0 ps against the mean of 335.5 ps (slice run 22) | The clock tree drives their leaf from the far end of a 12-load net with up to 190 ps of slew, and the paths into those registers have no setup slack to give to an earlier clock. |
+| slice clock slew | 134.0 ps at TT against 60 ps on 32 write tracker staging registers (slice run 22; 274.4 ps in slice run 21) | The staging registers spread over their leaves, and the halves of the leaves that the patch stage split stay over the limit. |
+| slice slew | 2 pins over 320 ps at SS (worst 358.7 ps), 12 at FF (worst 325.7 ps) (slice run 22) | Wires that the patch stage's repeaters and enlarged drivers and the trim stage's enlarged drivers left over the limit. |
+| core insertion delay | 623.1 ps at SS against 595 ps (top run r21) | The slices' latest registers come 402.4 ps after a slice's clock pin at SS, over the 400 ps budget for the slice tree, on taps at 213.3 to 220.7 ps. |
+| core skew | 125.4 ps at SS and 112.2 ps at FF against 100 ps (top run r21) | A slice's own registers spread over 118.1 ps at SS (284.3 to 402.4 ps after its clock pin) and 106.0 ps at FF. |
+| TOP_OPEN_ROW
+| slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 and 22; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
+| block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 and r21) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
+| floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice run 21, whose placement slice run 22 keeps, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
+| drc coverage | slice: 45 of 221 windows; top: TOP_DRC_WINDOWS | The command checks only the windows that it draws, and which windows two draws share was not read. |
+| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in the first whole sign-off run and in CI (28 of 30), and was set aside by rule in the second (29 of 30). |
 
 ## Tools
 
