@@ -574,6 +574,38 @@ Run table
      - 34,347 cells at synthesis; die 168.264 by 125.280 um (21,080 um2); port skew 92.9 ps; clock
        slew 274.4 ps at TT; IR VDD 0.348% at 45.92 mW
      - `Release run 1.1 <release_1_1.rst>`_
+   * - slice run 22 (slice run 21's eco database, patch stage of 89350e5: index SRAM clock delays, route in sessions of its own; ``make signoff`` from the views on)
+     - patch, trim, final, views, whole sign-off (twice)
+     - -5.6 before the patch route, -39.8 after it, -5.5 after the trim stage; sign-off -0.13 (setup)
+       and -0.77 (output setup)
+     - -47.8 after the patch stage, -8.8 after the trim stage
+     - +2.8 (FF) before the patch route, +3.2 after the trim stage; sign-off +5.1 (FF), met at every
+       corner
+     - as slice run 21
+     - patch route: third session 0 (the first two stopped on DRT-1231); trim 0; routing, drc (45 of
+       221 windows) and lvs pass
+     - ``SIGNOFF OPEN`` (slack, clocks, electrical, goals); port skew 93.5 ps; clock slew 134.0 ps at TT;
+       IR VDD 0.349% at 45.94 mW
+     - `Release run 1.1 <release_1_1.rst>`_
+   * - top run r20 (slice run 21's views; route of a43b8bd with eight repair passes)
+     - detailed route, patch stage (stopped)
+     - -
+     - -
+     - -
+     - -
+     - 8 markers from the seventh pass on, 11 in the patch stage's route (H-tree nets in one spine
+       column, and the core net beside a VDD strap)
+     - die 188.136 by 636.120 um (119,677 um2)
+     - `Release run 1.1 <release_1_1.rst>`_
+   * - top run r21 (``make signoff`` on 89350e5 from synthesis, slice run 22's views, six threads)
+     - final stage, GDS, views, whole sign-off, clock report, own checks
+     - TOP_SETUP_CELL
+     - -
+     - TOP_HOLD_CELL
+     - -
+     - 0 after the route (eight passes) and after the patch stage (166 nets, 83 delay cells)
+     - TOP_OTHER_CELL
+     - `Release run 1.1 <release_1_1.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure

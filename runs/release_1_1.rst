@@ -3,8 +3,11 @@ Release run 1.1
 
 Release run 1.1 is the layout of the RTL frozen at commit b200bba, which mends four faults that tests at
 the block's and the slice's ports found in the RTL of release 1.0, and the sign-off of that layout with
-three checks made as strict as the requirements ask. It is one new layout of both levels (slice run 21
-and top run r20), built by ``make signoff`` from an empty build folder and judged by ``make release``.
+three checks made as strict as the requirements ask. It is one new layout of both levels. ``make
+signoff`` on commit 9e0fe95 from an empty build folder built slice run 21 and top run r20, which did not
+finish (below). ``make signoff`` on commit 89350e5 then built slice run 22 from slice run 21's eco
+database, whose stages before the patch stage it kept by content, and top run r21 from synthesis;
+``make release`` judged them.
 
 The faults and their tests
 --------------------------
@@ -69,6 +72,9 @@ Checks made as strict as required
   SRAM halos). The same pin-moved copy was counted as listed by the CI step of b200bba.
 - **Static IR.** ``signoff/dcc_slice.toml`` and ``signoff/dcc.toml`` give ``macro_mw`` for the four SRAM
   masters: 3 mW for each 64x256, 1 mW for each 64x28, 6 mW for the 256x256 and 4 mW for the 256x128.
+  Slice run 22: 0.349% on VDD and 0.328% on VSS against 0.4% at 45.94 mW (19.40 mW in the SRAMs). Top
+  run r21, each slice at its run's 45.94 mW: 1.686% on VDD and 1.683% on VSS against 1.6%, a miss that
+  stands in ``signoff/pending``. All are estimates.
 - **Clock report.** The slice's abstract stage writes ``insertion_range_SS.txt`` and
   ``insertion_range_FF.txt`` (earliest and latest register arrival from the clock pin) beside the mean,
   and ``scripts/clock_tree_report.tcl`` judges the core insertion at the latest sink and the core skew
@@ -144,8 +150,8 @@ So the slice flow now hands the patch's markers on to the trim stage (commit 07d
 must end with none. The patch stage's database is unchanged by this, since the stage writes it before
 its own check. The slice then continued from the trim stage at the same thread count.
 
-Slice sign-off
---------------
+Slice run 21's sign-off
+-----------------------
 
 ``make signoff`` went on at 22:06 from the trim stage, at the same thread counts, and the slice's
 whole sign-off run (four jobs, beside the top's flow) ended at 22:58:

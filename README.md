@@ -30,10 +30,10 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | skew per domain | 100 ps | core 125.4 ps at SS and 112.2 ps at FF over every sink, the slices' registers included, not met; divided 54.6 ps and 30.7 ps (estimate) | `make top-clock-report`, top run r21 |
 | top registers against the slices' | within 20 ps | 1.5 ps at SS and 3.7 ps at FF; ledger SRAM clocks 12.8 ps at SS and 8.7 ps at FF (estimate) | `make top-clock-report`, top run r21 |
 | flat timing at SS and FF, 5% OCV | no violation | FLAT_TIMING | `make own-flat-timing`, release run 1.1 |
-| hold buffers | under 10% of cell area | HOLD_BUFFERS | `make own-hold-buffers`, release run 1.1 |
-| SLVT share | at most 35% of cells | SLVT_SHARE | `make own-slvt`, release run 1.1 |
+| hold buffers | under 10% of cell area | 5.69% (slice 5.51%, top 7.18%) | `make own-hold-buffers`, release run 1.1 |
+| SLVT share | at most 35% of cells | 9.4% (slice 10.7%, top 1.3%) | `make own-slvt`, release run 1.1 |
 | static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.349% on VDD and 0.328% on VSS at 45.94 mW, of which 19.40 mW in its SRAMs; TOP_IR (estimate) | slice run 22 and top run r21 sign-off |
-| scan shift at 100 MHz | every chain, valids low | SCAN_SHIFT | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
+| scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 | ports in and after a core reset | every ready and valid low during the reset, nothing from before it after it | met for resets of 1 to 5 cycles, long resets and resets taken with the clock stopped | CI (`+test=reset_core`, `dcc_slice_tb`) |
 
