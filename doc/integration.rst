@@ -7,10 +7,12 @@ instance is the same hard macro with the same views, and no instance depends on 
 give what you must arrange around one instance. Ports and registers are in the interface description,
 and the derivations behind the budgets are in the specification.
 
-Figures name the run that made them. Release run 1.0 (``make signoff`` on a clean checkout of commit
-d75db13) builds slice run 18 and top run r19 into ``build/dcc_slice`` and ``build/dcc``; r19 keeps r17's
-placement, pins and outline and rebuilds the clock from the H-tree stage on. Both levels pass every check
-of their sign-off runs but the die-area goals, so their verdicts are ``SIGNOFF OPEN`` (see the README).
+Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 22 and
+top run r21, built by ``make signoff`` on commit 89350e5 into ``build/dcc_slice`` and ``build/dcc``
+(release run 1.1). It is not signed off: the README lists the items that it misses, among them the
+core insertion delay and skew of the clock section below. Release run 1.0 (``make signoff`` on a clean
+checkout of commit d75db13, slice run 18 and top run r19) is the layout of the RTL before the mends;
+the figures below that name it were not read again on release run 1.1.
 
 Placing the block
 -----------------
@@ -23,14 +25,14 @@ block's owner.
    :widths: 30 35 35
 
    * - Item
-     - ``dcc`` (top runs r17 and r19)
-     - ``dcc_slice`` (slice run 18)
+     - ``dcc`` (top run r21)
+     - ``dcc_slice`` (slice runs 21 and 22)
    * - outline (LEF ``SIZE``)
-     - 187.758 by 638.28 um
-     - 167.886 by 125.82 um
+     - 188.136 by 636.12 um (187.758 by 638.28 um in release run 1.0)
+     - 168.264 by 125.28 um (167.886 by 125.82 um in release run 1.0)
    * - area
-     - 119,842 um2
-     - 21,123 um2
+     - 119,677 um2
+     - 21,080 um2
    * - signal routing
      - M1 to M7
      - M1 to M6
@@ -41,7 +43,7 @@ block's owner.
      - M1 to M9 over the whole outline
      - M1 to M6 over the whole outline
 
-The 24 instances take 2.876 mm2. The LEF obstructs every metal layer over the outline, so none of
+The 24 instances take 2.872 mm2 (top run r21; 2.876 mm2 in release run 1.0). The LEF obstructs every metal layer over the outline, so none of
 your wires may cross the block. Bring them to the pins on its west and east edges.
 
 Place the block as it is (R0) or mirrored (MX, MY or R180). Never rotate it by 90 degrees, because its
@@ -50,9 +52,9 @@ MY and R180 put the fabric pins on the east edge. If you mirror the block, check
 pins still land on your routing tracks. Inside the block the
 mirrored slices needed a 0.012 um shift for this (see the specification, section Top).
 
-Inside, slices 0 and 1 are placed R0 at x 9.936 um and y 510.72 and 374.976 um, and slices 2 and 3 MX
-at y 137.484 and 1.74 um. The strip between slices 1 and 2 holds the two ledger SRAMs, the top logic
-and the clock root (top run r17).
+Inside, slices 0 and 1 are placed R0 at x 9.936 um and y 509.184 and 374.016 um, and slices 2 and 3 MX
+at y 136.920 and 1.752 um. The strip between slices 1 and 2 holds the two ledger SRAMs, the top logic
+and the clock root (top run r21).
 
 The GDS of both levels contains empty cells for the 18 SRAMs, because the kit models them
 (``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram7_256x256`` and ``fakeram_256x128``) by LEF and
@@ -691,5 +693,5 @@ RTL freeze
 
 The RTL is frozen at commit b200bba. A change to ``rtl/`` after the freeze is made only for a fault that a test
 or a sign-off run finds, and the README names it with its commit. The layouts of release 1.0 (slice
-run 18, top run r19) are of the RTL of c4e2c64, and the layout of b200bba is not complete (see the
-README's open items).
+run 18, top run r19) are of the RTL of c4e2c64. The layout of b200bba is slice run 22 and top run r21
+(release run 1.1), which is not signed off (see the README's open items).

@@ -12,9 +12,15 @@ that a reset drops. The interface describes the mended behaviour.
 
 Release run 1.1 built its layout (slice run 22, top run r21) with ``make signoff`` on commit 89350e5
 and judged it with ``make release``. It is not a release: both levels miss targets besides the die-area
-goals, each listed in ``signoff/pending`` and in the README's open items:
+goals, each listed in ``signoff/pending`` and in the README's open items.
 
-RELEASE_VERDICTS
+.. code-block:: text
+
+   SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals (--release)
+   SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals (sign-off run)
+
+The block's ``--release`` run was still going when this was written. Besides the die-area goals and the
+floorplan items of release 1.0, the misses are:
 
 - slice: setup -0.13 ps and output setup -0.77 ps at SS on the memory-side data selects; port skew 93.5
   ps against 50 ps; clock slew 134.0 ps at TT against 60 ps; slew over 320 ps on 2 pins at SS and 12 at
@@ -22,7 +28,10 @@ RELEASE_VERDICTS
 - block clock: core insertion 623.1 ps at SS against 595 ps and core skew 125.4 ps at SS (112.2 ps at
   FF) against 100 ps, judged over every sink, the slices' own registers included. Release 1.0's
   figures (558.1 ps and 40.5 ps) took each slice as one sink at its mean register arrival;
-- the die-area goals and the floorplan items of release 1.0.
+- block IR drop: 1.686% (VDD) and 1.683% (VSS) against 1.6%, each slice at its run's 45.94 mW with the
+  SRAMs at the specification's powers (estimate);
+- flat timing: hold -8.2 ps at FF on 49 endpoints, the memory command ready inputs of slices 0 and 1 to
+  their memory-side data selects.
 
 So release 1.0 remains the last release, with the faults above.
 

@@ -599,12 +599,13 @@ Run table
      - `Release run 1.1 <release_1_1.rst>`_
    * - top run r21 (``make signoff`` on 89350e5 from synthesis, slice run 22's views, six threads)
      - final stage, GDS, views, whole sign-off, clock report, own checks
-     - TOP_SETUP_CELL
+     - +47.0 at sign-off (SS, func), met at every corner
      - -
-     - TOP_HOLD_CELL
+     - +12.0 (FF) at sign-off, met in both modes at every corner; flat: -8.2 (FF, func, 49 endpoints)
      - -
      - 0 after the route (eight passes) and after the patch stage (166 nets, 83 delay cells)
-     - TOP_OTHER_CELL
+     - ``SIGNOFF FAIL`` (ir 1.686% against 1.6%; open: levels, goals); clock report fails core insertion
+       (623.1 ps) and core skew (125.4 ps); tap spread 7.3 ps; power 210.8 mW
      - `Release run 1.1 <release_1_1.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks

@@ -319,6 +319,69 @@ Both misses come from the slices' own trees: a slice's registers spread over 118
 ps at FF, and its latest comes 402.4 ps after its clock pin at SS. Each stands in ``signoff/pending``
 (``clock-report/core-insertion`` and ``clock-report/core-skew``).
 
+Sign-off of slice run 22 and top run r21
+----------------------------------------
+
+``make signoff`` on commit 89350e5 started at 02:26 UTC. Its slice sign-off (four jobs, beside the top's
+flow) ended at 03:33 with ``signoff/pending`` as it stood before the run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: slack; open: clocks, electrical, goals
+   fail pending/hold/func/FF: nothing fails under the pending row dcc_slice:slack:hold/func/FF: remove the row
+
+The pending rows were brought to that run (commit 6f961ed). ``make signoff`` was then stopped after the
+top's flow (03:49), and its remaining steps were run by hand with the same commands: the slice's whole
+sign-off again (eight jobs, 03:34 to 04:23), the top's whole sign-off (four jobs, from 03:49), the
+clock report and the own checks (two threads, in two calls: every check but flat timing from 03:55,
+flat timing from 05:20). The two runs of ``make release`` were started by hand, the slice's at 04:23
+and the top's at 05:15, each on six jobs.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcc_slice (not signed off): 24 passed; open: slack, clocks, electrical, goals
+   SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals
+   SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals (--release)
+   (the top's --release run was still going when this was written)
+   own checks: all passed                  (the call without flat timing)
+   own checks: failed: own-flat-timing     (the call with flat timing alone)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 22
+     - Top run r21
+   * - setup, worst at SS
+     - -0.13 ps (``mem_cmd_ready`` to a memory-side data select), output setup -0.77 ps
+     - +47.0 ps (func, the AXI4-Lite read data), output setup +102.4 ps
+   * - hold, worst
+     - +5.1 ps at FF, met at every corner
+     - +12.0 ps at FF, met in both modes at every corner
+   * - clocks
+     - port skew 93.5 ps at SS, clock slew 134.0 ps at TT
+     - port skew 9.0 ps at SS, clock slew 28.6 ps at TT
+   * - static IR drop
+     - 0.349% (VDD), 0.328% (VSS) at 45.94 mW
+     - 1.686% (VDD), 1.683% (VSS), each slice at 45.94 mW
+   * - routing, drc, lvs
+     - pass; drc on 45 of 221 windows
+     - pass; drc on 244 of 1,216 windows
+   * - mutants
+     - 28 of 30 in the first run (the fence-mark mutant of entry 6 counted as surviving), 29 of 30 in
+       the second (that mutant set aside by rule); control 19 of 20
+     - 30 of 30; control 19 of 20
+   * - flat timing (own check)
+     - -
+     - setup +3.4 ps at SS; hold -8.2 ps at FF in func on 49 endpoints (``memN_cmd_ready`` to the
+       memory-side data selects of slices 0 and 1), +9.6 ps at SS; shift +7.3 ps (SS) and +2.4 ps (FF)
+   * - SLVT share, hold buffers (own checks)
+     - 10.7%, 5.51%
+     - 1.3%, 7.18%; the block 9.4% and 5.69%
+
+Every figure that involves an SRAM is an estimate. Each miss stands in ``signoff/pending`` with its
+figure and cause.
+
 What the benches leave out
 --------------------------
 

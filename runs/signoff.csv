@@ -2,19 +2,19 @@ name,figure,value
 dcc,bench_ledger_updates_per_kcycle,500
 dcc,bench_return_latency_max_cycles,3
 dcc,bench_slice_requests_per_kcycle,667
-dcc,cell_area_um2,3625.01
-dcc,core_area_um2,118063
-dcc,die_area_um2,119842
+dcc,cell_area_um2,3617.02
+dcc,core_area_um2,117901
+dcc,die_area_um2,119677
 dcc,excepted_endpoints,16
 dcc,exceptions,10
-dcc,hold_slack_ns,0.011997
+dcc,hold_slack_ns,0.012046
 dcc,max_delays_ns,8
 dcc,period_ns,1
-dcc,power_mw,165.609
-dcc,setup_slack_ns,0.014608
-dcc,synth_cells,15292
-dcc,timed_endpoints,30540
-dcc,wire_length_um,315376
+dcc,power_mw,210.755
+dcc,setup_slack_ns,0.047045
+dcc,synth_cells,15164
+dcc,timed_endpoints,30564
+dcc,wire_length_um,313660
 dcc_slice,bench_ledger_updates_per_kcycle,500
 dcc_slice,bench_return_latency_max_cycles,3
 dcc_slice,bench_slice_requests_per_kcycle,667

@@ -24,15 +24,15 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 93.5 ps at SS (40 memory-side data selects); clock slew 134.0 ps at TT (32 write tracker staging registers), not met | slice run 22 sign-off |
 | slice global route | no overflow | 0 at 46% | slice run 21, whose route slice run 22 keeps |
 | slice detailed route | no violation | 0 after the patch stage's route and the trim stage; sign-off's routing, drc and lvs pass | slice run 22 |
-| top timing | no violation | TOP_TIMING | top run r21 sign-off |
+| top timing | no violation | setup and hold met in both modes at every corner: +47.0 ps setup at SS in func, +12.0 ps hold at FF (estimate) | top run r21 sign-off |
 | tap arrival spread at SS | at most 15 ps | 7.3 ps routed | `make top-clock-report`, top run r21 |
 | insertion delay | 595 ps core, 714 ps divided | 623.1 ps core at SS at the latest slice register, not met (417.2 ps at FF); 526.9 ps divided (estimate) | `make top-clock-report`, top run r21 |
 | skew per domain | 100 ps | core 125.4 ps at SS and 112.2 ps at FF over every sink, the slices' registers included, not met; divided 54.6 ps and 30.7 ps (estimate) | `make top-clock-report`, top run r21 |
 | top registers against the slices' | within 20 ps | 1.5 ps at SS and 3.7 ps at FF; ledger SRAM clocks 12.8 ps at SS and 8.7 ps at FF (estimate) | `make top-clock-report`, top run r21 |
-| flat timing at SS and FF, 5% OCV | no violation | FLAT_TIMING | `make own-flat-timing`, release run 1.1 |
+| flat timing at SS and FF, 5% OCV | no violation | hold -8.2 ps at FF in func on 49 endpoints, from `mem0_cmd_ready` and `mem1_cmd_ready` to the memory-side data selects of slices 0 and 1, not met; setup +3.4 ps (func, SS); hold +9.6 ps at SS in func, +7.3 and +2.4 ps at SS and FF in shift (estimate) | `make own-flat-timing`, release run 1.1 |
 | hold buffers | under 10% of cell area | 5.69% (slice 5.51%, top 7.18%) | `make own-hold-buffers`, release run 1.1 |
 | SLVT share | at most 35% of cells | 9.4% (slice 10.7%, top 1.3%) | `make own-slvt`, release run 1.1 |
-| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.349% on VDD and 0.328% on VSS at 45.94 mW, of which 19.40 mW in its SRAMs; TOP_IR (estimate) | slice run 22 and top run r21 sign-off |
+| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.349% on VDD and 0.328% on VSS at 45.94 mW, of which 19.40 mW in its SRAMs; top 1.686% on VDD and 1.683% on VSS, each slice at 45.94 mW, not met (estimate) | slice run 22 and top run r21 sign-off |
 | scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 | ports in and after a core reset | every ready and valid low during the reset, nothing from before it after it | met for resets of 1 to 5 cycles, long resets and resets taken with the clock stopped | CI (`+test=reset_core`, `dcc_slice_tb`) |
@@ -44,11 +44,11 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | run | verdict |
 |---|---|
 | slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 24 passed; open: slack, clocks, electrical, goals` |
-| top sign-off | TOP_VERDICT |
+| top sign-off | `SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals` (run before the IR rows were listed) |
 | clock report | FAIL at SS (core insertion 623.1 ps, core skew 125.4 ps) and at FF (core skew 112.2 ps) |
-| own checks | OWN_VERDICT |
-| slice `--release` | SLICE_RELEASE |
-| top `--release` | TOP_RELEASE |
+| own checks | `own checks: failed: own-flat-timing` (reset and scan shift simulation, SLVT share, hold buffers, utilization and IR bumps pass) |
+| slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals` |
+| top `--release` | running when this was written (started at 05:15 UTC) |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
 
@@ -60,11 +60,12 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice slew | 2 pins over 320 ps at SS (worst 358.7 ps), 12 at FF (worst 325.7 ps) (slice run 22) | Wires that the patch stage's repeaters and enlarged drivers and the trim stage's enlarged drivers left over the limit. |
 | core insertion delay | 623.1 ps at SS against 595 ps (top run r21) | The slices' latest registers come 402.4 ps after a slice's clock pin at SS, over the 400 ps budget for the slice tree, on taps at 213.3 to 220.7 ps. |
 | core skew | 125.4 ps at SS and 112.2 ps at FF against 100 ps (top run r21) | A slice's own registers spread over 118.1 ps at SS (284.3 to 402.4 ps after its clock pin) and 106.0 ps at FF. |
-| TOP_OPEN_ROW
+| top static IR drop | 1.686% on VDD and 1.683% on VSS against 1.6% (top run r21, estimate) | Each slice counts with its run's 45.94 mW, of which 19.40 mW are its SRAMs at the specification's powers (37.27 mW and 1.368% in release run 1.0 with the SRAMs' Liberty figures); the top's grid was not widened for it. |
+| flat hold at FF | -8.2 ps on 49 endpoints, from the memory command ready inputs of slices 0 and 1 to their memory-side data selects (top run r21 and slice run 22) | Those registers' clock leaf arrives about 93 ps after the slice's mean (see slice port skew); each level's own sign-off meets hold there. |
 | slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 and 22; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
 | block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 and r21) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
 | floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice run 21, whose placement slice run 22 keeps, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
-| drc coverage | slice: 45 of 221 windows; top: TOP_DRC_WINDOWS | The command checks only the windows that it draws, and which windows two draws share was not read. |
+| drc coverage | slice: 45 of 221 windows; top: 244 of 1,216 windows (top run r21) | The command checks only the windows that it draws, and which windows two draws share was not read. |
 | bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in the first whole sign-off run and in CI (28 of 30), and was set aside by rule in the second (29 of 30). |
 
 ## Tools
@@ -79,7 +80,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 676f502 with an empty HOME it gave `ci: 8 passed, 0 failed` in 20 minutes, beside flow runs at a lower priority, and listed the floorplan check as open with its four items.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 89350e5 with an empty HOME it gave `ci: 8 passed, 0 failed` in 28 minutes, beside top run r21 and slice run 22's sign-off, and listed the floorplan check as open with its four items.
 
 ## Make targets
 
