@@ -775,6 +775,10 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - 1e517d1
+     - ``ci: 8 passed, 0 failed`` (slice mutants 29 of 30, the fence-mark mutant set aside by rule)
+     - 27 minutes
+     - the top's release run
    * - 89350e5
      - ``ci: 8 passed, 0 failed``
      - 28 minutes
@@ -841,9 +845,10 @@ b4a726d and cb87b3d). One control mutant survives at the top for the same reason
      - Only a write before initialization reads that default, and a core reset has already set it by then,
        so the change shows only in the ``fab_out`` payload while ``fab_out_valid`` is low.
 
-In CI on 89350e5 and in slice run 22's sign-off, the slice's draw gave 28 of 30: the fence-mark mutant
-of entry 6 (slice 24 in that draw, slice 23 above) was not proved equivalent and counts as surviving,
-beside the index SRAM enable (slice 14 in that draw). No run of the bench was added for it, since a
+In CI on 89350e5 and in slice run 22's first sign-off run, the slice's draw gave 28 of 30: the
+fence-mark mutant of entry 6 (slice 24 in that draw, slice 23 above) was not proved equivalent and
+counts as surviving, beside the index SRAM enable (slice 14 in that draw). In the second sign-off run
+and in CI on 1e517d1 the command set it aside by rule and drew another, which gave 29 of 30. No run of the bench was added for it, since a
 free entry's flags cannot reach a port.
 
 Slice control mutant 106 is caught by the write-hit rate check of ``+test=workload`` (398 writes per 1000
