@@ -16,11 +16,10 @@ goals, each listed in ``signoff/pending`` and in the README's open items.
 
 .. code-block:: text
 
-   SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals (--release)
-   SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals (sign-off run)
+   SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals
+   SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals
 
-The block's ``--release`` run was still going when this was written. Besides the die-area goals and the
-floorplan items of release 1.0, the misses are:
+Besides the die-area goals and the floorplan items of release 1.0, the misses are:
 
 - slice: setup -0.13 ps and output setup -0.77 ps at SS on the memory-side data selects; port skew 93.5
   ps against 50 ps; clock slew 134.0 ps at TT against 60 ps; slew over 320 ps on 2 pins at SS and 12 at

@@ -342,7 +342,7 @@ and the top's at 05:15, each on six jobs.
    SIGNOFF OPEN dcc_slice (not signed off): 24 passed; open: slack, clocks, electrical, goals
    SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals
    SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals (--release)
-   (the top's --release run was still going when this was written)
+   SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals (--release, ended at 06:27)
    own checks: all passed                  (the call without flat timing)
    own checks: failed: own-flat-timing     (the call with flat timing alone)
 

@@ -48,7 +48,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | clock report | FAIL at SS (core insertion 623.1 ps, core skew 125.4 ps) and at FF (core skew 112.2 ps) |
 | own checks | `own checks: failed: own-flat-timing` (reset and scan shift simulation, SLVT share, hold buffers, utilization and IR bumps pass) |
 | slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals` |
-| top `--release` | running when this was written (started at 05:15 UTC) |
+| top `--release` | `SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals` |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
 
