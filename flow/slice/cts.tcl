@@ -14,6 +14,11 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Set the balancing limits
 set balance_buffer BUFx4f_ASAP7_75t_R
+# A balancing buffer in front of more registers than this takes the tree's
+# buffer: a BUFx4f in front of 40 registers gave them 148 ps of slew at SS,
+# and one in front of 8 registers 60 ps.
+set balance_buffer_loads 4
+set balance_wide_buffer BUFx12f_ASAP7_75t_L
 set balance_tolerance 15.0
 set balance_rounds 6
 
@@ -73,15 +78,20 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![on_ungated_tree $net $clock_net]} continue
   set driver ""
   set registers 0
+  set others 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
       set driver [$iterm getInst]
     } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       incr registers
+    } elseif {[$iterm isInputSignal]} {
+      incr others
     }
   }
-  if {$driver ne "" && $registers > 0} {
+  # A net that also drives tree buffers is an upper level with a register
+  # or two on it, clocked about a leaf buffer early, and no leaf.
+  if {$driver ne "" && $registers > 0 && !$others} {
     lappend leaves [list $driver $net]
   }
 }
@@ -292,6 +302,125 @@ read_slice_sdc constraints/dcc_slice_func.sdc
 free_test_controls
 estimate_parasitics -placement
 
+# Split the clock nets whose far sinks see a slow edge
+# The tree builder hangs up to 14 buffers on one upper-level net across up
+# to 154 um, and a gated branch's registers can spread over 170 um. On the
+# RTL of b200bba the memory-side data selects' leaf hung at the far end of
+# such a net, whose slew reached 176 ps at SS: the leaf's registers came
+# about 98 ps after the registers' mean, which broke the port skew limit,
+# and routed leaves of the same kind broke the clock slew limit. The sinks
+# of each such net are cut in two halves along the longer side of their
+# spread, and the half farther from the driver moves to a copy of the
+# driver at its centre, driven from the driver's own input net, so that
+# both halves keep the net's depth. The slew is read at SS on the
+# estimated clock wires, which read below the routed ones.
+proc split_slow_clock_nets {scene limit round} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$output eq "NULL" || [llength $sinks] < 2} continue
+    set driver [$output getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set worst 0.0
+    foreach iterm $sinks {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set points [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list $x $y $iterm
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lsort -real -index $axis $points]
+    set half [expr {[llength $ranked] / 2}]
+    set low [lrange $ranked 0 [expr {$half - 1}]]
+    set high [lrange $ranked $half end]
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set means {}
+    foreach part [list $low $high] {
+      set sum 0.0
+      foreach point $part {
+        set sum [expr {$sum + [lindex $point $axis]}]
+      }
+      lappend means [expr {$sum / [llength $part]}]
+    }
+    set far [expr {abs([lindex $means 1] - $driver_at) >= abs([lindex $means 0] - $driver_at) ? $high : $low}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $far {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set copy_x [expr {round($sum_x / [llength $far])}]
+    set copy_y [expr {round($sum_y / [llength $far])}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_${round}_$count"]
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    # A leaf behind a clock gate's copy gets a copy of that gate as well,
+    # since an ICGx1 that drove both buffers across the slice gave them up
+    # to 287 ps of slew (slice run 23's second tree).
+    set upstream [$input getNet]
+    set gate NULL
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      set gate_copy [odb::dbInst_create $block [$gate getMaster] "clksplit_gate_${round}_$count"]
+      $gate_copy setLocation $copy_x $copy_y
+      $gate_copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$gate_copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set upstream [odb::dbNet_create $block "clksplit_gate_net_${round}_$count"]
+      $upstream setSigType CLOCK
+      [$gate_copy findITerm GCLK] connect $upstream
+    }
+    [$copy findITerm A] connect $upstream
+    set copy_net [odb::dbNet_create $block "clksplit_net_${round}_$count"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach point $far {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts [format "cts: net %s (%s, %d sinks, %.1f ps at %s) split, %d sinks to clksplit_%d_%d" \
+      [$net getName] [[$driver getMaster] getName] [llength $sinks] $worst $scene [llength $far] $round $count]
+    incr count
+  }
+  return $count
+}
+set split_slew_limit 45
+for {set round 1} {$round <= 4} {incr round} {
+  sta::worst_slack_cmd max
+  set split [split_slow_clock_nets SS $split_slew_limit $round]
+  puts "cts: split round $round, $split clock nets split"
+  if {!$split} break
+  detailed_placement -max_displacement {1000 200}
+  global_connect
+  estimate_parasitics -placement
+}
+
 # Balance the leaves of the tree
 # The tree builder pads the register tree to match the trees behind the
 # clock gates only roughly: leaf latencies spread over 110 ps at SS, and
@@ -313,24 +442,34 @@ proc leaf_latency {pin_name} {
 }
 
 # List the leaves with their latencies
+# On a net that also drives tree buffers or clock gates, only its registers
+# are delayed, with the buffer in front of their clock pins, so that the
+# branches below the net keep their time. Delaying the net's driver for
+# one early register there took a whole branch, the memory-side data
+# selects among it, 63 ps later (slice run 23's first tree).
 proc tree_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set sink ""
+    set registers {}
+    set others 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set driver $inst
       } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         set sink "[$inst getName]/CLK"
+        lappend registers $sink
+      } elseif {[$iterm isInputSignal]} {
+        incr others
       }
     }
     if {$driver ne "" && $sink ne ""} {
       set latency [leaf_latency $sink]
       if {$latency ne ""} {
-        lappend leaves [list $driver $latency]
+        lappend leaves [list $driver $latency [expr {$others ? $registers : {}}] [$net getName]]
       }
     }
   }
@@ -348,13 +487,32 @@ set added 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set early 0
   foreach leaf $leaves {
-    lassign $leaf driver latency
+    lassign $leaf driver latency registers net_name
     if {$latency >= $target - $balance_tolerance} continue
-    set pin_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set input [$driver findITerm $pin_name]
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $balance_buffer -net [[$input getNet] getName] \
-      -load_pins [list "[$driver getName]/$pin_name"] \
+    set buffer_cell $balance_buffer
+    if {[llength $registers]} {
+      set load_pins $registers
+      if {[llength $registers] > $balance_buffer_loads} {
+        set buffer_cell $balance_wide_buffer
+      }
+      # The buffer stands at the registers' centre
+      set x 0.0
+      set y 0.0
+      foreach register $registers {
+        lassign [[[ord::get_db_block] findITerm $register] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $registers]}]
+        set y [expr {$y + $pin_y / [llength $registers]}]
+      }
+      set x [expr {round($x)}]
+      set y [expr {round($y)}]
+    } else {
+      set pin_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input [$driver findITerm $pin_name]
+      set net_name [[$input getNet] getName]
+      set load_pins [list "[$driver getName]/$pin_name"]
+      lassign [$driver getLocation] x y
+    }
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name "clkbalance_${round}_${added}"
     incr added

@@ -248,10 +248,34 @@ proc split_clock_leaves {scene limit} {
       set sum_x [expr {$sum_x + [lindex $entry 2]}]
       set sum_y [expr {$sum_y + [lindex $entry 3]}]
     }
+    set copy_x [expr {round($sum_x / [llength $far])}]
+    set copy_y [expr {round($sum_y / [llength $far])}]
     set copy [odb::dbInst_create $block [$inst getMaster] patch_leaf_$count]
-    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setLocation $copy_x $copy_y
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [$input getNet]
+    # A leaf behind a clock gate's copy gets a copy of that gate as well, so
+    # that the ICGx1 still drives one buffer beside it. The ICGx1 that drove
+    # both halves of a split staging leaf left each half over the clock slew
+    # limit (slice run 22).
+    set upstream [$input getNet]
+    set gate NULL
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      set gate_copy [odb::dbInst_create $block [$gate getMaster] patch_leaf_gate_$count]
+      $gate_copy setLocation $copy_x $copy_y
+      $gate_copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$gate_copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set upstream [odb::dbNet_create $block patch_leaf_gate_net_$count]
+      $upstream setSigType CLOCK
+      [$gate_copy findITerm GCLK] connect $upstream
+    }
+    [$copy findITerm A] connect $upstream
     set copy_net [odb::dbNet_create $block patch_leaf_net_$count]
     $copy_net setSigType CLOCK
     [$copy findITerm Y] connect $copy_net
