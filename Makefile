@@ -35,7 +35,7 @@ model:
 # target fails if any did. The top's sign-off, clock report and own checks
 # run once the top is built, whatever the slice's verdict.
 SIGNOFF_SLICE_THREADS := 10
-SIGNOFF_TOP_THREADS := 6
+SIGNOFF_TOP_THREADS := 10
 SIGNOFF_JOBS := 4
 signoff:
 	$(MAKE) SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) slice-views
