@@ -25,6 +25,7 @@ set trim_late_gate 40
 set trim_slew_limit 320
 set trim_slew_margin 6
 set trim_hold_margin 3
+set trim_mend_margin 6
 
 # Time the patched slice on the patch stage's extraction
 foreach scene [sta::scenes] {
@@ -208,15 +209,129 @@ foreach name {sram_clock_buffer_3} {
 }
 report_corner_slacks "trim after SRAM clock buffer"
 
+# Split the clock leaves still over the clock slew limit
+# The patch stage splits a leaf once, on the route stage's extraction, and a
+# half can stay over the limit once routed: in slice run 23 the far half of
+# a balancing leaf of 36 registers saw 70.8 ps at SS and 67.4 ps at TT on
+# the patch stage's extraction, against sign-off's 60 ps at TT. Clock wires
+# read about 5% faster at TT than at SS, so a leaf whose register clock pins
+# are over trim_leaf_slew_limit at SS is cut in two halves along the longer
+# side of its registers' spread. The farther half moves to a copy of the
+# leaf buffer at its centre, driven from the leaf's own input net, and a
+# leaf behind a clock gate's copy gets a copy of that gate too.
+set trim_leaf_slew_limit 56
+proc trim_split_leaves {scene limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![vt_is_clock_cell $inst]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} continue
+      lappend sinks $iterm
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit || [llength $sinks] < 4} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set points [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list $x $y $iterm
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lsort -real -index $axis $points]
+    set half [expr {[llength $ranked] / 2}]
+    set low [lrange $ranked 0 [expr {$half - 1}]]
+    set high [lrange $ranked $half end]
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set means {}
+    foreach part [list $low $high] {
+      set sum 0.0
+      foreach point $part {
+        set sum [expr {$sum + [lindex $point $axis]}]
+      }
+      lappend means [expr {$sum / [llength $part]}]
+    }
+    set far [expr {abs([lindex $means 1] - $driver_at) >= abs([lindex $means 0] - $driver_at) ? $high : $low}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $far {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set copy_x [expr {round($sum_x / [llength $far])}]
+    set copy_y [expr {round($sum_y / [llength $far])}]
+    set copy [odb::dbInst_create $block [$inst getMaster] trim_leaf_$count]
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    set upstream [$input getNet]
+    set gate NULL
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      set gate_copy [odb::dbInst_create $block [$gate getMaster] trim_leaf_gate_$count]
+      $gate_copy setLocation $copy_x $copy_y
+      $gate_copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$gate_copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set upstream [odb::dbNet_create $block trim_leaf_gate_net_$count]
+      $upstream setSigType CLOCK
+      [$gate_copy findITerm GCLK] connect $upstream
+    }
+    [$copy findITerm A] connect $upstream
+    set copy_net [odb::dbNet_create $block trim_leaf_net_$count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach point $far {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts [format "trim: leaf %s (%s, %d registers, %.1f ps at %s) split, %d registers to trim_leaf_%d" \
+      [$inst getName] [[$inst getMaster] getName] [llength $sinks] $worst $scene [llength $far] $count]
+    incr count
+  }
+  return $count
+}
+puts "trim: [trim_split_leaves SS $trim_leaf_slew_limit] clock leaves split"
+report_corner_slacks "trim after leaf splits"
+
 # Mend hold with slower flavours where setup leaves room
 set swaps [vt_swap_hold {FF SS} SS $trim_hold_margin $eco_setup_margin $eco_hold_guard 8]
 puts [format "trim: %d hold swaps, SLVT %.1f%% of cells" $swaps [expr {100.0 * [vt_slvt_share]}]]
 report_corner_slacks "trim after hold swaps"
 
+# Put a delay cell in front of each hold miss that no swap reaches
+# A scan shift hop from one register's output straight into the next one's
+# scan input has no cell to swap: in slice run 23 such a hop into a register
+# of the patch stage's split leaf missed hold by 5.3 ps at FF. The mend runs
+# with extra hold uncertainty, since the nets are routed again afterwards.
+set_clock_uncertainty -hold [expr {10 + $trim_mend_margin}] [get_clocks clk]
+mend_hold_misses trim
+set_clock_uncertainty -hold 10 [get_clocks clk]
+report_corner_slacks "trim after hold mend"
+
 # Legalize only the resized cells, with every other cell locked
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    lappend resized $name
+    continue
+  }
   set old [dict get $old_cells $name]
   set new [[$inst getMaster] getName]
   if {$old ne $new && [regsub {_ASAP7_75t_(R|L|SL)$} $old ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $new ""]} {
