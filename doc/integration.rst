@@ -559,8 +559,9 @@ they leave.
 Scan
 ----
 
-Every register of the block is on one of 36 scan chains, stitched by the flow, except the four
-registers of the two reset synchronizers and the clock divider's register. For shift, hold ``scan_en``
+Every register of the block is on one of 36 scan chains, stitched by the flow, except the registers
+of the reset synchronizers (the core's, the AXI4-Lite domain's and one in each slice, two registers
+each), the four channels' reset registers and the clock divider's register. For shift, hold ``scan_en``
 and ``test_mode`` high. In test mode the AXI4-Lite domain runs on ``clk`` and every output valid is
 held low, so shifting sends no transfer to the fabric or the memory side.
 

@@ -436,7 +436,9 @@ the ``axil_aclk`` pin.
      - clears the AXI4-Lite registers and handshakes only
 
 Both resets are asynchronous at their pins. Each goes through ``dcc_reset_sync`` in its own domain,
-whose two registers are cleared at once by the pin and released on the second clock edge after it. Logic
+whose two registers are cleared at once by the pin and released on the second clock edge after it. Apart
+from the channels' reset registers, which clear asynchronously with the core synchronizer, and each
+slice's port readies, valids and status pulses, which its own synchronizer holds low directly, logic
 uses the synchronized resets synchronously, because no ASAP7 scan register has an asynchronous reset.
 The asynchronous clear matters for ``axil_aresetn``: at power-up both resets may be released together,
 while ``axil_aclk`` is still stopped by the core reset, and the AXI4-Lite registers must still see two
