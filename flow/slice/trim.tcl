@@ -34,6 +34,14 @@ foreach scene [sta::scenes] {
 report_corner_slacks "trim before"
 report_check_types -max_slew -violators -scene SS
 
+# Start the incremental global route before any edit
+# It routes afresh only the nets that change while it runs. Started after
+# the leaf splits (slice run 23's trim at commit da0348f), it left two of the
+# five new leaf nets without guides, and the detailed route left them open
+# with no marker; sign-off's lvs found them. The other three were routed,
+# most likely because legalization moved their buffers while it ran.
+global_route -start_incremental
+
 # Record every net's pins and every cell's place and footprint
 # A flavour swap keeps the footprint and the pin shapes, so the base name of
 # the master stands in the signature, and a swapped cell's wires stay.
@@ -358,7 +366,6 @@ proc destroy_wires {names} {
 
 # Legalize and route again around the resized cells
 if {[llength $resized]} {
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
@@ -408,6 +415,7 @@ if {[llength $resized]} {
   }
   set violations [count_route_violations $slice_build/trim_drc.rpt]
 } else {
+  global_route -end_incremental
   set violations 0
 }
 write_db $slice_build/trim.odb
