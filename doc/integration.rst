@@ -7,12 +7,11 @@ instance is the same hard macro with the same views, and no instance depends on 
 give what you must arrange around one instance. Ports and registers are in the interface description,
 and the derivations behind the budgets are in the specification.
 
-Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 22 and
-top run r21, built by ``make signoff`` on commit 89350e5 into ``build/dcc_slice`` and ``build/dcc``
-(release run 1.1). It is not signed off: the README lists the items that it misses, among them the
-core insertion delay and skew of the clock section below. Release run 1.0 (``make signoff`` on a clean
-checkout of commit d75db13, slice run 18 and top run r19) is the layout of the RTL before the mends;
-the figures below that name it were not read again on release run 1.1.
+Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 23 and
+top run r22, built by ``make signoff`` on commit 6ad8969 into ``build/dcc_slice`` and ``build/dcc``
+(release run 1.2). It is not signed off: the README lists the items that it misses. Release run 1.0
+(``make signoff`` on a clean checkout of commit d75db13, slice run 18 and top run r19) is the layout of
+the RTL before the mends; the figures below that name it were not read again on release run 1.2.
 
 Placing the block
 -----------------
@@ -25,8 +24,8 @@ block's owner.
    :widths: 30 35 35
 
    * - Item
-     - ``dcc`` (top run r21)
-     - ``dcc_slice`` (slice runs 21 and 22)
+     - ``dcc`` (top run r22)
+     - ``dcc_slice`` (slice run 23)
    * - outline (LEF ``SIZE``)
      - 188.136 by 636.12 um (187.758 by 638.28 um in release run 1.0)
      - 168.264 by 125.28 um (167.886 by 125.82 um in release run 1.0)
@@ -43,7 +42,7 @@ block's owner.
      - M1 to M9 over the whole outline
      - M1 to M6 over the whole outline
 
-The 24 instances take 2.872 mm2 (top run r21; 2.876 mm2 in release run 1.0). The LEF obstructs every metal layer over the outline, so none of
+The 24 instances take 2.872 mm2 (top run r22; 2.876 mm2 in release run 1.0). The LEF obstructs every metal layer over the outline, so none of
 your wires may cross the block. Bring them to the pins on its west and east edges.
 
 Place the block as it is (R0) or mirrored (MX, MY or R180). Never rotate it by 90 degrees, because its
@@ -54,7 +53,7 @@ mirrored slices needed a 0.012 um shift for this (see the specification, section
 
 Inside, slices 0 and 1 are placed R0 at x 9.936 um and y 509.184 and 374.016 um, and slices 2 and 3 MX
 at y 136.920 and 1.752 um. The strip between slices 1 and 2 holds the two ledger SRAMs, the top logic
-and the clock root (top run r21).
+and the clock root (top run r22).
 
 The GDS of both levels contains empty cells for the 18 SRAMs, because the kit models them
 (``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram7_256x256`` and ``fakeram_256x128``) by LEF and
@@ -173,7 +172,7 @@ run north and south to a branch buffer in each of the channels between slices 0 
 slices 2 and 3, and each branch drives the taps of its two slices. Every tap is a slice's ``clk``
 pin, on the tap line at x 94.068 um, and each slice builds its own tree below it. The table gives the
 arrival from the block's ``clk`` pin at each tap, after extraction, from ``make top-clock-report`` on
-top run r21 (slice run 22's views, the layout of the RTL of b200bba):
+top run r22 (slice run 23's views, the layout of the RTL of b200bba):
 
 .. list-table::
    :header-rows: 1
@@ -185,25 +184,25 @@ top run r21 (slice run 22's views, the layout of the RTL of b200bba):
      - FF
    * - ``u_slice0/clk``
      - 94.068, 571.86
-     - 220.7 ps
-     - 147.9 ps
+     - 224.6 ps
+     - 150.3 ps
    * - ``u_slice1/clk``
      - 94.068, 436.69
-     - 220.4 ps
-     - 147.6 ps
+     - 224.2 ps
+     - 149.9 ps
    * - ``u_slice2/clk``
      - 94.068, 199.53
-     - 213.4 ps
-     - 141.7 ps
+     - 224.4 ps
+     - 149.9 ps
    * - ``u_slice3/clk``
      - 94.068, 64.36
-     - 213.3 ps
-     - 141.7 ps
+     - 224.3 ps
+     - 149.9 ps
 
 The registers' arrival, from the same report. Every figure counts from the block's ``clk`` pin; a
 slice's registers count from its tap plus their own arrival from the slice's ``clk`` pin, which slice
-run 22's views give as 284.3 to 402.4 ps at SS (mean 309.5 ps) and 163.3 to 269.3 ps at FF (mean
-187.0 ps).
+run 23's views give as 275.1 to 332.5 ps at SS (mean 295.3 ps) and 162.5 to 207.4 ps at FF (mean
+178.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -214,60 +213,58 @@ run 22's views give as 284.3 to 402.4 ps at SS (mean 309.5 ps) and 163.3 to 269.
      - FF
      - Limit
    * - tap arrival spread
-     - 7.3 ps
-     - 6.2 ps
+     - 0.4 ps
+     - 0.4 ps
      - 15 ps at SS
    * - slices' registers from ``clk``, earliest to latest
-     - 497.6 to 623.1 ps
-     - 305.0 to 417.2 ps
+     - 499.3 to 557.1 ps
+     - 312.4 to 357.7 ps
      -
    * - slices' registers from ``clk``, mean (taps and slice tree)
-     - 526.4 ps
-     - 331.7 ps
+     - 519.7 ps
+     - 328.5 ps
      -
    * - top registers from ``clk``, earliest to latest (mean)
-     - 511.7 to 548.0 ps (528.0 ps)
-     - 318.4 to 352.8 ps (335.4 ps)
+     - 510.7 to 547.1 ps (525.4 ps)
+     - 321.3 to 354.9 ps (336.8 ps)
      -
    * - core insertion delay, latest sink
-     - 623.1 ps, **missed**
-     - 417.2 ps
+     - 557.1 ps
+     - 357.7 ps
      - 595 ps
    * - core skew, every sink
-     - 125.4 ps, **missed**
-     - 112.2 ps, **missed**
+     - 57.8 ps
+     - 45.3 ps
      - 100 ps
    * - top registers against the slices' (means)
-     - 1.5 ps
-     - 3.7 ps
+     - 5.7 ps
+     - 8.3 ps
      - 20 ps
    * - ledger SRAMs against the slices'
-     - 12.8 ps
-     - 8.7 ps
+     - 17.5 ps
+     - 11.7 ps
      - 20 ps
    * - divided insertion delay
-     - 526.9 ps
-     - 277.2 ps
+     - 525.3 ps
+     - 276.5 ps
      - 714 ps
    * - divided skew
-     - 54.6 ps
-     - 30.7 ps
+     - 56.3 ps
+     - 31.4 ps
      - 100 ps
 
 The report reads the final database, after the eco stage. It judges the core insertion at the latest
 sink and the core skew over every sink of the domain, each slice's registers included. Both the earliest
-and the latest sink are slice registers: a slice's own registers spread over 118.1 ps at SS (284.3 to
-402.4 ps after its ``clk`` pin) and 106.0 ps at FF, more than the skew limit on their own, and its
-latest comes 92.9 ps after its mean. So the slices' own trees, not the H-tree, miss both limits (see
-the README's open items).
-Release run 1.0's figures (558.1 ps and 40.5 ps at SS) took each slice as one sink at its mean and
-did not judge the slices' earliest or latest registers.
+and the latest sink are slice registers: a slice's own registers spread over 57.4 ps at SS (275.1 to
+332.5 ps after its ``clk`` pin) and 44.9 ps at FF. Release run 1.0's figures (558.1 ps and 40.5 ps at
+SS) took each slice as one sink at its mean and did not judge the slices' earliest or latest
+registers.
 
-Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 511.7
-to 548.0 ps after that pin at SS (318.4 to 352.8 ps at FF), and the slices' registers 526.4 ps after it
-on average (331.7 ps at FF). The top registers' mean is the reference of the block's port budgets
+Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 510.7
+to 547.1 ps after that pin at SS (321.3 to 354.9 ps at FF), and the slices' registers 519.7 ps after it
+on average (328.5 ps at FF). The top registers' mean is the reference of the block's port budgets
 below; the figures that ``make views`` read in release run 1.0 (534.2 ps at SS and 339.0 ps at FF in
-``func``, 550.9 and 346.8 ps in ``shift``) were not read again on top run r21. Balance your tree so that
+``func``, 550.9 and 346.8 ps in ``shift``) were not read again on top run r22. Balance your tree so that
 your registers on the block's ports are clocked together with the block's registers, or take the
 difference into your budgets. Note that the clock tree path attributes of the block's Liberty views
 end at the divider's register and at the slices' clock pins, well before the other registers (152.6
@@ -694,5 +691,5 @@ RTL freeze
 
 The RTL is frozen at commit b200bba. A change to ``rtl/`` after the freeze is made only for a fault that a test
 or a sign-off run finds, and the README names it with its commit. The layouts of release 1.0 (slice
-run 18, top run r19) are of the RTL of c4e2c64. The layout of b200bba is slice run 22 and top run r21
-(release run 1.1), which is not signed off (see the README's open items).
+run 18, top run r19) are of the RTL of c4e2c64. The layout of b200bba is slice run 23 and top run r22
+(release run 1.2), which is not signed off (see the README's open items).

@@ -10,27 +10,21 @@ with the clock stopped left the slices' ports active, a fence could complete wit
 unacknowledged once 256 were outstanding, and the slice's ledger-latency assertion fired on an answer
 that a reset drops. The interface describes the mended behaviour.
 
-Release run 1.1 built its layout (slice run 22, top run r21) with ``make signoff`` on commit 89350e5
-and judged it with ``make release``. It is not a release: both levels miss targets besides the die-area
-goals, each listed in ``signoff/pending`` and in the README's open items.
+Release run 1.2 built a new layout of that RTL (slice run 23, top run r22) with ``make signoff`` on
+commit 6ad8969, after the slice's clock tree and closure stages were mended, and judged it with ``make
+release``. It is not a release: the top's sign-off and both ``--release`` runs had not ended when this was written.
 
 .. code-block:: text
 
-   SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals
-   SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals
+   SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals
+   (slice --release: not ended at landing)
+   (top sign-off: not ended at landing)
+   (top --release: not ended at landing)
 
-Besides the die-area goals and the floorplan items of release 1.0, the misses are:
-
-- slice: setup -0.13 ps and output setup -0.77 ps at SS on the memory-side data selects; port skew 93.5
-  ps against 50 ps; clock slew 134.0 ps at TT against 60 ps; slew over 320 ps on 2 pins at SS and 12 at
-  FF;
-- block clock: core insertion 623.1 ps at SS against 595 ps and core skew 125.4 ps at SS (112.2 ps at
-  FF) against 100 ps, judged over every sink, the slices' own registers included. Release 1.0's
-  figures (558.1 ps and 40.5 ps) took each slice as one sink at its mean register arrival;
-- block IR drop: 1.686% (VDD) and 1.683% (VSS) against 1.6%, each slice at its run's 45.94 mW with the
-  SRAMs at the specification's powers (estimate);
-- flat timing: hold -8.2 ps at FF on 49 endpoints, the memory command ready inputs of slices 0 and 1 to
-  their memory-side data selects.
+The slice now meets setup (+5.8 ps at SS), hold (+6.1 ps at FF), port skew (37.1 ps), clock slew (46.3
+ps at TT) and slew (314.5 ps at most), and the block's clock meets core insertion (557.1 ps at SS) and
+core skew (57.8 ps at SS, 45.3 ps at FF). Flat timing misses hold at FF by 2.3 ps on four endpoints (each slice's memory command ready input to one command index register), against -8.2 ps on 49 endpoints before. Release run 1.1 (slice run 22, top run r21) had
+missed each of these; its record keeps those figures.
 
 So release 1.0 remains the last release, with the faults above.
 

@@ -1171,15 +1171,14 @@ that.
 The core insertion is set by the latest sink, a top register or a slice's latest register at its tap
 plus its own tree, and the core skew spans every sink, the slices' earliest and latest registers
 included. The strip's tree is LVT and its delay buffers SLVT, so its branches slow from FF to SS as the
-slices' trees do and can be balanced to the slices' registers at both corners. Top run r21 (on slice
-run 22's views, the layout of the RTL of b200bba) has its taps at 213.3 to 220.7 ps at SS and its top
-registers within 1.5 ps (SS) and 3.7 ps (FF) of the slices' mean and its ledger SRAM clocks within 12.8
-ps, against 20 ps. Its core insertion is 623.1 ps at SS, 28.1 ps over the limit, and its core skew
-125.4 ps at SS and 112.2 ps at FF, over the 100 ps limit: both are set by the slices' own trees, whose
-registers spread from 284.3 to 402.4 ps after the tap at SS, against the 400 ps budget above for the
-latest. These two figures are open items. Top run r19 (release run 1.0) had its latest top register at
-558.1 ps at SS and a skew of 40.5 ps, but its clock report took each slice at its mean register arrival,
-so the slices' earliest and latest registers were not judged. Top run r17, on an RVT strip tree, kept
+slices' trees do and can be balanced to the slices' registers at both corners. Top run r22 (on slice
+run 23's views, the layout of the RTL of b200bba) has its taps at 224.2 to 224.6 ps at SS, its top
+registers within 5.7 ps (SS) and 8.3 ps (FF) of the slices' mean and its ledger SRAM clocks within 17.5
+ps, against 20 ps. Its core insertion is 557.1 ps at SS, against 595 ps, and its core skew 57.8 ps at
+SS and 45.3 ps at FF, against 100 ps; the slices' registers spread from 275.1 to 332.5 ps after the tap
+at SS, inside the 400 ps budget above for the latest. Top run r19 (release run 1.0) had its latest top
+register at 558.1 ps at SS and a skew of 40.5 ps, but its clock report took each slice at its mean
+register arrival, so the slices' earliest and latest registers were not judged. Top run r17, on an RVT strip tree, kept
 less than 10 ps on three of these figures (585.1 ps; 19.1 ps at FF; 19.9 and 19.6 ps).
 
 The divided clock reaches the AXI4-Lite registers through the strip branch (about 330 ps to the

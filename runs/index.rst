@@ -10,9 +10,10 @@ did not measure it.
 Current layouts
 ---------------
 
-The RTL is frozen at commit b200bba. Its layout is slice run 22 and top run r21, built by ``make
-signoff`` on commit 89350e5 (`Release run 1.1 <release_1_1.rst>`_), whose figures are in the rows of
-those runs below and in the README. The table that follows is release run 1.0's, of the RTL of c4e2c64,
+The RTL is frozen at commit b200bba. Its layout is slice run 23 and top run r22, built by ``make
+signoff`` on commit 6ad8969 (`Release run 1.2 <release_1_2.rst>`_), whose figures are in the rows of
+those runs below and in the README. Slice run 22 and top run r21 (`Release run 1.1 <release_1_1.rst>`_)
+are the layout of the same RTL before the slice's clock tree and closure stages were mended. The table that follows is release run 1.0's, of the RTL of c4e2c64,
 before the mends.
 
 Release run 1.0 (`Release run 1.0 <release_1_0.rst>`_) is ``make signoff`` and ``make release`` on a
@@ -607,6 +608,28 @@ Run table
      - ``SIGNOFF FAIL`` (ir 1.686% against 1.6%; open: levels, goals); clock report fails core insertion
        (623.1 ps) and core skew (125.4 ps); tap spread 7.3 ps; power 210.8 mW
      - `Release run 1.1 <release_1_1.rst>`_
+   * - slice run 23 (``make`` targets up to the eco stage with the tree stage of f49d15b, then ``make signoff`` on cecd098 and 6ad8969; empty build folder, ten threads)
+     - synthesis to views, whole sign-off
+     - -4.4 at global route, -63.2 routed, +5.1 after the eco swaps, +4.9 after the patch stage, +5.8
+       after the trim stage; sign-off +5.8 (setup), +15.0 (output setup)
+     - -
+     - +1.0 (FF) at global route, -1.4 routed, -5.3 after the patch stage, +5.1 after the trim stage;
+       sign-off +6.1 (FF), met at every corner
+     - 0
+     - 0 after the route stage (22 passes), the patch stage's route (second session) and the trim
+       stage's; routing, drc (45 of 221 windows) and lvs pass
+     - ``SIGNOFF OPEN`` (goals); port skew 37.1 ps; clock slew 46.3 ps at TT; registers 275.1 to
+       332.5 ps after the clock pin at SS; IR VDD 0.334% at 46.28 mW
+     - `Release run 1.2 <release_1_2.rst>`_
+   * - top run r22 (``make signoff`` on 6ad8969 from synthesis, slice run 23's views, ten threads)
+     - synthesis to views, whole sign-off, clock report, own checks
+     - not read at landing
+     - -
+     - not read at landing; flat: -2.3 (FF, func, 4 endpoints)
+     - -
+     - 2 after the route (eight passes), 0 after the patch stage (274 nets, 138 delay cells)
+     - sign-off not ended at landing; clock report passes (core insertion 557.1 ps, core skew 57.8 ps); tap spread 0.4 ps
+     - `Release run 1.2 <release_1_2.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure
@@ -775,6 +798,10 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - f49d15b
+     - ``ci: 8 passed, 0 failed`` (slice mutants 28 of 30, the fence-mark mutant counted as surviving)
+     - 35 minutes
+     - slice run 23's detailed route
    * - 1e517d1
      - ``ci: 8 passed, 0 failed`` (slice mutants 29 of 30, the fence-mark mutant set aside by rule)
      - 27 minutes
@@ -848,8 +875,10 @@ b4a726d and cb87b3d). One control mutant survives at the top for the same reason
 In CI on 89350e5 and in slice run 22's first sign-off run, the slice's draw gave 28 of 30: the
 fence-mark mutant of entry 6 (slice 24 in that draw, slice 23 above) was not proved equivalent and
 counts as surviving, beside the index SRAM enable (slice 14 in that draw). In the second sign-off run
-and in CI on 1e517d1 the command set it aside by rule and drew another, which gave 29 of 30. No run of the bench was added for it, since a
-free entry's flags cannot reach a port.
+and in CI on 1e517d1 the command set it aside by rule and drew another, which gave 29 of 30. In CI on
+f49d15b and in slice run 23's sign-off it counted as surviving again (28 of 30, survivor 24 beside
+survivor 14). No run of the bench was added for it, since a free entry's flags cannot reach a port; it
+is listed as a weakness of the bench.
 
 Slice control mutant 106 is caught by the write-hit rate check of ``+test=workload`` (398 writes per 1000
 cycles against 333 with the mutant), and slice mutant 7 by the drain over uncorrectable tag words in

@@ -18,15 +18,15 @@ dcc,wire_length_um,313660
 dcc_slice,bench_ledger_updates_per_kcycle,500
 dcc_slice,bench_return_latency_max_cycles,3
 dcc_slice,bench_slice_requests_per_kcycle,667
-dcc_slice,cell_area_um2,7648.46
+dcc_slice,cell_area_um2,7489.16
 dcc_slice,core_area_um2,20450.7
 dcc_slice,die_area_um2,21080.1
 dcc_slice,excepted_endpoints,0
 dcc_slice,exceptions,4
-dcc_slice,hold_slack_ns,0.00512
+dcc_slice,hold_slack_ns,0.006063
 dcc_slice,period_ns,1
-dcc_slice,power_mw,45.9376
-dcc_slice,setup_slack_ns,-0.000772
+dcc_slice,power_mw,46.276
+dcc_slice,setup_slack_ns,0.005752
 dcc_slice,synth_cells,34343
-dcc_slice,timed_endpoints,44567
-dcc_slice,wire_length_um,660238
+dcc_slice,timed_endpoints,44593
+dcc_slice,wire_length_um,638549

@@ -2,13 +2,13 @@
 
 Quelimane-DCC is an HBM DRAM cache controller block in ASAP7 at 1.0 GHz. Four identical slices, each a hardened partition, serve one HBM channel apiece, and a shared top holds the dirty-region ledger (256 sets by four ways in two SRAMs), the drain engine, the per-slice ordering fences and the AXI4-Lite registers. The block has 18 SRAM macros, and a scripted H-tree on M7 and M6 carries the core clock from the strip between the second and third slices to one tap in each slice.
 
-![Release run 1.1 (top run r21): the whole die, and the east part of the strip with the M7 and M8 straps](doc/images/top_layout.png)
+![Release run 1.2 (top run r22): the whole die, and the east part of the strip with the M7 and M8 straps](doc/images/top_layout.png)
 
-The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of top run r21 (`klayout -zz -rd gds=build/dcc/final.gds -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd out=doc/images/top_layout.png -r flow/top/layout_picture.py`). The GDS carries no net names, so the H-tree and the straps are the GDS shapes that the DEF's wires of those nets touch, and each SRAM outline is the size given in its abstract.
+The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of top run r22 (`klayout -zz -rd gds=build/dcc/final.gds -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd out=doc/images/top_layout.png -r flow/top/layout_picture.py`). The GDS carries no net names, so the H-tree and the straps are the GDS shapes that the DEF's wires of those nets touch, and each SRAM outline is the size given in its abstract.
 
 ## Results
 
-The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 22 and top run r21, built by `make signoff` on commit 89350e5 (release run 1.1), and the figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit 1e517d1 (and of 89350e5, the commit of the layout). The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 23 and top run r22, built by `make signoff` on commit 6ad8969 (release run 1.2, [record](runs/release_1_2.rst)), and the figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit f49d15b, with an empty HOME on this machine (`ci: 8 passed, 0 failed` in 35 minutes, beside slice run 23's detailed route); the commits after it change stages that CI does not run (the trim stage), the thread count of `make signoff`, documents and `signoff/pending`. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -17,56 +17,52 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | east return to west response | at most 6 cycles | 3 cycles | CI, `+test=workload` |
 | ledger query to answer | at most 8 cycles | 5 cycles for every slice at the top; 8 cycles in the slice bench, with answers dropped by a reset | `make model`, the slice's own assertion in every bench run, CI (`dcc_slice_tb`) |
 | unacknowledged writes of one epoch | at most 130 (interface, Memory-side link) | 129 | CI (`dcc_slice_tb`, `+test=ack_count`) |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 29 of 30 (the fence-mark mutant of entry 6 set aside by rule; 28 of 30 on 89350e5, where it counted as surviving), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on 1e517d1 and 89350e5 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 28 of 30 (the fence-mark mutant of entry 6 counted as surviving), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on f49d15b, release run 1.2 |
 | coverage | 90% of lines and branches | 100% and 100% at each level (three exclusions at the top) | CI |
-| slice size | about 28,000 cells, the plan's estimate (limit 56,000) | 34,347 cells at synthesis at `WT_DEPTH` 27 (34,343 standard cells and 4 SRAMs) | CI (`make slice-synth`), slice run 22 |
-| slice timing at SS, 0.63 V, 100 C | no violation signed off | setup -0.13 ps at SS (one endpoint, `mem_cmd_ready` to a memory-side data select) and output setup -0.77 ps (`mem_cmd_data[272]`), not met; hold +5.1 ps at FF, met at every corner (estimate) | slice run 22 sign-off |
-| slice clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 93.5 ps at SS (40 memory-side data selects); clock slew 134.0 ps at TT (32 write tracker staging registers), not met | slice run 22 sign-off |
-| slice global route | no overflow | 0 at 46% | slice run 21, whose route slice run 22 keeps |
-| slice detailed route | no violation | 0 after the patch stage's route and the trim stage; sign-off's routing, drc and lvs pass | slice run 22 |
-| top timing | no violation | setup and hold met in both modes at every corner: +47.0 ps setup at SS in func, +12.0 ps hold at FF (estimate) | top run r21 sign-off |
-| tap arrival spread at SS | at most 15 ps | 7.3 ps routed | `make top-clock-report`, top run r21 |
-| insertion delay | 595 ps core, 714 ps divided | 623.1 ps core at SS at the latest slice register, not met (417.2 ps at FF); 526.9 ps divided (estimate) | `make top-clock-report`, top run r21 |
-| skew per domain | 100 ps | core 125.4 ps at SS and 112.2 ps at FF over every sink, the slices' registers included, not met; divided 54.6 ps and 30.7 ps (estimate) | `make top-clock-report`, top run r21 |
-| top registers against the slices' | within 20 ps | 1.5 ps at SS and 3.7 ps at FF; ledger SRAM clocks 12.8 ps at SS and 8.7 ps at FF (estimate) | `make top-clock-report`, top run r21 |
-| flat timing at SS and FF, 5% OCV | no violation | hold -8.2 ps at FF in func on 49 endpoints, from `mem0_cmd_ready` and `mem1_cmd_ready` to the memory-side data selects of slices 0 and 1, not met; setup +3.4 ps (func, SS); hold +9.6 ps at SS in func, +7.3 and +2.4 ps at SS and FF in shift (estimate) | `make own-flat-timing`, release run 1.1 |
-| hold buffers | under 10% of cell area | 5.69% (slice 5.51%, top 7.18%) | `make own-hold-buffers`, release run 1.1 |
-| SLVT share | at most 35% of cells | 9.4% (slice 10.7%, top 1.3%) | `make own-slvt`, release run 1.1 |
-| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.349% on VDD and 0.328% on VSS at 45.94 mW, of which 19.40 mW in its SRAMs; top 1.686% on VDD and 1.683% on VSS, each slice at 45.94 mW, not met (estimate) | slice run 22 and top run r21 sign-off |
+| slice size | about 28,000 cells, the plan's estimate (limit 56,000) | 34,347 cells at synthesis at `WT_DEPTH` 27 (34,343 standard cells and 4 SRAMs) | CI (`make slice-synth`), slice run 23 |
+| slice timing at SS, 0.63 V, 100 C | no violation signed off | setup +5.8 ps at SS, output setup +15.0 ps; hold +6.1 ps at FF, met in both modes at every corner; slew at most 314.5 ps at SS and 313.3 ps at FF against 320 ps (estimate) | slice run 23 sign-off |
+| slice clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 37.1 ps at SS, 32.0 ps at TT and 28.5 ps at FF; clock slew 46.3 ps at TT | slice run 23 sign-off |
+| slice global route | no overflow | 0 at 46% | slice run 23 |
+| slice detailed route | no violation | 0 after 22 passes, after the patch stage's route and after the trim stage's; sign-off's routing, drc and lvs pass | slice run 23 |
+| top timing | no violation | not read at landing: the top's sign-off of top run r22 had not ended (top run r21: +47.0 ps setup at SS, +12.0 ps hold at FF) | top run r22 sign-off |
+| tap arrival spread at SS | at most 15 ps | 0.4 ps routed | `make top-clock-report`, top run r22 |
+| insertion delay | 595 ps core, 714 ps divided | 557.1 ps core at SS at the latest slice register (357.7 ps at FF); 525.3 ps divided (estimate) | `make top-clock-report`, top run r22 |
+| skew per domain | 100 ps | core 57.8 ps at SS and 45.3 ps at FF over every sink, the slices' registers included; divided 56.3 ps and 31.4 ps (estimate) | `make top-clock-report`, top run r22 |
+| top registers against the slices' | within 20 ps | 5.7 ps at SS and 8.3 ps at FF; ledger SRAM clocks 17.5 ps at SS and 11.7 ps at FF (estimate) | `make top-clock-report`, top run r22 |
+| flat timing at SS and FF, 5% OCV | no violation | hold -2.3 ps at FF in func on 4 endpoints, from each `memN_cmd_ready` to its slice's `u_memory_issue.cmd_index[16]`, not met; setup +8.0 ps (func, SS); hold +11.5 ps at SS in func and shift (estimate) | `make own-flat-timing`, release run 1.2 |
+| hold buffers | under 10% of cell area | 5.69% (slice 5.51%, top 7.18%) | `make own-hold-buffers`, release run 1.1 (not yet read on release run 1.2 at landing) |
+| SLVT share | at most 35% of cells | 9.4% (slice 10.7%, top 1.3%) | `make own-slvt`, release run 1.1 (not yet read on release run 1.2 at landing) |
+| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.334% on VDD and 0.328% on VSS at 46.28 mW (slice run 23); top not read at landing (top run r21: 1.686% and 1.683%, not met) (estimate) | slice run 23 sign-off |
 | scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 | ports in and after a core reset | every ready and valid low during the reset, nothing from before it after it | met for resets of 1 to 5 cycles, long resets and resets taken with the clock stopped | CI (`+test=reset_core`, `dcc_slice_tb`) |
 
 ## Sign-off
 
-`make signoff` on commit 89350e5 (RTL of b200bba) built slice run 22 from slice run 21's eco database (its earlier stages unchanged by content) and top run r21 from synthesis, at the pinned thread counts, from 02:26 UTC on 2026-12-27 ([record](runs/release_1_1.rst)). Its slice sign-off ran on `signoff/pending` as it stood before the run and failed on two stale rows (hold now met: `SIGNOFF FAIL dcc_slice (not signed off): 24 passed; failed: slack; open: clocks, electrical, goals`). The rows were brought up to the run (commit 6f961ed), `make signoff` was stopped after the top's flow, and its remaining steps were run by hand with the same commands: the slice's whole sign-off again, the top's whole sign-off, the clock report and the own checks. `make release` followed.
+`make signoff` on commit 6ad8969 (RTL of b200bba) built slice run 23 from its eco database, which `make` targets of the same flow had built from an empty folder earlier that day, and top run r22 from synthesis, at the pinned thread counts, from 10:55 UTC on 2026-12-27 ([record](runs/release_1_2.rst)). It ran the slice's whole sign-off beside the top's flow, then the top's whole sign-off, the clock report and the own checks. The clock report, the own checks and the two `--release` runs were also started by hand with the same commands, beside it, to save time; the record gives each run's start and end.
 
 | run | verdict |
 |---|---|
-| slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 24 passed; open: slack, clocks, electrical, goals` |
-| top sign-off | `SIGNOFF FAIL dcc (not signed off): 26 passed; failed: ir; open: levels, goals` (run before the IR rows were listed) |
-| clock report | FAIL at SS (core insertion 623.1 ps, core skew 125.4 ps) and at FF (core skew 112.2 ps) |
-| own checks | `own checks: failed: own-flat-timing` (reset and scan shift simulation, SLVT share, hold buffers, utilization and IR bumps pass) |
-| slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 25 passed; failed: slack, clocks, electrical, goals` |
-| top `--release` | `SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals` |
+| slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals` |
+| top sign-off | not ended at landing (started at 13:26 UTC) |
+| clock report | PASS at SS and FF (core insertion 557.1 ps, core skew 57.8 ps at SS) |
+| own checks | reset simulation passes; flat timing fails hold at FF in func (-2.3 ps on 4 endpoints); the other checks had not ended at landing |
+| slice `--release` | not ended at landing (started by hand at 12:26 UTC) |
+| top `--release` | not ended at landing (started by hand at 13:27 UTC) |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
 
 | open item | figure | cause |
 |---|---|---|
-| slice setup | -0.13 ps at SS from `mem_cmd_ready` to a memory-side data select, and output setup -0.77 ps on `mem_cmd_data[272]` (slice run 22) | The patch stage's SRAM clock delays took slice run 21's worst paths (-43.1 ps, into the index SRAMs) to +9.3 ps before routing; the trim stage ended at -5.5 ps on its own extraction, and no stage after it repairs setup. |
-| slice port skew | 93.5 ps at SS against 50 ps, 40 memory-side data selects at 429.0 ps against the mean of 335.5 ps (slice run 22) | The clock tree drives their leaf from the far end of a 12-load net with up to 190 ps of slew, and the paths into those registers have no setup slack to give to an earlier clock. |
-| slice clock slew | 134.0 ps at TT against 60 ps on 32 write tracker staging registers (slice run 22; 274.4 ps in slice run 21) | The staging registers spread over their leaves, and the halves of the leaves that the patch stage split stay over the limit. |
-| slice slew | 2 pins over 320 ps at SS (worst 358.7 ps), 12 at FF (worst 325.7 ps) (slice run 22) | Wires that the patch stage's repeaters and enlarged drivers and the trim stage's enlarged drivers left over the limit. |
-| core insertion delay | 623.1 ps at SS against 595 ps (top run r21) | The slices' latest registers come 402.4 ps after a slice's clock pin at SS, over the 400 ps budget for the slice tree, on taps at 213.3 to 220.7 ps. |
-| core skew | 125.4 ps at SS and 112.2 ps at FF against 100 ps (top run r21) | A slice's own registers spread over 118.1 ps at SS (284.3 to 402.4 ps after its clock pin) and 106.0 ps at FF. |
-| top static IR drop | 1.686% on VDD and 1.683% on VSS against 1.6% (top run r21, estimate) | Each slice counts with its run's 45.94 mW, of which 19.40 mW are its SRAMs at the specification's powers (37.27 mW and 1.368% in release run 1.0 with the SRAMs' Liberty figures); the top's grid was not widened for it. |
-| flat hold at FF | -8.2 ps on 49 endpoints, from the memory command ready inputs of slices 0 and 1 to their memory-side data selects (top run r21 and slice run 22) | Those registers' clock leaf arrives about 93 ps after the slice's mean (see slice port skew); each level's own sign-off meets hold there. |
-| slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 and 22; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
-| block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 and r21) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
-| floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice run 21, whose placement slice run 22 keeps, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
-| drc coverage | slice: 45 of 221 windows; top: 244 of 1,216 windows (top run r21) | The command checks only the windows that it draws, and which windows two draws share was not read. |
-| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in the first whole sign-off run and in CI on 89350e5 (28 of 30), and was set aside by rule in the second sign-off run and in CI on 1e517d1 (29 of 30). |
+| flat hold at FF | -2.3 ps on 4 endpoints, from each slice's memory command ready input to its `u_memory_issue.cmd_index[16]` (release run 1.2; -8.2 ps on 49 endpoints in release run 1.1) | The slice alone meets hold there by 5.1 ps at FF, less than the 4 to 6 ps that flat timing reads worse, and the trim stage's delay-cell mend left that pin because its setup slack (39.1 ps) is under the 40 ps it asks for. One attempt was made on this item: the slice's clock tree mend, which took the memory-side data selects' misses away. |
+| top static IR drop | not read on top run r22 at landing; 1.686% on VDD and 1.683% on VSS against 1.6% in top run r21 (estimate) | Each slice counts with its run's power (46.28 mW in slice run 23), of which 19.40 mW are its SRAMs at the specification's powers; the top's grid of release 1.0 was not widened for it. |
+| slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 to 23; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
+| block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 to r22) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
+| floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice runs 21 and 23, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
+| drc coverage | slice: 45 of 221 windows (slice run 23); top: not read on top run r22 at landing (244 of 1,216 windows in top run r21) | The command checks only the windows that it draws, and which windows two draws share was not read. |
+| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in slice run 23's sign-off and in CI on f49d15b (28 of 30); it was set aside by rule in release run 1.1's second slice sign-off and in CI on 1e517d1 (29 of 30). |
+
+The mend of the slice's clock tree and closure stages is in the tree stage, the patch stage's leaf split and the trim stage (commits f49d15b, da0348f and 6ad8969). No script or patch of an earlier ECO or metal change was taken out of the flow for this layout: the patch stage's SRAM clock delays (commit 89350e5) still run in it and added no buffer to slice run 23.
 
 ## Tools
 
@@ -80,7 +76,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 1e517d1 with an empty HOME it gave `ci: 8 passed, 0 failed` in 27 minutes, beside the top's release run, and listed the floorplan check as open with its four items (the same on 89350e5, in 28 minutes).
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit f49d15b with an empty HOME on this machine it gave `ci: 8 passed, 0 failed` in 35 minutes, beside slice run 23's detailed route, and listed the floorplan check as open with its four items.
 
 ## Make targets
 
