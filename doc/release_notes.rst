@@ -12,12 +12,12 @@ that a reset drops. The interface describes the mended behaviour.
 
 Release run 1.2 built a new layout of that RTL (slice run 23, top run r22) with ``make signoff`` on
 commit 6ad8969, after the slice's clock tree and closure stages were mended, and judged it with ``make
-release``. It is not a release: the top's sign-off and both ``--release`` runs had not ended when this was written.
+release``. It is not a release: the slice fails only its die-area goal, and the top's sign-off and ``--release`` run had not ended when this was written.
 
 .. code-block:: text
 
    SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals
-   (slice --release: not ended at landing)
+   SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals (--release)
    (top sign-off: not ended at landing)
    (top --release: not ended at landing)
 

@@ -237,3 +237,38 @@ at 13:28 beside the top's sign-off:
 
 Both items that top run r21 missed (623.1 ps and 125.4 ps at SS) are met; their rows are out of
 ``signoff/pending``.
+
+Own checks and release runs
+---------------------------
+
+The own checks ran by hand on two threads beside the top's sign-off, with the commands of ``make
+own-checks`` split into three calls: the reset and scan shift simulations from 13:28, flat timing from
+13:30 (once the top's sign-off had written its parasitics), and the SLVT share, hold buffers,
+utilization and IR bumps at 13:52.
+
+.. code-block:: text
+
+   flat timing: func SS setup WNS 8.0 ps, TNS 0.0 ps, 0 violating endpoints
+   flat timing: func SS hold WNS 11.5 ps, TNS 0.0 ps, 0 violating endpoints
+   flat timing: func FF setup WNS 257.0 ps, TNS 0.0 ps, 0 violating endpoints
+   flat timing: func FF hold WNS -2.3 ps, TNS -6.5 ps, 4 violating endpoints
+   flat timing: shift SS hold WNS 11.5 ps, TNS 0.0 ps, 0 violating endpoints
+   flat timing: shift FF hold WNS 0.4 ps, TNS 0.0 ps, 0 violating endpoints
+   slvt share: 15484 SLVT of 207817 cells, 7.5% (limit 35%)
+   hold buffers: 1243.2 of 33569.0 um2 of standard cells, 3.70% (limit under 10%)
+   utilization: dcc_slice: 53.0% of the core, macros included (limit 70%)
+   own checks: own-reset-sim passed
+
+The four flat hold misses run from each ``memN_cmd_ready`` through the top's input buffer and the
+slice's into ``u_sliceN/u_memory_issue.cmd_index[16]``, whose clock comes through the memory issue's
+output clock gate and two balancing buffers. The slice alone meets hold there by 5.1 ps at FF (trim
+stage), and the trim's delay-cell mend, run under 6 ps of extra hold uncertainty, left the pin because
+its setup slack at SS (39.1 ps) is under the 40 ps that the mend asks before it adds a delay cell. In
+release run 1.1 the miss was -8.2 ps on 49 endpoints, all on the memory-side data selects, which now
+pass.
+
+The slice's ``--release`` run, started by hand at 12:26 on three jobs, ended at 13:51:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -29,9 +29,9 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | insertion delay | 595 ps core, 714 ps divided | 557.1 ps core at SS at the latest slice register (357.7 ps at FF); 525.3 ps divided (estimate) | `make top-clock-report`, top run r22 |
 | skew per domain | 100 ps | core 57.8 ps at SS and 45.3 ps at FF over every sink, the slices' registers included; divided 56.3 ps and 31.4 ps (estimate) | `make top-clock-report`, top run r22 |
 | top registers against the slices' | within 20 ps | 5.7 ps at SS and 8.3 ps at FF; ledger SRAM clocks 17.5 ps at SS and 11.7 ps at FF (estimate) | `make top-clock-report`, top run r22 |
-| flat timing at SS and FF, 5% OCV | no violation | hold -2.3 ps at FF in func on 4 endpoints, from each `memN_cmd_ready` to its slice's `u_memory_issue.cmd_index[16]`, not met; setup +8.0 ps (func, SS); hold +11.5 ps at SS in func and shift (estimate) | `make own-flat-timing`, release run 1.2 |
-| hold buffers | under 10% of cell area | 5.69% (slice 5.51%, top 7.18%) | `make own-hold-buffers`, release run 1.1 (not yet read on release run 1.2 at landing) |
-| SLVT share | at most 35% of cells | 9.4% (slice 10.7%, top 1.3%) | `make own-slvt`, release run 1.1 (not yet read on release run 1.2 at landing) |
+| flat timing at SS and FF, 5% OCV | no violation | hold -2.3 ps at FF in func on 4 endpoints, from each `memN_cmd_ready` to its slice's `u_memory_issue.cmd_index[16]`, not met; setup +8.0 ps (func, SS); hold +11.5 ps at SS in func and shift, +0.4 ps at FF in shift (estimate) | `make own-flat-timing`, release run 1.2 |
+| hold buffers | under 10% of cell area | 3.70% (slice 3.30%, top 7.07%) | `make own-hold-buffers`, release run 1.2 |
+| SLVT share | at most 35% of cells | 7.5% (slice 8.4%, top 1.6%) | `make own-slvt`, release run 1.2 |
 | static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.334% on VDD and 0.328% on VSS at 46.28 mW (slice run 23); top not read at landing (top run r21: 1.686% and 1.683%, not met) (estimate) | slice run 23 sign-off |
 | scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
@@ -46,8 +46,8 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals` |
 | top sign-off | not ended at landing (started at 13:26 UTC) |
 | clock report | PASS at SS and FF (core insertion 557.1 ps, core skew 57.8 ps at SS) |
-| own checks | reset simulation passes; flat timing fails hold at FF in func (-2.3 ps on 4 endpoints); the other checks had not ended at landing |
-| slice `--release` | not ended at landing (started by hand at 12:26 UTC) |
+| own checks | reset simulation, SLVT share, hold buffers, utilization and IR bumps pass; flat timing fails hold at FF in func (-2.3 ps on 4 endpoints) and passes the other three mode and corner pairs; the scan shift simulation had not ended at landing |
+| slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` (started by hand at 12:26 UTC, three jobs) |
 | top `--release` | not ended at landing (started by hand at 13:27 UTC) |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
