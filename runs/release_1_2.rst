@@ -244,7 +244,8 @@ Own checks and release runs
 The own checks ran by hand on two threads beside the top's sign-off, with the commands of ``make
 own-checks`` split into three calls: the reset and scan shift simulations from 13:28, flat timing from
 13:30 (once the top's sign-off had written its parasitics), and the SLVT share, hold buffers,
-utilization and IR bumps at 13:52.
+utilization and IR bumps at 13:52. Every check passes but flat timing (the scan shift simulation ended
+at 14:12).
 
 .. code-block:: text
 
@@ -258,6 +259,10 @@ utilization and IR bumps at 13:52.
    hold buffers: 1243.2 of 33569.0 um2 of standard cells, 3.70% (limit under 10%)
    utilization: dcc_slice: 53.0% of the core, macros included (limit 70%)
    own checks: own-reset-sim passed
+   scan shift: 42701 registers on the chains, 42701 scan registers in the netlist, lengths 662 to 1252
+   scan shift: pattern of 1316 bits a chain, 0 bit errors
+   scan shift: 10 output valids low in every cycle of test mode
+   scan shift: top PASS
 
 The four flat hold misses run from each ``memN_cmd_ready`` through the top's input buffer and the
 slice's into ``u_sliceN/u_memory_issue.cmd_index[16]``, whose clock comes through the memory issue's

@@ -32,8 +32,8 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | flat timing at SS and FF, 5% OCV | no violation | hold -2.3 ps at FF in func on 4 endpoints, from each `memN_cmd_ready` to its slice's `u_memory_issue.cmd_index[16]`, not met; setup +8.0 ps (func, SS); hold +11.5 ps at SS in func and shift, +0.4 ps at FF in shift (estimate) | `make own-flat-timing`, release run 1.2 |
 | hold buffers | under 10% of cell area | 3.70% (slice 3.30%, top 7.07%) | `make own-hold-buffers`, release run 1.2 |
 | SLVT share | at most 35% of cells | 7.5% (slice 8.4%, top 1.6%) | `make own-slvt`, release run 1.2 |
-| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.334% on VDD and 0.328% on VSS at 46.28 mW (slice run 23); top not read at landing (top run r21: 1.686% and 1.683%, not met) (estimate) | slice run 23 sign-off |
-| scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.1 |
+| static IR drop | 1.6% top, 0.4% slice | at the specification's SRAM powers: slice 0.334% on VDD and 0.328% on VSS at 46.28 mW, of which 19.40 mW in its SRAMs; top 1.698% on VDD and 1.696% on VSS, each slice at 46.28 mW, not met (estimate) | slice run 23 and top run r22 sign-off |
+| scan shift at 100 MHz | every chain, valids low | slice: 8 chains (10,013 registers), no bit error, 5 output valids low; top: 36 chains (42,701 registers), a 1,316-bit pattern with no bit error, 10 output valids low in every test-mode cycle | CI (`make own-scan-shift-slice`); `make own-scan-shift` in release run 1.2 |
 | reset from an unknown state | no control output unknown | none unknown at either level | CI (`make own-reset-sim`) |
 | ports in and after a core reset | every ready and valid low during the reset, nothing from before it after it | met for resets of 1 to 5 cycles, long resets and resets taken with the clock stopped | CI (`+test=reset_core`, `dcc_slice_tb`) |
 
@@ -46,7 +46,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals` |
 | top sign-off | not ended at landing (started at 13:26 UTC) |
 | clock report | PASS at SS and FF (core insertion 557.1 ps, core skew 57.8 ps at SS) |
-| own checks | reset simulation, SLVT share, hold buffers, utilization and IR bumps pass; flat timing fails hold at FF in func (-2.3 ps on 4 endpoints) and passes the other three mode and corner pairs; the scan shift simulation had not ended at landing |
+| own checks | `own checks: failed: own-flat-timing` (reset and scan shift simulation, SLVT share, hold buffers, utilization and IR bumps pass; flat timing fails hold at FF in func only, -2.3 ps on 4 endpoints) |
 | slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` (started by hand at 12:26 UTC, three jobs) |
 | top `--release` | not ended at landing (started by hand at 13:27 UTC) |
 
@@ -55,7 +55,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | open item | figure | cause |
 |---|---|---|
 | flat hold at FF | -2.3 ps on 4 endpoints, from each slice's memory command ready input to its `u_memory_issue.cmd_index[16]` (release run 1.2; -8.2 ps on 49 endpoints in release run 1.1) | The slice alone meets hold there by 5.1 ps at FF, less than the 4 to 6 ps that flat timing reads worse, and the trim stage's delay-cell mend left that pin because its setup slack (39.1 ps) is under the 40 ps it asks for. One attempt was made on this item: the slice's clock tree mend, which took the memory-side data selects' misses away. |
-| top static IR drop | not read on top run r22 at landing; 1.686% on VDD and 1.683% on VSS against 1.6% in top run r21 (estimate) | Each slice counts with its run's power (46.28 mW in slice run 23), of which 19.40 mW are its SRAMs at the specification's powers; the top's grid of release 1.0 was not widened for it. |
+| top static IR drop | 1.698% on VDD and 1.696% on VSS against 1.6% (top run r22, estimate; 1.686% and 1.683% in top run r21) | Each slice counts with its run's 46.28 mW, of which 19.40 mW are its SRAMs at the specification's powers (37.27 mW and 1.368% in release run 1.0 with the SRAMs' Liberty figures); the top's grid was not widened for it. |
 | slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 to 23; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
 | block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 to r22) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
 | floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice runs 21 and 23, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
