@@ -39,7 +39,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 
 ## Sign-off
 
-`make signoff` on commit 6ad8969 (RTL of b200bba) built slice run 23 from its eco database, which `make` targets of the same flow had built from an empty folder earlier that day, and top run r22 from synthesis, at the pinned thread counts, from 10:55 UTC on 2026-12-27 ([record](runs/release_1_2.rst)). It ran the slice's whole sign-off beside the top's flow, then the top's whole sign-off, the clock report and the own checks. The clock report, the own checks and the two `--release` runs were also started by hand with the same commands, beside it, to save time; the record gives each run's start and end.
+`make signoff` on commit 6ad8969 (RTL of b200bba), from 11:49 UTC on 2026-12-27, built slice run 23 from its patch stage's database and top run r22 from synthesis, at the pinned thread counts ([record](runs/release_1_2.rst)). The slice's stages up to the eco stage had been built from an empty folder by `make` targets of the same flow, and its patch stage by `make signoff` on commit cecd098; two earlier `make signoff` runs (cecd098 and da0348f) were stopped at the trim stages that 6ad8969 mends. It ran the slice's whole sign-off beside the top's flow, then the top's whole sign-off. The clock report, the own checks and the two `--release` runs were started by hand with the same commands beside it, to save time; the record gives each run's start and end.
 
 | run | verdict |
 |---|---|
