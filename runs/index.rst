@@ -798,6 +798,10 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - cfa0162
+     - ``ci: 8 passed, 0 failed`` (slice mutants 28 of 30, the fence-mark mutant counted as surviving)
+     - 27 minutes
+     - top run r22's sign-off and ``--release`` run
    * - f49d15b
      - ``ci: 8 passed, 0 failed`` (slice mutants 28 of 30, the fence-mark mutant counted as surviving)
      - 35 minutes

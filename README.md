@@ -8,7 +8,7 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of top r
 
 ## Results
 
-The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 23 and top run r22, built by `make signoff` on commit 6ad8969 (release run 1.2, [record](runs/release_1_2.rst)), and the figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit f49d15b, with an empty HOME on this machine (`ci: 8 passed, 0 failed` in 35 minutes, beside slice run 23's detailed route); the commits after it change stages that CI does not run (the trim stage), the thread count of `make signoff`, documents and `signoff/pending`. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 23 and top run r22, built by `make signoff` on commit 6ad8969 (release run 1.2, [record](runs/release_1_2.rst)), and the figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit cfa0162, with an empty HOME on this machine (`ci: 8 passed, 0 failed`), and of f49d15b; the commits after cfa0162 change documents and the text of `signoff/pending` rows. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | east return to west response | at most 6 cycles | 3 cycles | CI, `+test=workload` |
 | ledger query to answer | at most 8 cycles | 5 cycles for every slice at the top; 8 cycles in the slice bench, with answers dropped by a reset | `make model`, the slice's own assertion in every bench run, CI (`dcc_slice_tb`) |
 | unacknowledged writes of one epoch | at most 130 (interface, Memory-side link) | 129 | CI (`dcc_slice_tb`, `+test=ack_count`) |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 28 of 30 (the fence-mark mutant of entry 6 counted as surviving), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on f49d15b, release run 1.2 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 28 of 30 (the fence-mark mutant of entry 6 counted as surviving), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on cfa0162 and f49d15b, release run 1.2 |
 | coverage | 90% of lines and branches | 100% and 100% at each level (three exclusions at the top) | CI |
 | slice size | about 28,000 cells, the plan's estimate (limit 56,000) | 34,347 cells at synthesis at `WT_DEPTH` 27 (34,343 standard cells and 4 SRAMs) | CI (`make slice-synth`), slice run 23 |
 | slice timing at SS, 0.63 V, 100 C | no violation signed off | setup +5.8 ps at SS, output setup +15.0 ps; hold +6.1 ps at FF, met in both modes at every corner; slew at most 314.5 ps at SS and 313.3 ps at FF against 320 ps (estimate) | slice run 23 sign-off |
@@ -60,7 +60,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 to r22) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
 | floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice runs 21 and 23, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
 | drc coverage | slice: 45 of 221 windows (slice run 23); top: not read on top run r22 at landing (244 of 1,216 windows in top run r21) | The command checks only the windows that it draws, and which windows two draws share was not read. |
-| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in slice run 23's sign-off and in CI on f49d15b (28 of 30); it was set aside by rule in release run 1.1's second slice sign-off and in CI on 1e517d1 (29 of 30). |
+| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in slice run 23's sign-off and in CI on f49d15b and cfa0162 (28 of 30); it was set aside by rule in release run 1.1's second slice sign-off and in CI on 1e517d1 (29 of 30). |
 
 The mend of the slice's clock tree and closure stages is in the tree stage, the patch stage's leaf split and the trim stage (commits f49d15b, da0348f and 6ad8969). No script or patch of an earlier ECO or metal change was taken out of the flow for this layout: the patch stage's SRAM clock delays (commit 89350e5) still run in it and added no buffer to slice run 23.
 
@@ -76,7 +76,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit f49d15b with an empty HOME on this machine it gave `ci: 8 passed, 0 failed` in 35 minutes, beside slice run 23's detailed route, and listed the floorplan check as open with its four items.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit cfa0162 with an empty HOME on this machine it gave `ci: 8 passed, 0 failed` in 27 minutes, beside the top's sign-off and `--release` runs, and listed the floorplan check as open with its four items (the same on f49d15b, in 35 minutes).
 
 ## Make targets
 
