@@ -12,14 +12,14 @@ that a reset drops. The interface describes the mended behaviour.
 
 Release run 1.2 built a new layout of that RTL (slice run 23, top run r22) with ``make signoff`` on
 commit 6ad8969, after the slice's clock tree and closure stages were mended, and judged it with ``make
-release``. It is not a release: the slice fails only its die-area goal, and the top's sign-off and ``--release`` run had not ended when this was written.
+release``. It is not a release: the slice fails only its die-area goal, and the top its IR limit (1.698% against 1.6%, estimate), the slice's open goal and its own die-area goal.
 
 .. code-block:: text
 
    SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals
    SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals (--release)
    (top sign-off: not ended at landing)
-   (top --release: not ended at landing)
+   SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals (--release)
 
 The slice now meets setup (+5.8 ps at SS), hold (+6.1 ps at FF), port skew (37.1 ps), clock slew (46.3
 ps at TT) and slew (314.5 ps at most), and the block's clock meets core insertion (557.1 ps at SS) and

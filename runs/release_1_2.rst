@@ -277,3 +277,19 @@ The slice's ``--release`` run, started by hand at 12:26 on three jobs, ended at 
 .. code-block:: text
 
    SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's ``--release`` run, started by hand at 13:27 on six jobs, ended at 14:39:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+   fail drop/VDD: 1.6983 % (at most 1.6), 11.9 mV at u_slice3 (95.967, 65.121)
+   fail drop/VSS: 1.6959 % (at most 1.6), 11.9 mV at u_slice2 (95.967, 200.641)
+   fail dcc_slice: build/signoff/dcc_slice/report.json says OPEN
+   fail die_area_um2: 1.1968e+05 (at most 1.075e+05)
+
+Its ``report.json`` gives setup +42.6 ps at SS in func (the AXI4-Lite read data), output setup +130.5
+ps, hold +12.0 ps at FF in func and shift, port skew 12.5 ps on ``clk``, clock slew 30.1 ps at TT,
+power 212.2 mW on the workload at TT with each slice at 46.28 mW, drc on 244 of the die's 1,216
+windows, and mutants 30 of 30 (control 19 of 20). The IR limit fails as in top run r21 (1.686% and
+1.683%); it stands in ``signoff/pending``, so the whole sign-off lists it as open.

@@ -24,7 +24,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice clocks | port skew 50 ps, clock slew 60 ps at TT | port skew 37.1 ps at SS, 32.0 ps at TT and 28.5 ps at FF; clock slew 46.3 ps at TT | slice run 23 sign-off |
 | slice global route | no overflow | 0 at 46% | slice run 23 |
 | slice detailed route | no violation | 0 after 22 passes, after the patch stage's route and after the trim stage's; sign-off's routing, drc and lvs pass | slice run 23 |
-| top timing | no violation | not read at landing: the top's sign-off of top run r22 had not ended (top run r21: +47.0 ps setup at SS, +12.0 ps hold at FF) | top run r22 sign-off |
+| top timing | no violation | setup and hold met in both modes at every corner: +42.6 ps setup at SS in func, output setup +130.5 ps, +12.0 ps hold at FF; clock slew 30.1 ps at TT (estimate) | top run r22, `--release` run |
 | tap arrival spread at SS | at most 15 ps | 0.4 ps routed | `make top-clock-report`, top run r22 |
 | insertion delay | 595 ps core, 714 ps divided | 557.1 ps core at SS at the latest slice register (357.7 ps at FF); 525.3 ps divided (estimate) | `make top-clock-report`, top run r22 |
 | skew per domain | 100 ps | core 57.8 ps at SS and 45.3 ps at FF over every sink, the slices' registers included; divided 56.3 ps and 31.4 ps (estimate) | `make top-clock-report`, top run r22 |
@@ -48,7 +48,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | clock report | PASS at SS and FF (core insertion 557.1 ps, core skew 57.8 ps at SS) |
 | own checks | `own checks: failed: own-flat-timing` (reset and scan shift simulation, SLVT share, hold buffers, utilization and IR bumps pass; flat timing fails hold at FF in func only, -2.3 ps on 4 endpoints) |
 | slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` (started by hand at 12:26 UTC, three jobs) |
-| top `--release` | not ended at landing (started by hand at 13:27 UTC) |
+| top `--release` | `SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals` (started by hand at 13:27 UTC, six jobs, ended at 14:39) |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
 
@@ -59,7 +59,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | slice outline | 21,080 um2 (168.264 by 125.280 um, slice runs 21 to 23; 21,123 um2 in release run 1.0) against the locked 18,470 um2 | The slice is sized at 46% starting utilization. At 53% (slice runs 19 and 20, 147.906 by 124.200 um, 18,370 um2) global route had no overflow, but detailed route stopped at 4 markers (slice run 19) and at 2 (slice run 20, short circuits on M3 between the read tracker's packed slot clock nets and the power grid's via-stack pads), and in slice run 20 after the patch stage setup was 28.3 ps and hold 26.8 ps short ([record](runs/slice_outline.rst)). No third attempt is made. |
 | block outline | 119,677 um2 (188.136 by 636.120 um, top runs r20 to r22) against the locked 107,500 um2 | The die holds four slices of the 46% outline; with the 53% slice the top floorplan gives 106,002 um2. |
 | floorplan check | utilization setting 0.46 against 0.53, aspect setting 1.35 against 1.5, die shape 1.343:1 against 3:2, placed utilization 49.2% against at least 51% (slice runs 21 and 23, and CI) | Each item has its own row in `signoff/pending`, which waives that item alone, and `make ci` lists the step as open; any other failing item fails CI. All four follow from the 46% outline. |
-| drc coverage | slice: 45 of 221 windows (slice run 23); top: not read on top run r22 at landing (244 of 1,216 windows in top run r21) | The command checks only the windows that it draws, and which windows two draws share was not read. |
+| drc coverage | slice: 45 of 221 windows (slice run 23); top: 244 of 1,216 windows (top run r22) | The command checks only the windows that it draws, and which windows two draws share was not read. |
 | bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 counted as surviving in slice run 23's sign-off and in CI on f49d15b and cfa0162 (28 of 30); it was set aside by rule in release run 1.1's second slice sign-off and in CI on 1e517d1 (29 of 30). |
 
 The mend of the slice's clock tree and closure stages is in the tree stage, the patch stage's leaf split and the trim stage (commits f49d15b, da0348f and 6ad8969). No script or patch of an earlier ECO or metal change was taken out of the flow for this layout: the patch stage's SRAM clock delays (commit 89350e5) still run in it and added no buffer to slice run 23.
