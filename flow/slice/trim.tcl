@@ -327,8 +327,79 @@ report_corner_slacks "trim after hold swaps"
 # scan input has no cell to swap: in slice run 23 such a hop into a register
 # of the patch stage's split leaf missed hold by 5.3 ps at FF. The mend runs
 # with extra hold uncertainty, since the nets are routed again afterwards.
+#
+# The delay cell is chosen by what it costs the pin's setup, measured with the
+# cell in place: the slowest candidate that leaves the pin's setup slack at the
+# ECO margin or more. With a fixed 40 ps setup threshold, slice run 23 left
+# u_memory_issue.cmd_index[16]/D (from mem_cmd_ready; 39.1 ps of setup at SS,
+# 5.1 ps of hold at FF) without a cell, and flat timing read -2.3 ps there at
+# FF. An HB1xp67 in front of it costs about 31 ps of setup at SS and gives
+# about 12 ps of hold at FF (placement estimate on slice run 23's final
+# database). A pin that no candidate serves keeps its miss and is named.
+proc trim_mend_hold_misses {setup_margin} {
+  set candidates {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL}
+  set mended 0
+  set left {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach pin_name [lsort -unique [concat [hold_violations SS] [hold_violations FF]]] {
+      if {$pin_name ni $left} {
+        lappend pins $pin_name
+      }
+    }
+    if {![llength $pins]} break
+    foreach pin_name $pins {
+      set pin [get_pins $pin_name]
+      set before [get_property $pin slack_max]
+      if {$before < $setup_margin} {
+        puts [format "hold mend: %s keeps its miss, setup slack %.1f ps" $pin_name $before]
+        lappend left $pin_name
+        continue
+      }
+      # Place the delay cell at the pin itself. At an SRAM's origin it drove
+      # the wire to a write data pin 65 um away with 390 ps of slew, and setup
+      # fell by 280 ps (slice run 15).
+      set db_pin [sta::sta_to_db_pin $pin]
+      set original [$db_pin getNet]
+      lassign [$db_pin getAvgXY] found x y
+      # The command appends a number to the names that it is given.
+      set buffer [insert_buffer -buffer_cell [lindex $candidates 0] -net [$original getName] -load_pins [list $pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "hold_trim_$mended" -net_name "hold_trim_net_$mended"]
+      set inst [sta::sta_to_db_inst $buffer]
+      set chosen ""
+      foreach cell $candidates {
+        if {[[$inst getMaster] getName] ne $cell} {
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        set after [get_property [get_pins $pin_name] slack_max]
+        if {$after >= $setup_margin} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        # Take the cell out again and join the pin to its old net
+        set new_net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        $db_pin disconnect
+        $db_pin connect $original
+        odb::dbNet_destroy $new_net
+        puts [format "hold mend: %s keeps its miss, setup slack %.1f ps, %.1f ps with the fastest delay cell" \
+          $pin_name $before $after]
+        lappend left $pin_name
+        continue
+      }
+      puts [format "hold mend: %s in front of %s, setup slack %.1f ps before and %.1f ps after" \
+        $chosen $pin_name $before $after]
+      incr mended
+    }
+  }
+  puts "hold mend: $mended delay cells put in front of hold misses"
+  return $mended
+}
 set_clock_uncertainty -hold [expr {10 + $trim_mend_margin}] [get_clocks clk]
-mend_hold_misses trim
+trim_mend_hold_misses $eco_setup_margin
 set_clock_uncertainty -hold 10 [get_clocks clk]
 report_corner_slacks "trim after hold mend"
 
