@@ -58,18 +58,35 @@ foreach inst [$block getInsts] {
 
 # Hold misses between core clock registers, as endpoint pins
 # Paths that the divided AXI4-Lite clock launches or captures are left to the
-# hold stage, which repairs them one mode and corner at a time.
-proc hold_misses {} {
-  set pins {}
+# hold stage, which repairs them one mode and corner at a time. A slice's
+# input pin misses with the extra margin given: the slice's Liberty view
+# reads hold at its inputs about 25 ps better than flat timing of both
+# netlists does (release run 1.3, top run r23 at FF: the top read 23.1 ps at
+# u_slice0/mem_cmd_ready where flat timing read -2.3 ps at the registers
+# behind it, 26.0 against -0.7 ps at fab_out_ready and 26.3 against 1.1 ps at
+# mem_rd_data[561]). The registers behind those inputs sit on late clock
+# leaves of the slice; which part of the view's arcs gives the difference was
+# not traced.
+proc hold_misses {slice_margin} {
+  set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $slice_margin] {
     set start_clock [get_property $path startpoint_clock]
     set end_clock [get_property $path endpoint_clock]
     if {$start_clock eq "" || $end_clock eq ""} continue
     if {[get_property $start_clock name] ne "clk" || [get_property $end_clock name] ne "clk"} continue
     set pin [get_property $path endpoint]
     if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-    lappend pins [get_full_name $pin]
+    lappend ends [list [get_full_name $pin] [get_property $path slack]]
+  }
+  set pins {}
+  foreach end $ends {
+    lassign $end name slack
+    if {$slack >= 0} {
+      set cell [get_cells -of_objects [get_pins $name]]
+      if {[get_property $cell ref_name] ne "dcc_slice"} continue
+    }
+    lappend pins $name
   }
   return [lsort -unique $pins]
 }
@@ -96,11 +113,12 @@ if {![dict size $setup_ss]} {
 # input 4.9 ps worse than sign-off did.
 global_route -start_incremental
 set hold_margin [expr {[info exists ::env(TOP_PATCH_HOLD_MARGIN)] ? $::env(TOP_PATCH_HOLD_MARGIN) : 12}]
+set slice_input_margin [expr {[info exists ::env(TOP_PATCH_SLICE_INPUT_MARGIN)] ? $::env(TOP_PATCH_SLICE_INPUT_MARGIN) : 20}]
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 set mended 0
 for {set round 1} {$round <= 3} {incr round} {
-  set pins [hold_misses]
-  puts "patch: round $round, [llength $pins] hold misses with a margin of $hold_margin ps"
+  set pins [hold_misses $slice_input_margin]
+  puts "patch: round $round, [llength $pins] hold misses with a margin of $hold_margin ps, $slice_input_margin ps more at slice inputs"
   if {![llength $pins]} break
   foreach pin_name $pins {
     set pin [get_pins $pin_name]
