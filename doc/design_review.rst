@@ -106,13 +106,16 @@ took many runs to close.
      - The root drives a strip branch delayed to match the slices' register arrival within 20 ps.
      - ``make top-clock-report``, ``make own-flat-timing``
      - pass in release run 1.0 (top run r19): top registers 2.1 ps and ledger SRAMs 2.3 ps at worst,
-       flat hold +1.5 ps
+       flat hold +1.5 ps; pass in release run 1.3 (top run r23, the RTL of b200bba): top registers 5.7
+       ps and ledger SRAMs 17.6 ps at SS, flat hold +6.1 ps at FF
    * - DR-12
      - The IR split gave the top too little. The top's drop from the bumps is most of the total.
      - serious
      - Top 1.6%, slice 0.4%, bumps at most 50 um apart, sign-off fed at the straps under each bump.
      - sign-off's ir at both levels
-     - pass in release run 1.0: slice 0.363%, top 1.368%
+     - pass in release run 1.0: slice 0.363%, top 1.368%; fails in release run 1.3 (the RTL of b200bba,
+       each slice at 46.28 mW with its SRAMs at the specification's powers): slice 0.334%, top 1.698%
+       (VDD), listed among the open items
    * - DR-13
      - When four slices ask the ledger in one cycle, the last answer comes about 13 cycles after
        its request.

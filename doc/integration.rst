@@ -7,11 +7,12 @@ instance is the same hard macro with the same views, and no instance depends on 
 give what you must arrange around one instance. Ports and registers are in the interface description,
 and the derivations behind the budgets are in the specification.
 
-Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 23 and
-top run r22, built by ``make signoff`` on commit 6ad8969 into ``build/dcc_slice`` and ``build/dcc``
-(release run 1.2). It is not signed off: the README lists the items that it misses. Release run 1.0
-(``make signoff`` on a clean checkout of commit d75db13, slice run 18 and top run r19) is the layout of
-the RTL before the mends; the figures below that name it were not read again on release run 1.2.
+Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 24 and
+top run r23, built by ``make signoff`` on commit 719b6a6 and, from the top's patch stage, by the same
+commands on commit a39458e, into ``build/dcc_slice`` and ``build/dcc`` (release run 1.3). It is not
+signed off: the README lists the items that it misses. Release run 1.0 (``make signoff`` on a clean
+checkout of commit d75db13, slice run 18 and top run r19) is the layout of the RTL before the mends; the
+figures below that name it were not read again on release run 1.3.
 
 Placing the block
 -----------------
@@ -24,8 +25,8 @@ block's owner.
    :widths: 30 35 35
 
    * - Item
-     - ``dcc`` (top run r22)
-     - ``dcc_slice`` (slice run 23)
+     - ``dcc`` (top run r23)
+     - ``dcc_slice`` (slice run 24)
    * - outline (LEF ``SIZE``)
      - 188.136 by 636.12 um (187.758 by 638.28 um in release run 1.0)
      - 168.264 by 125.28 um (167.886 by 125.82 um in release run 1.0)
@@ -42,7 +43,7 @@ block's owner.
      - M1 to M9 over the whole outline
      - M1 to M6 over the whole outline
 
-The 24 instances take 2.872 mm2 (top run r22; 2.876 mm2 in release run 1.0). The LEF obstructs every metal layer over the outline, so none of
+The 24 instances take 2.872 mm2 (top run r23; 2.876 mm2 in release run 1.0). The LEF obstructs every metal layer over the outline, so none of
 your wires may cross the block. Bring them to the pins on its west and east edges.
 
 Place the block as it is (R0) or mirrored (MX, MY or R180). Never rotate it by 90 degrees, because its
@@ -53,7 +54,7 @@ mirrored slices needed a 0.012 um shift for this (see the specification, section
 
 Inside, slices 0 and 1 are placed R0 at x 9.936 um and y 509.184 and 374.016 um, and slices 2 and 3 MX
 at y 136.920 and 1.752 um. The strip between slices 1 and 2 holds the two ledger SRAMs, the top logic
-and the clock root (top run r22).
+and the clock root (top run r23).
 
 The GDS of both levels contains empty cells for the 18 SRAMs, because the kit models them
 (``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram7_256x256`` and ``fakeram_256x128``) by LEF and
@@ -172,7 +173,7 @@ run north and south to a branch buffer in each of the channels between slices 0 
 slices 2 and 3, and each branch drives the taps of its two slices. Every tap is a slice's ``clk``
 pin, on the tap line at x 94.068 um, and each slice builds its own tree below it. The table gives the
 arrival from the block's ``clk`` pin at each tap, after extraction, from ``make top-clock-report`` on
-top run r22 (slice run 23's views, the layout of the RTL of b200bba):
+top run r23 (slice run 24's views, the layout of the RTL of b200bba):
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,7 @@ top run r22 (slice run 23's views, the layout of the RTL of b200bba):
      - 149.9 ps
    * - ``u_slice2/clk``
      - 94.068, 199.53
-     - 224.4 ps
+     - 224.3 ps
      - 149.9 ps
    * - ``u_slice3/clk``
      - 94.068, 64.36
@@ -201,7 +202,7 @@ top run r22 (slice run 23's views, the layout of the RTL of b200bba):
 
 The registers' arrival, from the same report. Every figure counts from the block's ``clk`` pin; a
 slice's registers count from its tap plus their own arrival from the slice's ``clk`` pin, which slice
-run 23's views give as 275.1 to 332.5 ps at SS (mean 295.3 ps) and 162.5 to 207.4 ps at FF (mean
+run 24's views give as 275.1 to 332.5 ps at SS (mean 295.3 ps) and 162.5 to 207.4 ps at FF (mean
 178.5 ps).
 
 .. list-table::
@@ -221,7 +222,7 @@ run 23's views give as 275.1 to 332.5 ps at SS (mean 295.3 ps) and 162.5 to 207.
      - 312.4 to 357.7 ps
      -
    * - slices' registers from ``clk``, mean (taps and slice tree)
-     - 519.7 ps
+     - 519.6 ps
      - 328.5 ps
      -
    * - top registers from ``clk``, earliest to latest (mean)
@@ -241,8 +242,8 @@ run 23's views give as 275.1 to 332.5 ps at SS (mean 295.3 ps) and 162.5 to 207.
      - 8.3 ps
      - 20 ps
    * - ledger SRAMs against the slices'
-     - 17.5 ps
-     - 11.7 ps
+     - 17.6 ps
+     - 11.8 ps
      - 20 ps
    * - divided insertion delay
      - 525.3 ps
@@ -261,10 +262,10 @@ SS) took each slice as one sink at its mean and did not judge the slices' earlie
 registers.
 
 Your clock tree sees each instance's ``clk`` pin as one sink. The top's registers take the edge 510.7
-to 547.1 ps after that pin at SS (321.3 to 354.9 ps at FF), and the slices' registers 519.7 ps after it
+to 547.1 ps after that pin at SS (321.3 to 354.9 ps at FF), and the slices' registers 519.6 ps after it
 on average (328.5 ps at FF). The top registers' mean is the reference of the block's port budgets
 below; the figures that ``make views`` read in release run 1.0 (534.2 ps at SS and 339.0 ps at FF in
-``func``, 550.9 and 346.8 ps in ``shift``) were not read again on top run r22. Balance your tree so that
+``func``, 550.9 and 346.8 ps in ``shift``) were not read again on top run r23. Balance your tree so that
 your registers on the block's ports are clocked together with the block's registers, or take the
 difference into your budgets. Note that the clock tree path attributes of the block's Liberty views
 end at the divider's register and at the slices' clock pins, well before the other registers (152.6
@@ -395,7 +396,13 @@ channel register's clock-to-output, a channel wire under 10 um and the arrival d
 strip branch and the slices' registers, about 150 ps of its 600 ps. Tap arrival cancels out there,
 because the strip branch is matched to the slices' registers rather than to the taps. Every slice
 input has a minimum delay of 15 ps, which the top's port buffer and wire, or its channel register,
-exceed at FF. A top with a shorter path must pad it on its own side.
+exceed at FF. A top with a shorter path must pad it on its own side. The block's own top pads more:
+its patch stage keeps at least 32 ps of hold at FF, as the top reads it with the slice's Liberty view,
+at every slice input pin, since flat timing of both netlists read hold at those inputs about 25 ps worse
+than that view did (23.1 against -2.3 ps behind ``mem_cmd_ready``, release run 1.3). The block's own
+Liberty views are written from the top with the slices' views inside, so they may read hold at the
+block's memory and fabric inputs better than flat timing in the same way; this was not measured. Keep
+the minimum input delays of the interface rather than a smaller figure read from the views.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -411,29 +418,29 @@ Timing results
      - Run
    * - ``dcc_slice``
      - ``func``
-     - +4.6 ps at SS
-     - +3.4 ps at FF
-     - s18b
+     - +0.1 ps at SS
+     - +6.1 ps at FF
+     - slice run 24
    * - ``dcc_slice``
      - ``shift``
-     - +9,004.6 ps at SS
-     - +3.4 ps at FF
-     - s18b
+     - +9,005.5 ps at SS
+     - +6.1 ps at FF
+     - slice run 24
    * - ``dcc``
      - ``func``
-     - +7.4 ps at SS
-     - +6.6 ps at FF
-     - t24
+     - +42.6 ps at SS
+     - +12.0 ps at FF
+     - top run r23
    * - ``dcc``
      - ``shift``
-     - +4,972.8 ps at SS
-     - +6.6 ps at FF
-     - t24
+     - +4,965.9 ps at SS
+     - +12.0 ps at FF
+     - top run r23
    * - both levels flat, 5% OCV
      - both
-     - +7.4 ps at SS
-     - +2.0 ps at FF
-     - ``make own-flat-timing`` on s18b and t24
+     - +7.7 ps at SS
+     - +6.1 ps at FF
+     - ``make own-flat-timing`` on slice run 24 and top run r23
 
 Sign-off timed SS, TT and FF in each mode with extracted parasitics and 5% OCV (10% on the SRAMs).
 
@@ -484,15 +491,15 @@ apart, or reach fewer straps, gives a larger drop than these figures.
    * - Item
      - Figure
      - Run
-   * - one slice, on the workload at TT
-     - 37.27 mW
-     - s18b
-   * - the block, each slice at 37.27 mW
-     - 165.33 mW
-     - t24
+   * - one slice, on the workload at TT, with its SRAMs at the specification's powers
+     - 46.28 mW
+     - slice run 24
+   * - the block, each slice at 46.28 mW
+     - 212.2 mW
+     - top run r23
    * - 24 blocks
-     - about 3.97 W
-     - from t24
+     - about 5.09 W
+     - from top run r23
 
 The IR-drop limit of 2% per rail is shared out between the levels, because their drops add. The top
 takes 1.6% and each slice 0.4%.
@@ -502,18 +509,21 @@ takes 1.6% and each slice 0.4%.
    :widths: 16 28 28 28
 
    * - Rail
-     - Top (limit 1.6%), t24
-     - Slice (limit 0.4%), s18b
+     - Top (limit 1.6%), top run r23
+     - Slice (limit 0.4%), slice run 24
      - Sum (limit 2%)
    * - VDD
-     - 1.37% (9.58 mV)
-     - 0.353% (2.47 mV)
-     - 1.72%
+     - 1.698% (11.9 mV), over the limit
+     - 0.334% (2.34 mV)
+     - 2.03%, over the limit
    * - VSS
-     - 1.35% (9.48 mV)
-     - 0.363% (2.54 mV)
-     - 1.72%
+     - 1.696% (11.9 mV), over the limit
+     - 0.328% (2.30 mV)
+     - 2.02%, over the limit
 
+These are estimates: each slice counts with 46.28 mW, of which 19.40 mW are its SRAMs at the
+specification's powers, and the top's grid was not widened for that power (release run 1.0, with the
+SRAMs' Liberty figures, read 1.37% and 0.353%). The top's figures stand among the README's open items.
 The sum adds each level's worst point, which need not lie at the same place, so it bounds the drop
 from above. Each slice's current enters the top's grid where its M6 pins meet the top's M7 straps,
 which is why the two extra M7 straps stand beside the tap line.
@@ -691,5 +701,5 @@ RTL freeze
 
 The RTL is frozen at commit b200bba. A change to ``rtl/`` after the freeze is made only for a fault that a test
 or a sign-off run finds, and the README names it with its commit. The layouts of release 1.0 (slice
-run 18, top run r19) are of the RTL of c4e2c64. The layout of b200bba is slice run 23 and top run r22
-(release run 1.2), which is not signed off (see the README's open items).
+run 18, top run r19) are of the RTL of c4e2c64. The layout of b200bba is slice run 24 and top run r23
+(release run 1.3), which is not signed off (see the README's open items).

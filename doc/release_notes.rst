@@ -10,21 +10,25 @@ with the clock stopped left the slices' ports active, a fence could complete wit
 unacknowledged once 256 were outstanding, and the slice's ledger-latency assertion fired on an answer
 that a reset drops. The interface describes the mended behaviour.
 
-Release run 1.2 built a new layout of that RTL (slice run 23, top run r22) with ``make signoff`` on
-commit 6ad8969, after the slice's clock tree and closure stages were mended, and judged it with ``make
-release``. It is not a release: the slice fails only its die-area goal, and the top its IR limit (1.698% against 1.6%, estimate), the slice's open goal and its own die-area goal.
+Release run 1.3 built a new layout of that RTL (slice run 24, top run r23) with ``make signoff`` on
+commit 719b6a6 and, from the top's patch stage, the same commands on commit a39458e, after the slice's
+clock tree and closure stages and the top's patch stage were mended, and judged it with the commands of
+``make release``. It is not a release: the slice fails only its die-area goal, and the top its IR limit
+(1.698% against 1.6%, estimate), the slice's open goal and its own die-area goal.
 
 .. code-block:: text
 
    SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals
    SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals (--release)
-   (top sign-off: not ended at landing)
+   SIGNOFF OPEN dcc (not signed off): 26 passed; open: ir, levels, goals
    SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals (--release)
 
-The slice now meets setup (+5.8 ps at SS), hold (+6.1 ps at FF), port skew (37.1 ps), clock slew (46.3
-ps at TT) and slew (314.5 ps at most), and the block's clock meets core insertion (557.1 ps at SS) and
-core skew (57.8 ps at SS, 45.3 ps at FF). Flat timing misses hold at FF by 2.3 ps on four endpoints (each slice's memory command ready input to one command index register), against -8.2 ps on 49 endpoints before. Release run 1.1 (slice run 22, top run r21) had
-missed each of these; its record keeps those figures.
+The slice meets setup (+0.1 ps at SS), hold (+6.1 ps at FF), port skew (37.1 ps), clock slew (46.3 ps
+at TT) and slew (314.4 ps at most), the block's clock meets core insertion (557.1 ps at SS) and core
+skew (57.8 ps at SS, 45.3 ps at FF), and flat timing of both levels meets setup (+7.7 ps at SS) and
+hold (+6.1 ps at FF in both modes). Release run 1.1 (slice run 22, top run r21) had missed each of
+these, and release run 1.2 (slice run 23, top run r22) flat hold at FF (-2.3 ps on four endpoints);
+their records keep those figures.
 
 So release 1.0 remains the last release, with the faults above.
 

@@ -1171,9 +1171,9 @@ that.
 The core insertion is set by the latest sink, a top register or a slice's latest register at its tap
 plus its own tree, and the core skew spans every sink, the slices' earliest and latest registers
 included. The strip's tree is LVT and its delay buffers SLVT, so its branches slow from FF to SS as the
-slices' trees do and can be balanced to the slices' registers at both corners. Top run r22 (on slice
-run 23's views, the layout of the RTL of b200bba) has its taps at 224.2 to 224.6 ps at SS, its top
-registers within 5.7 ps (SS) and 8.3 ps (FF) of the slices' mean and its ledger SRAM clocks within 17.5
+slices' trees do and can be balanced to the slices' registers at both corners. Top run r23 (on slice
+run 24's views, the layout of the RTL of b200bba) has its taps at 224.2 to 224.6 ps at SS, its top
+registers within 5.7 ps (SS) and 8.3 ps (FF) of the slices' mean and its ledger SRAM clocks within 17.6
 ps, against 20 ps. Its core insertion is 557.1 ps at SS, against 595 ps, and its core skew 57.8 ps at
 SS and 45.3 ps at FF, against 100 ps; the slices' registers spread from 275.1 to 332.5 ps after the tap
 at SS, inside the 400 ps budget above for the latest. Top run r19 (release run 1.0) had its latest top
@@ -1237,7 +1237,10 @@ The minimum input delay of every slice port is 15 ps. Each slice input passes th
 and column wire, or its channel register's clock-to-output, after the top's mean arrival, estimated
 at more than 15 ps at FF and checked by flat timing. The slice's hold repair therefore pads its
 input registers only beyond those 15 ps, and a top whose path is shorter must pad it on its own
-side.
+side. Flat timing read hold at the slices' input pins about 25 ps worse than the top did with the
+slice's Liberty view (release run 1.3: 23.1 ps in the top against -2.3 ps behind ``mem_cmd_ready``), so
+the top's patch stage keeps 20 ps more hold margin at every slice input pin than elsewhere, 32 ps at
+FF as the top reads it.
 
 On a slice-to-top port the top's part is its channel register's clock-to-output, a channel wire under
 10 um and the 20 ps arrival difference between the strip branch and the slices' registers, or, in the

@@ -10,10 +10,12 @@ did not measure it.
 Current layouts
 ---------------
 
-The RTL is frozen at commit b200bba. Its layout is slice run 23 and top run r22, built by ``make
-signoff`` on commit 6ad8969 (`Release run 1.2 <release_1_2.rst>`_), whose figures are in the rows of
-those runs below and in the README. Slice run 22 and top run r21 (`Release run 1.1 <release_1_1.rst>`_)
-are the layout of the same RTL before the slice's clock tree and closure stages were mended. The table that follows is release run 1.0's, of the RTL of c4e2c64,
+The RTL is frozen at commit b200bba. Its layout is slice run 24 and top run r23, built by ``make
+signoff`` on commit 719b6a6 and, from the top's patch stage, by the same commands on commit a39458e
+(`Release run 1.3 <release_1_3.rst>`_), whose figures are in the rows of those runs below and in the
+README. Slice run 23 and top run r22 (`Release run 1.2 <release_1_2.rst>`_) are the layout before the
+flat hold mend, and slice run 22 and top run r21 (`Release run 1.1 <release_1_1.rst>`_) the layout of the
+same RTL before the slice's clock tree and closure stages were mended. The table that follows is release run 1.0's, of the RTL of c4e2c64,
 before the mends.
 
 Release run 1.0 (`Release run 1.0 <release_1_0.rst>`_) is ``make signoff`` and ``make release`` on a
@@ -628,8 +630,30 @@ Run table
      - +12.0 (FF) at sign-off, met in both modes at every corner; flat: -2.3 (FF, func, 4 endpoints)
      - -
      - 2 after the route (eight passes), 0 after the patch stage (274 nets, 138 delay cells)
-     - sign-off not ended at landing; clock report passes (core insertion 557.1 ps, core skew 57.8 ps); tap spread 0.4 ps
+     - ``--release``: ``SIGNOFF FAIL`` (ir 1.698% against 1.6%; levels, goals); the whole sign-off of
+       ``make signoff`` did not end (the session stopped in its drc); clock report passes (core
+       insertion 557.1 ps, core skew 57.8 ps); tap spread 0.4 ps
      - `Release run 1.2 <release_1_2.rst>`_
+   * - slice run 24 (slice run 23 from its trim stage: ``make signoff`` on 719b6a6, ten threads)
+     - trim stage to views, whole sign-off
+     - +2.8 after the trim stage; sign-off +0.1 (setup, ``mem_cmd_ready`` to ``cmd_index[16]`` through the
+       trim's delay cell), +11.7 (output setup)
+     - -
+     - +6.1 (FF) after the trim stage; sign-off +6.1 (FF), met at every corner
+     - 0
+     - 0 after the trim stage's route (seven passes); routing, drc (45 of 221 windows) and lvs pass
+     - ``SIGNOFF OPEN`` (goals); port skew 37.1 ps; clock slew 46.3 ps at TT; IR VDD 0.334% at 46.28 mW
+     - `Release run 1.3 <release_1_3.rst>`_
+   * - top run r23 (``make signoff`` on 719b6a6 from synthesis, slice run 24's views; patch stage and after again on a39458e; ten threads)
+     - synthesis to views, whole sign-off, clock report, own checks
+     - +42.6 at sign-off (SS, func), met at every corner
+     - -
+     - +12.0 (FF) at sign-off, met in both modes at every corner; flat: +6.1 (FF, func and shift; -2.3
+       on 11 endpoints after the first patch)
+     - -
+     - 2 after the route (eight passes), 0 after the patch stage (586 nets, 294 delay cells)
+     - ``SIGNOFF OPEN`` (open: ir 1.698% against 1.6%, levels, goals); ``--release``: ``SIGNOFF FAIL`` on the same; clock report passes (core insertion 557.1 ps, core skew 57.8 ps); tap spread 0.4 ps
+     - `Release run 1.3 <release_1_3.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure
@@ -780,8 +804,8 @@ Slice run 18 passed a whole run of ``signoff run signoff/dcc_slice.toml`` (folde
 a whole run of ``signoff run signoff/dcc.toml`` (folder t24). Top run r14's whole runs passed every
 check but ir and levels (folders t20 and t21), and levels failed there only on a stale slice folder and
 then on a stale pending row (`Slice trim stage <slice_trim.rst>`_). Earlier runs were judged group by group, and the function group runs
-in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote in release run 1.0 (slice run 18 and
-top run r19). ``make signoff``, which builds both levels and signs them off in one go, ran end to end in
+in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote last, in release run 1.3
+(slice run 24 and top run r23). ``make signoff``, which builds both levels and signs them off in one go, ran end to end in
 signoff run m1 and in release run 1.0.
 
 CI runs
@@ -798,6 +822,10 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - 020b207
+     - ``ci: 8 passed, 0 failed`` (slice mutants 29 of 30, the fence-mark mutant proved equivalent)
+     - 15 minutes
+     - top run r23's sign-off and ``--release`` run
    * - cfa0162
      - ``ci: 8 passed, 0 failed`` (slice mutants 28 of 30, the fence-mark mutant counted as surviving)
      - 27 minutes
@@ -881,7 +909,8 @@ fence-mark mutant of entry 6 (slice 24 in that draw, slice 23 above) was not pro
 counts as surviving, beside the index SRAM enable (slice 14 in that draw). In the second sign-off run
 and in CI on 1e517d1 the command set it aside by rule and drew another, which gave 29 of 30. In CI on
 f49d15b and in slice run 23's sign-off it counted as surviving again (28 of 30, survivor 24 beside
-survivor 14). No run of the bench was added for it, since a free entry's flags cannot reach a port; it
+survivor 14), and in slice run 24's sign-off and CI on 020b207 the command proved it equivalent (29 of
+30, survivor 14 alone). No run of the bench was added for it, since a free entry's flags cannot reach a port; it
 is listed as a weakness of the bench.
 
 Slice control mutant 106 is caught by the write-hit rate check of ``+test=workload`` (398 writes per 1000
