@@ -24,7 +24,8 @@ uncertainty, but asked for 40 ps of setup slack first, and the pin had 39.1 ps.
 A probe on slice run 23's final database (the routed parasitics) listed every hold endpoint at FF that
 an input port reaches with less than 25 ps of slack (242), with its setup slack at SS: only
 ``cmd_index[16]`` (5.1 ps of hold) was under 8 ps, and its neighbours ``cmd_id[5]`` and ``cmd_id[6]``
-had 8.7 ps of hold but only 17.7 and 16.3 ps of setup. In flat timing these read 1.3 ps.
+had 8.7 ps of hold but only 17.7 and 16.3 ps of setup. Flat timing of release run 1.2 read them at
+1.3 to 2.7 ps.
 
 Attempt 2: the slice's trim (commit 719b6a6)
 --------------------------------------------
