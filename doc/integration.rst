@@ -8,8 +8,9 @@ give what you must arrange around one instance. Ports and registers are in the i
 and the derivations behind the budgets are in the specification.
 
 Figures name the run that made them. The layout of the frozen RTL (commit b200bba) is slice run 24 and
-top run r23, built by ``make signoff`` on commit 719b6a6 and, from the top's patch stage, by the same
-commands on commit a39458e, into ``build/dcc_slice`` and ``build/dcc`` (release run 1.3). It is not
+top run r23 (release run 1.3), the flow of commits 719b6a6 and a39458e, which ``make signoff`` on
+commit ff7ebc0 builds from an empty folder into ``build/dcc_slice`` and ``build/dcc`` (signoff run m2,
+every figure the same). It is not
 signed off: the README lists the items that it misses. Release run 1.0 (``make signoff`` on a clean
 checkout of commit d75db13, slice run 18 and top run r19) is the layout of the RTL before the mends; the
 figures below that name it were not read again on release run 1.3.

@@ -13,8 +13,10 @@ that a reset drops. The interface describes the mended behaviour.
 Release run 1.3 built a new layout of that RTL (slice run 24, top run r23) with ``make signoff`` on
 commit 719b6a6 and, from the top's patch stage, the same commands on commit a39458e, after the slice's
 clock tree and closure stages and the top's patch stage were mended, and judged it with the commands of
-``make release``. It is not a release: the slice fails only its die-area goal, and the top its IR limit
-(1.698% against 1.6%, estimate), the slice's open goal and its own die-area goal.
+``make release``. ``make signoff`` and ``make release`` on commit ff7ebc0 in an empty build folder
+(signoff run m2) built the same layout from synthesis and gave the verdicts below again. It is not a
+release: the slice fails only its die-area goal, and the top its IR limit (1.698% against 1.6%,
+estimate), the slice's open goal and its own die-area goal.
 
 .. code-block:: text
 

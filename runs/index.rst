@@ -13,7 +13,8 @@ Current layouts
 The RTL is frozen at commit b200bba. Its layout is slice run 24 and top run r23, built by ``make
 signoff`` on commit 719b6a6 and, from the top's patch stage, by the same commands on commit a39458e
 (`Release run 1.3 <release_1_3.rst>`_), whose figures are in the rows of those runs below and in the
-README. Slice run 23 and top run r22 (`Release run 1.2 <release_1_2.rst>`_) are the layout before the
+README. ``make signoff`` and ``make release`` on commit ff7ebc0 in an empty build folder (signoff run
+m2) built both levels again from synthesis with the same figures and verdicts. Slice run 23 and top run r22 (`Release run 1.2 <release_1_2.rst>`_) are the layout before the
 flat hold mend, and slice run 22 and top run r21 (`Release run 1.1 <release_1_1.rst>`_) the layout of the
 same RTL before the slice's clock tree and closure stages were mended. The table that follows is release run 1.0's, of the RTL of c4e2c64,
 before the mends.
@@ -654,6 +655,17 @@ Run table
      - 2 after the route (eight passes), 0 after the patch stage (586 nets, 294 delay cells)
      - ``SIGNOFF OPEN`` (open: ir 1.698% against 1.6%, levels, goals); ``--release``: ``SIGNOFF FAIL`` on the same; clock report passes (core insertion 557.1 ps, core skew 57.8 ps); tap spread 0.4 ps
      - `Release run 1.3 <release_1_3.rst>`_
+   * - signoff run m2 (``make signoff`` and ``make release`` on ff7ebc0, empty build folder, ten threads)
+     - both levels from synthesis, whole sign-off, clock report, own checks, ``--release`` at each level
+     - as slice run 24 and top run r23, figure for figure
+     - 0
+     - as slice run 24 and top run r23
+     - 0
+     - 0 after the slice's route (22 passes, the same counts as slice run 23), its patch and trim
+       stages; top: 2 after the route, 0 after the patch stage (586 nets, 294 delay cells)
+     - ``SIGNOFF OPEN`` (slice: goals; top: ir, levels, goals); ``--release``: ``SIGNOFF FAIL`` on the
+       same; clock report passes
+     - `Release run 1.3 <release_1_3.rst>`_
    * - signoff run m1 (``make signoff`` on a clean clone of dc6a549, with b3dbcf2 after the first attempt)
      - both levels, whole sign-off, clock report, own checks
      - as slice run 18 and top run r17, figure for figure
@@ -804,9 +816,10 @@ Slice run 18 passed a whole run of ``signoff run signoff/dcc_slice.toml`` (folde
 a whole run of ``signoff run signoff/dcc.toml`` (folder t24). Top run r14's whole runs passed every
 check but ir and levels (folders t20 and t21), and levels failed there only on a stale slice folder and
 then on a stale pending row (`Slice trim stage <slice_trim.rst>`_). Earlier runs were judged group by group, and the function group runs
-in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote last, in release run 1.3
-(slice run 24 and top run r23). ``make signoff``, which builds both levels and signs them off in one go, ran end to end in
-signoff run m1 and in release run 1.0.
+in CI. ``runs/signoff.csv`` is the file that ``signoff run --record`` wrote in release run 1.3 (slice
+run 24 and top run r23); signoff run m2 wrote it again unchanged. ``make signoff``, which builds both
+levels and signs them off in one go, ran end to end from an empty build folder in signoff run m1, in
+release run 1.0 and in signoff run m2.
 
 CI runs
 -------
@@ -822,6 +835,10 @@ listed the floorplan check as open (the slice's 46% starting utilization against
      - Result
      - Time
      - Beside it on the machine
+   * - ff7ebc0
+     - ``ci: 8 passed, 0 failed`` (slice mutants 29 of 30, the fence-mark mutant proved equivalent)
+     - 15 minutes
+     - signoff run m2's slice synthesis and tree stages
    * - 020b207
      - ``ci: 8 passed, 0 failed`` (slice mutants 29 of 30, the fence-mark mutant proved equivalent)
      - 15 minutes

@@ -246,8 +246,77 @@ The top's ``--release`` run, started by hand at 16:55 on six jobs, ended at 17:4
 It fails on the two IR items (1.698% and 1.696%), on the slice's open verdict and on the block's
 die-area goal (119,677 um2 against 107,500 um2), each of which stands in ``signoff/pending``.
 
+Rebuild: signoff run m2
+-----------------------
+
+Signoff run m2 is ``make signoff`` on commit ff7ebc0 in an empty build folder, from 18:51 UTC on
+2026-12-27, and ``make release`` on what it built. It rebuilt both levels from synthesis at the pinned
+thread counts; no stage's inputs differ by content from slice run 24's and top run r23's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - slice synthesis, floorplan, placement, tree
+     - 19:02
+     - tree repair: setup +8.1 ps at SS, hold +8.1 ps at SS and +7.8 ps at FF, as in slice run 23
+   * - slice global route
+     - 19:09
+     - setup -4.4 ps at SS, hold +9.6 ps at SS and +1.0 ps at FF, as in slice run 23
+   * - slice detailed route
+     - 20:35
+     - 0 violations after 22 passes, the same counts pass by pass as slice run 23; setup -63.2 ps at SS
+   * - slice eco
+     - 20:37
+     - 1,100 threshold swaps, SLVT 8.0%; setup +5.1 ps at SS, hold -1.4 ps at FF
+   * - slice patch
+     - 21:05
+     - 12 cells added, 30 nets changed; the first route session stopped on DRT-1231 at one scan pin and
+       the second ended at 0 markers, as in slice run 23; setup +4.9 ps at SS, hold -5.3 ps at FF
+   * - slice trim
+     - 21:31
+     - 5 leaves split, 7 cells resized, the delay cell in front of ``cmd_index[16]``; 0 markers; setup
+       +2.8 ps at SS, hold +9.9 ps at SS and +6.1 ps at FF, as in slice run 24
+   * - slice final, GDS, views
+     - 21:38
+     - registers' clock arrival 275.1 to 332.5 ps at SS and 204.7 to 252.8 ps at TT, as in slice run 24
+   * - slice sign-off (four jobs, beside the top's flow)
+     - 22:25
+     - ``SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals``
+   * - top flow from synthesis
+     - 22:24
+     - 2 markers after the route's eight passes; patch 294 delay cells, 586 nets changed, 0 markers;
+       as in top run r23
+   * - ``make release``, started at 22:34 beside the top's sign-off
+     - 23:29
+     - slice (ended 23:07): ``SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals``;
+       top: ``SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals``
+   * - top sign-off (four jobs)
+     - 23:40
+     - ``SIGNOFF OPEN dcc (not signed off): 26 passed; open: ir, levels, goals``
+   * - clock report
+     - before 23:43
+     - PASS at SS and FF, every figure as in top run r23 (core insertion 557.1 ps, core skew 57.8 ps at
+       SS)
+   * - own checks
+     - 00:18 on 2026-12-28
+     - every check passes, with the figures quoted above for the first build (flat hold +6.1 ps at FF
+       in both modes, setup +7.7 ps at SS, SLVT 7.4%, hold buffers 3.73%); ``make signoff`` ended
+       with no failed step
+
+Every figure that the two sign-offs' ``report.json`` give for slack, port skew, clock slew, slew, IR,
+power, drc windows and mutants is the one quoted above for slice run 24 and top run r23, and
+``runs/signoff.csv``, which both sign-offs wrote again with ``--record``, came out unchanged. The GDS and
+views of the first build were not kept, so no file was compared byte for byte.
+
 CI
 --
+
+``make ci`` on a clean checkout of commit ff7ebc0 with an empty HOME, beside signoff run m2's slice
+synthesis and tree stages, gave ``ci: 8 passed, 0 failed`` in 15 minutes (slice mutants 29 of 30, top
+30 of 30) and listed the floorplan check as open with its four items.
 
 ``make ci`` on a clean checkout of commit 020b207 with an empty HOME, beside the top's sign-off and
 ``--release`` run, gave ``ci: 8 passed, 0 failed`` in 15 minutes and listed the floorplan check as open

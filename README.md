@@ -8,7 +8,7 @@ The picture is drawn by `flow/top/layout_picture.py` from the top's GDS of top r
 
 ## Results
 
-The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 24 and top run r23 (release run 1.3, [record](runs/release_1_3.rst)): `make signoff` on commit 719b6a6 built the slice from its trim stage and the top from synthesis, and the top was built again from its patch stage on commit a39458e with the same commands; the figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit 020b207, with an empty HOME on this machine (`ci: 8 passed, 0 failed`); the commits after 020b207 change documents only. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
+The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 RTL (commit c4e2c64) at the block's and the slice's ports ([record](runs/release_1_1.rst)). Its layout is slice run 24 and top run r23 (release run 1.3, [record](runs/release_1_3.rst)), built by the flow of commits 719b6a6 (slice) and a39458e (top); `make signoff` on commit ff7ebc0 in an empty build folder (signoff run m2) built both levels again from synthesis with every figure the same. The figures below are theirs unless a row names another run. CI is `make ci` on a clean checkout of commit ff7ebc0, with an empty HOME on this machine (`ci: 8 passed, 0 failed`); the commits after ff7ebc0 change documents only. The [runs index](runs/index.rst) gives the commit and flow of every run. A figure marked *estimate* rests on the fakeram SRAM abstracts and their typical-only Liberty, which every figure of SRAM timing or power uses. The slice's placed timing with an ideal clock is a run figure in the runs index, and the specification's timing requirement is the routed sign-off. The targets that are missed are listed with the open items under Sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 | east return to west response | at most 6 cycles | 3 cycles | CI, `+test=workload` |
 | ledger query to answer | at most 8 cycles | 5 cycles for every slice at the top; 8 cycles in the slice bench, with answers dropped by a reset | `make model`, the slice's own assertion in every bench run, CI (`dcc_slice_tb`) |
 | unacknowledged writes of one epoch | at most 130 (interface, Memory-side link) | 129 | CI (`dcc_slice_tb`, `+test=ack_count`) |
-| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 29 of 30 (the fence-mark mutant of entry 6 proved equivalent in this draw), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on 020b207, release run 1.3 |
+| mutants caught | 26 of 30 drawn, 14 of 20 in control | slice 29 of 30 (the fence-mark mutant of entry 6 proved equivalent in this draw), control 19 of 20; top 30 of 30, control 19 of 20 (one more proved equivalent) | CI on ff7ebc0, release run 1.3 |
 | coverage | 90% of lines and branches | 100% and 100% at each level (three exclusions at the top) | CI |
 | slice size | about 28,000 cells, the plan's estimate (limit 56,000) | 34,347 cells at synthesis at `WT_DEPTH` 27 (34,343 standard cells and 4 SRAMs) | CI (`make slice-synth`), slice run 24 |
 | slice timing at SS, 0.63 V, 100 C | no violation signed off | setup +0.1 ps at SS (from `mem_cmd_ready` through the trim's delay cell to `u_memory_issue.cmd_index[16]`), output setup +11.7 ps; hold +6.1 ps at FF, met in both modes at every corner; slew at most 314.4 ps at SS and 313.3 ps at FF against 320 ps (estimate) | slice run 24 sign-off |
@@ -39,16 +39,16 @@ The RTL is frozen at commit b200bba, which mends four faults of the release 1.0 
 
 ## Sign-off
 
-Release run 1.3 ([record](runs/release_1_3.rst)) is `make signoff` on commit 719b6a6 (RTL of b200bba), from 15:25 UTC on 2026-12-27, and the commands of `make signoff` and `make release` after it, at the pinned thread counts. `make signoff` built slice run 24 from slice run 23's patch stage (every earlier stage was the same by content) and ran the slice's whole sign-off beside the top's flow. Flat timing of that first top showed hold misses behind the slices' input pins, so its top sign-off was stopped and the top was built again from its patch stage on commit a39458e (`make TOP_THREADS=10 top-final top-views`). The top's whole sign-off, the clock report, the own checks and both `--release` runs were then started by hand with the commands of `make signoff` and `make release`, side by side; the record gives each run's start and end.
+Release run 1.3 ([record](runs/release_1_3.rst)) is slice run 24 and top run r23 (RTL of b200bba). Its verdicts below are those of signoff run m2: `make signoff` on commit ff7ebc0 in an empty build folder, from 18:51 UTC on 2026-12-27, which built both levels from synthesis at the pinned thread counts and ran every step that it names, and `make release` on what it built, started at 22:34 beside the top's sign-off. The first build of release run 1.3 (`make signoff` on 719b6a6, the top again from its patch stage on a39458e, its top sign-off and release runs started by hand with the same commands) gave the same verdicts and figures; the record gives both.
 
 | run | verdict |
 |---|---|
-| slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals` (`make signoff` on 719b6a6, 15:52 to 16:28 UTC) |
-| top sign-off | `SIGNOFF OPEN dcc (not signed off): 26 passed; open: ir, levels, goals` (16:55 to 18:02 UTC, four jobs) |
+| slice sign-off | `SIGNOFF OPEN dcc_slice (not signed off): 27 passed; open: goals` (21:38 to 22:25 UTC, four jobs, beside the top's flow) |
+| top sign-off | `SIGNOFF OPEN dcc (not signed off): 26 passed; open: ir, levels, goals` (22:25 to 23:40 UTC, four jobs) |
 | clock report | PASS at SS and FF (core insertion 557.1 ps, core skew 57.8 ps at SS) |
-| own checks | every check passes: reset and scan shift simulation, SLVT share, hold buffers, utilization, IR bumps, and flat timing in both modes at SS and FF |
-| slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` (16:31 to 17:19 UTC, three jobs) |
-| top `--release` | `SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals` (16:55 to 17:40 UTC, six jobs) |
+| own checks | every check passes (ended at 00:18 UTC on 2026-12-28): reset and scan shift simulation, SLVT share, hold buffers, utilization, IR bumps, and flat timing in both modes at SS and FF |
+| slice `--release` | `SIGNOFF FAIL dcc_slice (not signed off): 28 passed; failed: goals` (22:34 to 23:07 UTC, six jobs) |
+| top `--release` | `SIGNOFF FAIL dcc (not signed off): 27 passed; failed: ir, levels, goals` (22:34 to 23:29 UTC, six jobs) |
 
 **The design is not signed off.** Every item that is missed stands in `signoff/pending` with its figure and cause, and in the table below. Release run 1.0 ([record](runs/release_1_0.rst), [release notes](doc/release_notes.rst)) remains the last release; its layout is of the RTL before the mends, whose faults it keeps.
 
@@ -61,7 +61,7 @@ Release run 1.3 ([record](runs/release_1_3.rst)) is `make signoff` on commit 719
 | drc coverage | slice: 45 of 221 windows (slice run 24); top: 244 of 1,216 windows (top run r23) | The command checks only the windows that it draws, and which windows two draws share was not read. |
 | slice setup margin | +0.1 ps at SS from `mem_cmd_ready` to `u_memory_issue.cmd_index[16]` (slice run 24 sign-off) | Met, with no margin left for a later change of that path. The trim's delay cell in front of the register, which mends flat hold there, left 10.4 ps of setup in the stage's own timing (39.1 ps before the cell), and sign-off reads 0.1 ps; the difference between the two timers on this path was not traced. |
 | slice views at the inputs | the top, timing each slice by its Liberty view, read hold at the slices' input pins about 25 ps better than flat timing (23.1 against -2.3 ps behind `mem_cmd_ready`, first layout of top run r23) | The top's patch stage allows 20 ps more hold margin at the slices' input pins for it (commit a39458e), and flat timing then passes. Which part of the view's arcs gives the difference was not traced, and the block's own Liberty views, written from the top with the slices' views inside, may read hold at the block's memory and fabric inputs better than flat timing in the same way; this was not measured. Keep the interface's minimum input delays. |
-| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 is proved equivalent in some draws (29 of 30: slice run 24's sign-off, CI on 020b207 and on 1e517d1) and counted as surviving in others (28 of 30: slice run 23's sign-off, CI on f49d15b and cfa0162). |
+| bench and mutants | the weaknesses listed in the [record](runs/release_1_1.rst) | Power-up is judged from its second edge; shared command IDs are reported, not failed; a reset pulse that covers no edge was not run; the register block's command request from a random start was not checked. The slice's fence-mark mutant of entry 6 is proved equivalent in some draws (29 of 30: slice run 24's sign-off, signoff run m2, CI on ff7ebc0, 020b207 and 1e517d1) and counted as surviving in others (28 of 30: slice run 23's sign-off, CI on f49d15b and cfa0162). |
 
 The mends of the slice's clock tree and closure stages are in the tree stage, the patch stage's leaf split and the trim stage (commits f49d15b, da0348f, 6ad8969 and 719b6a6), and in the top's patch stage (commit a39458e). No script or patch of an earlier ECO or metal change was taken out of the flow for this layout: the patch stage's SRAM clock delays (commit 89350e5) still run in it and added no buffer to slice runs 23 and 24.
 
@@ -77,7 +77,7 @@ You run the project's tests with:
 make ci
 ```
 
-This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit 020b207 with an empty HOME on this machine it gave `ci: 8 passed, 0 failed` in 15 minutes, beside the top's sign-off and `--release` runs, and listed the floorplan check as open with its four items.
+This runs `signoff run --only lock,design,bench,mutants,coverage` on both levels (the slice's also runs the slice-level bench `tb/dcc_slice_tb.sv` under coverage and mutants), the slice flow through global placement, the floorplan and scan check, `signoff run --early` on the placed slice and on the top's netlist synthesized against the slice's views, the four-state reset simulation of both levels and the scan shift simulation of the placed slice. The placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply. The function checks and the flow steps run side by side. A step that does not pass must stand in `signoff/pending`, or the command fails; the floorplan and scan check judges item by item, and only the items that have a row of their own (`floorplan-check/ITEM`) may fail. On commit ff7ebc0 with an empty HOME on this machine it gave `ci: 8 passed, 0 failed` in 15 minutes, beside the slice flow's first stages, and listed the floorplan check as open with its four items.
 
 ## Make targets
 
